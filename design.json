@@ -1,0 +1,45 @@
+{
+  "top": "gsd_top",
+  "files": [
+    "rtl/gsd_sram_2p_1024x32.v",
+    "rtl/gsd_clock_gate.v",
+    "rtl/gsd_sync.v",
+    "rtl/gsd_reset_sync.v",
+    "rtl/gsd_square.v",
+    "rtl/gsd_lane.v",
+    "rtl/gsd_neighbor.v",
+    "rtl/gsd_memory.v",
+    "rtl/gsd_partition_control.v",
+    "rtl/gsd_egress.v",
+    "rtl/gsd_partition.v",
+    "rtl/gsd_ingress.v",
+    "rtl/gsd_sequencer.v",
+    "rtl/gsd_bad_count.v",
+    "rtl/gsd_ring_node.v",
+    "rtl/gsd_ring_bridge.v",
+    "rtl/gsd_align.v",
+    "rtl/gsd_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 10, "target_ns": 10},
+    {"port": "ring_clk", "period_ns": 50, "target_ns": 50}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gsd_tb",
+    "files": ["tb/gsd_model.sv", "tb/gsd_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=bursts", "+test=ring", "+test=malformed", "+test=resets", "+test=reset_ring", "+test=outside"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/gsd_model.sv",
+  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "gsd_partition"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/gsd_top.sdc"]},
+  "goal": {"figure": "bench_cycles_per_frame", "claimed": 64},
+  "lineage": {"kind": "own", "documents": []}
+}

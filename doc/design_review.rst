@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it. Each finding below was shown with a failing case and led to the stated change in the specification. No requirement was eased. The last column names the testbench run or the flow check that covers the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At n = 1 the variance estimate has one degree of freedom, and a limit of four times the true variance flagged about 9% of healthy pixel cells in the first frames of a burst. The flag is sticky.
+     - serious
+     - The variance limit applies only once w has reached K.
+     - bench run bursts: healthy noisy pixels flag none; a noisy pixel is flagged once w = K
+   * - R2
+     - A plain shift at w = 7 loses every increment below 128 quarter-ADC units, and a pixel at 1000.3 ADC with sigma 2 settled at 994.25.
+     - serious
+     - Dithered rounding from a per-lane LFSR with a fixed seed, one step per beat, followed by the reference model.
+     - bench run bursts: long burst compared word for word, pedestal bias checked
+   * - R3
+     - A ring access issued at the edge after a header reached the SRAM in the first beat's cycle.
+     - serious
+     - Every header clears idle from the edge that registers it, and the bridge reads that register directly.
+     - bench run ring: accesses in each cycle around a header and its first beat
+   * - R4
+     - Partitions that took four adjacent rows never checked rows 4, 8 and 12 against their upper neighbor.
+     - serious
+     - Partition p takes rows p, p + 4, p + 8 and p + 12, and the top supplies the upper neighbors' stages.
+     - bench run bursts: wrong stages in rows 3, 4, 7, 8, 11 and 12
+   * - R5
+     - A flag cleared and set again counted twice, and counts read 0 after a core reset while flags stayed set.
+     - minor
+     - A bad count is the number of flags set since the count was last cleared, and the ring can write it.
+     - bench run ring: clear, re-flag, core reset and count write
+   * - R6
+     - Resets cleared holding registers that the other domain was sampling, and a request during a core reset was answered ok.
+     - serious
+     - Holding registers have no reset, and the ring answers core in reset from its own copy of the core reset.
+     - bench runs resets and reset_ring
+   * - R7
+     - Asynchronously reset registers moved SRAM pins inside the setup and hold window when a core reset landed mid-burst.
+     - serious
+     - SRAM pin registers have no reset, and MEN is gated by a registered copy of the reset.
+     - bench run resets: core reset mid-burst, then every word old or new
+   * - R8
+     - Long, short and overlapping frames made a read and a write meet on one word.
+     - minor
+     - Frames are counted to 64 beats, with a one-deep held header and sticky errors.
+     - bench run malformed
+   * - R9
+     - A master filling every empty slot starved the node's response.
+     - minor
+     - The taken slot travels on as a reserved slot that only this node fills.
+     - bench run ring: full ring with retries
+   * - R10
+     - The partition grid used Metal4 straps.
+     - serious
+     - Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps as supply pins.
+     - floorplan check in CI; grid and ir checks of sign-off
+   * - R11
+     - The SRAM hold budget used the fast corner only.
+     - minor
+     - One delay cell budgeted for each registered SRAM input, at most 3% of cell area.
+     - hold-buffer area script; hold slack at both corners
+   * - R12
+     - A 460 um band between the SRAM rows left no room for a halo.
+     - minor
+     - SRAMs against the core edges with a 20 um halo toward a 418 um band.
+     - floorplan check in CI
+
+Second review
+-------------
+
+The second review read the plan and the requirements without running anything. Each case held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A core reset that asserted asynchronously just before an edge cleared the pipeline registers at slightly different times, and the SRAM pin registers and the registered reset copy could sample a mix, so port B wrote a corrupt word.
+     - serious
+     - Both edges of each reset are synchronized, so the reset is launched by a register and timed for recovery and removal. The SRAM pin registers take a complete old value at the reset edge and a disabled write at the next.
+     - bench run resets: core reset at random phases mid-burst; recovery and removal slack in sign-off
+   * - C2
+     - The ring side's copy of the core reset asserted asynchronously, so one decision could split between registers and a reserved slot could circulate with no pending request.
+     - serious
+     - The ring side's copy is the core reset pin through a two-flop synchronizer, and only that copy is used. A reserved slot with nothing pending is answered busy.
+     - bench run reset_ring: core reset in each cycle of a ring transfer
+   * - C3
+     - After an interrupted burst, a data frame outside a burst left the sequencer idle, and a ring read met the frame's first beat on port A.
+     - serious
+     - Idle also requires that no frame is open and that the pipeline has drained.
+     - bench run outside
+   * - C4
+     - A pixel that reported the wrong stage in a medium burst was averaged into the medium pedestal and variance, moving the pedestal by 62.5 ADC units in one frame.
+     - serious
+     - Pedestal and variance are updated only when the reported stage equals the forced stage. The mismatch is still counted.
+     - bench run bursts: a pixel reporting high in a medium burst keeps its words

@@ -1,0 +1,215 @@
+Sanicle-GSD specification
+=========================
+
+Sanicle-GSD is the dark-frame gain-switching detector of the imager back-end chip. It receives the 512-pixel frames of the adaptive-gain sensor (32 columns by 16 rows, 16 storage cells per pixel) on four ingress streams, keeps a running pedestal and variance per pixel and storage cell during dark bursts, checks the reported gain stage of every pixel in every dark burst, and forwards every sample with the pedestal of its reported stage and two flags. It takes one frame every 64 cycles of the 100 MHz core clock, which is 1.56 MHz against the 750 kHz that the sensor needs. The process is IHP SG13G2 with the yield-approved cell list.
+
+The ports, registers, ring flits, frame rules and reset outcomes are in the interface manual. This document gives the function, the structure and the derivation of sizes and margins.
+
+Structure
+---------
+
+The design has two levels. gsd_partition is hardened once and placed four times (u_part0 in the north to u_part3 in the south). gsd_top holds the four partitions and the top logic. Every unit is one Verilog module in one file.
+
+=======================  =========  ============================================================================
+unit                     level      function
+=======================  =========  ============================================================================
+gsd_lane                 partition  stage checks, pedestal, variance and status update of one pixel of the pair
+gsd_square               partition  two-stage squarer of the pedestal difference
+gsd_neighbor             partition  left neighbor stages, and the upper neighbor stages that the top supplies
+gsd_memory               partition  one state memory: SRAM wrapper with the port A and port B multiplexers
+gsd_partition_control    partition  beat pipeline, addresses, write-back timing, clock-gate enables, ring operations
+gsd_egress               partition  pedestal select, flags and the output register
+gsd_ingress              top        ingress port registers, lane agreement check, upper neighbor stages
+gsd_sequencer            top        header decode, frame and burst state, frame counts, w and h, idle
+gsd_bad_count            top        16 bad counts, one per storage cell
+gsd_ring_node            top        ring flit decode, forwarding and response insertion (ring_clk)
+gsd_ring_bridge          top        request and acknowledge between ring_clk and clk, registers, memory access
+gsd_align                top        egress registers of the four streams and the header, alignment check
+gsd_sram_2p_1024x32      both       wrapper of RM_IHPSG13_2P_1024x32_c2_bm_bist
+gsd_clock_gate           both       wrapper of the scan clock gate sg13g2_slgcp_1
+gsd_sync                 both       two-flop synchronizer
+gsd_reset_sync           both       reset synchronizer with test-mode bypass
+=======================  =========  ============================================================================
+
+The partition has two lanes (LANES = 2), one for each pixel of the pair. One lane would halve the rate to one frame every 128 cycles, which misses the throughput target of one frame every 64 cycles, so two lanes are built. The cell counts of the first synthesis are recorded in the run table.
+
+Per-pixel function
+------------------
+
+Memory words
+~~~~~~~~~~~~
+
+Each partition has five two-port 1024x32 SRAMs, one word per pixel pair and storage cell at address {storage cell, beat}. Sample 0 (even column) uses bits 15:0 of each word and sample 1 bits 31:16.
+
+* Pedestal P: ADC units times four, 16 bits unsigned, in the medium and low pedestal memories.
+* Variance V: ADC units squared with two fraction bits, 16 bits unsigned, in the medium and low variance memories.
+* Status: bad flag (15), saturating mismatch count (14:8), last four recorded stages (7:0, newest in 1:0).
+
+Forced stage
+~~~~~~~~~~~~
+
+The forced stage of a frame follows its kind: 00 (high) in dark high bursts, 01 (medium) in dark medium bursts and 11 (low) in dark low bursts. Data frames have none and update nothing.
+
+Pedestal and variance update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In dark medium and dark low frames, each pixel whose reported stage s equals the forced stage f updates the pedestal and variance words of f. A pixel whose stage differs keeps both words, also at n = 0, because its ADC value belongs to another gain stage and would corrupt the estimate. Its mismatch is still counted.
+
+With x the ADC value and r_p, r_v the dither values below:
+
+* n = 0: P' = 4x and V' = 0.
+* Otherwise D = 4x - P as a 17-bit signed number, P' = P + ((D + r_p) >>> w), S = min(D * D / 4, 65535), and V' = V + ((S - V + r_v) >>> w).
+
+>>> is an arithmetic right shift. P' lies between P and 4x, and V' between V and S, so neither can overflow. D * D / 4 exceeds 65535 exactly when |D| is 512 or more, so gsd_square squares only the nine low bits of |D| and saturates above.
+
+Dithered rounding
+~~~~~~~~~~~~~~~~~
+
+Each lane adds a value below 2^w before each shift, because a plain shift of a 16-bit word loses every increment below 2^w and biases a pedestal by several ADC units at w = 7. Each lane has a 16-bit Galois LFSR, L' = (L >> 1) xor (L[0] ? 0xB400 : 0), a maximal-length sequence. The reset seed is 0xACE1 in lane 0 and 0x1D0F in lane 1, in every partition. The LFSR advances once for every beat that the partition accepts, in frames of every kind. A beat uses the value held before its own advance, so the first beat after a core reset uses the seed. With m = 2^w - 1, r_p = L[6:0] and m, and r_v = L[14:8] and m.
+
+Stage checks
+~~~~~~~~~~~~
+
+In every dark frame (high, medium or low), a sample mismatches when its stage s differs from any of:
+
+* the forced stage f;
+* the left neighbor's stage, unless the sample is in column 0. The left neighbor of sample 1 is sample 0 of the same beat, and that of sample 0 is sample 1 of the previous accepted beat;
+* the upper neighbor's stage, unless the sample is in sensor row 0. The top supplies it on up_stage with the beat: from stream p - 1 in the same beat for partition p > 0, and from stream 3 sixteen accepted beats earlier for partition 0;
+* each of the h most recent recorded stages (bits 2j+1:2j of the status half-word for j < h).
+
+A mismatch increments the count, saturating at 127. The stage s is then shifted into the history (new history = old bits 5:0, then s). The invalid code 10 is compared like any other code and never equals a forced stage.
+
+Bad flag
+~~~~~~~~
+
+In a dark frame, the bad flag of a pixel is set when the updated count reaches COUNT_LIMIT (count' >= limit), or, in a medium or low frame in which the pixel's variance was updated and w = K (st_settled), when V' exceeds the variance limit of that stage. Earlier frames are too few for a variance estimate, and would flag healthy pixels (design review R1). The flag stays set until the ring writes the status word. A flag that changes from 0 to 1 is reported to the top on bad_set, and the top adds the reports of all eight lanes to BAD_COUNT of the frame's storage cell in one cycle.
+
+Output sample
+~~~~~~~~~~~~~
+
+Every accepted beat of every frame leaves on the egress stream. The pedestal field is read from the medium pedestal memory for stage 01, from the low pedestal memory for stage 11, and is zero for stages 00 and 10. Both the pedestal and the bad flag are the values read for this beat, before its write-back. The same address is read again no sooner than the next frame of the same storage cell, 64 beats later, and the write-back of a beat completes seven edges after its read, so a read never meets the write of its own address and no bypass is needed.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the edge that samples the ingress pins (edge 1).
+
+====  ========================  ===============================================================================
+edge  where                     action
+====  ========================  ===============================================================================
+1     top, west column          ingress port registers (beats, valids, header)
+2     top, west column          sequencer output: beat number and burst state per partition, beat and up_stage
+3     partition, west edge      input registers; these drive the SRAM read address and enables directly
+4     SRAMs                     read address sampled on port A of all five memories
+5     partition, at the SRAMs   read data registered at the SRAM pins
+6     partition, lanes          D, stage checks, count, history, pedestal select and flags for the egress
+7     partition, east edge      output register; dithered D and first squarer stage
+8     top, east column          egress port registers: latency 8 cycles (limit 9); updated pedestal; squarer sum
+9     partition, lanes          variance difference S - V + r_v
+10    partition, at the SRAMs   updated variance, bad flag, status word; port B registers loaded
+11    SRAMs                     write on port B; bad_set reported to the top
+====  ========================  ===============================================================================
+
+The latency is fixed by construction. The testbench measures it on every beat. The spare cycle under the limit is left for a register stage that layout may show is needed.
+
+Top functions
+-------------
+
+Ingress and neighbors
+~~~~~~~~~~~~~~~~~~~~~
+
+All four streams take the beat strobe of stream 0. When the four valid bits disagree the beat is taken on all four streams and error bit 5 is set. The upper-neighbor stages of partition 0 pass through a 16-deep shift register of stream 3's stages that advances on every accepted beat.
+
+Sequencer and idle
+~~~~~~~~~~~~~~~~~~
+
+The sequencer applies the frame and burst rules of the interface manual and registers its output once for each partition, beside the partition's west edge, so the fan-out to eight lanes is four short registered branches. The sequencer is idle when no burst is active, no frame is open, no header is held or in the ingress header register, and at least 12 cycles have passed since the last accepted beat. Including the open frame closes a window in which a ring access and the first beat of a frame outside a burst met on port A (second plan review, case 3).
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring node runs on ring_clk. Requests are taken into a holding register that has no reset, and a request level is raised towards the core. The core side synchronizes the level, copies the request, performs the access, loads the response into a holding register without reset and raises an acknowledge level. The ring side synchronizes the acknowledge, places the response in the request's reserved slot when it comes round, lowers the request and waits for the acknowledge to fall. Only the two levels and their synchronizers are reset, so a reset of one side never changes a word that the other side is sampling.
+
+The ring side's view of the core reset is the core reset pin passed through a two-flop synchronizer in the ring domain, and every ring register uses only that synchronized copy. A copy that asserted asynchronously could split one decision between registers, forwarding a reserved slot while recording no pending request, so that the slot circulated forever (second plan review, case 2).
+
+Memory accesses go from the bridge to one partition's mem_ ports and complete in a fixed number of cycles. The bridge decides an access from the idle state at the current edge, which includes the ingress header register, so an access decided after a header has been registered is busy.
+
+Alignment
+~~~~~~~~~
+
+The egress registers of the four streams and the header are in the east column. out_hdr_valid and out_hdr_data are taken from partition 0's first-beat marker and header. The four markers are compared, and a disagreement sets error bit 6.
+
+Clocks, resets and modes
+------------------------
+
+========  =================================  ======================  =====================
+clock     domain                             func                    shift
+========  =================================  ======================  =====================
+clk       partitions and the core side       10 ns                   40 ns
+ring_clk  ring node and ring side of bridge  50 ns                   40 ns
+========  =================================  ======================  =====================
+
+====== ==================== ================================
+mode   scan_en, test_mode   use
+====== ==================== ================================
+func   0, 0                 functional operation
+shift  1, 1                 scan shift at 25 MHz
+====== ==================== ================================
+
+Each reset is synchronized on both edges by two flip-flops of its own domain. A reset that asserted asynchronously would clear the pipeline registers at slightly different times just before an edge, and the SRAM pin registers could sample a mix of old and cleared bits and write a corrupt word (second plan review, case 1). With both edges synchronized, the reset net is launched by a register and timed for recovery and removal in both directions. At the edge where the reset takes effect the SRAM pin registers take a complete old value, and at the next edge they take the cleared pipeline's disabled write. The partition registers the top's synchronized reset once more at its west edge before distributing it. In test mode every reset synchronizer is bypassed, so that a shifting reset register cannot clear the chains.
+
+The minimum reset length is 200 ns for both resets. That covers four ring_clk periods (the ring side's synchronizer and one sampled edge to spare) and the core side's longest access of 15 clk cycles, so an access that a ring reset interrupts has finished before the ring node can take a new request.
+
+Every register is a scan flip-flop. Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains. The top threads chain i (0 to 7) through u_part0 to u_part3 and adds chain 8 of its own clk registers and chain 9 of its ring_clk registers. No chain mixes clocks, since the cell list has no lockup latch, and no chain ends on a synchronizer's first stage.
+
+SRAM use
+--------
+
+The SRAM is RM_IHPSG13_2P_1024x32_c2_bm_bist. Port A reads and port B writes whole words. The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1, and A_DIN, A_BM, A_WEN and B_BM are tied constant. The registers that drive the SRAM pins have no reset. In every accepted beat all five memories are read at the beat's address. In dark frames the status memory is written, and in medium and low frames also the forced stage's pedestal and variance memories.
+
+Cell list
+---------
+
+The yield team's cell list removes these cells of the kit's standard-cell library. The set-up script builds the restricted Liberty, LEF and Verilog views from the installed kit at build time by removing cells only, and every step of the flow reads only those views.
+
+=========================================================  ==========================================================
+rule                                                       cells removed
+=========================================================  ==========================================================
+four-input NAND, NOR, AND and OR                           sg13g2_nand4_1, nor4_1, nor4_2, and4_1, and4_2, or4_1, or4_2
+AOI and OAI with two-input stages on both sides            sg13g2_a22oi_1, a221oi_1
+four-input mux                                             sg13g2_mux4_1
+tristate drivers                                           sg13g2_ebufn_2, ebufn_4, ebufn_8, einvn_2, einvn_4, einvn_8
+latches outside the clock gate                             sg13g2_dlhq_1, dlhr_1, dlhrq_1, dllr_1, dllrq_1
+buffers below the two largest drives                       sg13g2_buf_1, buf_2, buf_4 (buf_8 and buf_16 remain)
+every delay cell but the longest                           sg13g2_dlygate4sd1_1, dlygate4sd2_1 (dlygate4sd3_1 remains)
+=========================================================  ==========================================================
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is sized at 52% starting utilization, counting standard cells and macros over the core. Five SRAMs of 685.49 um by 385.37 um cover 1.321 mm2. With about 0.25 mm2 of cells the core is about 3.0 mm2, which is 2.45 mm by 1.2285 mm (325 rows of 3.78 um) at two to one. Three SRAMs sit in a south row against the core edge, mirrored so that their pins face north, and two in a north row with their pins facing south. Each has a 20 um halo toward the band, which leaves a logic band of 1228.5 - 2 x 385.37 - 2 x 20 = 417.8 um. The medium and low pedestal memories and the status memory, which the egress reads, are in the south row, and the two variance memories in the north row. The lanes sit in the middle of the band, the input registers at the west end and the egress registers at the east end.
+
+The grid uses only Metal5 and TopMetal1 above the Metal1 rails. TopMetal1 straps run north to south and reach the rails through via stacks. Metal5 straps run east to west over the SRAMs, cross their Metal4 supply pins and join the TopMetal1 straps. The partition's supply pins are its TopMetal1 straps. Signals route on Metal1 to Metal5.
+
+Top
+~~~
+
+The top stacks u_part0 to u_part3 north to south, unmirrored, with 40 um channels that hold only repeaters. A west column of about 150 um holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of about 60 um holds the egress registers level with each partition. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
+
+Budgets
+-------
+
+=====================  ====================================================================================================
+item                   figure
+=====================  ====================================================================================================
+SRAM read              7.48 ns clock to output at slow, 7.85 ns with 5% derate. The SRAM clock pins are clocked about 0.5 ns before the registers, so a read path has about 1.5 ns for wire and setup.
+SRAM hold              about 1.03 ns on data and 0.85 ns on address at slow (0.40 and 0.34 ns at fast). The early clock gives 0.5 ns at slow and about 0.22 ns at fast, so each registered SRAM input is budgeted one delay cell, at most 3% of cell area.
+partition ports        registered on both sides: 6.0 ns of input and output delay outside, 4.0 ns (40%) inside
+hold buffers           under 10% of cell area at each level
+IR drop                3% per rail, shared as 2.0% in the partition and 1.0% at the top, because the drops add
+latency                8 cycles, limit 9
+throughput             one frame every 64 cycles, 1.56 MHz against 750 kHz
+=====================  ====================================================================================================

@@ -1,0 +1,24 @@
+include = "signoff/gsd_partition.limits.toml"
+design = "designs/gsd_partition.json"
+
+[files]
+synth = "build/gsd_partition/synth/netlist.v"
+def = "build/gsd_partition/final/final.def"
+gds = "build/gsd_partition/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gsd_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gsd_partition.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
