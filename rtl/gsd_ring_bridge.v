@@ -1,0 +1,256 @@
+module gsd_ring_bridge (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+    input  wire         request,
+    input  wire         request_write,
+    input  wire [15:0]  request_address,
+    input  wire [31:0]  request_data,
+    output reg          acknowledge,
+    output reg  [1:0]   response_status,
+    output reg  [31:0]  response_data,
+    input  wire         idle,
+    input  wire         burst_active,
+    input  wire [1:0]   burst_kind,
+    input  wire         frame_open,
+    input  wire         held_valid,
+    input  wire [127:0] frame_counts,
+    input  wire [6:0]   error,
+    output reg  [2:0]   k,
+    output reg  [6:0]   count_limit,
+    output reg  [15:0]  var_limit_medium,
+    output reg  [15:0]  var_limit_low,
+    output wire         bad_write,
+    output wire [3:0]   bad_index,
+    output wire [15:0]  bad_data,
+    input  wire [255:0] bad_counts,
+    output reg  [3:0]   mem_valid,
+    output wire         mem_write,
+    output wire [2:0]   mem_select,
+    output wire [9:0]   mem_address,
+    output wire [31:0]  mem_wdata,
+    input  wire [127:0] mem_rdata,
+    input  wire [3:0]   mem_done
+);
+
+    localparam [1:0] STATUS_OK = 2'b00;
+    localparam [1:0] STATUS_BUSY = 2'b01;
+    localparam [1:0] STATUS_ADDRESS = 2'b11;
+
+    // request level from the ring side
+    wire request_seen;
+
+    gsd_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (0)
+    ) u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (request),
+        .q     (request_seen)
+    );
+
+    reg deciding;
+    reg waiting;
+
+    wire take = request_seen & ~deciding & ~waiting & ~acknowledge;
+
+    // copy of the request, taken once at the edge the level is seen
+    reg        copy_write;
+    reg [15:0] copy_address;
+    reg [31:0] copy_data;
+    wire       copy_clk;
+
+    gsd_clock_gate u_copy_gate (
+        .clk       (clk),
+        .enable    (take),
+        .test_mode (test_mode),
+        .gated_clk (copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        copy_write <= request_write;
+        copy_address <= request_address;
+        copy_data <= request_data;
+    end
+
+    // address decode
+    wire memory = copy_address[15];
+    wire memory_unused = copy_address[12] & (copy_address[11] | copy_address[10]);
+    wire [1:0] partition = copy_address[14:13];
+
+    wire hit_ident = (copy_address == 16'h0000);
+    wire hit_control = (copy_address == 16'h0001);
+    wire hit_count_limit = (copy_address == 16'h0002);
+    wire hit_var_medium = (copy_address == 16'h0003);
+    wire hit_var_low = (copy_address == 16'h0004);
+    wire hit_status = (copy_address == 16'h0005);
+    wire hit_errors = (copy_address == 16'h0006);
+    wire hit_bad = (copy_address[15:4] == 12'h001);
+    wire hit_frame = (copy_address[15:4] == 12'h002);
+
+    wire hit_register = hit_ident | hit_control | hit_count_limit | hit_var_medium | hit_var_low
+                      | hit_status | hit_errors | hit_bad | hit_frame;
+
+    wire address_error = memory ? memory_unused : ~hit_register;
+    wire memory_busy = memory & ~memory_unused & ~idle;
+    wire memory_start = deciding & memory & ~memory_unused & idle;
+    wire register_write = deciding & copy_write & ~memory & hit_register;
+
+    // register read
+    reg [6:0] errors;
+
+    wire [3:0] index = copy_address[3:0];
+    wire [5:0] status = {held_valid, frame_open, burst_kind, burst_active, idle};
+
+    reg [31:0] read_value;
+
+    always @(*) begin
+        read_value = 32'd0;
+        if (hit_ident)
+            read_value = 32'h47534401;
+        if (hit_control)
+            read_value[2:0] = k;
+        if (hit_count_limit)
+            read_value[6:0] = count_limit;
+        if (hit_var_medium)
+            read_value[15:0] = var_limit_medium;
+        if (hit_var_low)
+            read_value[15:0] = var_limit_low;
+        if (hit_status)
+            read_value[5:0] = status;
+        if (hit_errors)
+            read_value[6:0] = errors;
+        if (hit_bad)
+            read_value[15:0] = bad_counts[16 * index +: 16];
+        if (hit_frame)
+            read_value[7:0] = frame_counts[8 * index +: 8];
+    end
+
+    // memory access to the selected partition
+    wire memory_done = mem_done[partition];
+    wire [31:0] memory_data = mem_rdata[32 * partition +: 32];
+
+    assign mem_write = copy_write;
+    assign mem_select = copy_address[12:10];
+    assign mem_address = copy_address[9:0];
+    assign mem_wdata = copy_data;
+
+    // handshake
+    wire respond = (deciding & ~memory_start) | (waiting & memory_done);
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            deciding <= 1'b0;
+            waiting <= 1'b0;
+            acknowledge <= 1'b0;
+            mem_valid <= 4'd0;
+        end else begin
+            deciding <= take;
+            waiting <= memory_start | (waiting & ~memory_done);
+            acknowledge <= respond | (acknowledge & request_seen);
+            mem_valid[0] <= memory_start & (partition == 2'd0);
+            mem_valid[1] <= memory_start & (partition == 2'd1);
+            mem_valid[2] <= memory_start & (partition == 2'd2);
+            mem_valid[3] <= memory_start & (partition == 2'd3);
+        end
+
+    // response holding register
+    wire response_clk;
+
+    gsd_clock_gate u_response_gate (
+        .clk       (clk),
+        .enable    (respond),
+        .test_mode (test_mode),
+        .gated_clk (response_clk)
+    );
+
+    always @(posedge response_clk)
+        if (waiting) begin
+            response_status <= STATUS_OK;
+            response_data <= copy_write ? copy_data : memory_data;
+        end else if (address_error) begin
+            response_status <= STATUS_ADDRESS;
+            response_data <= 32'd0;
+        end else if (memory_busy) begin
+            response_status <= STATUS_BUSY;
+            response_data <= 32'd0;
+        end else begin
+            response_status <= STATUS_OK;
+            response_data <= copy_write ? copy_data : read_value;
+        end
+
+    // writable registers; their gates stay open in reset, so that the reset values also load at a clock edge
+    // for a simulation that starts with the reset already low
+    wire control_clk;
+    wire count_limit_clk;
+    wire var_medium_clk;
+    wire var_low_clk;
+
+    gsd_clock_gate u_control_gate (
+        .clk       (clk),
+        .enable    (~rst_n | (register_write & hit_control)),
+        .test_mode (test_mode),
+        .gated_clk (control_clk)
+    );
+
+    gsd_clock_gate u_count_limit_gate (
+        .clk       (clk),
+        .enable    (~rst_n | (register_write & hit_count_limit)),
+        .test_mode (test_mode),
+        .gated_clk (count_limit_clk)
+    );
+
+    gsd_clock_gate u_var_medium_gate (
+        .clk       (clk),
+        .enable    (~rst_n | (register_write & hit_var_medium)),
+        .test_mode (test_mode),
+        .gated_clk (var_medium_clk)
+    );
+
+    gsd_clock_gate u_var_low_gate (
+        .clk       (clk),
+        .enable    (~rst_n | (register_write & hit_var_low)),
+        .test_mode (test_mode),
+        .gated_clk (var_low_clk)
+    );
+
+    always @(posedge control_clk or negedge rst_n)
+        if (!rst_n)
+            k <= 3'd7;
+        else
+            k <= copy_data[2:0];
+
+    always @(posedge count_limit_clk or negedge rst_n)
+        if (!rst_n)
+            count_limit <= 7'd16;
+        else
+            count_limit <= copy_data[6:0];
+
+    always @(posedge var_medium_clk or negedge rst_n)
+        if (!rst_n)
+            var_limit_medium <= 16'h0190;
+        else
+            var_limit_medium <= copy_data[15:0];
+
+    always @(posedge var_low_clk or negedge rst_n)
+        if (!rst_n)
+            var_limit_low <= 16'h0190;
+        else
+            var_limit_low <= copy_data[15:0];
+
+    // sticky errors; a bit set in the cycle of its clearing write stays set
+    wire [6:0] clear = (register_write & hit_errors) ? copy_data[6:0] : 7'd0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            errors <= 7'd0;
+        else
+            errors <= (errors & ~clear) | error;
+
+    // bad count writes
+    assign bad_write = register_write & hit_bad;
+    assign bad_index = index;
+    assign bad_data = copy_data[15:0];
+
+endmodule
