@@ -28,3 +28,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# shift mode keeps the functional budgets of the clocked ports
+[[timing.port]]
+name = "in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 25
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 25
+
+# scan and test controls: 40% of the period outside, since chains pass between partitions unregistered
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_8"
+load_ff = 25
