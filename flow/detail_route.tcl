@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 8_global_route {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Fill goes in before the router, with no decap cells, which break Metal1
+# spacing on this kit.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+detailed_route -output_drc [file join $results 9_detail_route.drc.rpt]
+check_antennas
+
+save_stage 9_detail_route
+
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+write_spef [file join $results 9_detail_route.spef]
+read_spef [file join $results 9_detail_route.spef]
+report_checks -path_delay max -corner slow -group_path_count 10 > [file join $results 9_detail_route.paths.rpt]
+report_checks -path_delay min -corner fast -group_path_count 10 > [file join $results 9_detail_route.hold.rpt]
+report_stage 9_detail_route

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 7_clock_tree {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Capacity is held back on the crowded lower layers, which keeps detailed
+# routing short on this kit. The top holds back less, because its west column
+# carries the partitions' buses north and south on Metal2 and Metal4.
+set adjustments [dict get {
+    partition {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+    top {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+} $level]
+dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion [file join $results 8_global_route.congestion.rpt]
+global_route -verbose -congestion_report_file $congestion
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_hold 0.1
+detailed_placement
+check_placement
+global_route -verbose -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 10 > [file join $results 8_global_route.paths.rpt]
+report_checks -path_delay min -corner fast -group_path_count 10 > [file join $results 8_global_route.hold.rpt]
+
+save_stage 8_global_route
+report_stage 8_global_route

@@ -1,0 +1,187 @@
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set design [setting DESIGN gsd_partition]
+set level [dict get {gsd_partition partition gsd_top top} $design]
+set results [file normalize [setting RESULTS_DIR [file join $root build pnr $design]]]
+set netlist [setting NETLIST [file join $root build syn $design $design.v]]
+set sdc [setting SDC [file join $root constraints $design.sdc]]
+set threads [setting THREADS 4]
+file mkdir $results
+
+# the layout reads the functional clock with scan_en and test_mode left free
+set ::env(SIGNOFF_MODE) flow
+
+# views
+set kit [setting KIT_DIR [file join $root build kit]]
+set pdk [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set sram RM_IHPSG13_2P_1024x32_c2_bm_bist
+set lefs [list \
+    [file join $kit sg13g2_tech.lef] \
+    [file join $kit sg13g2_stdcell.lef] \
+    [file join $pdk sg13g2_sram lef $sram.lef]]
+set corner_names {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corner_libs {}
+dict for {corner names} $corner_names {
+    lassign $names cells memory
+    dict set corner_libs $corner [list \
+        [file join $kit sg13g2_stdcell_$cells.lib] \
+        [file join $pdk sg13g2_sram lib ${sram}_$memory.lib]]
+}
+set libs [dict get $corner_libs slow]
+set corners slow
+if {$level eq "top"} {
+    set partition_views [file join $root build pnr gsd_partition]
+    lappend lefs [setting PARTITION_LEF [file join $partition_views gsd_partition.lef]]
+    set partition_timed 1
+    dict for {corner names} $corner_names {
+        set partition_lib [file join $partition_views gsd_partition_$corner.lib]
+        set partition_timed [expr {$partition_timed && [file exists $partition_lib]}]
+        dict lappend corner_libs $corner $partition_lib
+    }
+    if {!$partition_timed} {
+        dict for {corner views} $corner_libs {
+            dict set corner_libs $corner [lrange $views 0 end-1]
+        }
+    }
+    set libs [dict get $corner_libs slow]
+}
+foreach view [concat $lefs {*}[dict values $corner_libs]] {
+    if {![file readable $view]} {
+        error "missing view $view"
+    }
+}
+
+# The restricted views already lack the removed cells. The list is barred
+# again so that repair never reaches for one, together with cells that only
+# the RTL may instantiate. The delay cell is barred as well and freed for
+# hold repair alone, because setup and slew repair otherwise take it for a
+# small buffer and string 0.7 ns delays along high fanout nets.
+set removed_list [file join $root flow kit removed_cells.txt]
+set delay_cell sg13g2_dlygate4sd3_1
+set dont_use [list sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp $delay_cell]
+set channel [open $removed_list]
+foreach line [split [read $channel] \n] {
+    set cell [string trim [lindex [split $line #] 0]]
+    if {$cell ne ""} {
+        lappend dont_use $cell
+    }
+}
+close $channel
+
+# site, rows and supply straps shared by both levels
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set die_margin_x 4.8
+set die_margin_y 3.78
+set tm1_width 2.2
+set tm1_pitch 75.6
+set tm1_offset 18.9
+set signal_layers Metal1-Metal5
+
+# Options that the place and route tool takes beyond OpenROAD's own come
+# from a file of the tool's, named by LAYOUT_OPTIONS.
+set placement_options {}
+set tree_options {}
+set options_file [setting LAYOUT_OPTIONS ""]
+if {$options_file ne ""} {
+    source $options_file
+}
+
+proc read_views {} {
+    foreach lef $::lefs {
+        read_lef $lef
+    }
+    foreach lib $::libs {
+        read_liberty $lib
+    }
+}
+
+proc timing_setup {} {
+    read_sdc $::sdc
+    source [file join $::platform setRC.tcl]
+    if {[info procs tool_timing_setup] ne ""} {
+        tool_timing_setup
+    }
+    set_dont_use [get_lib_cells -quiet $::dont_use]
+    set_thread_count $::threads
+}
+
+# Placement times the slow corner alone, and later stages add the fast one
+# for hold.
+proc load_stage {stage {corners slow}} {
+    set ::corners $corners
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db [file join $::results $stage.odb]
+    timing_setup
+    set_routing_layers -signal $::signal_layers
+}
+
+# cells added by repair and the tree join the supply nets here
+proc save_stage {stage} {
+    if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+        global_connect
+    }
+    write_db [file join $::results $stage.odb]
+    write_def [file join $::results $stage.def]
+}
+
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells $::delay_cell]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells $::delay_cell]
+}
+
+proc report_stage {stage {timed 1}} {
+    set report [open [file join $::results $stage.rpt] w]
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set units [$block getDbUnitsPerMicron]
+    set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set lines [list \
+        "stage $stage" \
+        "cells $cells" \
+        [format "cell_area_um2 %.0f" $cell_area] \
+        [format "macro_area_um2 %.0f" $macro_area] \
+        [format "core_area_um2 %.0f" $core_area] \
+        [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
+    if {$timed} {
+        set early [lindex $::corners end]
+        lappend lines [format "wns_ns %.3f" [sta::worst_slack -max -corner slow]]
+        lappend lines [format "tns_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+        lappend lines [format "hold_wns_ns %.3f ($early)" [sta::worst_slack -min -corner $early]]
+    }
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
+    close $report
+}

@@ -1,0 +1,452 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set stage [setting STAGE 6_detail_place]
+set def [setting CHECK_DEF [file join $results $stage.def]]
+set limits [file join $root signoff $design.limits.toml]
+source [file join $root flow $level scan.tcl]
+
+set failures 0
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "pass  $name: $detail"
+    } else {
+        puts "FAIL  $name: $detail"
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+    return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+proc limit {text key} {
+    if {![regexp -line "^\\s*$key\\s*=\\s*\"(\[^\"\]+)\"" $text -> value]} {
+        error "no $key in the limits file"
+    }
+    return $value
+}
+
+proc edge_of {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [$bterm getBBox]
+    set sides {}
+    if {[$box xMin] == [$die xMin]} { lappend sides west }
+    if {[$box xMax] == [$die xMax]} { lappend sides east }
+    if {[$box yMin] == [$die yMin]} { lappend sides south }
+    if {[$box yMax] == [$die yMax]} { lappend sides north }
+    return [expr {[llength $sides] == 1 ? [lindex $sides 0] : "none"}]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv|dlygate\w*)_} [[$inst getMaster] getName]]
+}
+
+# Follows a net forward through buffers and inverters, and through a
+# hardened block from its scan_in[i] to its scan_out[i], and returns the SCD
+# pins and output ports that it reaches.
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found port [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found flop $inst
+            } elseif {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+                set output [$inst findITerm scan_out\[$bit\]]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend found block [$inst getName]
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc check {} {
+    foreach lef $::lefs {
+        read_lef $lef
+    }
+    if {![file readable $::def]} {
+        error "cannot read $::def"
+    }
+    read_def $::def
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set channel [open $::limits]
+    set limits_text [read $channel]
+    close $channel
+
+    set macros {}
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        } else {
+            lappend cells $inst
+        }
+    }
+
+    # size and utilization
+    set core_width [microns [$core dx]]
+    set core_height [microns [$core dy]]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isFiller]} {
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+    if {$::level eq "partition"} {
+        verdict utilization [expr {abs($utilization - 52.0) <= 6.0}] \
+            [format "%.1f%% of the core, target 52%% within 6 points" $utilization]
+        set ratio [expr {$core_width / $core_height}]
+        verdict aspect [expr {$ratio >= 1.8 && $ratio <= 2.2}] \
+            [format "core %.2f by %.2f um, width over height %.2f, target 2" $core_width $core_height $ratio]
+    } else {
+        puts [format "info  utilization: %.1f%% of the core" $utilization]
+    }
+
+    # macros
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set illegal {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend illegal "[$inst getName] outside the core"
+        }
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            lappend illegal "[$inst getName] off the manufacturing grid"
+        }
+        if {![$inst isFixed]} {
+            lappend illegal "[$inst getName] not fixed"
+        }
+        foreach other $macros {
+            if {$other ne $inst && [overlaps $box [[$other getBBox] xMin] [[$other getBBox] yMin] [[$other getBBox] xMax] [[$other getBBox] yMax]]} {
+                lappend illegal "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    verdict "macro placement" [expr {[llength $illegal] == 0}] "[llength $macros] macros, [llength $illegal] faults [lrange $illegal 0 2]"
+
+    if {$::level eq "partition"} {
+        set halo 20.0
+        verdict "macro count" [expr {[llength $macros] == 5}] "[llength $macros] memories, 5 expected"
+        set core_middle [lindex [center $core] 1]
+        set band_bottom [$core yMin]
+        set band_top [$core yMax]
+        foreach inst $macros {
+            set box [$inst getBBox]
+            set name [$inst getName]
+            set south [expr {[lindex [center $box] 1] < $core_middle}]
+            set pin_y 0.0
+            set pins 0
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    set pin_y [expr {$pin_y + [lindex [center [$iterm getBBox]] 1]}]
+                    incr pins
+                }
+            }
+            if {$pins == 0} {
+                error "$name has no signal pins"
+            }
+            set facing_north [expr {$pin_y / $pins > [lindex [center $box] 1]}]
+            verdict "orientation $name" [expr {$facing_north == $south}] \
+                "[$inst getOrient], pins face [expr {$facing_north ? "north" : "south"}], [expr {$south ? "south" : "north"}] row"
+            set against [expr {$south ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
+            verdict "core edge $name" $against "the memory lies against the [expr {$south ? "south" : "north"}] core edge"
+
+            set reach [expr {round($halo * [$block getDbUnitsPerMicron])}]
+            if {$south} {
+                set keep_out [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + $reach}]]
+                set band_bottom [expr {max($band_bottom, [$box yMax])}]
+            } else {
+                set keep_out [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMax]]
+                set band_top [expr {min($band_top, [$box yMin])}]
+            }
+            set intruders [lmap cell $cells {
+                expr {[overlaps [$cell getBBox] {*}$keep_out] ? [$cell getName] : [continue]}
+            }]
+            verdict "halo $name" [expr {[llength $intruders] == 0}] \
+                "[llength $intruders] cells within $halo um toward the band [lrange $intruders 0 2]"
+        }
+    } else {
+        set parts [lsort [lmap inst $macros {$inst getName}]]
+        verdict "partition count" [expr {$parts eq {u_part0 u_part1 u_part2 u_part3}}] $parts
+        set previous ""
+        foreach name $parts {
+            set inst [$block findInst $name]
+            verdict "orientation $name" [expr {[$inst getOrient] eq "R0"}] "[$inst getOrient], unmirrored expected"
+            if {$previous ne ""} {
+                set above [$previous getBBox]
+                set below [$inst getBBox]
+                set gap [microns [expr {[$above yMin] - [$below yMax]}]]
+                verdict "channel above $name" [expr {$gap > 0 && $gap <= 40.0}] [format "%.2f um, at most 40" $gap]
+                set logic [lmap cell $cells {
+                    set master [$cell getMaster]
+                    expr {[overlaps [$cell getBBox] [$below xMin] [$below yMax] [$below xMax] [$above yMin]]
+                        && ![is_buffer $cell] && ![$master isFiller] && [$master getType] ne "CORE_ANTENNACELL"
+                        ? [$cell getName] : [continue]}
+                }]
+                verdict "repeaters above $name" [expr {[llength $logic] == 0}] \
+                    "[llength $logic] cells other than repeaters in the channel [lrange $logic 0 2]"
+            }
+            set previous $inst
+        }
+    }
+
+    # pin sides
+    if {$::level eq "partition"} {
+        set sides {
+            west {clk rst_n scan_en test_mode scan_in* scan_out* in_* up_* st_* mem_* bad_*}
+            east {out_*}
+        }
+    } else {
+        set sides {
+            west {in0_* in1_* in2_* in3_* in_hdr_*}
+            east {out0_* out1_* out2_* out3_* out_hdr_*}
+            south {ring_in_* ring_out_* clk ring_clk rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}
+        }
+    }
+    set misplaced {}
+    set unlisted {}
+    set outside {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set expected ""
+        dict for {side patterns} $sides {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set expected $side
+                }
+            }
+        }
+        if {$expected eq ""} {
+            lappend unlisted $name
+            continue
+        }
+        if {[edge_of $bterm] ne $expected} {
+            lappend misplaced "$name ([edge_of $bterm], $expected expected)"
+        }
+        set y [lindex [center [$bterm getBBox]] 1]
+        if {$::level eq "partition" && ($y < $band_bottom || $y > $band_top)} {
+            lappend outside $name
+        }
+        if {$::level eq "top" && [regexp {^(in|out)(\d)_} $name -> kind part]} {
+            set box [[$block findInst u_part$part] getBBox]
+            if {$y < [$box yMin] || $y > [$box yMax]} {
+                lappend outside $name
+            }
+        }
+    }
+    verdict "pin sides" [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins on a wrong edge [lrange $misplaced 0 3]"
+    verdict "pin list" [expr {[llength $unlisted] == 0}] "[llength $unlisted] pins without a side [lrange $unlisted 0 3]"
+    verdict "pin height" [expr {[llength $outside] == 0}] \
+        "[llength $outside] pins outside the span of their logic [lrange $outside 0 3]"
+
+    # scan chains
+    set chains [expr {$::level eq "partition" ? 8 : 10}]
+    set scan_flops {}
+    foreach cell $cells {
+        if {[$cell findITerm SCD] ne "NULL"} {
+            dict set scan_flops [$cell getName] 0
+        }
+    }
+    set lengths {}
+    for {set index 0} {$index < $chains} {incr index} {
+        set scan_in [$block findBTerm scan_in\[$index\]]
+        if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+            verdict "chain $index" 0 "scan_in\[$index\] is missing or drives nothing"
+            continue
+        }
+        set net [$scan_in getNet]
+        set length 0
+        set clocks {}
+        set last ""
+        set result "runs into nothing"
+        while 1 {
+            set loads [scan_loads $net]
+            set flops [lmap {kind item} $loads {expr {$kind eq "flop" ? $item : [continue]}}]
+            set ports [lmap {kind item} $loads {expr {$kind eq "port" ? $item : [continue]}}]
+            if {[llength $flops] > 1} {
+                set result "forks into [llength $flops] scan inputs after $length flops"
+                break
+            }
+            if {[llength $flops] == 0} {
+                if {"scan_out\[$index\]" in $ports} {
+                    set result ok
+                } elseif {[llength $ports] > 0} {
+                    set result "ends on [lindex $ports 0]"
+                }
+                break
+            }
+            set flop [lindex $flops 0]
+            set name [$flop getName]
+            if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+                set result "meets $name twice or outside the scan flops"
+                break
+            }
+            dict set scan_flops $name 1
+            incr length
+            set last $name
+            dict set clocks [clock_port [$flop findITerm CLK]] 1
+            set net [[$flop findITerm Q] getNet]
+        }
+        set synchronizer 0
+        foreach pattern $::synchronizer_first_stages {
+            if {[string match $pattern $last]} {
+                set synchronizer 1
+            }
+        }
+        if {$result eq "ok" && [dict size $clocks] > 1} {
+            set result "mixes the clocks [dict keys $clocks]"
+        }
+        if {$result eq "ok" && $synchronizer} {
+            set result "ends on the synchronizer stage $last"
+        }
+        set scan_out [$block findBTerm scan_out\[$index\]]
+        if {$result eq "ok" && [llength [[$scan_out getNet] getBTerms]] > 1} {
+            set result "shares its net with [lmap bterm [[$scan_out getNet] getBTerms] {$bterm getName}]"
+        }
+        verdict "chain $index" [expr {$result eq "ok"}] \
+            "scan_in\[$index\] to scan_out\[$index\]: $result, $length flops, clock [dict keys $clocks]"
+        if {$length > 0} {
+            lappend lengths $length
+        }
+    }
+    set loose [dict keys [dict filter $scan_flops value 0]]
+    verdict "chain cover" [expr {[llength $loose] == 0}] \
+        "[llength $loose] of [dict size $scan_flops] scan flops on no chain [lrange $loose 0 2]"
+    if {[llength $lengths] > 0} {
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest [tcl::mathfunc::max {*}$lengths]
+        verdict "chain balance" [expr {$::level eq "top" || $longest - $shortest <= max(2, 0.05 * $longest)}] \
+            "lengths from $shortest to $longest"
+    }
+
+    # layers
+    set top_layer [limit $limits_text top_layer]
+    set supply_layer [limit $limits_text top_supply_layer]
+    verdict "signal layers" [expr {[lindex [split $::signal_layers -] end] eq $top_layer}] \
+        "the flow routes signals on $::signal_layers, the limit is $top_layer"
+    set tech [ord::get_db_tech]
+    set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+    set high_pins {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$bterm getSigType] ni {POWER GROUND} && [$layer getRoutingLevel] > $top_level} {
+                    lappend high_pins [$bterm getName]
+                }
+                if {[$bterm getSigType] in {POWER GROUND} && [$layer getName] ne $supply_layer} {
+                    lappend high_pins "[$bterm getName] on [$layer getName]"
+                }
+            }
+        }
+    }
+    verdict "pin layers" [expr {[llength $high_pins] == 0}] \
+        "[llength $high_pins] signal pins above $top_layer or supply pins off $supply_layer [lrange $high_pins 0 3]"
+
+    set grid_layers {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    dict incr grid_layers [[$box getTechLayer] getName]
+                }
+            }
+        }
+    }
+    set stray [lmap layer [dict keys $grid_layers] {expr {$layer in {Metal1 Metal5 TopMetal1} ? [continue] : $layer}}]
+    verdict "grid layers" [expr {[llength $stray] == 0 && [dict exists $grid_layers TopMetal1]}] \
+        "straps on [lsort [dict keys $grid_layers]], only Metal1, Metal5 and TopMetal1 allowed"
+
+    set channel [open $::def]
+    set text [read $channel]
+    close $channel
+    set nets_section ""
+    regexp {\nNETS .*?\nEND NETS} $text nets_section
+    set routed_layers {}
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $nets_section] {
+        dict set routed_layers $layer 1
+    }
+    set high_wires [lmap layer [dict keys $routed_layers] {
+        set found [$tech findLayer $layer]
+        expr {$found ne "NULL" && [$found getRoutingLevel] > $top_level ? $layer : [continue]}
+    }]
+    verdict "wire layers" [expr {[llength $high_wires] == 0}] \
+        "signal wires on [lsort [dict keys $routed_layers]], nothing above $top_layer"
+}
+
+if {[catch check message]} {
+    puts "FAIL  check could not run: $message"
+    exit 1
+}
+if {$failures > 0} {
+    puts "check_floorplan: $failures failures in $def"
+    exit 1
+}
+puts "check_floorplan: $design passes"
+exit 0
