@@ -32,6 +32,11 @@ if {$mode ne "flow"} {
     # test_mode opens every clock gate in shift and is low in func
     set_case_analysis $test_value [get_ports test_mode]
 }
+# test_mode is static in both modes, so layout holds it at its functional value
+# and spends no repair on its nets
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # electrical
 set_max_fanout 8 [current_design]
@@ -52,3 +57,13 @@ set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# layout only: scan enable at the shift clock
+# scan_en is held at 0 in func, so it starts no functional path. It switches
+# only in shift, whose clock is four times the functional period, so layout
+# gives its paths four functional cycles. Sign-off reads func and shift, where
+# this does not apply.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks clk]
+}

@@ -38,6 +38,11 @@ if {$mode ne "flow"} {
     # test_mode opens every clock gate and bypasses the reset synchronizers in shift, and is low in func
     set_case_analysis $test_value [get_ports test_mode]
 }
+# test_mode is static in both modes, so layout holds it at its functional value
+# and spends no repair on its nets
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # electrical
 set_max_fanout 8 [current_design]
@@ -125,3 +130,13 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_level
 set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to $response_words
 # held response word: no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to $response_words
+
+# layout only: scan enable at the shift clock
+# scan_en is held at 0 in func, so it starts no functional path. It switches
+# only in shift, whose clock is four times the functional period, so layout
+# gives its paths four functional cycles. Sign-off reads func and shift, where
+# this does not apply.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks clk]
+}

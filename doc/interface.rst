@@ -88,7 +88,7 @@ Opening a frame from header H applies the burst rules:
 * H without the first bit outside a burst opens a data frame and sets error bit 3.
 * H with the last bit ends the burst when this frame closes. A header with both bits is a burst of one frame.
 
-For a frame of a burst, n is the frame count of its storage cell when the frame opens, and the count is then incremented, saturating at 255. The frame takes w = min(floor(log2(n + 1)), K) and h = min(n, 4), with K, the count limit and the variance limit of the burst's stage sampled from the registers when the frame opens. A register write therefore takes effect from the next frame opened.
+For a frame of a burst (a data burst included), n is the frame count of its storage cell when the frame opens, and the count is then incremented, saturating at 255. Frames outside a burst are not counted. The frame takes w = min(floor(log2(n + 1)), K) and h = min(n, 4), with K, the count limit and the variance limit of the burst's stage sampled from the registers when the frame opens. A register write therefore takes effect from the next frame opened.
 
 A data frame, a frame of a data burst, and every frame outside a burst are forwarded with no state update.
 
@@ -122,7 +122,7 @@ reserved slot, response not ready yet                           unchanged
 any flit of another node, a response, or kind 11                unchanged
 =============================================================  ===========================================================================
 
-A response carries the request's write bit, node and address. The requester retries after busy. A pending request stays pending until its response has left in its reserved slot and the core side has lowered its acknowledge. A request that arrives in between is answered busy.
+A response carries the write bit, node and address of the flit that it replaces. The requester retries after busy. For two ring_clk edges after a ring reset ends, the node's copy of the core reset still reads asserted, so requests in those cycles are answered core in reset. A pending request stays pending until its response has left in its reserved slot and the core side has lowered its acknowledge. A request that arrives in between is answered busy.
 
 Register map
 ------------
@@ -137,13 +137,13 @@ address    name                access  reset        fields
 0x0002     COUNT_LIMIT         RW      0x00000010   6:0 mismatch count at which a pixel is flagged
 0x0003     VAR_LIMIT_MEDIUM    RW      0x00000190   15:0 variance limit of the medium stage (ADC units squared, two fraction bits)
 0x0004     VAR_LIMIT_LOW       RW      0x00000190   15:0 variance limit of the low stage
-0x0005     STATUS              RO      0x00000001   0 idle, 1 burst active, 3:2 burst kind, 4 frame open, 5 header held
+0x0005     STATUS              RO      0x00000001   0 idle, 1 burst active, 3:2 burst kind (00 when no burst is active), 4 frame open, 5 header held
 0x0006     ERRORS              RW1C    0x00000000   sticky errors, cleared by writing 1 (table below)
 0x0010+c   BAD_COUNT(c)        RW      0x00000000   15:0 flags set in storage cell c since the count was cleared, saturating at 65535
 0x0020+c   FRAME_COUNT(c)      RO      0x00000000   7:0 frame count n of storage cell c
 =========  ==================  ======  ===========  ================================================================
 
-A write to a read-only register is ignored and answered ok. Any other address below 0x8000 is answered with address error.
+A write to a read-only register is ignored and answered ok. Any other address below 0x8000 is answered with address error. The response to every ok write carries the request's 32 data bits.
 
 ===  ==============================================================
 bit  error (ERRORS register)
@@ -157,7 +157,7 @@ bit  error (ERRORS register)
 6    first-beat markers of the four partitions disagreed at the egress
 ===  ==============================================================
 
-Addresses from 0x8000 reach the state memories: partition (14:13), memory (12:10) and word (9:0). The word address is {storage cell, beat}. Memory codes 5 to 7 are answered with address error.
+Addresses from 0x8000 reach the state memories: partition (14:13), memory (12:10) and word (9:0). The word address is {storage cell, beat}. Memory codes 5 to 7 are answered with address error, whether or not the sequencer is idle.
 
 ====  ==========================  =================================================
 code  memory                      word (sample 0 in 15:0, sample 1 in 31:16)
@@ -181,7 +181,8 @@ ring memory access while a burst is active or a frame is open      busy, no effe
 ring memory access in the cycle a header reaches the header        the bridge reads the ingress header register, so an access decided at the edge
 register, and any later cycle                                      after it is busy; one decided before it reaches the SRAM two edges before the
                                                                    frame's first beat can
-ring write of BAD_COUNT(c) in a cycle in which c is incremented    the written value is stored and that cycle's increment is lost
+ring write of BAD_COUNT(c) in a cycle in which c is incremented    the written value is stored and that cycle's increment is lost; increments reach the
+                                                                   count three cycles after bad_set
 ring write of ERRORS in a cycle in which an error is set           the new error bit is set, and written ones clear only the other bits
 ring write of K or a limit during a burst                          takes effect from the next frame opened
 second request while one is pending                                busy in place

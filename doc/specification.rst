@@ -16,8 +16,8 @@ unit                     level      function
 gsd_lane                 partition  stage checks, pedestal, variance and status update of one pixel of the pair
 gsd_square               partition  two-stage squarer of the pedestal difference
 gsd_neighbor             partition  left neighbor stages, and the upper neighbor stages that the top supplies
-gsd_memory               partition  one state memory: SRAM wrapper with the port A and port B multiplexers
-gsd_partition_control    partition  beat pipeline, addresses, write-back timing, clock-gate enables, ring operations
+gsd_memory               partition  one state memory: SRAM wrapper, read data register, port B multiplexer and registers
+gsd_partition_control    partition  beat pipeline, shared port A address, write-back timing, clock-gate enables, ring operations
 gsd_egress               partition  pedestal select, flags and the output register
 gsd_ingress              top        ingress port registers, lane agreement check, upper neighbor stages
 gsd_sequencer            top        header decode, frame and burst state, frame counts, w and h, idle
@@ -99,16 +99,18 @@ edge  where                     action
 ====  ========================  ===============================================================================
 1     top, west column          ingress port registers (beats, valids, header)
 2     top, west column          sequencer output: beat number and burst state per partition, beat and up_stage
-3     partition, west edge      input registers; these drive the SRAM read address and enables directly
+3     partition, west edge      input registers; one shared address register drives A_ADDR of all five SRAMs
 4     SRAMs                     read address sampled on port A of all five memories
 5     partition, at the SRAMs   read data registered at the SRAM pins
-6     partition, lanes          D, stage checks, count, history, pedestal select and flags for the egress
-7     partition, east edge      output register; dithered D and first squarer stage
-8     top, east column          egress port registers: latency 8 cycles (limit 9); updated pedestal; squarer sum
-9     partition, lanes          variance difference S - V + r_v
-10    partition, at the SRAMs   updated variance, bad flag, status word; port B registers loaded
+6     partition, lanes          D, forced stage's P and V, count, history, egress pedestal select and flags
+7     partition, east edge      output register; (D + r_p) >>> w; squarer partial products; LFSR advance
+8     top, east column          egress port registers, so the latency is 8 cycles (limit 9); P' and S
+9     partition, lanes          (S - V + r_v) >>> w, and the variance limit minus V
+10    partition, at the SRAMs   V', bad flag and status word loaded into the port B registers
 11    SRAMs                     write on port B; bad_set reported to the top
 ====  ========================  ===============================================================================
+
+The bad flag's variance test V' > limit is made at edge 10 as step > limit - V, where step is the shifted variance difference, so that no compare follows the last add. At n = 0 the sequencer gives w = 0, so the pedestal formula itself yields P' = 4x, and the variance has its own load case (V' = 0).
 
 The latency is fixed by construction. The testbench measures it on every beat. The spare cycle under the limit is left for a register stage that layout may show is needed.
 

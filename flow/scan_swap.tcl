@@ -47,6 +47,33 @@ foreach inst $flops {
     incr swapped
 }
 
+# Clock gates that synthesis inferred have their test enable tied low. They
+# are opened by test_mode like the gates of the RTL, or their registers would
+# not shift.
+set test_mode [[$block findBTerm test_mode] getNet]
+set opened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set enable [$inst findITerm SCE]
+    set net [$enable getNet]
+    if {$net eq $test_mode} {
+        continue
+    }
+    $enable disconnect
+    $enable connect $test_mode
+    incr opened
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan swap: $opened inferred clock gates opened by test_mode"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[dict exists $twins [[$inst getMaster] getName]]} {

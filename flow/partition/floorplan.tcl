@@ -1,6 +1,18 @@
 # core
-set core_sites 5104
-set core_rows 325
+# The core is sized from the netlist: standard cells and memories over the
+# core make the starting utilization, at an aspect of two to one.
+set utilization [setting CORE_UTILIZATION 0.52]
+set aspect 2.0
+set netlist_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set core_goal [expr {$netlist_area / $utilization}]
+set core_rows [expr {round(sqrt($core_goal / $aspect) / $row_height)}]
+set core_sites [expr {round($core_goal / ($core_rows * $row_height) / $site_width)}]
+puts [format "core: %.0f um2 of cells and memories, %d sites by %d rows at %.0f%%" \
+    $netlist_area $core_sites $core_rows [expr {100 * $utilization}]]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 initialize_floorplan -site $site \

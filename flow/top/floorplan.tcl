@@ -43,15 +43,15 @@ foreach name $parts {
 }
 cut_rows
 
-# The channels hold repeaters only. Soft blockages keep the placer's logic
-# out of them and still let repair put buffers there.
+# The channels hold repeaters only. No net runs along them, since every
+# partition port faces a column, so they are blocked for all cells; soft
+# blockages let detailed placement legalize flops into them.
 foreach upper [lrange $parts 0 end-1] lower [lrange $parts 1 end] {
     set blockage [odb::dbBlockage_create $block \
         [expr {round($part_x * $units)}] \
         [expr {round(($part_bottom($lower) + $part_height) * $units)}] \
         [expr {round(($part_x + $part_width) * $units)}] \
         [expr {round($part_bottom($upper) * $units)}]]
-    $blockage setSoft
 }
 
 # heights of the partition's own side pins, for the streams level with them
