@@ -9,7 +9,7 @@ PLACED_STAGE ?= 9_detail_route
 SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_LIBS = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
 EQUIV_RUN = LIBS="$(EQUIV_LIBS)" BUDGET=$(EQUIV_BUDGET) EQCHECK=$(EQCHECK) tools/equiv_run.sh
-EQUIV_SCRIPTS = tools/equiv.mk tools/equiv_run.sh
+EQUIV_SCRIPTS = $(call content,tools/equiv.mk) $(call content,tools/equiv_run.sh)
 
 PARTITION_SYN = $(SYN_DIR)/gsd_partition
 TOP_SYN = $(SYN_DIR)/gsd_top
@@ -41,7 +41,7 @@ equiv-top-synth: $(TOP_SYN)/gsd_top.v $(EQUIV_SCRIPTS)
 		"clock: ['clk', 'ring_clk']" "control_rule: off"
 
 # placed partition, after scan swap and stitching
-$(PLACED_NETLIST): $(PNR_DIR)/gsd_partition/$(PLACED_STAGE).odb tools/write_netlist.tcl
+$(PLACED_NETLIST): $(PNR_DIR)/gsd_partition/$(PLACED_STAGE).odb $(call content,tools/write_netlist.tcl)
 	mkdir -p $(@D)
 	ODB=$< NETLIST=$(@D)/gsd_partition.v NETLIST_WITHOUT_SCAN=$@ $(PNR) tools/write_netlist.tcl \
 		> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }

@@ -18,7 +18,7 @@ EQUIVALENCE = $(EQCHECK) --config
 
 # synthesis
 SYNTH = $(GATESYN) --run-record $(SYN_DIR)/$(1)/run.json tools/synth.tcl $(1) $(SYN_DIR)/$(1) $(2)
-SYNTH_INPUTS = $(KIT_DIR)/allowed_cells.txt flow/kit/removed_cells.txt tools/synth.tcl $(RTL_FILES)
+SYNTH_INPUTS = $(KIT_DIR)/allowed_cells.txt $(call content,flow/kit/removed_cells.txt) $(call content,tools/synth.tcl) $(call content,$(RTL_FILES))
 
 .PHONY: synth synth-partition synth-top
 
@@ -26,13 +26,13 @@ synth: synth-partition synth-top
 synth-partition: $(SYN_DIR)/gsd_partition/gsd_partition.v
 synth-top: $(SYN_DIR)/gsd_top/gsd_top.v
 
-$(SYN_DIR)/gsd_partition/gsd_partition.v: $(SYNTH_INPUTS) constraints/gsd_partition.sdc
+$(SYN_DIR)/gsd_partition/gsd_partition.v: $(SYNTH_INPUTS) $(call content,constraints/gsd_partition.sdc)
 	mkdir -p $(@D)
 	$(call SYNTH,gsd_partition,LANES=$(LANES)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -A8 '^cells' $(@D)/results.txt
 
 # gsd_partition stays a black box here; its hardened views come from layout
-$(SYN_DIR)/gsd_top/gsd_top.v: $(SYNTH_INPUTS) constraints/gsd_top.sdc
+$(SYN_DIR)/gsd_top/gsd_top.v: $(SYNTH_INPUTS) $(call content,constraints/gsd_top.sdc)
 	mkdir -p $(@D)
 	$(call SYNTH,gsd_top) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -A8 '^cells' $(@D)/results.txt
