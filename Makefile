@@ -22,6 +22,7 @@ include tools/tools.mk
 include tools/layout.mk
 -include tools/equiv.mk
 -include tools/sim.mk
+-include tools/checks.mk
 
 # kit views from the approved cell list
 $(KIT_DIR)/allowed_cells.txt: $(call content,flow/kit/make_kit.tcl flow/kit/removed_cells.txt)

@@ -79,6 +79,68 @@ proc loop_order {flops start} {
     return [lmap item [concat $outward $inward] {lindex $item 2}]
 }
 
+# a flop whose reset pin is driven, not tied off through buffers or inverters
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} {
+        return 0
+    }
+    set net [$reset getNet]
+    for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Synthesis drives a tied-off scan output from a tie cell, sometimes through
+# buffers. Once the port is on its chain, that driver and its net are
+# removed, so that no netlist written later has two drivers on the port.
+proc remove_constant_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} {
+            return
+        }
+        set master [[$driver getMaster] getName]
+        set next "NULL"
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set next [[$driver findITerm A] getNet]
+        } elseif {![string match sg13g2_tie* $master]} {
+            return
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # scan flops by clock
 set groups {}
 foreach inst [$block getInsts] {
@@ -121,11 +183,12 @@ dict for {clock indices} $scan_chains {
 
         # The last flop may be neither a synchronizer's first stage nor a
         # flop that drives a port already, which would put two ports on
-        # one net.
+        # one net. It must have a reset, so that the scan output is known
+        # after reset in functional mode.
         set end [expr {[llength $chain] - 1}]
         for {set swap $end} {$swap >= 0} {incr swap -1} {
             set flop [lindex $chain $swap]
-            set unfit [expr {[llength [[[$flop findITerm Q] getNet] getBTerms]] > 0}]
+            set unfit [expr {[llength [[[$flop findITerm Q] getNet] getBTerms]] > 0 || ![has_reset $flop]}]
             foreach pattern $synchronizer_first_stages {
                 if {[string match $pattern [$flop getName]]} {
                     set unfit 1
@@ -158,22 +221,8 @@ dict for {clock indices} $scan_chains {
         set scan_out [$block findBTerm scan_out\[$index\]]
         set old [$scan_out getNet]
         $scan_out connect $input
-        if {$old ne "NULL" && $old ne $input && [llength [$old getBTerms]] == 0} {
-            set ties {}
-            set others 0
-            foreach iterm [$old getITerms] {
-                if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend ties [$iterm getInst]
-                } else {
-                    incr others
-                }
-            }
-            if {$others == 0} {
-                foreach tie $ties {
-                    odb::dbInst_destroy $tie
-                }
-                odb::dbNet_destroy $old
-            }
+        if {$old ne "NULL" && $old ne $input} {
+            remove_constant_driver $old
         }
         lappend summary [list $index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     }
