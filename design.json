@@ -22,24 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "ring_clk", "period_ns": 50, "target_ns": 50}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50,
+      "target_ns": 50
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gsd_tb",
-    "files": ["tb/gsd_model.sv", "tb/gsd_tb.sv"],
+    "files": [
+      "tb/gsd_model.sv",
+      "tb/gsd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=bursts", "+test=ring", "+test=malformed", "+test=resets", "+test=reset_ring", "+test=outside"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bursts",
+      "+test=ring",
+      "+test=malformed",
+      "+test=resets",
+      "+test=reset_ring",
+      "+test=outside",
+      "+test=bursts +seed=2",
+      "+test=ring +seed=3",
+      "+test=resets +seed=4",
+      "+test=reset_ring +seed=5",
+      "+test=outside +seed=6"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/gsd_model.sv",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "gsd_partition"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "gsd_partition"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/gsd_top.sdc"]},
-  "goal": {"figure": "bench_cycles_per_frame", "claimed": 64},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gsd_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_frame",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
