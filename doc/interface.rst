@@ -110,19 +110,21 @@ bits      flit field
 
 The node registers every flit. A flit leaves on ring_out one ring_clk cycle after it arrived on ring_in, changed or unchanged, and an empty cycle stays empty. The node never emits a flit into an empty cycle.
 
-=============================================================  ===========================================================================
-flit arriving (node field = NODE unless stated)                 flit leaving one cycle later
-=============================================================  ===========================================================================
-request, core in reset                                          response, status core in reset, in place
-request, a request of this node is pending                      response, status busy, in place
-request, node not draining after a ring reset, nothing pending  reserved slot with the request's other fields; the request becomes pending
-reserved slot, the pending request's response ready             response, in this slot; the request is no longer pending
-reserved slot, nothing pending                                  response, status busy, in place (the slot of a request lost in a ring reset)
-reserved slot, response not ready yet                           unchanged
-any flit of another node, a response, or kind 11                unchanged
-=============================================================  ===========================================================================
+==========================================================================  ===========================================================================
+flit arriving (node field = NODE unless stated)                              flit leaving one cycle later
+==========================================================================  ===========================================================================
+request, core in reset                                                       response, status core in reset, in place
+request, a request of this node is pending                                   response, status busy, in place
+request, nothing pending, acknowledge low                                    reserved slot with the request's other fields; the request becomes pending
+reserved slot with the pending request's write bit and address, response     response, in this slot; the request is no longer pending once the
+ready                                                                        acknowledge falls
+reserved slot with the pending request's write bit and address, response     unchanged
+not ready or already sent
+any other reserved slot of this node                                         response, status busy, in place (the slot of a request lost in a ring reset)
+any flit of another node, a response, or kind 11                             unchanged
+==========================================================================  ===========================================================================
 
-A response carries the write bit, node and address of the flit that it replaces. The requester retries after busy. For two ring_clk edges after a ring reset ends, the node's copy of the core reset still reads asserted, so requests in those cycles are answered core in reset. A pending request stays pending until its response has left in its reserved slot and the core side has lowered its acknowledge. A request that arrives in between is answered busy.
+A response carries the write bit, node and address of the flit that it replaces, which are the request's own. The requester retries after busy. For two ring_clk edges after a ring reset ends, the node's copy of the core reset still reads asserted, so requests in those cycles are answered core in reset. A pending request stays pending until its response has left in its reserved slot and the core side has lowered its acknowledge. A request that arrives in between is answered busy.
 
 Register map
 ------------
@@ -169,7 +171,7 @@ code  memory                      word (sample 0 in 15:0, sample 1 in 31:16)
 4     status                      15 bad flag, 14:8 mismatch count, 7:0 last four stages (newest in 1:0)
 ====  ==========================  =================================================
 
-A memory access is performed only while the sequencer is idle: no burst active, no frame open, no header held or in the ingress header register, and at least 12 cycles since the last accepted beat. Otherwise it is answered busy and has no effect. A memory read returns the word as the last completed write left it. A register access is performed at any time outside a core reset.
+The core side copies a request at the clk edge at which it first sees the synchronized request level (E), and decides it at edge E + 1 from the state at that edge. A memory access is performed only while the sequencer is idle: no burst active, no frame open, no header held or in the ingress header register, and at least 12 cycles since the last accepted beat. Otherwise it is answered busy and has no effect. A memory read returns the word as the last completed write left it. A register access is performed at any time outside a core reset.
 
 Collisions and their outcomes
 -----------------------------
@@ -192,7 +194,7 @@ header in each sequencer state                                     see the frame
 Resets
 ------
 
-Each reset is synchronized on both edges in its own domain by two flip-flops, so the block must see the clock of a domain running while its reset is low. Both resets must be low for at least 200 ns, which is four ring_clk periods and covers the ring side's synchronizer and the core side's longest access (15 clk cycles).
+Edges after a reset pin changes are counted from the first rising edge of the domain's clock after the change, which is edge 1. Each reset is synchronized on both edges in its own domain by two flip-flops, so the block must see the clock of a domain running while its reset is low. Both resets must be low for at least 200 ns, which is four ring_clk periods and covers the ring side's synchronizer and the core side's longest access (15 clk cycles).
 
 Core reset (rst_n low), from three clk edges after rst_n falls until three edges after it rises:
 

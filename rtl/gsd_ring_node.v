@@ -65,8 +65,13 @@ module gsd_ring_node #(
     wire take = is_request & ~core_in_reset & ~pending & ~acknowledge_seen;
     wire answer_reset = is_request & core_in_reset;
     wire answer_busy = is_request & ~core_in_reset & (pending | acknowledge_seen);
-    wire slot_busy = is_slot & ~pending;
-    wire fill = is_slot & pending & ready & ~sent;
+    // A reserved slot is this request's only if it carries the request's
+    // write bit and address. After a ring reset the slot of a lost request
+    // can come round while a newer request is pending, and must not take its
+    // response.
+    wire own_slot = is_slot & pending & (ring_in_data[53] == request_write) & (ring_in_data[47:32] == request_address);
+    wire slot_busy = is_slot & ~own_slot;
+    wire fill = own_slot & ready & ~sent;
 
     // request and response state
     always @(posedge ring_clk or negedge rst_n)
