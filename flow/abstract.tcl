@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Each corner's timing view is written in a session of its own, since a view
 # written with several corners loaded takes the slow clock to output.
-set stage [setting ABSTRACT_STAGE 9_detail_route]
+set stage [setting ABSTRACT_STAGE 10_final]
+set views [file join $root build $design views]
+file mkdir $views
 set corner [setting CORNER slow]
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
@@ -25,10 +27,10 @@ set_propagated_clock [all_clocks]
 source [file join $platform setRC.tcl]
 read_spef [file join $results $stage.spef]
 
-write_timing_model -library_name ${design}_$corner [file join $results ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
 # the abstract comes with the slow view
 if {$corner eq "slow"} {
-    set abstract [file join $results $design.lef]
+    set abstract [file join $views $design.lef]
     write_abstract_lef -bloat_occupied_layers $abstract
 
     # TopMetal1 holds only the supply straps, which are pins of their own. Its

@@ -2,8 +2,11 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 5_scan_stitch
 
+# every port that switches meets a buffer first
+buffer_ports
+
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 improve_placement
 check_placement

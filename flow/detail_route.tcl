@@ -5,9 +5,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Fill goes in before the router, with no decap cells, which break Metal1
-# spacing on this kit.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# fill goes in before the router
+filler_placement $fill_cells
 global_connect
 check_placement
 

@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+if {$level eq "top"} {
+    source [file join $root flow top antennas.tcl]
+}
+
 # Capacity is held back on the crowded lower layers, which keeps detailed
 # routing short on this kit. The top holds back less, because its west column
 # carries the partitions' buses north and south on Metal2 and Metal4.
@@ -19,11 +23,21 @@ dict for {layer adjustment} $adjustments {
 set congestion [file join $results 8_global_route.congestion.rpt]
 global_route -verbose -congestion_report_file $congestion
 estimate_parasitics -global_routing
+# Sign-off's slow corner loads the wires 12% more than these estimates, and
+# the long nets across the top's channels more again once routed, so slew and
+# load are repaired with a fifth in hand, also after the timing repair, whose
+# new drivers can meet such a net.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup
 repair_hold 0.1
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $congestion
+
+# antennas, with 30% below the ratios to spare for the detailed wires
+repair_antenna_ratios 30
+check_placement
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 10 > [file join $results 8_global_route.paths.rpt]

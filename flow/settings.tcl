@@ -28,6 +28,7 @@ set lefs [list \
     [file join $pdk sg13g2_sram lef $sram.lef]]
 set corner_names {
     slow {slow_1p08V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 set corner_libs {}
@@ -40,7 +41,7 @@ dict for {corner names} $corner_names {
 set libs [dict get $corner_libs slow]
 set corners slow
 if {$level eq "top"} {
-    set partition_views [file join $root build pnr gsd_partition]
+    set partition_views [setting PARTITION_VIEWS [file join $root build gsd_partition views]]
     lappend lefs [setting PARTITION_LEF [file join $partition_views gsd_partition.lef]]
     set partition_timed 1
     dict for {corner names} $corner_names {
@@ -68,7 +69,8 @@ foreach view [concat $lefs {*}[dict values $corner_libs]] {
 # small buffer and string 0.7 ns delays along high fanout nets.
 set removed_list [file join $root flow kit removed_cells.txt]
 set delay_cell sg13g2_dlygate4sd3_1
-set dont_use [list sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp $delay_cell]
+set diode_cell sg13g2_antennanp
+set dont_use [list sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 $diode_cell $delay_cell]
 set channel [open $removed_list]
 foreach line [split [read $channel] \n] {
     set cell [string trim [lindex [split $line #] 0]]
@@ -77,6 +79,14 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
+
+# plain fill only, since the decap cells break Metal1 spacing on this kit
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The top's buses run up to 4.5 mm along its west column, where an unbroken
+# wire's own resistance breaks the slew limit whatever drives it, so repair
+# leaves no wire longer than 1 mm.
+set max_wire_length 1000
 
 # site, rows and supply straps shared by both levels
 set site CoreSite
@@ -145,6 +155,12 @@ proc repair_hold {margin} {
     unset_dont_use [get_lib_cells $::delay_cell]
     repair_timing -hold -hold_margin $margin
     set_dont_use [get_lib_cells $::delay_cell]
+}
+
+proc repair_antenna_ratios {margin} {
+    unset_dont_use [get_lib_cells $::diode_cell]
+    repair_antennas $::diode_cell -ratio_margin $margin
+    set_dont_use [get_lib_cells $::diode_cell]
 }
 
 proc report_stage {stage {timed 1}} {

@@ -2,9 +2,13 @@ include = "signoff/gsd_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/gsd_top/synth/netlist.v"
+synth = "build/syn/gsd_top/gsd_top.v"
 def = "build/gsd_top/final/final.def"
 gds = "build/gsd_top/final/final.gds"
+
+# the flow's technology LEF is the kit's own, restricted to the approved cells
+[platform]
+lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
 
 [[mode]]
 name = "func"
@@ -22,12 +26,47 @@ name = "gsd_partition"
 lef = "build/gsd_partition/views/gsd_partition.lef"
 gds = "build/gsd_partition/final/final.gds"
 lib = { slow = "build/gsd_partition/views/gsd_partition_slow.lib", typical = "build/gsd_partition/views/gsd_partition_typ.lib", fast = "build/gsd_partition/views/gsd_partition_fast.lib" }
+report = "build/signoff-runs/gsd_partition.full/report.json"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage", "u_ring_node.u_core_reset_sync.first"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters only the two-flop reset synchronizers of the core and ring domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+modes = ["func"]
+reason = "the ring reset pin is asynchronous and enters only the two-flop reset synchronizer of the ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_bridge.acknowledge"]
+reason = "request and acknowledge levels of the four-phase handshake between ring_clk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+to = ["u_ring_bridge.copy_write", "u_ring_bridge.copy_address", "u_ring_bridge.copy_data"]
+gated_by = ["u_ring_bridge.u_request_sync.second"]
+reason = "the held request word is stable from before the request level rises until the acknowledge has been seen, and is copied when the synchronized level is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.response_data", "u_ring_bridge.response_status"]
+to = ["u_ring_node.ring_out_data"]
+gated_by = ["u_ring_node.u_acknowledge_sync.second"]
+reason = "the held response word is stable from before the acknowledge level rises until the request falls, and is placed in the flit only after the synchronized acknowledge has been seen"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan, the test enables of the clock gates that synthesis inferred are joined to test_mode, which opens them, and the chains are stitched after global placement"
 
 # shift mode keeps the functional budgets of the clocked ports
 [[timing.port]]
