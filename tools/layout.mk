@@ -2,6 +2,7 @@
 # tools.mk (LAYPNR, KIT_DIR, SYN_DIR).
 
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 4
 
@@ -18,6 +19,19 @@ layout_run = mkdir -p $(PNR_DIR)/$(1) && \
 	{ rm -f $@; tail -30 $(PNR_DIR)/$(1)/$(3).log; exit 1; }
 
 LAYOUT_COMMON = $(call content,flow/settings.tcl) $(call content,flow/tracks.tcl)
+
+# final files and views, outside the stage folders
+PARTITION_VIEWS = build/gsd_partition/views
+PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/gsd_partition.lef \
+	$(foreach corner,slow typ fast,$(PARTITION_VIEWS)/gsd_partition_$(corner).lib)
+PARTITION_GDS = build/gsd_partition/final/final.gds
+
+# GDS merge from the kit's cells and memory
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_NAME = RM_IHPSG13_2P_1024x32_c2_bm_bist
+LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_LEFS = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef
+KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds
 
 define layout_rules
 $(PNR_DIR)/$(1)/1_floorplan.odb: $(SYN_DIR)/$(1)/$(1).v $(call content,constraints/$(1).sdc) $(KIT_DIR)/allowed_cells.txt \
@@ -42,11 +56,21 @@ $(PNR_DIR)/$(1)/6_detail_place.odb: $(PNR_DIR)/$(1)/5_scan_stitch.odb $(call con
 $(PNR_DIR)/$(1)/7_clock_tree.odb: $(PNR_DIR)/$(1)/6_detail_place.odb $(call content,flow/clock_tree.tcl)
 	$$(call layout_run,$(1),clock_tree,7_clock_tree)
 
-$(PNR_DIR)/$(1)/8_global_route.odb: $(PNR_DIR)/$(1)/7_clock_tree.odb $(call content,flow/global_route.tcl)
+$(PNR_DIR)/$(1)/8_global_route.odb: $(PNR_DIR)/$(1)/7_clock_tree.odb $(call content,flow/global_route.tcl) \
+		$(call content,$(wildcard flow/$(2)/antennas.tcl))
 	$$(call layout_run,$(1),global_route,8_global_route)
 
 $(PNR_DIR)/$(1)/9_detail_route.odb: $(PNR_DIR)/$(1)/8_global_route.odb $(call content,flow/detail_route.tcl)
 	$$(call layout_run,$(1),detail_route,9_detail_route)
+
+$(PNR_DIR)/$(1)/10_final.odb: $(PNR_DIR)/$(1)/9_detail_route.odb $(call content,flow/final.tcl)
+	$$(call layout_run,$(1),final,10_final)
+
+build/$(1)/final/final.gds: $(PNR_DIR)/$(1)/10_final.odb $(call content,flow/gds.py) $(5)
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=build/$(1)/final/final.def -rd layer_map=$(LAYER_MAP) \
+		-rd lefs="$(KIT_LEFS) $(4)" -rd cell_gds="$(KIT_GDS) $(5)" -rd out=$$@ \
+		> $(PNR_DIR)/$(1)/gds.log 2>&1 || { rm -f $$@; tail -20 $(PNR_DIR)/$(1)/gds.log; exit 1; }
+	tail -1 $(PNR_DIR)/$(1)/gds.log
 
 $(PNR_DIR)/$(1)/%.png: $(PNR_DIR)/$(1)/%.odb $(call content,flow/picture.tcl)
 	DESIGN=$(1) STAGE=$$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl \
@@ -57,22 +81,30 @@ check-floorplan-$(1): $(PNR_DIR)/$(1)/6_detail_place.odb $(call content,scripts/
 	DESIGN=$(1) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 endef
 
-$(eval $(call layout_rules,gsd_partition,partition,))
-$(eval $(call layout_rules,gsd_top,top,$(PNR_DIR)/gsd_partition/gsd_partition.lef))
+$(eval $(call layout_rules,gsd_partition,partition,,,))
+$(eval $(call layout_rules,gsd_top,top,$(PARTITION_VIEW_FILES),$(PARTITION_VIEWS)/gsd_partition.lef,$(PARTITION_GDS)))
 
-# abstract and timing views of the routed partition, one session a corner
-$(PNR_DIR)/gsd_partition/gsd_partition_fast.lib: $(PNR_DIR)/gsd_partition/9_detail_route.odb $(call content,flow/abstract.tcl)
+# abstract and timing views of the finished partition, one session a corner
+PARTITION_VIEW_INPUTS = $(PNR_DIR)/gsd_partition/10_final.odb $(call content,flow/abstract.tcl)
+
+$(PARTITION_VIEWS)/gsd_partition_fast.lib: $(PARTITION_VIEW_INPUTS)
 	$(call layout_run,gsd_partition,abstract,abstract_fast,CORNER=fast)
 
-$(PNR_DIR)/gsd_partition/gsd_partition.lef: $(PNR_DIR)/gsd_partition/9_detail_route.odb \
-		$(PNR_DIR)/gsd_partition/gsd_partition_fast.lib $(call content,flow/abstract.tcl)
+$(PARTITION_VIEWS)/gsd_partition_typ.lib: $(PARTITION_VIEW_INPUTS)
+	$(call layout_run,gsd_partition,abstract,abstract_typ,CORNER=typ)
+
+$(PARTITION_VIEWS)/gsd_partition.lef $(PARTITION_VIEWS)/gsd_partition_slow.lib &: $(PARTITION_VIEW_INPUTS)
 	$(call layout_run,gsd_partition,abstract,abstract_slow,CORNER=slow)
 
 .PHONY: place-partition route-partition place-top route-top global-place-partition test-check-floorplan
+.PHONY: views-partition gds-partition gds-top
 place-partition: $(PNR_DIR)/gsd_partition/6_detail_place.png check-floorplan-gsd_partition
-route-partition: $(PNR_DIR)/gsd_partition/9_detail_route.png $(PNR_DIR)/gsd_partition/gsd_partition.lef
+route-partition: $(PNR_DIR)/gsd_partition/9_detail_route.png
+views-partition: $(PARTITION_VIEW_FILES)
+gds-partition: build/gsd_partition/final/final.gds views-partition
 place-top: $(PNR_DIR)/gsd_top/6_detail_place.png check-floorplan-gsd_top
 route-top: $(PNR_DIR)/gsd_top/9_detail_route.png
+gds-top: build/gsd_top/final/final.gds
 global-place-partition: $(PNR_DIR)/gsd_partition/4_global_place.odb
 
 test-check-floorplan: $(PNR_DIR)/gsd_partition/6_detail_place.odb

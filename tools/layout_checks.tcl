@@ -13,6 +13,7 @@ set checks {
     clock_tree {placement power_grid clocked timed setup hold}
     global_route {placement power_grid clocked timed setup hold}
     detail_route {placement power_grid routed route_violations antennas clocked timed setup hold}
+    final {placement power_grid routed route_violations antennas clocked timed setup hold}
 }
 # CTS-9357 reports the early clock of the memories, which the clock tree
 # stage asks for on purpose. STA-1556 comes from the closing checks in a
