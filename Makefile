@@ -31,9 +31,18 @@ $(KIT_DIR)/allowed_cells.txt: $(call content,flow/kit/make_kit.tcl flow/kit/remo
 .PHONY: kit check-cells test-check-cells
 kit: $(KIT_DIR)/allowed_cells.txt
 
-# approved cells in every netlist
-check-cells: $(KIT_DIR)/allowed_cells.txt
-	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(wildcard $(SYN_DIR)/*/gsd_*.v $(PNR_DIR)/*/*.v)
+# approved cells in every netlist: after synthesis, after the clock tree and
+# hold repair, and final
+SYNTH_NETLISTS = $(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v
+LAYOUT_NETLISTS = $(PNR_DIR)/gsd_partition/7_clock_tree.v $(PNR_DIR)/gsd_top/7_clock_tree.v \
+	build/gsd_partition/final/final.v build/gsd_top/final/final.v
+
+.PHONY: check-cells-synth
+check-cells-synth: $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS)
+	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS)
+
+check-cells: $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS) $(LAYOUT_NETLISTS)
+	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS) $(LAYOUT_NETLISTS)
 
 # the cell check must reject a netlist with a barred buffer
 test-check-cells: $(KIT_DIR)/allowed_cells.txt
@@ -61,9 +70,48 @@ early-partition: $(PNR_DIR)/gsd_partition/6_detail_place.def
 early-top: $(SYN_DIR)/gsd_top/gsd_top.v
 	signoff run signoff/gsd_top.toml --early $< --out $(SIGNOFF_OUT)/gsd_top.early
 
+# sign-off, whole runs
+# The top's run reads the partition's report, so the partition runs first.
+.PHONY: signoff signoff-partition signoff-top own-checks
+signoff-partition: gds-partition views-partition
+	signoff run signoff/gsd_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_partition.full
+
+signoff-top: gds-top signoff-partition
+	signoff run signoff/gsd_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_top.full
+
+# the project's own checks of what sign-off does not measure, each seen to fail on a bad input
+own-checks: gds-partition gds-top
+	$(MAKE) check-cells test-check-cells
+	$(MAKE) flat-timing hold-buffers layout-targets test-own-checks
+	$(MAKE) scan-shift xcheck
+	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan
+	$(MAKE) equiv test-equiv-altered
+
+signoff: signoff-top
+	$(MAKE) own-checks
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds-partition gds-top views-partition views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/setup
+	cp build/gsd_top/final/final.gds $(HANDOFF)/gds/gsd_top.gds
+	cp build/gsd_partition/final/final.gds $(HANDOFF)/gds/gsd_partition.gds
+	cp build/gsd_top/views/gsd_top.lef build/gsd_partition/views/gsd_partition.lef $(HANDOFF)/lef/
+	cp build/gsd_top/views/*.lib build/gsd_partition/views/*.lib $(HANDOFF)/lib/
+	cp build/gsd_top/final/final.v $(HANDOFF)/netlist/gsd_top.v
+	cp build/gsd_partition/final/final.v $(HANDOFF)/netlist/gsd_partition.v
+	cp build/gsd_top/final/final.spef $(HANDOFF)/spef/gsd_top.spef
+	cp build/gsd_partition/final/final.spef $(HANDOFF)/spef/gsd_partition.spef
+	cp constraints/gsd_top.sdc constraints/gsd_partition.sdc $(HANDOFF)/sdc/
+	cp flow/kit/make_kit.tcl flow/kit/removed_cells.txt $(HANDOFF)/setup/
+	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/*.v
+	ls -R $(HANDOFF)
+
 # continuous integration
 .PHONY: ci
-ci: function kit synth test-check-cells check-cells place-partition test-check-floorplan equiv-partition-placed early
+ci: function kit synth test-check-cells check-cells-synth place-partition test-check-floorplan equiv-partition-placed early
 	@echo "ci: all steps passed"
 
 .PHONY: help
@@ -73,3 +121,5 @@ help:
 	@echo "make place-partition, place-top, route-partition"
 	@echo "make function    bench and mutants of both levels"
 	@echo "make early       constraint checks before routing"
+	@echo "make signoff     every level to GDS, whole sign-off of both levels and the project's own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC and the set-up script in build/handoff"
