@@ -109,3 +109,23 @@ global-place-partition: $(PNR_DIR)/gsd_partition/4_global_place.odb
 
 test-check-floorplan: $(PNR_DIR)/gsd_partition/6_detail_place.odb
 	tests/cases/check_floorplan_moved_pin.sh
+
+# abstract and timing views of the finished top, for the chip
+TOP_VIEWS = build/gsd_top/views
+TOP_VIEW_INPUTS = $(PNR_DIR)/gsd_top/10_final.odb $(call content,flow/abstract.tcl)
+
+$(TOP_VIEWS)/gsd_top_fast.lib: $(TOP_VIEW_INPUTS)
+	$(call layout_run,gsd_top,abstract,abstract_fast,CORNER=fast)
+
+$(TOP_VIEWS)/gsd_top_typ.lib: $(TOP_VIEW_INPUTS)
+	$(call layout_run,gsd_top,abstract,abstract_typ,CORNER=typ)
+
+$(TOP_VIEWS)/gsd_top.lef $(TOP_VIEWS)/gsd_top_slow.lib &: $(TOP_VIEW_INPUTS)
+	$(call layout_run,gsd_top,abstract,abstract_slow,CORNER=slow)
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/gsd_top.lef $(TOP_VIEWS)/gsd_top_slow.lib $(TOP_VIEWS)/gsd_top_typ.lib $(TOP_VIEWS)/gsd_top_fast.lib
+
+# netlist after the clock tree and hold repair, for the cell-list check
+$(PNR_DIR)/%/7_clock_tree.v: $(PNR_DIR)/%/7_clock_tree.odb $(call content,tools/write_netlist.tcl)
+	ODB=$< NETLIST=$@ $(PNR) tools/write_netlist.tcl > $(@D)/write_netlist_7.log 2>&1 || { tail -20 $(@D)/write_netlist_7.log; exit 1; }
