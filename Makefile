@@ -109,6 +109,11 @@ handoff: gds-partition gds-top views-partition views-top
 	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/*.v
 	ls -R $(HANDOFF)
 
+# README picture, committed and made here
+.PHONY: picture
+picture: $(PNR_DIR)/gsd_partition/10_final.png
+	convert $< -resize 900x -strip -colors 64 doc/partition_layout.png
+
 # continuous integration
 .PHONY: ci
 ci: function kit synth test-check-cells check-cells-synth place-partition test-check-floorplan equiv-partition-placed early
