@@ -58,9 +58,9 @@ SIGNOFF_CORES ?= 8
 .PHONY: function function-partition function-top
 function: function-partition function-top
 function-partition:
-	signoff run signoff/gsd_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_partition.function
+	signoff run signoff/gsd_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_partition.function
 function-top:
-	signoff run signoff/gsd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_top.function
+	signoff run signoff/gsd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_top.function
 
 # sign-off, constraints before routing
 .PHONY: early early-partition early-top
@@ -115,13 +115,20 @@ picture: $(PNR_DIR)/gsd_partition/10_final.png
 	convert $< -resize 900x -strip -colors 64 doc/partition_layout.png
 
 # continuous integration
-.PHONY: ci
-ci: function kit synth test-check-cells check-cells-synth place-partition test-check-floorplan equiv-partition-placed early
-	@echo "ci: all steps passed"
+# The two function runs share the machine's cores.
+CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition test-check-floorplan \
+	equiv-partition-placed early
+
+.PHONY: ci function-both
+function-both:
+	$(MAKE) -j2 function SIGNOFF_CORES=7
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 .PHONY: help
 help:
-	@echo "make ci          checks of every landing (function, synthesis, partition placement, equivalence, early sign-off)"
+	@echo "make ci          checks of every landing (function with coverage and mutants, synthesis, partition placement, equivalence, early sign-off)"
 	@echo "make synth       synthesis of both levels"
 	@echo "make place-partition, place-top, route-partition"
 	@echo "make function    bench and mutants of both levels"
