@@ -110,3 +110,23 @@ The second review read the plan and the requirements without running anything. E
      - serious
      - Pedestal and variance are updated only when the reported stage equals the forced stage. The mismatch is still counted.
      - bench run bursts: a pixel reporting high in a medium burst keeps its words
+
+Findings of verification
+------------------------
+
+The testbench found one fault in the plan's ring protocol after the reviews. The change was read against the cases above and opens none of them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - After a ring reset, the reserved slot of a lost request came round while a newer request was pending, took that request's response and delivered it under the lost request's address (34 times in one reset run).
+     - serious
+     - A reserved slot is filled only when it carries the pending request's write bit and address. Any other slot of this node is answered busy.
+     - bench runs reset_ring (both seeds fail on the earlier node)

@@ -192,14 +192,14 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition core is sized at 52% starting utilization, counting standard cells and macros over the core. Five SRAMs of 685.49 um by 385.37 um cover 1.321 mm2. With about 0.25 mm2 of cells the core is about 3.0 mm2, which is 2.45 mm by 1.2285 mm (325 rows of 3.78 um) at two to one. Three SRAMs sit in a south row against the core edge, mirrored so that their pins face north, and two in a north row with their pins facing south. Each has a 20 um halo toward the band, which leaves a logic band of 1228.5 - 2 x 385.37 - 2 x 20 = 417.8 um. The medium and low pedestal memories and the status memory, which the egress reads, are in the south row, and the two variance memories in the north row. The lanes sit in the middle of the band, the input registers at the west end and the egress registers at the east end.
+The partition core is sized from the synthesized netlist at 52% starting utilization, counting standard cells and macros over the core, at an aspect of two to one. Five SRAMs of 685.49 um by 385.37 um cover 1.321 mm2, and the netlist adds 0.117 mm2 of cells, half the plan's estimate of 0.25 mm2. The core is then 2.765 mm2, which is 4,899 sites by 311 rows (2351.52 um by 1175.58 um). Three SRAMs sit in a south row against the core edge, mirrored so that their pins face north, and two in a north row with their pins facing south, 5.2 um apart. Each has a 20 um halo toward the band and 10 um at its sides, which leaves a logic band of 1175.58 - 2 x 385.37 - 2 x 20 = 364.84 um. The medium and low pedestal memories and the status memory, which the egress reads, are in the south row, and the two variance memories in the north row. The lanes sit in the middle of the band, the input registers at the west end and the egress registers at the east end. The partition's 204 west pins and 86 east pins lie within the band's height.
 
-The grid uses only Metal5 and TopMetal1 above the Metal1 rails. TopMetal1 straps run north to south and reach the rails through via stacks. Metal5 straps run east to west over the SRAMs, cross their Metal4 supply pins and join the TopMetal1 straps. The partition's supply pins are its TopMetal1 straps. Signals route on Metal1 to Metal5.
+The grid uses only Metal5 and TopMetal1 above the Metal1 rails. TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um from an offset of 18.9 um, run north to south and reach the rails through via stacks. Metal5 straps, 3 um wide at a pitch of 30 um, run east to west over the SRAMs, cross their Metal4 supply pins and join the TopMetal1 straps. The partition's supply pins are its TopMetal1 straps. Signals route on Metal1 to Metal5.
 
 Top
 ~~~
 
-The top stacks u_part0 to u_part3 north to south, unmirrored, with 40 um channels that hold only repeaters. A west column of about 150 um holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of about 60 um holds the egress registers level with each partition. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
+The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
 
 Budgets
 -------
