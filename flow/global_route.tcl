@@ -10,11 +10,13 @@ if {$level eq "top"} {
 }
 
 # Capacity is held back on the crowded lower layers, which keeps detailed
-# routing short on this kit. The top holds back less, because its west column
-# carries the partitions' buses north and south on Metal2 and Metal4.
+# routing short on this kit. The top holds back less, and least on its
+# vertical layers, because its west column carries the partitions' buses
+# north and south on Metal2 and Metal4 as long runs with few pins, and the
+# TopMetal1 via stacks there already take part of both layers.
 set adjustments [dict get {
     partition {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-    top {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+    top {Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.15}
 } $level]
 dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

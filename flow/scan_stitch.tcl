@@ -53,7 +53,10 @@ proc clock_port {iterm} {
 
 # Orders flops as a loop out from the scan input and back: the group is cut
 # in two along its longer side, and the half nearer the input is walked
-# first, away from it, and the other half back towards it.
+# first, away from it, and the other half back towards it. A level with two
+# columns of logic sets split_columns, and the cut is then made at the
+# middle of the die, so that the chain crosses between the columns only at
+# its ends.
 proc loop_order {flops start} {
     if {[llength $flops] < 2} {
         return $flops
@@ -67,6 +70,19 @@ proc loop_order {flops start} {
     set keyed [lmap inst $flops {list [lindex [center $inst] $across] [lindex [center $inst] $along] $inst}]
     set keyed [lsort -integer -index 0 $keyed]
     set half [expr {[llength $keyed] / 2}]
+    if {[info exists ::split_columns] && $across == 0} {
+        set die [[ord::get_db_block] getDieArea]
+        set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+        set west 0
+        foreach item $keyed {
+            if {[lindex $item 0] < $middle} {
+                incr west
+            }
+        }
+        if {$west > 0 && $west < [llength $keyed]} {
+            set half $west
+        }
+    }
     set near [lrange $keyed 0 [expr {$half - 1}]]
     set far [lrange $keyed $half end]
     if {abs([lindex $start $across] - [lindex $near end 0]) > abs([lindex $start $across] - [lindex $far 0 0])} {

@@ -4,3 +4,6 @@ set scan_chains {clk 8 ring_clk 9}
 
 # first stages of gsd_sync and gsd_reset_sync instances, kept off chain ends
 set synchronizer_first_stages {*_sync?first* u_core_reset?stage?0?* u_ring_reset?stage?0?*}
+
+# the chain is cut between the west and east columns
+set split_columns 1
