@@ -71,13 +71,14 @@ early-top: $(SYN_DIR)/gsd_top/gsd_top.v
 	signoff run signoff/gsd_top.toml --early $< --out $(SIGNOFF_OUT)/gsd_top.early
 
 # sign-off, whole runs
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 # The top's run reads the partition's report, so the partition runs first.
 .PHONY: signoff signoff-partition signoff-top own-checks
 signoff-partition: gds-partition views-partition
-	signoff run signoff/gsd_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_partition.full
+	signoff run signoff/gsd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_partition.full
 
 signoff-top: gds-top signoff-partition
-	signoff run signoff/gsd_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_top.full
+	signoff run signoff/gsd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_top.full
 
 # the project's own checks of what sign-off does not measure, each seen to fail on a bad input
 own-checks: gds-partition gds-top
