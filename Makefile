@@ -117,12 +117,21 @@ picture: $(PNR_DIR)/gsd_partition/10_final.png
 
 # continuous integration
 # The two function runs share the machine's cores.
-CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition test-check-floorplan \
-	equiv-partition-placed early
+CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
+	equiv-partition-placed-ci early
 
-.PHONY: ci function-both
+.PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
 function-both:
 	$(MAKE) -j2 function SIGNOFF_CORES=7
+
+# Each stage stops on a constraint that matches nothing, an unconstrained
+# end point, an illegal macro or an unconnected supply pin.
+place-partition-strict:
+	$(MAKE) place-partition LAYOUT_STRICT=1
+
+# the last netlist of the CI flow against the RTL
+equiv-partition-placed-ci:
+	$(MAKE) equiv-partition-placed PLACED_STAGE=6_detail_place
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
