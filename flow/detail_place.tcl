@@ -6,7 +6,7 @@ load_stage 5_scan_stitch
 buffer_ports
 
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length {*}$repair_options
 detailed_placement
 improve_placement
 check_placement

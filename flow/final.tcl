@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {

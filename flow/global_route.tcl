@@ -29,10 +29,10 @@ estimate_parasitics -global_routing
 # the long nets across the top's channels more again once routed, so slew and
 # load are repaired with a fifth in hand, also after the timing repair, whose
 # new drivers can meet such a net.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
 repair_timing -setup
 repair_hold 0.1
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $congestion

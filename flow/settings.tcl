@@ -103,6 +103,7 @@ set signal_layers Metal1-Metal5
 # from a file of the tool's, named by LAYOUT_OPTIONS.
 set placement_options {}
 set tree_options {}
+set repair_options {}
 set options_file [setting LAYOUT_OPTIONS ""]
 if {$options_file ne ""} {
     source $options_file
