@@ -13,3 +13,7 @@ set tree_options {-latency_as_skew -max_skew 0.15}
 proc tool_timing_setup {} {
     set_extraction_rules_file [file join $::platform rcx_patterns.rules]
 }
+
+# test_mode is held by case analysis in layout, and repair still buffers the
+# nets of such ports
+set repair_options {-case_ports}
