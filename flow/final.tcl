@@ -29,10 +29,14 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            dict set touched [$net getName] 1
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
         }
+        # nets of new buffers have no wire yet and are routed as well
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched [$net getName] 1
     }
 }
 global_route -end_incremental
