@@ -73,7 +73,7 @@ foreach level $levels {
     set lefs [list [file join $kit sg13g2_tech.lef] [file join $kit sg13g2_stdcell.lef] \
         [file join $sram_dir lef $sram.lef]]
     if {$level eq "gsd_top"} {
-        lappend lefs [file join $pnr gsd_partition gsd_partition.lef]
+        lappend lefs [file join build gsd_partition views gsd_partition.lef]
     }
     set def [file join $pnr $level $stage.def]
     foreach view [concat $lefs [list $def]] {
