@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one build of both levels from the commit named. Setup slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns uncertainty, hold slack at the fast corner, both from the flow's own timing on estimated (placement) or extracted (routed) parasitics. Overflow is the global router's final count of tracks over capacity. DRC is the detailed router's violation count. Area is standard-cell area without fill.
+Each row is one build of both levels from the commit named. From run 4 on, slack is sign-off's on extracted parasitics. Setup slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns uncertainty, hold slack at the fast corner, both from the flow's own timing on estimated (placement) or extracted (routed) parasitics. Overflow is the global router's final count of tracks over capacity. DRC is the detailed router's violation count. Area is standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,74 @@ Each row is one build of both levels from the commit named. Setup slack is at th
      - 0
      - 180,731
      - r03_core_from_netlist
+   * - 4
+     - 79dc81d
+     - partition
+     - sign-off (OPEN, mutants)
+     - +1.38
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 181,137
+     - r04_first_signoff
+   * - 4
+     - 79dc81d
+     - top
+     - sign-off (OPEN, levels)
+     - +2.03
+     - 0
+     - +0.064
+     - 542
+     - 0
+     - 195,366
+     - r04_first_signoff
+   * - 5
+     - e657ad0
+     - partition
+     - timing and layout groups
+     - +1.38
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 181,137
+     - r05_overflow
+   * - 5
+     - e657ad0
+     - top
+     - timing and layout groups
+     - +1.58
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 196,558
+     - r05_overflow
+   * - 6
+     - 06f710a
+     - partition
+     - sign-off (PASS), clean build
+     - +1.70
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 182,697
+     - r06_signoff_pass
+   * - 6
+     - 06f710a
+     - top
+     - sign-off (PASS), clean build
+     - +1.78
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 196,206
+     - r06_signoff_pass
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 61ded51. The last change before the freeze came from a testbench failure (the ring node's reserved slot, finding V1 of the review table). No RTL file has changed since. A later RTL change needs a reason from a report, a review finding or a failing test.
