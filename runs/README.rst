@@ -149,6 +149,28 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 196,206
      - r06_signoff_pass
+   * - 7
+     - 38fcfce
+     - partition
+     - sign-off (PASS), clean build, record compared
+     - +1.70
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 182,697
+     - r06_signoff_pass
+   * - 7
+     - 38fcfce
+     - top
+     - sign-off (PASS), clean build, record compared
+     - +1.78
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 196,206
+     - r06_signoff_pass
 
 RTL freeze
 ----------

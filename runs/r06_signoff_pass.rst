@@ -1,5 +1,5 @@
-Run 6: both levels signed off from a clean checkout
-===================================================
+Runs 6 and 7: both levels signed off from a clean checkout
+=========================================================
 
 A clean checkout of commit 06f710a was built with ``make signoff`` (sign-off with ``--record``, 12 cores) and gave SIGNOFF PASS at both levels in 21 minutes:
 
@@ -32,3 +32,12 @@ SRAM-input delay cells, share               1.79%           none
 ==========================================  ==============  ==============
 
 The partition's mutant figure is one mutant above its bar. The survivors are listed in the README.
+
+Run 7 repeated ``make signoff`` without ``--record`` on a clean checkout of commit 38fcfce, which holds the record of run 6 and the corrected scan shift. It took 21 minutes and gave the same figures:
+
+::
+
+  SIGNOFF PASS gsd_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+  SIGNOFF PASS gsd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compared every figure with runs/signoff.csv and passed, and every check of the project's own passed in the same make run.

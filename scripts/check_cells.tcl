@@ -1,7 +1,5 @@
 #!/usr/bin/env tclsh
 # usage: tclsh scripts/check_cells.tcl ALLOWED_LIST NETLIST.v [NETLIST.v ..]
-# Fails on any instance whose master is not in the allowed cell list, not the
-# SRAM macro, not the hardened partition and not a module of the netlists given.
 
 set macros {RM_IHPSG13_2P_1024x32_c2_bm_bist gsd_partition}
 set declarations {

@@ -1,7 +1,5 @@
 #!/usr/bin/env tclsh
 # usage: tclsh flow/kit/make_kit.tcl [OUTPUT_FOLDER]
-# Builds the restricted cell views from the installed kit by removing the
-# cells of removed_cells.txt. Nothing else in the views changes.
 
 if {![info exists env(PDK_ROOT)]} {
     puts stderr "make_kit: PDK_ROOT is not set"

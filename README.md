@@ -6,7 +6,7 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 The picture (made by `make picture` from the final layout) shows the routed partition: the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) face the logic band, the ingress pins are on the west edge and the egress pins on the east edge.
 
-Both levels are signed off: a clean checkout of commit 06f710a built with `make signoff` gave SIGNOFF PASS at gsd_partition and at gsd_top, and every check of the project's own passed on that build once the top's scan shift read the partition's abstract from the right folder (commit 38fcfce; run 6 in [runs](runs/README.rst)). The RTL is frozen at commit 61ded51. The figures below are from that run unless a row says otherwise.
+Both levels are signed off. A clean checkout of commit 38fcfce built with `make signoff` gave SIGNOFF PASS at gsd_partition (29 checks) and at gsd_top (31 checks), with the figure record compared, and every check of the project's own passed (run 7 in [runs](runs/README.rst)). The RTL is frozen at commit 61ded51. The figures below are from that run unless a row says otherwise.
 
 ## Targets and results
 
