@@ -31,12 +31,16 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # test controls
-if {$mode ne "flow"} {
-    set test_value [dict get {func 0 shift 1} $mode]
-    # scan_en is static within a mode: low in func, high in shift
-    set_case_analysis $test_value [get_ports scan_en]
-    # test_mode opens every clock gate and bypasses the reset synchronizers in shift, and is low in func
-    set_case_analysis $test_value [get_ports test_mode]
+# test_mode is low in func and high in shift, where it opens every clock gate
+# and bypasses the reset synchronizers.
+# scan_en is low in func. In shift it falls before each capture edge and
+# rises after it, so it is timed there as a test input at the shift clock.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
 }
 # test_mode is static in both modes, so layout holds it at its functional value
 # and spends no repair on its nets
@@ -133,9 +137,9 @@ set_false_path -hold -from [get_clocks clk] -to $response_words
 
 # layout only: scan enable at the shift clock
 # scan_en is held at 0 in func, so it starts no functional path. It switches
-# only in shift, whose clock is four times the functional period, so layout
-# gives its paths four functional cycles. Sign-off reads func and shift, where
-# this does not apply.
+# only in test, whose clock is four times the functional period, so layout
+# gives its paths four functional cycles. Sign-off's shift mode times the
+# same paths at the shift clock itself, setup and hold.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks clk]
