@@ -86,6 +86,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) flat-timing hold-buffers layout-targets test-own-checks
 	$(MAKE) scan-shift xcheck
 	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan
+	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed
 	$(MAKE) equiv test-equiv-altered
 
 signoff: signoff-top

@@ -436,8 +436,15 @@ proc check {} {
         set found [$tech findLayer $layer]
         expr {$found ne "NULL" && [$found getRoutingLevel] > $top_level ? $layer : [continue]}
     }]
-    verdict "wire layers" [expr {[llength $high_wires] == 0}] \
-        "signal wires on [lsort [dict keys $routed_layers]], nothing above $top_layer"
+    # Placed stages have no signal wires, so the item is only judged once routed.
+    if {[dict size $routed_layers] > 0} {
+        verdict "wire layers" [expr {[llength $high_wires] == 0}] \
+            "signal wires on [lsort [dict keys $routed_layers]], nothing above $top_layer"
+    } elseif {[regexp {route|final} $::stage]} {
+        verdict "wire layers" 0 "no signal wires at the routed stage $::stage"
+    } else {
+        puts "not checked  wire layers: no signal wires at stage $::stage"
+    }
 }
 
 if {[catch check message]} {
