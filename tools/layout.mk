@@ -76,9 +76,12 @@ $(PNR_DIR)/$(1)/%.png: $(PNR_DIR)/$(1)/%.odb $(call content,flow/picture.tcl)
 	DESIGN=$(1) STAGE=$$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl \
 		> $(PNR_DIR)/$(1)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/picture.log; exit 1; }
 
-.PHONY: check-floorplan-$(1)
+.PHONY: check-floorplan-$(1) check-floorplan-routed-$(1)
 check-floorplan-$(1): $(PNR_DIR)/$(1)/6_detail_place.odb $(call content,scripts/check_floorplan.tcl)
 	DESIGN=$(1) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-routed-$(1): $(PNR_DIR)/$(1)/10_final.odb $(call content,scripts/check_floorplan.tcl)
+	DESIGN=$(1) STAGE=10_final $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 endef
 
 $(eval $(call layout_rules,gsd_partition,partition,,,))
@@ -109,6 +112,10 @@ global-place-partition: $(PNR_DIR)/gsd_partition/4_global_place.odb
 
 test-check-floorplan: $(PNR_DIR)/gsd_partition/6_detail_place.odb
 	tests/cases/check_floorplan_moved_pin.sh
+
+.PHONY: test-check-floorplan-routed
+test-check-floorplan-routed: $(PNR_DIR)/gsd_partition/10_final.odb
+	tests/cases/check_floorplan_high_wire.sh
 
 # abstract and timing views of the finished top, for the chip
 TOP_VIEWS = build/gsd_top/views
