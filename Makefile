@@ -88,9 +88,39 @@ own-checks: gds-partition gds-top
 	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan
 	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed
 	$(MAKE) equiv test-equiv-altered
+	$(MAKE) scan-enable-timing test-scan-enable-timing
 
 signoff: signoff-top
 	$(MAKE) own-checks
+
+# scan enable in shift
+# Each level is read with sign-off's netlist and parasitics; the top is read
+# flat, with the partition netlist under each copy.
+SCAN_TIMING_DIR := $(CHECK_DIR)/scan_enable
+scan_enable_run = mkdir -p $(SCAN_TIMING_DIR) && \
+	SCAN_DESIGN=$(1) SIGNOFF_CORNER=$(FLAT_CORNER_$(2)) SCAN_LIBS="$(FLAT_LIBS_$(2))" \
+	SCAN_NETLISTS="$(call flat_netlist,gsd_partition) $(if $(filter gsd_top,$(1)),$(call flat_netlist,gsd_top))" \
+	SCAN_SPEF=$(call flat_spef,$(1),$(2)) SCAN_PARTITION_SPEF=$(call flat_spef,gsd_partition,$(2)) \
+	SCAN_SDC=$(or $(3),constraints/$(1).sdc) SCAN_REPORT=$(SCAN_TIMING_DIR)/$(1)_$(2)$(4).rpt \
+	$(STA) -no_init -exit scripts/scan_enable_timing.tcl
+
+SCAN_TIMING_RUNS := gsd_partition-slow gsd_partition-fast gsd_top-slow gsd_top-fast
+.PHONY: scan-enable-timing test-scan-enable-timing $(addprefix scan-enable-timing-,$(SCAN_TIMING_RUNS))
+scan-enable-timing: $(addprefix scan-enable-timing-,$(SCAN_TIMING_RUNS))
+
+$(addprefix scan-enable-timing-,$(SCAN_TIMING_RUNS)): scan-enable-timing-%: $(FLAT_INPUTS) \
+		$(call flat_spef,gsd_partition,slow) $(call flat_spef,gsd_top,slow) \
+		$(call flat_spef,gsd_partition,fast) $(call flat_spef,gsd_top,fast)
+	@$(call scan_enable_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $(SCAN_TIMING_DIR)/$*.log 2>&1; status=$$?; \
+		grep -h '^scan_enable_timing' $(SCAN_TIMING_DIR)/$*.log || tail -20 $(SCAN_TIMING_DIR)/$*.log; exit $$status
+
+# the check must reject a scan enable that arrives too late and one held constant
+test-scan-enable-timing: $(FLAT_INPUTS) $(call flat_spef,gsd_partition,slow) $(call flat_spef,gsd_partition,fast)
+	@mkdir -p $(CASE_DIR) $(SCAN_TIMING_DIR)
+	@sed -e 's/set budget \[expr {0.6 \* $$period}\]/set budget [expr {0.999 * $$period}]/' constraints/gsd_partition.sdc > $(CASE_DIR)/late_scan_enable.sdc
+	@sed -e 's/set_case_analysis 1 \[get_ports test_mode\]/&; set_case_analysis 1 [get_ports scan_en]/' constraints/gsd_partition.sdc > $(CASE_DIR)/held_scan_enable.sdc
+	@$(call expect_failure,$(call scan_enable_run,gsd_partition,slow,$(CASE_DIR)/late_scan_enable.sdc,_case),scan_enable_late,setup -[0-9.]* ns.*FAIL)
+	@$(call expect_failure,$(call scan_enable_run,gsd_partition,fast,$(CASE_DIR)/held_scan_enable.sdc,_case),scan_enable_held,no timed max path starts at scan_en)
 
 # hand-off views
 HANDOFF := $(BUILD)/handoff
