@@ -95,8 +95,8 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[9]}]
 # two-flop reset synchronizer of its domain, and rst_n also the ring node's
 # synchronizer of the core reset; in shift both bypass their synchronizers
 # to the reset pins. Their delay is bounded by one clk period instead of a
-# port budget, and hold does not apply to an asynchronous input. The zero
-# input delays only give each port a launching clock.
+# port budget, and hold does not apply to an asynchronous input. Their input
+# delays only give each port a launching clock.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
