@@ -192,7 +192,23 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition core is sized from the synthesized netlist at 52% starting utilization, counting standard cells and macros over the core, at an aspect of two to one. Five SRAMs of 685.49 um by 385.37 um cover 1.321 mm2, and the netlist adds 0.117 mm2 of cells, half the plan's estimate of 0.25 mm2. The core is then 2.765 mm2, which is 4,899 sites by 311 rows (2351.52 um by 1175.58 um). Three SRAMs sit in a south row against the core edge, mirrored so that their pins face north, and two in a north row with their pins facing south, 5.2 um apart. Each has a 20 um halo toward the band and 10 um at its sides, which leaves a logic band of 1175.58 - 2 x 385.37 - 2 x 20 = 364.84 um. The medium and low pedestal memories and the status memory, which the egress reads, are in the south row, and the two variance memories in the north row. The lanes sit in the middle of the band, the input registers at the west end and the egress registers at the east end. The partition's 204 west pins and 86 east pins lie within the band's height.
+The partition core is sized from the synthesized netlist at 52% starting utilization, counting standard cells and macros over the core, at an aspect of two to one. Five SRAMs of 685.49 um by 385.37 um cover 1.321 mm2, and the netlist adds 0.117 mm2 of cells, half the plan's estimate of 0.25 mm2. The core is then 2.765 mm2, which is 4,899 sites by 311 rows (2351.52 um by 1175.58 um). Three SRAMs sit in a south row against the core edge, mirrored so that their pins face north, and two in a north row with their pins facing south, 5.23 um apart at a pitch of 1,439 sites (690.72 um). Both rows are centred on the core, so the south row (2,067.36 um) leaves 142.08 um at each end and the north row (1,376.64 um) leaves 487.2 um at its west end and 487.68 um at its east end. Each has a 20 um halo toward the band and 10 um at its sides, which leaves a logic band of 1175.58 - 2 x 385.37 - 2 x 20 = 364.84 um. The medium and low pedestal memories and the status memory, which the egress reads, are in the south row, and the two variance memories in the north row. The lanes sit in the middle of the band, the input registers at the west end and the egress registers at the east end. The partition's 204 west pins and 86 east pins lie within the band's height.
+
+No data-flow reason places the south row against the east edge. The shared read address and the write-back registers sit with the lanes in the middle of the band, and only the egress reads of the pedestal and status words, at the east end, lean east. Both rows are therefore placed by one rule, centred on the core. Run 8 compared this with the first layouts' placement (south row against the east edge, north row centred over it) at global route, on the same netlist and settings:
+
+==============================  ======================  =================
+figure at global route (run 8)  south row at east edge  both rows centred
+==============================  ======================  =================
+placed wire (HPWL)              726,820 um              695,902 um
+routed wire                     987,477 um              977,729 um
+nets to SRAM pins, mean         45.8 um                 44.9 um
+longest net to an SRAM pin      1,335.8 um              1,095.1 um
+setup slack at slow             +1.684 ns               +1.762 ns
+hold slack at fast              +0.100 ns               +0.098 ns
+overflow after the first pass   443 tracks              258 tracks
+final overflow                  0                       0
+standard cells                  8,338                   8,247
+==============================  ======================  =================
 
 The grid uses only Metal5 and TopMetal1 above the Metal1 rails. TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um from an offset of 18.9 um, run north to south and reach the rails through via stacks. Metal5 straps, 3 um wide at a pitch of 30 um, run east to west over the SRAMs, cross their Metal4 supply pins and join the TopMetal1 straps. The partition's supply pins are its TopMetal1 straps. Signals route on Metal1 to Metal5.
 
