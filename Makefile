@@ -123,28 +123,162 @@ test-scan-enable-timing: $(FLAT_INPUTS) $(call flat_spef,gsd_partition,slow) $(c
 	@$(call expect_failure,$(call scan_enable_run,gsd_partition,fast,$(CASE_DIR)/held_scan_enable.sdc,_case),scan_enable_held,no timed max path starts at scan_en)
 
 # hand-off views
+# The SDC files come from handoff-sdc into $(HANDOFF)/sdc, so that folder is
+# left alone here and the listing fails on any file in it that is not a view.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: gds-partition gds-top views-partition views-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/setup
-	cp build/gsd_top/final/final.gds $(HANDOFF)/gds/gsd_top.gds
-	cp build/gsd_partition/final/final.gds $(HANDOFF)/gds/gsd_partition.gds
-	cp build/gsd_top/views/gsd_top.lef build/gsd_partition/views/gsd_partition.lef $(HANDOFF)/lef/
-	cp build/gsd_top/views/*.lib build/gsd_partition/views/*.lib $(HANDOFF)/lib/
-	cp build/gsd_top/final/final.v $(HANDOFF)/netlist/gsd_top.v
-	cp build/gsd_partition/final/final.v $(HANDOFF)/netlist/gsd_partition.v
-	cp build/gsd_top/final/final.spef $(HANDOFF)/spef/gsd_top.spef
-	cp build/gsd_partition/final/final.spef $(HANDOFF)/spef/gsd_partition.spef
-	cp constraints/gsd_top.sdc constraints/gsd_partition.sdc $(HANDOFF)/sdc/
-	cp flow/kit/make_kit.tcl flow/kit/removed_cells.txt $(HANDOFF)/setup/
-	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/*.v
-	ls -R $(HANDOFF)
+HANDOFF_SOURCE ?= build
+HANDOFF_FOLDERS = gds lef lib netlist spef setup
 
-# README picture, committed and made here
+# The hand-off parasitics are extracted from the final DEF in OpenROAD with
+# the kit's rules, as sign-off extracts them, and then written once for each
+# corner. The router's own extraction gives these nets about a quarter of the
+# resistance.
+HANDOFF_SPEF_WORK := $(BUILD)/handoff_spef
+HANDOFF_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff_spef_files = $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_SPEF_WORK)/$(1)_$(corner).spef)
+
+define handoff_spef_rules
+$(call handoff_spef_files,$(1)) &: $(HANDOFF_SOURCE)/$(1)/final/final.def $(call content,scripts/extract_spef.tcl scripts/spef_corners.py)
+	@mkdir -p $(HANDOFF_SPEF_WORK)
+	DESIGN=$(1) LAYOUT=$(HANDOFF_SOURCE)/$(1)/final/final.def SPEF=$(HANDOFF_SPEF_WORK)/$(1).spef \
+		$(OPENROAD) -exit -no_init scripts/extract_spef.tcl > $(HANDOFF_SPEF_WORK)/$(1).log 2>&1 || \
+		{ tail -20 $(HANDOFF_SPEF_WORK)/$(1).log; exit 1; }
+	python3 scripts/spef_corners.py $(HANDOFF_SPEF_WORK)/$(1).spef $(HANDOFF_SPEF_WORK)/$(1)
+endef
+$(eval $(call handoff_spef_rules,gsd_partition))
+$(eval $(call handoff_spef_rules,gsd_top))
+
+.PHONY: handoff test-check-lef-antenna test-handoff-manifest
+handoff: gds-partition gds-top views-partition views-top handoff-sdc \
+		$(call handoff_spef_files,gsd_partition) $(call handoff_spef_files,gsd_top)
+	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS) MANIFEST.rst)
+	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS))
+	cp $(HANDOFF_SOURCE)/gsd_top/final/final.gds $(HANDOFF)/gds/gsd_top.gds
+	cp $(HANDOFF_SOURCE)/gsd_partition/final/final.gds $(HANDOFF)/gds/gsd_partition.gds
+	cp $(HANDOFF_SOURCE)/gsd_top/views/gsd_top.lef $(HANDOFF_SOURCE)/gsd_partition/views/gsd_partition.lef $(HANDOFF)/lef/
+	cp $(foreach level,gsd_top gsd_partition,$(foreach corner,slow typ fast,$(HANDOFF_SOURCE)/$(level)/views/$(level)_$(corner).lib)) $(HANDOFF)/lib/
+	cp $(HANDOFF_SOURCE)/gsd_top/final/final.v $(HANDOFF)/netlist/gsd_top.v
+	cp $(HANDOFF_SOURCE)/gsd_partition/final/final.v $(HANDOFF)/netlist/gsd_partition.v
+	cp $(call handoff_spef_files,gsd_top) $(call handoff_spef_files,gsd_partition) $(HANDOFF)/spef/
+	cp flow/kit/make_kit.tcl flow/kit/removed_cells.txt $(HANDOFF)/setup/
+	python3 scripts/check_lef_antenna.py $(HANDOFF)/lef/gsd_partition.lef $(HANDOFF)/lef/gsd_top.lef
+# each level alone, so that the top's four partition copies count as macros
+	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/gsd_partition.v
+	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/gsd_top.v
+	python3 scripts/handoff_manifest.py $(HANDOFF)
+
+# the antenna check must reject an input without gate area and an output without diffusion area
+test-check-lef-antenna:
+	@mkdir -p $(BUILD)/tests
+	@if python3 scripts/check_lef_antenna.py tests/cases/antenna_missing.lef > $(BUILD)/tests/antenna_missing.log; then \
+		echo "antenna check passed pins without areas"; exit 1; fi
+	grep -q 'input pin in_valid has no ANTENNAGATEAREA' $(BUILD)/tests/antenna_missing.log
+	grep -q 'output pin out_data\[1\] has no ANTENNADIFFAREA' $(BUILD)/tests/antenna_missing.log
+	grep 'FAIL .*2 missing areas on 4 signal pins' $(BUILD)/tests/antenna_missing.log
+
+test-handoff-manifest:
+	tests/cases/handoff_stray_sdc.sh
+
+# hand-off constraints
+# Each level and mode gets one SDC file that reads without the project's
+# helper or mode variable. The generator measures the clock latency of the
+# final layout in one session at each corner, as sign-off does.
+# HANDOFF_SDC_SOURCE names another folder that holds the layouts, views, kit
+# and sign-off runs in the layout of build/. HANDOFF_SDC_PARASITICS=signoff
+# makes the read check take sign-off's netlist and parasitics instead of the
+# hand-off ones.
+HANDOFF_SDC_SOURCE ?= build
+HANDOFF_SDC_WORK ?= $(BUILD)/handoff_sdc
+HANDOFF_SDC_PARASITICS ?= final
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_SDC_LEVELS := gsd_partition gsd_top
+HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
+HANDOFF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HANDOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_SRAM_CORNER_slow := slow_1p08V_125C
+HANDOFF_SRAM_CORNER_fast := fast_1p32V_m55C
+STA ?= sta
+
+handoff_lefs = $(HANDOFF_SDC_SOURCE)/kit/sg13g2_tech.lef $(HANDOFF_SDC_SOURCE)/kit/sg13g2_stdcell.lef \
+	$(HANDOFF_SRAM)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition/views/gsd_partition.lef)
+handoff_libs = $(HANDOFF_SDC_SOURCE)/kit/sg13g2_stdcell_$(HANDOFF_CORNER_$(2)).lib \
+	$(HANDOFF_SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_$(HANDOFF_SRAM_CORNER_$(2)).lib \
+	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition/views/gsd_partition_$(2).lib)
+handoff_final = $(HANDOFF_SDC_SOURCE)/$(1)/final/final.$(2)
+# the final layout stage writes final.def, .spef and .v beside its database
+handoff_built = $(if $(filter build,$(HANDOFF_SDC_SOURCE)),$(KIT_DIR)/allowed_cells.txt $(PNR_DIR)/$(1)/10_final.odb)
+handoff_signoff = $(HANDOFF_SDC_SOURCE)/signoff-runs/$(1).full
+
+handoff_measure = STEP=measure LEVEL=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) SDC=constraints/$(1).sdc \
+	SIGNOFF_HELPER=$(HANDOFF_SDC_HELPER) LEFS="$(call handoff_lefs,$(1))" LIBS="$(call handoff_libs,$(1),$(3))" \
+	DEF=$(call handoff_final,$(1),def) SPEF=$(HANDOFF_SPEF_WORK)/$(1)_$(HANDOFF_CORNER_$(3)).spef WORK=$(HANDOFF_SDC_WORK) \
+	RECORD=$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).record \
+	$(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).log 2>&1 || \
+	{ tail -20 $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).log; exit 1; }; \
+	grep -h '^$(1) $(2) ' $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).log
+
+define handoff_sdc_rules
+$(HANDOFF)/sdc/$(1)_$(2).sdc: $(call content,scripts/handoff_sdc.tcl constraints/$(1).sdc) $(HANDOFF_SDC_HELPER) \
+		$(call handoff_lefs,$(1)) $(call handoff_libs,$(1),slow) $(call handoff_libs,$(1),fast) \
+		$(call handoff_built,$(1)) $(call handoff_final,$(1),def) $(call handoff_spef_files,$(1))
+	@mkdir -p $(HANDOFF_SDC_WORK) $$(@D)
+	@$$(call handoff_measure,$(1),$(2),slow)
+	@$$(call handoff_measure,$(1),$(2),fast)
+	STEP=write SLOW_RECORD=$(HANDOFF_SDC_WORK)/$(1)_$(2)_slow.record FAST_RECORD=$(HANDOFF_SDC_WORK)/$(1)_$(2)_fast.record \
+		OUT=$$@ tclsh scripts/handoff_sdc.tcl
+endef
+$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
+# read check: one session for each file and corner, on the final netlist and
+# the hand-off parasitics of its level
+handoff_netlist = $(if $(filter signoff,$(HANDOFF_SDC_PARASITICS)),$(call handoff_signoff,$(1))/layout/final.v,$(call handoff_final,$(1),v))
+handoff_spef = $(if $(filter signoff,$(HANDOFF_SDC_PARASITICS)),$(call handoff_signoff,$(1))/parasitics/$(HANDOFF_CORNER_$(2)).spef,$(HANDOFF_SPEF_WORK)/$(1)_$(HANDOFF_CORNER_$(2)).spef)
+handoff_check = LEVEL=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) SDC=$(4) LIBS="$(call handoff_libs,$(1),$(3))" \
+	NETLIST=$(call handoff_netlist,$(1)) SPEF=$(call handoff_spef,$(1),$(3)) \
+	SIGNOFF_REPORT=$(or $(6),$(call handoff_signoff,$(1))/report.json) REPORT=$(HANDOFF_SDC_WORK)/check_$(1)_$(2)_$(3)$(5).rpt \
+	$(STA) -no_init -exit scripts/check_handoff_sdc.tcl
+handoff_check_log = $(HANDOFF_SDC_WORK)/check_$(1)_$(2)_$(3)_$(HANDOFF_SDC_PARASITICS).log
+handoff_check_run = $(call handoff_check,$(1),$(2),$(3),$(HANDOFF)/sdc/$(1)_$(2).sdc,_$(HANDOFF_SDC_PARASITICS)) \
+		> $(call handoff_check_log,$(1),$(2),$(3)) 2>&1 || status=1; \
+	grep -h '^handoff_sdc\|^  ' $(call handoff_check_log,$(1),$(2),$(3)) || tail -20 $(call handoff_check_log,$(1),$(2),$(3));
+
+.PHONY: handoff-sdc check-handoff-sdc test-check-handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+check-handoff-sdc: $(HANDOFF_SDC_FILES)
+	@mkdir -p $(HANDOFF_SDC_WORK)
+	@status=0; \
+	$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,slow fast,\
+		$(call handoff_check_run,$(level),$(mode),$(corner))))) \
+	exit $$status
+
+# The read check must reject a misspelled port, outputs without delays, the
+# project SDC itself and a sign-off report without the figure.
+HANDOFF_SDC_CASES := $(HANDOFF_SDC_WORK)/cases
+handoff_expect_failure = if $(1) > $(HANDOFF_SDC_CASES)/$(2).log 2>&1; then \
+		cat $(HANDOFF_SDC_CASES)/$(2).log; echo "$(2): the check passed a bad input"; exit 1; fi; \
+	grep -q -- '$(3)' $(HANDOFF_SDC_CASES)/$(2).log || { cat $(HANDOFF_SDC_CASES)/$(2).log; echo "$(2): no line '$(3)'"; exit 1; }; \
+	echo "$(2): rejected, $$(grep -m1 -- '$(3)' $(HANDOFF_SDC_CASES)/$(2).log)"
+
+test-check-handoff-sdc: $(HANDOFF)/sdc/gsd_partition_func.sdc
+	@mkdir -p $(HANDOFF_SDC_CASES)
+	@cat $< tests/cases/handoff_sdc_misspelled_port.sdc > $(HANDOFF_SDC_CASES)/misspelled_port.sdc
+	@awk '/^set_output_delay/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $< > $(HANDOFF_SDC_CASES)/no_output_delay.sdc
+	@$(call handoff_expect_failure,$(call handoff_check,gsd_partition,func,slow,$(HANDOFF_SDC_CASES)/misspelled_port.sdc,_case),misspelled_port,port .in_dta\[0\]. not found)
+	@$(call handoff_expect_failure,$(call handoff_check,gsd_partition,func,fast,$(HANDOFF_SDC_CASES)/no_output_delay.sdc,_case),no_output_delay,unconstrained [1-9][0-9]*: FAIL)
+	@$(call handoff_expect_failure,$(call handoff_check,gsd_partition,func,slow,constraints/gsd_partition.sdc,_case),project_sdc,if is not a standard SDC command)
+	@$(call handoff_expect_failure,$(call handoff_check,gsd_partition,func,slow,$<,_case,tests/cases/handoff_sdc_no_figures.json),no_figure,has no figure setup_slack_func_slow_1p08V_125C_ns)
+
+# README pictures, committed and made here
+PICTURES ?= doc
+
 .PHONY: picture
-picture: $(PNR_DIR)/gsd_partition/10_final.png
-	convert $< -resize 900x -strip -colors 64 doc/partition_layout.png
+picture: $(PNR_DIR)/gsd_partition/10_final.png $(PNR_DIR)/gsd_top/10_final.png
+	convert $(PNR_DIR)/gsd_partition/10_final.png -resize 900x900 -strip -colors 64 $(PICTURES)/partition_layout.png
+	convert $(PNR_DIR)/gsd_top/10_final.png -resize 900x900 -strip -colors 64 $(PICTURES)/top_layout.png
 
 # continuous integration
 # The two function runs share the machine's cores.
