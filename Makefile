@@ -283,7 +283,7 @@ picture: $(PNR_DIR)/gsd_partition/10_final.png $(PNR_DIR)/gsd_top/10_final.png
 # continuous integration
 # The two function runs share the machine's cores.
 CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
-	equiv-partition-placed-ci early
+	equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest
 
 .PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
 function-both:
@@ -309,4 +309,5 @@ help:
 	@echo "make function    bench and mutants of both levels"
 	@echo "make early       constraint checks before routing"
 	@echo "make signoff     every level to GDS, whole sign-off of both levels and the project's own checks"
-	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC and the set-up script in build/handoff"
+	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC and the set-up script in build/handoff, with their listing"
+	@echo "make check-handoff-sdc  the hand-off SDC files read against the hand-off views, beside sign-off's slack"
