@@ -199,7 +199,7 @@ Edges after a reset pin changes are counted from the first rising edge of the do
 Core reset (rst_n low), from three clk edges after rst_n falls until three edges after it rises:
 
 * every clk register but the SRAM pin and holding registers returns to its reset value: registers of the table above, frame counts, bad counts, sequencer state, lane pipelines and dither generators;
-* the ingress ports drop beats and headers, and every egress valid is low. The egress data and header pins reach their reset values one edge later, from edge 4, because their port registers have no reset and copy the partition's output registers after the reset has cleared them;
+* the ingress ports drop beats and headers, and every egress valid is low. The egress data and header pins read zero one edge later, from edge 4, because their port registers have no reset and copy the partition's output registers after the reset has cleared them;
 * the SRAM contents are kept, and every word of the interrupted frame holds its old or its new value, because the write port's enable is taken from registers that the reset clears at a clock edge;
 * the ring node answers every request for this node with core in reset, from at most three ring_clk edges after rst_n falls, and lowers a pending request's level at once. A pending request is answered core in reset in its reserved slot. A write answered so may or may not have been performed, and a read has no effect. No request is performed after the reset ends.
 
