@@ -44,6 +44,12 @@ modes = ["func"]
 reason = "the ring reset pin is asynchronous and enters only the two-flop reset synchronizer of the ring domain"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so each reset pin reaches the reset pins of its domain's registers directly; the tester holds both resets high through shift and capture, and a pattern never changes them while a clock runs"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_bridge.acknowledge"]
 reason = "request and acknowledge levels of the four-phase handshake between ring_clk and clk, each through a two-flop synchronizer"
