@@ -151,18 +151,20 @@ clk       partitions and the core side       10 ns                   40 ns
 ring_clk  ring node and ring side of bridge  50 ns                   40 ns
 ========  =================================  ======================  =====================
 
-====== ==================== ================================
+====== ==================== ================================================
 mode   scan_en, test_mode   use
-====== ==================== ================================
+====== ==================== ================================================
 func   0, 0                 functional operation
-shift  1, 1                 scan shift at 25 MHz
-====== ==================== ================================
+shift  switching, 1         scan shift and capture at 25 MHz on both clocks
+====== ==================== ================================================
 
 Each reset is synchronized on both edges by two flip-flops of its own domain. A reset that asserted asynchronously would clear the pipeline registers at slightly different times just before an edge, and the SRAM pin registers could sample a mix of old and cleared bits and write a corrupt word (second plan review, case 1). With both edges synchronized, the reset net is launched by a register and timed for recovery and removal in both directions. At the edge where the reset takes effect the SRAM pin registers take a complete old value, and at the next edge they take the cleared pipeline's disabled write. The partition registers the top's synchronized reset once more at its west edge before distributing it. In test mode every reset synchronizer is bypassed, so that a shifting reset register cannot clear the chains.
 
 The minimum reset length is 200 ns for both resets. That covers four ring_clk periods (the ring side's synchronizer and one sampled edge to spare) and the core side's longest access of 15 clk cycles, so an access that a ring reset interrupts has finished before the ring node can take a new request.
 
 Every register is a scan flip-flop. Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains. The top threads chain i (0 to 7) through u_part0 to u_part3 and adds chain 8 of its own clk registers and chain 9 of its ring_clk registers. No chain mixes clocks, since the cell list has no lockup latch, and no chain ends on a synchronizer's first stage.
+
+In test, scan_en is high while a pattern shifts, falls after the last shift edge, stays low for one capture edge and rises again before the first unload edge. Both resets are held high throughout. scan_en is timed in shift mode as a test input of clk with 40% of the 40 ns period outside the top (16 ns after the clk edge at the mean arrival of the registers, and no earlier than that edge), and with the partition's port budget inside it. It reaches the SCE pin of every scan flip-flop through a buffer tree and must settle within one shift period, so the capture edge times the functional D paths at 40 ns. The window at the top's pins, counted from the clk edge at the clk pin, is given in the integration notes.
 
 SRAM use
 --------
