@@ -20,7 +20,7 @@ def expected_files():
             files[f"lib/{level}_{corner}.lib"] = f"make views-{short}"
         files[f"netlist/{level}.v"] = f"make gds-{short} (final stage)"
         for corner in SPEF_CORNERS:
-            files[f"spef/{level}_{corner}.spef"] = "scripts/spef_corners.py on the final stage's SPEF"
+            files[f"spef/{level}_{corner}.spef"] = "make handoff (scripts/extract_spef.tcl on the final DEF, then scripts/spef_corners.py)"
         for mode in MODES:
             files[f"sdc/{level}_{mode}.sdc"] = "make handoff-sdc"
     for name in ("make_kit.tcl", "removed_cells.txt"):
