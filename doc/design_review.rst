@@ -130,3 +130,28 @@ The testbench found one fault in the plan's ring protocol after the reviews. The
      - serious
      - A reserved slot is filled only when it carries the pending request's write bit and address. Any other slot of this node is answered busy.
      - bench runs reset_ring (both seeds fail on the earlier node)
+
+Findings at closure
+-------------------
+
+A reading of the first signed-off build found two gaps. Neither change eases a requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Both sign-off modes held scan_en by case analysis (0 in func, 1 in shift), so no sign-off mode timed the scan-enable network from its port to the SCE pins of the scan flops, nor the capture edge at the shift clock. Only the layout's own mode timed it, through a multicycle at the functional clock.
+     - serious
+     - In shift mode scan_en is timed as a test input, with 40% of the shift period outside the top and the partition's port budget inside it. test_mode stays at 1. Shift mode then times scan_en to every SCE pin and the functional D paths at 40 ns, setup at slow and hold at fast, at both levels and flat.
+     - sign-off slack in shift at both levels; the own scan-enable check, run 9: setup +12.131 ns and hold +0.300 ns to the partition's 1,700 SCE pins, +16.730 ns and +0.315 ns to the 8,446 of the flat top
+   * - S2
+     - The south SRAM row stood against the east core edge and the north row was centred over it, with no reason given. The longest net to an SRAM pin ran 1,335.8 um.
+     - minor
+     - Both rows are centred on the core, and the specification's floorplan section gives the reason and the numbers.
+     - run 8 at global route: 4.3% less placed wire, longest SRAM net 1,095.1 um, setup slack +1.762 ns against +1.684 ns

@@ -171,6 +171,50 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 196,206
      - r06_signoff_pass
+   * - 8
+     - d82c6e1
+     - partition
+     - global route, south row at east edge
+     - +1.684 (estimated)
+     - 0
+     - +0.100
+     - 0
+     - n/a
+     - 182,674
+     - r08_memory_rows
+   * - 8
+     - f025ffe
+     - partition
+     - global route, both rows centred
+     - +1.762 (estimated)
+     - 0
+     - +0.098
+     - 0
+     - n/a
+     - 181,340
+     - r08_memory_rows
+   * - 9
+     - e0a4fe8
+     - partition
+     - sign-off (PASS, release), clean build, record compared
+     - +1.90
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 181,344
+     - r09_release
+   * - 9
+     - e0a4fe8
+     - top
+     - sign-off (PASS, release), clean build, record compared
+     - +1.25
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 191,227
+     - r09_release
 
 RTL freeze
 ----------
