@@ -10,6 +10,21 @@ gds = "build/gsd_partition/final/final.gds"
 [platform]
 lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
 
+# Timing, power and the other Liberty readers take the standard cells from the
+# installed kit at all three corners, the revision that the layout, the
+# timing views and the hand-off use; the memory's Liberty is the kit's already.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gsd_partition.sdc"]
