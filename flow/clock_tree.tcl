@@ -23,7 +23,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
 # hold into the memories needs 0.1 ns beyond the estimate
 repair_hold 0.1
 detailed_placement

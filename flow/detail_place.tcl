@@ -5,6 +5,8 @@ load_stage 5_scan_stitch
 # every port that switches meets a buffer first
 buffer_ports
 
+source [file join $root flow buffer_trees.tcl]
+
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length {*}$repair_options
 detailed_placement

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 3_power_grid
 
-global_placement -timing_driven -density [setting PLACE_DENSITY 0.6] {*}$placement_options
+# Placement is timed but leaves the netlist alone. Buffers come from the
+# planned trees and from repair after it, not from repairs inside placement.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density [setting PLACE_DENSITY 0.6] {*}$placement_options
 estimate_parasitics -placement
 
 # Without a timing view of the partition the top's paths into it are

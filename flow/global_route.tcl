@@ -30,9 +30,32 @@ estimate_parasitics -global_routing
 # load are repaired with a fifth in hand, also after the timing repair, whose
 # new drivers can meet such a net.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
-repair_timing -setup
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_hold 0.1
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
+
+# Area and power are recovered where setup keeps this much slack, which lies
+# above release 1.0's worst setup slack at each level (1.85 ns in the
+# partition, 1.20 ns at the top). The port buffers are held, since every port
+# that switches keeps its buffer.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend port_buffers $inst
+        }
+    }
+}
+repair_timing -recover_power 100 -skip_pin_swap -skip_gate_cloning -setup_margin [dict get {partition 1.95 top 1.7} $level]
+foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+}
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $congestion

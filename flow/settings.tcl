@@ -152,9 +152,15 @@ proc save_stage {stage} {
     write_def [file join $::results $stage.def]
 }
 
+# In the partition the worst setup paths start at input ports, whose buffers
+# hold repair would make delay cells for the other branches of the same net.
+# There it keeps 1.95 ns of setup slack where it can, so that a delay cell
+# goes on the branch that needs it.
+set hold_setup_margin [dict get {partition 1.95 top 0} $level]
+
 proc repair_hold {margin} {
     unset_dont_use [get_lib_cells $::delay_cell]
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
     set_dont_use [get_lib_cells $::delay_cell]
 }
 

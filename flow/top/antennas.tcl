@@ -13,7 +13,11 @@ proc add_diode {net x y} {
     set diode [odb::dbInst_create [ord::get_db_block] $::diode_master partition_antenna_$::diodes]
     $diode setLocation $x [expr {$y / $::row_step * $::row_step}]
     $diode setPlacementStatus PLACED
+    # a planned tree's net is held against repair, not against its diodes
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     incr ::diodes
 }
 
