@@ -9,9 +9,12 @@ set placement_options {-virtual_cts}
 # is how the memories get their early clock, and then removes it.
 set tree_options {-latency_as_skew -max_skew 0.15}
 
-# estimates follow the extraction rules
+# Estimates follow the extraction rules. Repair keeps the netlist's logic and
+# inverters, because the buffer trees are planned for the nets as synthesis
+# wrote them.
 proc tool_timing_setup {} {
     set_extraction_rules_file [file join $::platform rcx_patterns.rules]
+    set_opt_config -keep_logic 1
 }
 
 # test_mode is held by case analysis in layout, and repair still buffers the
