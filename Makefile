@@ -89,6 +89,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
+	$(MAKE) buffer-trees test-buffer-trees
 
 signoff: signoff-top
 	$(MAKE) own-checks
@@ -280,10 +281,51 @@ picture: $(PNR_DIR)/gsd_partition/10_final.png $(PNR_DIR)/gsd_top/10_final.png
 	convert $(PNR_DIR)/gsd_partition/10_final.png -resize 900x900 -strip -colors 64 $(PICTURES)/partition_layout.png
 	convert $(PNR_DIR)/gsd_top/10_final.png -resize 900x900 -strip -colors 64 $(PICTURES)/top_layout.png
 
+# buffer trees and the cells that layout added
+# Each level's final netlist is read beside its synthesized netlist with the
+# slow Liberty of the cells and the memory, and for the top the partition's
+# view. The tables of added cells are written for the run records.
+BUFFER_TREES_DIR := $(BUILD)/checks/buffer_trees
+BUFFER_TREES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+BUFFER_TREES_LIBS := $(BUFFER_TREES_CELLS) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+buffer_trees_run = python3 scripts/buffer_trees.py --level $(1) --netlist $(BUILD)/$(1)/final/final.v \
+	--synth $(SYN_DIR)/$(1)/$(1).v --explained signoff/buffer_trees.explained \
+	--liberty $(BUFFER_TREES_LIBS) $(if $(filter gsd_top,$(1)),$(BUILD)/gsd_partition/views/gsd_partition_slow.lib) \
+	--table $(BUFFER_TREES_DIR)/$(1)_added_cells.rst --report $(BUFFER_TREES_DIR)/$(1).rpt \
+	> $(BUFFER_TREES_DIR)/$(1).log 2>&1 || status=1; cat $(BUFFER_TREES_DIR)/$(1).log;
+
+.PHONY: buffer-trees test-buffer-trees
+buffer-trees: gds-partition gds-top
+	@mkdir -p $(BUFFER_TREES_DIR)
+	@status=0; \
+	$(call buffer_trees_run,gsd_partition) \
+	$(call buffer_trees_run,gsd_top) \
+	exit $$status
+
+# The check must reject a buffered tie cell and a deep reset chain, a cell
+# that no Liberty file holds, and an explanation of a net that has no tree.
+buffer_trees_case = python3 scripts/buffer_trees.py --level tree_case --netlist $(1) \
+	--synth tests/cases/buffer_trees_synth.v --liberty $(BUFFER_TREES_CELLS) $(2)
+
+test-buffer-trees:
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,$(call buffer_trees_case,tests/cases/buffer_trees_bad.v,--table $(CASE_DIR)/buffer_trees_bad.rst),buffer_trees_bad,^buffer_trees: FAIL (4 items)$$)
+	@for item in 'net one .* constant: 3 tree cells on a tie' 'net one .* tie fanout: 12 pins on one tie cell' \
+			'net one .* size: 3 cells' 'net reset\[0\]  driver max_length1 .* 70 sinks .* depth: 7 cells in series'; do \
+		grep -q "^FAIL  tree_case  $$item" $(CASE_DIR)/buffer_trees_bad.log || { echo "buffer_trees_bad: no line '$$item'"; exit 1; }; done
+	@grep -q '^max_length  *4 ' $(CASE_DIR)/buffer_trees_bad.rst || { echo "buffer_trees_bad: no max_length row in the table"; exit 1; }
+	@echo "buffer_trees_bad: all four items and the table of added cells"
+	@sed -e 's/sg13g2_buf_1 fanout2/sg13g2_buf_3 fanout2/' tests/cases/buffer_trees_bad.v > $(CASE_DIR)/buffer_trees_unknown.v
+	@$(call expect_failure,$(call buffer_trees_case,$(CASE_DIR)/buffer_trees_unknown.v),buffer_trees_unknown,^buffer_trees: ERROR .*cell sg13g2_buf_3 of fanout2 is in no Liberty file)
+	@printf 'tree_case one accepted for the test\ntree_case lost_net accepted for the test\n' > $(CASE_DIR)/buffer_trees_stale.explained
+	@$(call expect_failure,$(call buffer_trees_case,tests/cases/buffer_trees_bad.v,--explained $(CASE_DIR)/buffer_trees_stale.explained),buffer_trees_stale,^FAIL  tree_case  net lost_net  explanation:)
+	@grep -q '^explained  tree_case  net one ' $(CASE_DIR)/buffer_trees_stale.log || { echo "buffer_trees_stale: net one not explained"; exit 1; }
+
 # continuous integration
 # The two function runs share the machine's cores.
 CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
-	equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest
+	equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees
 
 .PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
 function-both:
