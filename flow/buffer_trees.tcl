@@ -8,8 +8,6 @@ set tree_ports {scan_en test_mode}
 set tree_wire_cap 0.000173
 set tree_wire_factor 1.2
 set tree_inverters {sg13g2_inv_1 0.03 sg13g2_inv_2 0.06 sg13g2_inv_4 0.12 sg13g2_inv_8 0.24 sg13g2_inv_16 10}
-# reset trees take no inverter under inv_4, for the noise margin of their long wires
-set tree_reset_inverters {sg13g2_inv_4 0.12 sg13g2_inv_8 0.24 sg13g2_inv_16 10}
 set tree_reset 0
 set tree_buffers {sg13g2_buf_8 0.5 sg13g2_buf_16 10}
 
@@ -147,13 +145,17 @@ proc tree_driver {group master prefix {toward {}} {share 0.0}} {
         set x [expr {int($x + $share * ([lindex $toward 0] - $x))}]
         set y [expr {int($y + $share * ([lindex $toward 1] - $y))}]
     }
-    while {[$::tree_block findInst ${prefix}_$::tree_serial] ne "NULL" || [$::tree_block findNet ${prefix}_$::tree_serial] ne "NULL"} {
+    return [tree_cell $group $master $prefix $x $y]
+}
+
+proc tree_cell {group master prefix x y} {
+    while {[$::tree_block findInst ${prefix}_$::tree_serial] ne "NULL" || [$::tree_block findNet ${prefix}_${::tree_serial}_net] ne "NULL"} {
         incr ::tree_serial
     }
     set name ${prefix}_$::tree_serial
     incr ::tree_serial
     set inst [odb::dbInst_create $::tree_block [$::tree_db findMaster $master] $name]
-    set net [odb::dbNet_create $::tree_block $name]
+    set net [odb::dbNet_create $::tree_block ${name}_net]
     [tree_output $inst] connect $net
     foreach item $group {
         tree_connect [lindex $item 2] $net
@@ -161,7 +163,13 @@ proc tree_driver {group master prefix {toward {}} {share 0.0}} {
     set width [[$inst getMaster] getWidth]
     $inst setLocation [expr {$x - $width / 2}] $y
     $inst setPlacementStatus PLACED
-    lappend ::tree_nets $net
+    # A tree net into the memories or the partitions stays open to repair. The
+    # memories' pins have a slew limit of their own and need hold delay cells,
+    # and the top's nets into the partitions run up to 4.8 mm along the west
+    # column and need repeaters.
+    if {$prefix ne "tree" || ![tree_reaches_block [lmap item $group {lindex $item 2}]]} {
+        lappend ::tree_nets $net
+    }
     if {$::tree_reset} {
         lappend ::tree_reset_nets $net
     }
@@ -209,7 +217,7 @@ proc tree_build {root driver sinks} {
     set top [expr {$levels + $root_cell}]
     for {set level 1} {$level <= $top} {incr level} {
         set buffer [expr {$level == $top && $top % 2 == 1}]
-        set sizes [expr {$buffer ? $::tree_buffers : ($::tree_reset ? $::tree_reset_inverters : $::tree_inverters)}]
+        set sizes [expr {$buffer ? $::tree_buffers : $::tree_inverters}]
         set groups [expr {([llength $items] + $::tree_fanout - 1) / $::tree_fanout}]
         set next {}
         set share [expr {$level == $top ? 1.0 : 0.0}]
@@ -248,6 +256,15 @@ proc tree_ties {tie sinks} {
 proc tree_is_clock {sinks} {
     foreach sink $sinks {
         if {![string match *dbBTerm* $sink] && [[$sink getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc tree_reaches_block {sinks} {
+    foreach sink $sinks {
+        if {![string match *dbBTerm* $sink] && [[[$sink getInst] getMaster] isBlock]} {
             return 1
         }
     }

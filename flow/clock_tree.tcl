@@ -24,8 +24,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
-# hold into the memories needs 0.1 ns beyond the estimate
-repair_hold 0.1
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 # new drivers can meet such a net.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
-repair_hold 0.1
+repair_hold $hold_margin
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
 
 # Area and power are recovered where setup keeps this much slack, which lies
@@ -52,10 +52,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
-repair_timing -recover_power 100 -skip_pin_swap -skip_gate_cloning -setup_margin [dict get {partition 1.95 top 1.7} $level]
+repair_timing -recover_power 100 -skip_pin_swap -skip_gate_cloning -setup_margin [dict get {partition 1.95 top 1.5} $level]
 foreach inst $port_buffers {
     $inst setDoNotTouch 0
 }
+# recovery takes no account of long wires, so their repeaters are restored
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $congestion

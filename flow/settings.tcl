@@ -71,6 +71,12 @@ set removed_list [file join $root flow kit removed_cells.txt]
 set delay_cell sg13g2_dlygate4sd3_1
 set diode_cell sg13g2_antennanp
 set dont_use [list sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 $diode_cell $delay_cell]
+# The top's repair leaves out the two smallest inverters. Its nets run up to
+# 4.8 mm, where the estimates read a long wire's load up to half lighter than
+# sign-off's extraction, and such an inverter then drives a long wire.
+if {$level eq "top"} {
+    lappend dont_use sg13g2_inv_1 sg13g2_inv_2
+}
 set channel [open $removed_list]
 foreach line [split [read $channel] \n] {
     set cell [string trim [lindex [split $line #] 0]]
@@ -151,6 +157,12 @@ proc save_stage {stage} {
     write_db [file join $::results $stage.odb]
     write_def [file join $::results $stage.def]
 }
+
+# Hold is repaired to a margin over the estimates. Sign-off reads the fast
+# corner with 0.88 times the wire capacitance, and read the partition's hold
+# about 0.04 ns below these estimates, so the partition keeps 0.13 ns and the
+# top 0.1 ns.
+set hold_margin [dict get {partition 0.13 top 0.1} $level]
 
 # In the partition the worst setup paths start at input ports, whose buffers
 # hold repair would make delay cells for the other branches of the same net.
