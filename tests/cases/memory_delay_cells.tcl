@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
             continue
         }
         set net [$iterm getNet]
+        $net setDoNotTouch 0
         set delay [odb::dbInst_create $block $master memory_delay_$added]
         set delayed [odb::dbNet_create $block memory_delay_net_$added]
         $iterm disconnect
