@@ -135,7 +135,7 @@ test-hold-buffers:
 	@$(call make_case,gsd_partition,$(call check_layout,gsd_partition),spare_delay_cells)
 	@$(call expect_failure,$(call hold_run,gsd_partition,$(CASE_DIR)/spare_delay_cells.odb,$(CASE_DIR)/spare_delay_cells.rpt),hold_buffers_area,FAIL .hold cells over)
 	@$(call make_case,gsd_partition,$(call check_layout,gsd_partition),memory_delay_cells)
-	@$(call expect_failure,$(call hold_run,gsd_partition,$(CASE_DIR)/memory_delay_cells.odb,$(CASE_DIR)/memory_delay_cells.rpt),hold_buffers_memory,FAIL .memory input delay cells over)
+	@$(call expect_failure,$(call hold_run,gsd_partition,$(CASE_DIR)/memory_delay_cells.odb,$(CASE_DIR)/memory_delay_cells.rpt),hold_buffers_memory,FAIL .*memory input delay cells over)
 
 test-layout-targets:
 	@mkdir -p $(CASE_DIR)
