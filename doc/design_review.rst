@@ -155,3 +155,38 @@ A reading of the first signed-off build found two gaps. Neither change eases a r
      - minor
      - Both rows are centred on the core, and the specification's floorplan section gives the reason and the numbers.
      - run 8 at global route: 4.3% less placed wire, longest SRAM net 1,095.1 um, setup slack +1.762 ns against +1.684 ns
+
+Findings for release 1.1
+------------------------
+
+A reading of release 1.0's final netlists found four gaps in how the layout buffers the design. Neither change eases a requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Sign-off timed the standard cells with the flow's copy of the Liberty (revision 0.1.3), while layout, the timing views, the flat timing and the hand-off check used the installed kit's revision 0.1.4. The hand-off check read 0.02 to 0.09 ns less slack than sign-off.
+     - minor
+     - Both sign-off configurations name the installed kit's Liberty at all three corners. The SRAM's Liberty was the kit's already.
+     - run 10 baseline: release 1.0's layouts under revision 0.1.4 pass sign-off at both levels (setup +1.851 and +1.203 ns, hold +0.074 and +0.037 ns)
+   * - B2
+     - One tie cell of the partition drove 227 reset pins through 118 buffers and inverters, up to 21 in series, and one of the top drove 1,152 pins through 227.
+     - minor
+     - Each tie cell drives at most eight pins, grouped by placement, and stands beside them.
+     - own tree check, run 10: 191 and 150 tie cells, at most 8 pins each, no cell on a constant net
+   * - B3
+     - Repair built the high-fanout nets as chains. scan_en reached its 1,700 pins through 466 cells, 13 in series, the partition's core reset passed 16 buf_8 in series, and the top's worst setup path was a recovery path through 17 buf_8.
+     - serious
+     - Every net of more than eight loads is built as a planned tree of inverter levels with fanout 8, leaf groups split by placement, as the specification's buffering section describes.
+     - own tree check, run 10: at most 6 cells in series, 703 and 740 tree cells against fanout-8 minimums of 637 and 591, 32 nets over the bound listed with their reason; the top's worst setup path is a logic path of the ring bridge
+   * - B4
+     - The cells that layout adds were not accounted for by cause, and 147 input and 114 output ports of the partition stood behind delay cells with no reason given.
+     - minor
+     - The own tree check writes the added cells by cause with count and area, and the specification gives the reason for the ports' delay cells (hold at the partition boundary).
+     - run 10 record: the table of added cells at both levels, before and after
