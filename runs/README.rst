@@ -215,6 +215,50 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 191,227
      - r09_release
+   * - 10
+     - 381885c
+     - partition
+     - sign-off (PASS), release 1.0's layouts under Liberty 0.1.4
+     - +1.85
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 181,344
+     - r10_buffer_trees
+   * - 10
+     - 381885c
+     - top
+     - sign-off (PASS), release 1.0's layouts under Liberty 0.1.4
+     - +1.20
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 191,227
+     - r10_buffer_trees
+   * - 10
+     - 8ca177d
+     - partition
+     - sign-off (PASS), planned buffer trees, record renewed
+     - +1.96
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 178,230
+     - r10_buffer_trees
+   * - 10
+     - 8ca177d
+     - top
+     - sign-off (PASS), planned buffer trees, record renewed
+     - +1.24
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 192,941
+     - r10_buffer_trees
 
 RTL freeze
 ----------
