@@ -259,8 +259,43 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 192,941
      - r10_buffer_trees
+   * - 11
+     - 8ca177d
+     - partition
+     - sign-off (PASS, release), clean build, record compared
+     - +1.96
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 178,230
+     - r11_release
+   * - 11
+     - 8ca177d
+     - top
+     - sign-off (PASS, release), clean build, record compared
+     - +1.24
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 192,941
+     - r11_release
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 61ded51. The last change before the freeze came from a testbench failure (the ring node's reserved slot, finding V1 of the review table). No RTL file has changed since. A later RTL change needs a reason from a report, a review finding or a failing test.
+
+Releases
+--------
+
+=======  ==============  ===========  =======================================================
+release  signed off at   built from   runs
+=======  ==============  ===========  =======================================================
+1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
+1.1      b5bdda3         8ca177d      run 10 (baseline and build), run 11 (clean build, ``--release``, hand-off)
+=======  ==============  ===========  =======================================================
+
+Each release rebuilds from its own commit, since every build input is committed.
+

@@ -8,34 +8,39 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 The pictures (made by `make picture` from the final layouts) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers.
 
-Release 1.0 is signed off at commit e0a4fe8. A clean checkout of commit 38cecb2, whose build inputs are the same, was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (29 checks) and at gsd_top (30 checks) with the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels on that build at commit e0a4fe8 (30 and 31 checks, the lock check included), with nothing open and nothing pending, and `make handoff` wrote the release views listed in the run record (run 9 in [runs](runs/README.rst)). The RTL is frozen at commit 61ded51. The figures below are from run 9.
+Release 1.1 is signed off at commit b5bdda3. A clean checkout of commit 8ca177d, whose build inputs are the same, was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views listed in the run record (run 11 in [runs](runs/README.rst)). Release 1.1 times every figure with the installed kit's standard-cell Liberty (revision 0.1.4) and builds the wide nets as planned buffer trees (the specification's buffering section). It does not meet every target set for it: the top's cell area and the leakage and total power of both levels lie above release 1.0's (see below). Release 1.0 (commit e0a4fe8) stays buildable from its commit. The RTL is frozen at commit 61ded51. The figures below are from run 11.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +1.895 ns (partition), +1.255 ns (top), +1.146 ns flat | sign-off; own flat timing |
-| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.095 ns (partition), +0.069 ns (top), +0.037 ns flat | sign-off; own flat timing |
+| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +1.964 ns (partition), +1.241 ns (top), +1.241 ns flat | sign-off; own flat timing |
+| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.090 ns (partition), +0.063 ns (top), +0.062 ns flat | sign-off; own flat timing |
 | ring clock | 50 ns, asynchronous | met in every mode and corner, crossings listed and bounded | sign-off slack, crossings |
-| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.18 ns (partition), +14.12 ns (top), hold as in func | sign-off |
-| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +12.131 ns and hold +0.300 ns (partition, 1,700 pins); +16.730 ns and +0.315 ns flat (8,446 pins) | own scan-enable check |
-| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew 0.107 ns and 0.084 ns | sign-off sdc, clocks |
+| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.94 ns (partition), +15.25 ns (top), hold as in func | sign-off |
+| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +14.017 ns and hold +0.213 ns (partition, 1,700 pins); +18.341 ns and +0.448 ns flat (8,446 pins) | own scan-enable check |
+| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew 0.080 ns and 0.127 ns | sign-off sdc, clocks |
 | latency, ingress pin to egress pin | constant, at most 9 cycles | 8 cycles on every beat | testbench |
 | throughput | one frame every 64 cycles | 64 cycles per frame | testbench |
 | outline | at most 2,800,000 um2 (partition), 12,520,000 um2 (top) | 2,793,536 um2 (2361.12 by 1183.14 um), 12,508,103 um2 (2577.12 by 4853.52 um) | sign-off goals |
 | partition shape | about 2:1, 52% starting utilization | 2.000, 52.0% (core 2351.52 by 1175.58 um) | own layout targets |
 | top channels | at most 40 um | 37.80 um, no cells in them | own layout targets, floorplan check |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 empty | as required, routed wires included; 0 TopMetal2 shapes in database and GDS | sign-off routing; own layout targets and floorplan check |
-| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.035% and 0.106%, fed at every TopMetal1 pin | sign-off ir |
-| hold buffers | under 10% of cell area at each level | 4.24% (partition), 2.31% (top) | own hold-buffer check |
-| SRAM-input delay cells | at most 3% of cell area | 1.80% | own hold-buffer check |
-| cell list | no instance outside it, at either level | 41,324 instances in six netlists (synthesis, after the tree, final), none outside; both hand-off netlists | own cell check |
+| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.031% and 0.108%, fed at every TopMetal1 pin | sign-off ir |
+| hold buffers | under 10% of cell area at each level | 8.41% (partition), 4.51% (top) | own hold-buffer check |
+| SRAM-input delay cells | at most 3% of cell area | 2.10% | own hold-buffer check |
+| cell list | no instance outside it, at either level | 38,090 instances in six netlists (synthesis, after the tree, final), none outside; both hand-off netlists | own cell check |
 | DRC, LVS | no marker, no fault | 0 and 0 at both levels | sign-off drc, lvs |
-| size | about 66,000 cells (estimate) | 22,167 logic cells after synthesis; 41,627 placed (4 x 8,247 + 8,639) | sign-off size, placement |
+| size | about 66,000 cells (estimate) | 22,167 logic cells after synthesis; 36,334 placed (4 x 6,994 + 8,358) | sign-off size, placement |
+| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 703 and 740 tree cells against minimums of 637 and 591, 32 nets listed with their reason; at most 6 and 5 in series; no cell on a constant net, at most 8 pins a tie cell | own tree check |
+| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +1.964 and +0.090 ns, +1.241 and +0.063 ns: met | sign-off |
+| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 112 (partition) and 537 (top), against 1,479 and 1,808 | own tree check |
+| cell area against release 1.0 | below 181,344 and 191,227 um2 | 178,230 um2 (partition) met; 192,941 um2 (top) missed | sign-off |
+| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.817 uW and 2.256 mW, 3.084 uW and 13.474 mW: missed | sign-off power |
 | coverage | 90% of lines and branches | 99.75% and 98.21% (partition), 99.86% and 99.19% (top) | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% and 85.0% (partition), 93.3% and 95.0% (top) | sign-off mutants |
 | scan | full scan, 8 chains a partition | 1,700 flops on 8 chains a partition (212 to 213 each); top chains 8 and 9 hold 1,529 and 117 flops; all 10 shift through | own scan shift simulation, floorplan check |
-| hand-off constraints | read alone, nothing unmatched or unconstrained | 4 files at slow and fast, slack within 0.09 ns of sign-off's | own hand-off SDC check |
+| hand-off constraints | read alone, nothing unmatched or unconstrained | 4 files at slow and fast, slack within 0.001 ns of sign-off's | own hand-off SDC check |
 
 The design is about a third of the requirements' size estimate. The variance square needs only nine bits of the pedestal difference, since every larger difference saturates, and the five memories hold all per-pixel state. The partition core was sized from the netlist, so the starting utilization target still holds.
 
@@ -48,9 +53,10 @@ The design is about a third of the requirements' size estimate. The variance squ
   - partition 30 (hold path of mem_rdata bit 5). The bit is cleared one edge after mem_rdata loads, at the same edge at which the bridge samples it.
   - partition 111 (u_control.valid_0 without reset). The top clears the partition's in_valid one edge before the partition's reset asserts, and no beat is taken until edge 3 after the release.
 - Test. The equivalence checks, and sign-off's equiv and rtl checks, hold scan_en and test_mode at 0. Shift mode now times scan_en and the capture edge, but the scan shift simulation shifts and does not capture, and no ATPG fault coverage was measured. The reset bypass of test mode is listed as a crossing with its reason and is not verified. Top chain 8 (1,529 flops) is longer than the partition chains (about 850 through four partitions) and sets the shift time.
-- Repair buffering, left as it is for this release. Timing-driven global placement adds inverter pairs and buffers for the slew, load and fanout limits (the fanout limit is 8) while setup slack is +1.5 ns, and its log puts the added area down to those limits. The final partition holds 1,102 sg13g2_inv_1, 107 inv_2, 51 larger inverters and 219 sg13g2_buf_8 named rebuffer (1,479 of 8,252 cells, 17.9%), and the top 1,164 inv_1, 104 inv_2, 66 larger inverters, 461 buf_8 and 13 buf_16 (1,808 of 8,643). The reset nets are buffered as chains of buffers with five to eight loads each rather than as trees: the partition's worst recovery path from u_reset_sync passes 16 sg13g2_buf_8 in series (23 in the first clean build), and the top's worst setup path of run 9 is a recovery path from u_core_reset through 17 (slack +1.255 ns).
-- Liberty revision. Sign-off times with the flow's copy of the standard-cell Liberty (revision 0.1.3). The kit on this machine has revision 0.1.4, whose cells are slightly slower, and the flow, the timing views, the flat timing and the hand-off check use it. The hand-off check therefore shows 0.02 to 0.09 ns less slack than sign-off.
-- Parasitics. The router's own extraction gives the nets about a quarter of the resistance of sign-off's extraction with the same rules, so the flow's own slack is slightly optimistic. The hand-off parasitics are extracted as sign-off extracts them (see [tools/README.rst](tools/README.rst)).
+- Power and area against release 1.0. Under the same Liberty, the partition's total power rose from 1.915 to 2.256 mW and the top's from 12.007 to 13.474 mW, and leakage rose by 2.3% and 3.5%. The clock tree builder gave the partition's ungated clock 74 buffers where release 1.0 had 37, once placement no longer repaired the nets, to build the memories' 0.5 ns early clock into the other branches, and this costs 0.34 mW in each partition. The hold margin that keeps the partition's hold above release 1.0's adds delay cells (681 against 208). The top's cell area is 1,714 um2 over release 1.0's, because its repair no longer uses inv_1 and inv_2 on long nets, which sign-off timed far slower than the flow's estimates. The run record of run 10 gives the tries that met one target and missed another.
+- Buffer trees. 32 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits into both memory rows, and at the top test_mode and the ring bridge's request word into the four partitions. The layout's own noise estimate during placement and global routing flags up to 28 reset-tree nets at the top and 23 in the partition that switching neighbours could pulse. The reset trees keep double spacing, but no noise analysis was run on the routed layouts, and sign-off has none.
+- Top timing margin. The top's setup slack (+1.241 ns) is 0.038 ns above release 1.0's under the same Liberty. The flow's estimates read the top's long nets and ring bridge logic up to 0.6 ns faster than sign-off.
+- Parasitics. The router's own extraction gives the nets about a quarter of the resistance of sign-off's extraction with the same rules, so the flow's own slack is optimistic, most at the top. The hand-off parasitics are extracted as sign-off extracts them (see [tools/README.rst](tools/README.rst)).
 - Hand-off constraints. A single SDC per level and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners.
 - The IR figures are fed at every TopMetal1 pin of a level. The chip's own drop to those pins is not modelled here.
 - The block's GDS carries no fill, and the kit's density rules were not run. The stricter antenna deck of the sign-off notes found no marker in the top's GDS of run 4 and was not run again.
@@ -64,7 +70,7 @@ The tools the project needs are the sign-off command `signoff`, the synthesis, l
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command of CI): the function checks of sign-off on both levels (lock, design, bench, mutants), synthesis, the cell-list check and its failing case, the partition through detailed placement with its floorplan check, equivalence of the placed partition with the RTL, the early sign-off of both levels, and the failing cases of the abstract antenna check and the hand-off listing |
+| `make ci` | the checks of every landing (the test command of CI): the function checks of sign-off on both levels (lock, design, bench, mutants), synthesis, the cell-list check and its failing case, the partition through detailed placement with its floorplan check, equivalence of the placed partition with the RTL, the early sign-off of both levels, and the failing cases of the abstract antenna check, the hand-off listing and the tree check |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels, and the project's own checks |
 | `make handoff` | the release views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/`, with their listing |
 | `make check-handoff-sdc` | each hand-off SDC file read alone with the hand-off views, beside sign-off's slack |
