@@ -79,7 +79,7 @@ The top's power counts each partition's own run, so the four partitions account 
 Cells added in layout
 ---------------------
 
-The own tree check writes these tables from the final netlists. A cause is the layout's name for the step that added the cell: rebuffer (setup repair and area recovery), max_length (long wire), load_slew (slew), max_cap (capacitance), fanout (fanout limit), hold, input and output (ports), tree and tie (the planned trees and tie cells), clkbuf (clock tree), ANTENNA and partition_antenna (diodes). Each class serves a report: the ports sign-off's buffer at every switching port, hold the hold slack, the slew, capacitance and fanout repairs sign-off's electrical limits, and the rebuffer cells the area recovery, which replaces larger repairs with them. The long-wire class was tried without in the partition: sign-off's slew and slack checks still passed, but setup read +1.850 ns and hold +0.050 ns, under the baseline, so the class stays for the slack targets. At the top it is needed for slew along the west column.
+The own tree check writes these tables from the final netlists. A cause is the layout's name for the step that added the cell: rebuffer (setup repair and area recovery), max_length (long wire), load_slew (slew), max_cap (capacitance), fanout (fanout limit), hold, input and output (ports), tree and tie (the planned trees and tie cells), clkbuf (clock tree), ANTENNA and partition_antenna (diodes). Each class serves a report: the ports sign-off's buffer at every switching port, hold the hold slack, the slew, capacitance and fanout repairs sign-off's electrical limits, and the rebuffer cells the area recovery, which replaces larger repairs with them. The long-wire class was tried without in the partition, with the hold margin then at 0.1 ns: sign-off's slew and slack checks still passed, but setup read +1.850 ns and hold +0.050 ns, under the baseline, so the class stays for the slack targets. At the top it is needed for slew along the west column.
 
 ==========  ==================  ==================
 partition   release 1.0         run 10
