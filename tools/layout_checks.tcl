@@ -15,10 +15,9 @@ set checks {
     detail_route {placement power_grid routed route_violations antennas clocked timed setup hold}
     final {placement power_grid routed route_violations antennas clocked timed setup hold}
 }
-# CTS-9357 reports the early clock of the memories, which the clock tree
-# stage asks for on purpose. STA-1556 comes from the closing checks in a
+# STA-1556 comes from the closing checks in a
 # session with two corners; the stages' own reports name their corner.
 # DRT-9890 lists LEF rules that no routing step holds (density, current,
 # preferred enclosure), which the sign-off decks judge.
-check_run -allow {CTS-9357 STA-1556 DRT-9890} [dict get $checks $::env(STAGE)]
+check_run -allow {STA-1556 DRT-9890} [dict get $checks $::env(STAGE)]
 source [file join [file dirname [info script]] .. flow $::env(STAGE).tcl]

@@ -4,10 +4,15 @@
 # placement times ports against the latency of the tree still to come
 set placement_options {-virtual_cts}
 
-# The tree builder spends skew on timing unless -max_skew bounds it.
-# -latency_as_skew builds the latency set on a clock pin into the tree, which
-# is how the memories get their early clock, and then removes it.
-set tree_options {-latency_as_skew -max_skew 0.15}
+# The tree builder spends skew on timing unless -max_skew bounds it. The bound
+# of 0.8 ns lets it leave the memories' clock pins on its upper levels, about
+# 0.7 ns ahead of the registers, which the registers' branches would
+# otherwise wait for with delay buffers at the full clock rate; the registers
+# still come out within about 0.15 ns of each other. With the early clock
+# asked for as a latency of -0.5 ns on the memories' pins (-latency_as_skew)
+# and a bound of 0.15 ns, the partition's ungated clock took 74 such buffers
+# in release 1.1, against 35 now.
+set tree_options {-max_skew 0.8}
 
 # Estimates follow the extraction rules. Repair keeps the netlist's logic and
 # inverters, because the buffer trees are planned for the nets as synthesis
