@@ -85,7 +85,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) check-cells test-check-cells
 	$(MAKE) flat-timing hold-buffers layout-targets test-own-checks
 	$(MAKE) scan-shift xcheck
-	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan
+	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan test-memory-clock-lead
 	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
@@ -325,7 +325,7 @@ test-buffer-trees:
 # continuous integration
 # The two function runs share the machine's cores.
 CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
-	equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees
+	test-memory-clock-lead equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees
 
 .PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
 function-both:

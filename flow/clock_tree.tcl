@@ -2,14 +2,13 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 6_detail_place {slow fast}
 
-# The memories are clocked about 0.5 ns ahead of the registers, which gives
-# their read paths that time and covers part of their hold need. A negative
-# latency on their clock pins asks the tree for that much earlier delivery.
+# The memories' read paths need their clock well ahead of the registers'
+# (specification, Budgets). The tree leaves their clock pins on its upper
+# levels, since the skew bound of the tree options lets it leave them
+# unbalanced, and this stage ends on a check that they are early enough.
 set memory_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram"] \
     -filter "name == A_CLK || name == B_CLK"]
-if {[llength $memory_clocks] > 0} {
-    set_clock_latency -0.5 $memory_clocks
-}
+set memory_lead [setting MEMORY_CLOCK_LEAD 0.5]
 
 # The Liberty fanout limit of 8 holds on the clock too, so leaf clusters
 # keep to 8 sinks.
@@ -29,6 +28,20 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+if {[llength $memory_clocks] > 0} {
+    set registers [get_cells -filter "is_sequential == 1 && ref_name != $sram && ref_name !~ *lgcp*"]
+    set arrivals [lsort -real [lmap pin [get_pins -of_objects $registers -filter "name == CLK"] {
+        get_property $pin arrival_max_rise
+    }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set latest [tcl::mathfunc::max {*}[lmap pin $memory_clocks {get_property $pin arrival_max_rise}]]
+    set lead [expr {$median - $latest}]
+    puts [format "memory clock: latest memory clock pin %.3f ns, median register %.3f ns, lead %.3f ns (at least %.3f)" \
+        $latest $median $lead $memory_lead]
+    if {$lead < $memory_lead} {
+        error [format "memory clock lead %.3f ns is under %.3f ns" $lead $memory_lead]
+    }
+}
 report_clock_skew -corner slow > [file join $results 7_clock_tree.skew.rpt]
 report_checks -path_delay min -corner fast -group_path_count 10 > [file join $results 7_clock_tree.hold.rpt]
 report_checks -path_delay max -corner slow -group_path_count 10 > [file join $results 7_clock_tree.paths.rpt]

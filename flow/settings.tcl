@@ -91,8 +91,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The top's buses run up to 4.5 mm along its west column, where an unbroken
 # wire's own resistance breaks the slew limit whatever drives it, so repair
-# leaves no wire longer than 1 mm.
-set max_wire_length 1000
+# leaves no wire longer than 1.5 mm there. At 1 mm the top carried 492
+# repeaters for length alone, and at 1.5 mm 183, with sign-off's worst slew
+# at 2.10 ns against the limit of 2.507 ns. The partition keeps 1 mm.
+set max_wire_length [dict get {partition 1000 top 1500} $level]
 
 # site, rows and supply straps shared by both levels
 set site CoreSite
@@ -158,11 +160,11 @@ proc save_stage {stage} {
     write_def [file join $::results $stage.def]
 }
 
-# Hold is repaired to a margin over the estimates. Sign-off reads the fast
-# corner with 0.88 times the wire capacitance, and read the partition's hold
-# about 0.04 ns below these estimates, so the partition keeps 0.13 ns and the
-# top 0.1 ns.
-set hold_margin [dict get {partition 0.13 top 0.1} $level]
+# Hold is repaired to a margin of 0.1 ns over the estimates at both levels,
+# release 1.0's margin. Sign-off reads the fast corner with 0.88 times the
+# wire capacitance, and read hold up to 0.04 ns below these estimates in
+# run 12.
+set hold_margin [dict get {partition 0.1 top 0.1} $level]
 
 # In the partition the worst setup paths start at input ports, whose buffers
 # hold repair would make delay cells for the other branches of the same net.
