@@ -159,7 +159,7 @@ A reading of the first signed-off build found two gaps. Neither change eases a r
 Findings for release 1.1
 ------------------------
 
-A reading of release 1.0's final netlists found four gaps in how the layout buffers the design. Neither change eases a requirement.
+A reading of release 1.0's final netlists found four gaps in how the layout buffers the design (B1 to B4), and the first build of release 1.1 missed its power and area targets (B5). No change eases a requirement.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +190,8 @@ A reading of release 1.0's final netlists found four gaps in how the layout buff
      - minor
      - The own tree check writes the added cells by cause with count and area, and the specification gives the reason for the ports' delay cells (hold at the partition boundary).
      - run 10 record: the table of added cells at both levels, before and after
+   * - B5
+     - The first build of release 1.1 (run 11) drew more power than release 1.0 under the same Liberty (2.256 against 1.915 mW in the partition, 13.474 against 12.007 mW at the top), with more leakage at both levels and more cell area at the top. The partition's ungated clock had 74 buffers at the full clock rate, to meet a -0.5 ns latency on the memories' clock pins by delaying every other branch, its hold margin of 0.13 ns added 681 delay cells, and the top's long-wire repair placed 512 repeaters at 1 mm.
+     - serious
+     - The clock tree's skew bound is 0.8 ns and the memories' pins carry no latency: the tree leaves them on its upper levels, and the clock tree stage checks that they lead the registers by at least 0.5 ns. Hold repair keeps 0.1 ns at both levels. The top's repeaters stand at most 1.5 mm apart.
+     - runs 12 and 13: 1.852 and 11.763 mW, 5.590 and 2.907 uW, 169,374 and 186,413 um2, setup +1.923 and +1.598 ns, hold +0.081 and +0.048 ns, all against the baseline; memory clock lead 0.697 ns, and its failing case in CI

@@ -243,9 +243,18 @@ top        test_mode   59     12     8                 3
 
 The counts are those of run 10's final netlists, read by the project's own tree check, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, repair added them on the nets into the memories and partitions.
 
-Every port has a buffer of its own. Hold repair turns most of them into the delay cell sg13g2_dlygate4sd3_1 (113 of the partition's 155 input cells and 120 of its 133 output cells in run 10), for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, need delay at the port.
+Every port has a buffer of its own. Hold repair turns most of them into the delay cell sg13g2_dlygate4sd3_1 (115 of the partition's 155 input cells and 95 of its 133 output cells in run 12), for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, need delay at the port.
 
-Repair after the trees keeps a hold margin of 0.13 ns in the partition and 0.1 ns at the top over its estimates, since sign-off reads the partition's hold about 0.04 ns lower. In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. Area and power are then recovered down to a setup slack of 1.95 ns in the partition and 1.5 ns at the top, and the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
+Repair after the trees keeps a hold margin of 0.1 ns over its estimates at both levels, since sign-off read hold up to 0.04 ns lower in run 12. Long-wire repair leaves no wire longer than 1 mm in the partition and 1.5 mm at the top, where sign-off's worst slew in run 12 was 2.10 ns against the limit of 2.507 ns. In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. Area and power are then recovered down to a setup slack of 1.95 ns in the partition and 1.5 ns at the top, and the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
+
+Clock tree
+----------
+
+The clock tree is built at the clock tree stage with sg13g2_buf_8 and sg13g2_buf_16 cells and leaf clusters of at most eight sinks, the Liberty fanout limit. Its skew is bounded at 0.8 ns rather than held to the tightest bound the builder can reach. Within that bound the builder leaves the memories' clock pins on the tree's upper levels, about 0.7 ns before the registers, and balances the registers among themselves.
+
+The memories need that early clock. Their clock-to-output time of 7.48 ns at the slow corner leaves a read path about 1.5 ns for wire and setup with 0.5 ns of lead (see Budgets), and a trial with the memories balanced against the registers read the partition's setup slack at +1.52 ns, under release 1.0's +1.851 ns. The clock tree stage therefore ends on a check that the latest memory clock pin leads the registers' median clock arrival at the slow corner by at least 0.5 ns, and stops the build otherwise.
+
+Until run 12 the early clock was asked for as a latency of -0.5 ns on the memories' clock pins, which the builder met under a skew bound of 0.15 ns by delaying every other branch of the ungated clock. Those branches drive the 51 clock gates, the 36 registers without a gate and the ten memory clock pins, and they switch at the full clock rate, while the branches behind the clock gates switch only when their registers load. In run 11 the ungated clock had 74 buffers, which drew 1.11 mW of the partition's 2.256 mW. With the wider bound and no latency on the pins it has 35 (0.72 mW in run 12, where the partition's clock power is 0.860 mW against 1.260 mW in run 11), the memory clock pins lead the registers' median by 0.69 ns at slow and 0.30 ns at fast, and the registers' clock arrivals at slow lie within 0.123 ns of each other. The top, which has no memories, takes the same bound: in a try with the bound of 0.15 ns it needed 348 hold cells against 140 and read +1.136 ns of setup slack against +1.598 ns (the run 12 record gives the tries).
 
 Budgets
 -------
@@ -253,8 +262,8 @@ Budgets
 =====================  ====================================================================================================
 item                   figure
 =====================  ====================================================================================================
-SRAM read              7.48 ns clock to output at slow, 7.85 ns with 5% derate. The SRAM clock pins are clocked about 0.5 ns before the registers, so a read path has about 1.5 ns for wire and setup.
-SRAM hold              about 1.03 ns on data and 0.85 ns on address at slow (0.40 and 0.34 ns at fast). The early clock gives 0.5 ns at slow and about 0.22 ns at fast, so each registered SRAM input is budgeted one delay cell, at most 3% of cell area.
+SRAM read              7.48 ns clock to output at slow, 7.85 ns with 5% derate. The SRAM clock pins are clocked at least 0.5 ns before the registers' median arrival (0.69 ns in run 12, see Clock tree), so a read path has at least about 1.5 ns for wire and setup.
+SRAM hold              about 1.03 ns on data and 0.85 ns on address at slow (0.40 and 0.34 ns at fast). The early clock gives 0.69 ns at slow and 0.30 ns at fast in run 12, so each registered SRAM input is budgeted one delay cell, at most 3% of cell area.
 partition ports        registered on both sides: 6.0 ns of input and output delay outside, 4.0 ns (40%) inside
 hold buffers           under 10% of cell area at each level
 IR drop                3% per rail, shared as 2.0% in the partition and 1.0% at the top, because the drops add

@@ -281,6 +281,50 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 192,941
      - r11_release
+   * - 12
+     - d654e12
+     - partition
+     - sign-off (PASS), clock tree bound, hold margin, record renewed
+     - +1.92
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 169,374
+     - r12_clock_tree
+   * - 12
+     - d654e12
+     - top
+     - sign-off (PASS), repeater spacing, record renewed
+     - +1.60
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 186,413
+     - r12_clock_tree
+   * - 13
+     - 7b29a01
+     - partition
+     - sign-off (PASS, release), clean build, record compared
+     - +1.92
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 169,374
+     - r13_release
+   * - 13
+     - 7b29a01
+     - top
+     - sign-off (PASS, release), clean build, record compared
+     - +1.60
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 186,413
+     - r13_release
 
 RTL freeze
 ----------
