@@ -236,12 +236,12 @@ level      net         loads  cells  fanout-8 minimum  cells in series
 partition  scan_en     1,700  245    244               4
 partition  core reset  1,483  227    213               6
 partition  test_mode   52     8      7                 2
-top        scan_en     1,650  242    237               5
-top        core reset  509    79     72                5
+top        scan_en     1,650  246    237               6
+top        core reset  509    80     72                5
 top        test_mode   59     12     8                 3
 =========  ==========  =====  =====  ================  ===============
 
-The counts are those of run 10's final netlists, read by the project's own tree check, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, repair added them on the nets into the memories and partitions.
+The counts are those of run 12's final netlists, read by the project's own tree check, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, repair added them on the nets into the memories and partitions.
 
 Every port has a buffer of its own. Hold repair turns most of them into the delay cell sg13g2_dlygate4sd3_1 (115 of the partition's 155 input cells and 95 of its 133 output cells in run 12), for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, need delay at the port.
 
@@ -252,7 +252,7 @@ Clock tree
 
 The clock tree is built at the clock tree stage with sg13g2_buf_8 and sg13g2_buf_16 cells and leaf clusters of at most eight sinks, the Liberty fanout limit. Its skew is bounded at 0.8 ns rather than held to the tightest bound the builder can reach. Within that bound the builder leaves the memories' clock pins on the tree's upper levels, about 0.7 ns before the registers, and balances the registers among themselves.
 
-The memories need that early clock. Their clock-to-output time of 7.48 ns at the slow corner leaves a read path about 1.5 ns for wire and setup with 0.5 ns of lead (see Budgets), and a trial with the memories balanced against the registers read the partition's setup slack at +1.52 ns, under release 1.0's +1.851 ns. The clock tree stage therefore ends on a check that the latest memory clock pin leads the registers' median clock arrival at the slow corner by at least 0.5 ns, and stops the build otherwise.
+The memories need that early clock. Their clock-to-output time of 7.48 ns at the slow corner leaves a read path about 1.5 ns for wire and setup with 0.5 ns of lead (see Budgets), and a trial with the memories balanced against the registers read the partition's setup slack at +1.52 ns, under release 1.0's +1.851 ns. The clock tree stage therefore ends on a check that the latest memory clock pin leads the registers' median clock arrival at the slow corner by at least 0.5 ns, on the stage's own estimates, and stops the build otherwise.
 
 Until run 12 the early clock was asked for as a latency of -0.5 ns on the memories' clock pins, which the builder met under a skew bound of 0.15 ns by delaying every other branch of the ungated clock. Those branches drive the 51 clock gates, the 36 registers without a gate and the ten memory clock pins, and they switch at the full clock rate, while the branches behind the clock gates switch only when their registers load. In run 11 the ungated clock had 74 buffers, which drew 1.11 mW of the partition's 2.256 mW. With the wider bound and no latency on the pins it has 35 (0.72 mW in run 12, where the partition's clock power is 0.860 mW against 1.260 mW in run 11), the memory clock pins lead the registers' median by 0.69 ns at slow and 0.30 ns at fast, and the registers' clock arrivals at slow lie within 0.123 ns of each other. The top, which has no memories, takes the same bound: in a try with the bound of 0.15 ns it needed 348 hold cells against 140 and read +1.136 ns of setup slack against +1.598 ns (the run 12 record gives the tries).
 

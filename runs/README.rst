@@ -338,8 +338,10 @@ Releases
 release  signed off at   built from   runs
 =======  ==============  ===========  =======================================================
 1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
-1.1      b5bdda3         8ca177d      run 10 (baseline and build), run 11 (clean build, ``--release``, hand-off)
+1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
+
+A first cut of release 1.1 at commit b5bdda3, built from 8ca177d (runs 10 and 11), passed sign-off but missed the power targets and the top's area target of its job. It is superseded by the cut above and stays buildable from its commit.
 
 Each release rebuilds from its own commit, since every build input is committed.
 
