@@ -56,4 +56,4 @@ CI (``.ci/run`` with an empty HOME, on a clean clone of commit 302d989) passed: 
 Not done
 --------
 
-The layout's own noise estimate, at detailed placement and after, flags up to 23 reset-tree nets in the partition and 27 at the top that switching neighbours could pulse (run 10: 23 and 28). Run again on the routed layouts, after extraction with the kit's rules, in a trial of the slew and load repair that was then taken back, it flags none in the partition and 10 nets at the top, the worst (tree_65_net, a leaf net of the core reset tree behind an sg13g2_inv_16, with up to 0.77 ns of slew at its pins at slow in sign-off) by 0.95 of the supply. No other noise analysis was run, and sign-off has none. The weaknesses that run 12's record lists stand; the README's open points carry them.
+The layout's own noise estimate, at detailed placement and after, flags up to 23 reset-tree nets in the partition and 27 at the top that switching neighbours could pulse (run 10: 23 and 28). Run again on the routed layouts, after extraction with the kit's rules, in a trial of the slew and load repair that was then taken back, it flags none in the partition and 10 nets at the top, the worst (tree_65_net, a leaf net of the core reset tree behind an sg13g2_inv_16, with up to 0.77 ns of slew at its pins at slow in sign-off) by 0.95 of the supply. A try after run 13 gave the top's reset-tree nets over 2 mm (four of the core reset's leaf and branch nets, 3.3 to 4.3 mm, and one more) double width and triple spacing in place of double spacing: the estimate on the routed top still flagged 11 nets (the worst by 0.97 of the supply), the layout's other choices moved, and the top's setup slack fell to +1.252 ns, so it was not kept. The worst nets join registers of the east column, along 1.6 mm of it, and one register of the west column 2.4 mm away; only repeaters on them or a grouping that keeps the columns apart would shorten them, and neither was tried here. No other noise analysis was run, and sign-off has none. The weaknesses that run 12's record lists stand; the README's open points carry them.
