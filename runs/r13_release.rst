@@ -53,6 +53,11 @@ The shift-mode files agree the same way (+12.893 and +15.333 ns setup). The top'
 
 CI (``.ci/run`` with an empty HOME, on a clean clone of commit 302d989) passed: "ci: 13 passed, 0 failed", 4.0 minutes.
 
+Antennas
+--------
+
+The stricter antenna deck of the sign-off notes, the kit's antenna deck with the diode credit taken out where a diode joins a net only through a higher metal, was run by hand with KLayout on run 13's GDS of both levels: no marker in gsd_partition (3 minutes) or gsd_top (6 minutes). On a copy of the top's GDS with its 1,087 diodes (sg13g2_antennanp) taken out, the same run marks 106 nets on Metal3 to TopMetal2 (428 markers), so the deck sees the nets that the diodes cure. Run 4 had been the last run of this deck.
+
 Not done
 --------
 

@@ -59,7 +59,7 @@ The design is about a third of the requirements' size estimate. The variance squ
 - Parasitics. The router's own extraction gives the nets about a quarter of the resistance of sign-off's extraction with the same rules, so the flow's own slack is optimistic, most at the top. The hand-off parasitics are extracted as sign-off extracts them (see [tools/README.rst](tools/README.rst)).
 - Hand-off constraints. A single SDC per level and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners.
 - The IR figures are fed at every TopMetal1 pin of a level. The chip's own drop to those pins is not modelled here.
-- The block's GDS carries no fill, and the kit's density rules were not run. The stricter antenna deck of the sign-off notes found no marker in the top's GDS of run 4 and was not run again.
+- The block's GDS carries no fill, and the kit's density rules were not run. The stricter antenna deck of the sign-off notes (the kit's antenna deck with the diode credit taken out where a diode joins only through a higher metal) found no marker in run 13's GDS of either level. On a copy of the top's GDS with its 1,087 diodes taken out it marks 106 nets (428 markers), so the deck sees what the diodes cure. It is run by hand, not by `make signoff`.
 - In a gate-level simulation from a random start, registers behind a closed clock gate see no falling edge of a reset that is low from the start and keep their start value. The testbench therefore judges the egress data pins at zero only in core resets after the power-up one.
 - The four-state check looks at 400 ns of idle after both resets. The gate-level runs of sign-off start from random and all-ones states.
 - The testbench runs the ring node with NODE = 0 only, which is the node number of the delivered layout.
