@@ -53,7 +53,7 @@ The design is about a third of the requirements' size estimate. The variance squ
   - partition 30 (hold path of mem_rdata bit 5). The bit is cleared one edge after mem_rdata loads, at the same edge at which the bridge samples it.
   - partition 111 (u_control.valid_0 without reset). The top clears the partition's in_valid one edge before the partition's reset asserts, and no beat is taken until edge 3 after the release.
 - Test. The equivalence checks, and sign-off's equiv and rtl checks, hold scan_en and test_mode at 0. Shift mode now times scan_en and the capture edge, but the scan shift simulation shifts and does not capture, and no ATPG fault coverage was measured. The reset bypass of test mode is listed as a crossing with its reason and is not verified. Top chain 8 (1,529 flops) is longer than the partition chains (about 850 through four partitions) and sets the shift time.
-- Clock tree. The tree's skew bound is 0.8 ns, so that it leaves the memories' clock pins on its upper levels (0.69 ns ahead of the registers' median at slow in run 13). The flow checks that lead (at least 0.5 ns), but nothing in the flow bounds the registers' own spread besides the tree builder's balancing; run 13 read 0.123 ns between the earliest and the latest register at slow.
+- Clock tree. The tree's skew bound is 0.8 ns, so that it leaves the memories' clock pins on its upper levels (0.69 ns ahead of the registers' median at slow in run 13). The flow checks that lead (at least 0.5 ns), but nothing in the flow bounds the registers' own spread besides the tree builder's balancing; run 13 read 0.123 ns between the earliest and the latest register at slow in the partition, and 0.153 ns among the top's clk registers.
 - Buffer trees. 32 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits into both memory rows, and at the top test_mode and the ring bridge's request word into the four partitions. The layout's own noise estimate during placement and global routing flags up to 27 reset-tree nets at the top and 23 in the partition that switching neighbours could pulse (run 13). Run again on run 13's routed layouts with extracted wires, it flags none in the partition, where the reset trees' double spacing applies, and 10 at the top, the worst a leaf net of the core reset tree that could move by 0.95 of the supply. No other noise analysis was run, and sign-off has none.
 - Top timing margin. The top's setup slack (+1.598 ns) is 0.395 ns above release 1.0's under the same Liberty, but it moves with small changes elsewhere: two tries of run 12 read +1.136 and +1.112 ns. Its worst path, the ring bridge's read-back logic, runs between two gated branches of the top's clock tree, and the flow's estimates read the top 0.69 ns more optimistic than sign-off, so repair does not act on it. A later change to either level may bring the top under the baseline again.
 - Parasitics. The router's own extraction gives the nets about a quarter of the resistance of sign-off's extraction with the same rules, so the flow's own slack is optimistic, most at the top. The hand-off parasitics are extracted as sign-off extracts them (see [tools/README.rst](tools/README.rst)).
