@@ -33,3 +33,50 @@ scan-shift-partition: $(KIT_DIR)/allowed_cells.txt
 
 scan-shift-top: $(KIT_DIR)/allowed_cells.txt
 	$(SIM_SETTINGS) tclsh scripts/scan_shift.tcl gsd_top
+
+# March C- of the state memories through the register ring, at RTL with the
+# kit's SRAM model. MEMORIES is kinds (one memory of each code), all, or
+# PARTITION.CODE, and MEMORY_TEST_FLAGS takes more plusargs (+words=N,
+# +ring_delay=N, +ring_phase_ns=T).
+MEMORY_TEST_DIR ?= build/memory_test
+MEMORIES ?= kinds
+MEMORY_TEST_FLAGS ?=
+MEMORY_TEST_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+MEMORY_TEST_MODELS = $(KIT_DIR)/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell.v \
+	$(MEMORY_TEST_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(MEMORY_TEST_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
+MEMORY_TEST_SOURCES = +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $(RTL_FILES) tests/memory_test_tb.sv
+
+# $(1) run name, $(2) more arguments; the run's own exit code is kept in its log folder
+memory_test_run = mkdir -p $(MEMORY_TEST_DIR)/$(1) && started=$$(date +%s) && status=0 && \
+	{ timeout 900 $(POPPY) sim -nospecify --threads 4 --seed 1 --top memory_test_tb $(MEMORY_TEST_SOURCES) $(2) \
+		> $(MEMORY_TEST_DIR)/$(1)/sim.log 2>&1 || status=$$?; } && \
+	echo "memory_test: $(1) run took $$(( $$(date +%s) - started )) s, exit $$status" && \
+	echo $$status > $(MEMORY_TEST_DIR)/$(1)/status
+
+.PHONY: memory-test memory-test-all test-memory-test
+memory-test: $(KIT_DIR)/allowed_cells.txt
+	@$(call memory_test_run,clean_$(MEMORIES),+memories=$(MEMORIES) $(MEMORY_TEST_FLAGS))
+	@grep -h '^memory_test: \|^ERROR' $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/sim.log || true
+	@test "$$(cat $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/status)" = 0 || { tail -20 $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/sim.log; exit 1; }
+	@grep -q '^memory_test: PASS, ' $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/sim.log || { echo "memory_test: the run ended without its summary"; exit 1; }
+
+memory-test-all:
+	$(MAKE) memory-test MEMORIES=all
+
+memory_test_comma := ,
+
+# Each case must fail with a miscompare in exactly the words it corrupts:
+# a stuck bit in one word, and two words that share their cells.
+memory_test_case = $(call memory_test_run,$(1),-f tests/cases/$(1).f +memories=$(2)); \
+	log=$(MEMORY_TEST_DIR)/$(1)/sim.log; \
+	if [ "$$(cat $(MEMORY_TEST_DIR)/$(1)/status)" = 0 ]; then tail -20 $$log; echo "$(1): the test passed a corrupted memory"; exit 1; fi; \
+	grep -q '^ERROR.*memory_test: FAIL, [1-9][0-9]* miscompares in 1 of 1 memories, 0 ring errors' $$log || \
+		{ tail -20 $$log; echo "$(1): no FAIL line for miscompares alone"; exit 1; }; \
+	found=$$(grep '^memory_test: failed word ' $$log | sed 's/, [0-9]* reads//'); \
+	wanted=$$(printf '$(3)\n'); \
+	[ "$$found" = "$$wanted" ] || { printf 'found:\n%s\nwanted:\n%s\n' "$$found" "$$wanted"; echo "$(1): other failed words"; exit 1; }; \
+	echo "$(1): failed as it should:"; echo "$$found"
+
+test-memory-test: $(KIT_DIR)/allowed_cells.txt
+	@$(call memory_test_case,memory_stuck_bit,2.2,memory_test: failed word partition 2 memory 2 (medium variance) word 0x2a7$(memory_test_comma) bits 00002000)
+	@$(call memory_test_case,memory_alias,3.3,memory_test: failed word partition 3 memory 3 (low variance) word 0x0c3$(memory_test_comma) bits ffffffff\nmemory_test: failed word partition 3 memory 3 (low variance) word 0x1c3$(memory_test_comma) bits ffffffff)
