@@ -80,3 +80,70 @@ memory_test_case = $(call memory_test_run,$(1),-f tests/cases/$(1).f +memories=$
 test-memory-test: $(KIT_DIR)/allowed_cells.txt
 	@$(call memory_test_case,memory_stuck_bit,2.2,memory_test: failed word partition 2 memory 2 (medium variance) word 0x2a7$(memory_test_comma) bits 00002000)
 	@$(call memory_test_case,memory_alias,3.3,memory_test: failed word partition 3 memory 3 (low variance) word 0x0c3$(memory_test_comma) bits ffffffff\nmemory_test: failed word partition 3 memory 3 (low variance) word 0x1c3$(memory_test_comma) bits ffffffff)
+
+# Reset pulses on the final netlists, in test mode between a load of all ones
+# and the unload, and in functional mode, where the registers' reset pins are
+# probed after every clock edge. The registers that each reset clears come
+# from the elaborated RTL.
+ELABORATE = tools/elaborate.sh
+SIM_CASE_DIR = $(CASE_DIR)
+PATTERN_SETTINGS = $(SIM_SETTINGS) ELABORATE=$(ELABORATE) GATESYN=$(GATESYN)
+
+.PHONY: reset-test reset-test-partition reset-test-top test-reset-test
+reset-test: reset-test-partition reset-test-top
+
+reset-test-partition: $(KIT_DIR)/allowed_cells.txt
+	$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition
+
+reset-test-top: $(KIT_DIR)/allowed_cells.txt
+	$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_top
+
+# The test must fail in both modes on a copy with one flop's reset pin tied
+# high: a core reset flop of the partition, and a ring reset flop of the top.
+test-reset-test: $(KIT_DIR)/allowed_cells.txt
+	@mkdir -p $(SIM_CASE_DIR)
+	@python3 tests/cases/reset_tied_high.py build/gsd_partition/final/final.v $(SIM_CASE_DIR)/reset_tied_high_partition.v \
+		'u_egress.out_valid$$_DFF_PP0_'
+	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
+		$(SIM_CASE_DIR)/reset_tied_high_partition.v,reset_tied_high_partition,^reset test: test mode.*u_egress.out_valid.*seen 1 expected 0)
+	@grep -q '^reset test: functional, rst_n pulse: u_egress.out_valid.* RESET_B seen 1 expected 0' \
+		$(SIM_CASE_DIR)/reset_tied_high_partition.log || { echo "reset_tied_high_partition: functional mode passed"; exit 1; }
+	@python3 tests/cases/reset_tied_high.py build/gsd_top/final/final.v $(SIM_CASE_DIR)/reset_tied_high_top.v \
+		'u_ring_node.pending$$_DFFE_PP0P_'
+	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_top \
+		$(SIM_CASE_DIR)/reset_tied_high_top.v build/gsd_partition/final/final.v,reset_tied_high_top,^reset test: test mode. pattern 2: u_ring_node.pending.*seen 1 expected 0)
+	@grep -q '^reset test: functional, ring_rst_n pulse: u_ring_node.pending.* RESET_B seen 1 expected 0' \
+		$(SIM_CASE_DIR)/reset_tied_high_top.log || { echo "reset_tied_high_top: functional mode passed"; exit 1; }
+
+# Stuck-at patterns on the final netlists: PARTITION_PATTERNS and
+# TOP_PATTERNS name the files. The self-test writes patterns whose unload
+# follows from the chains and the RTL alone and runs them the same way.
+.PHONY: pattern-sim-partition pattern-sim-top pattern-selftest pattern-selftest-partition pattern-selftest-top test-pattern-sim
+pattern-sim-partition: $(KIT_DIR)/allowed_cells.txt
+	@test -n "$(PARTITION_PATTERNS)" || { echo "pattern-sim-partition: set PARTITION_PATTERNS to the pattern file"; exit 1; }
+	$(PATTERN_SETTINGS) python3 scripts/pattern_sim.py gsd_partition $(PARTITION_PATTERNS)
+
+pattern-sim-top: $(KIT_DIR)/allowed_cells.txt
+	@test -n "$(TOP_PATTERNS)" || { echo "pattern-sim-top: set TOP_PATTERNS to the pattern file"; exit 1; }
+	$(PATTERN_SETTINGS) python3 scripts/pattern_sim.py gsd_top $(TOP_PATTERNS)
+
+pattern-selftest: pattern-selftest-partition pattern-selftest-top
+
+pattern-selftest-partition: $(KIT_DIR)/allowed_cells.txt
+	$(PATTERN_SETTINGS) python3 scripts/pattern_selftest.py gsd_partition
+
+pattern-selftest-top: $(KIT_DIR)/allowed_cells.txt
+	$(PATTERN_SETTINGS) python3 scripts/pattern_selftest.py gsd_top
+
+# a copy of the partition's shift patterns with one unload bit flipped must fail on that bit alone
+test-pattern-sim: pattern-selftest-partition
+	@mkdir -p $(SIM_CASE_DIR)
+	@python3 tests/cases/pattern_flipped_bit.py $(DFT_DIR)/pattern_selftest/gsd_partition/shift.patterns \
+		$(SIM_CASE_DIR)/flipped_bit.patterns 2 1 > $(SIM_CASE_DIR)/flipped_bit.expected
+	@if $(PATTERN_SETTINGS) python3 scripts/pattern_sim.py gsd_partition $(SIM_CASE_DIR)/flipped_bit.patterns \
+		$(SIM_CASE_DIR)/flipped_bit > $(SIM_CASE_DIR)/flipped_bit.log 2>&1; then \
+		cat $(SIM_CASE_DIR)/flipped_bit.log; echo "pattern_sim_flipped_bit: the simulation passed a flipped bit"; exit 1; fi
+	@grep -qxF -f $(SIM_CASE_DIR)/flipped_bit.expected $(SIM_CASE_DIR)/flipped_bit.log && \
+		grep -q '^pattern sim: [0-9]* patterns, [0-9]* bits compared, 1 mismatches' $(SIM_CASE_DIR)/flipped_bit.log || \
+		{ cat $(SIM_CASE_DIR)/flipped_bit.log; echo "pattern_sim_flipped_bit: not the one flipped bit"; exit 1; }
+	@echo "pattern_sim_flipped_bit: rejected, $$(cat $(SIM_CASE_DIR)/flipped_bit.expected)"
