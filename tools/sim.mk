@@ -87,7 +87,14 @@ test-memory-test: $(KIT_DIR)/allowed_cells.txt
 # from the elaborated RTL.
 ELABORATE = tools/elaborate.sh
 SIM_CASE_DIR = $(CASE_DIR)
-PATTERN_SETTINGS = $(SIM_SETTINGS) ELABORATE=$(ELABORATE) GATESYN=$(GATESYN)
+
+# A pattern file of more than ten patterns is split into up to PATTERN_JOBS
+# runs of one thread each. At the top four runs took 0.9 s a pattern (81
+# patterns in 71 s), where one run of four threads took 2.8 s.
+PATTERN_JOBS ?= 4
+SIMULATE_SLICE = $(POPPY) sim -nospecify --threads 1 --seed 1 --top tb -f
+PATTERN_SETTINGS = $(SIM_SETTINGS) ELABORATE=$(ELABORATE) GATESYN=$(GATESYN) \
+	PATTERN_SIM_JOBS=$(PATTERN_JOBS) SIMULATE_SLICE="$(SIMULATE_SLICE)"
 
 .PHONY: reset-test reset-test-partition reset-test-top test-reset-test
 reset-test: reset-test-partition reset-test-top
