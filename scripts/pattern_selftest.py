@@ -73,7 +73,9 @@ def main(arguments):
           f"{len(model.unmapped)} bits of the RTL without a flop ({', '.join(model.unmapped) or 'none'})")
 
     generator = random.Random(1)
-    files = {"shift": shift_patterns(model, generator, 3), "capture": capture_patterns(model, generator, 2)}
+    # enough partition patterns for the file to be split into several runs
+    rounds = 24 if level == "gsd_partition" else 2
+    files = {"shift": shift_patterns(model, generator, 3), "capture": capture_patterns(model, generator, rounds)}
     failed = 0
     for name, patterns in files.items():
         path = os.path.join(folder, f"{name}.patterns")
@@ -88,11 +90,11 @@ def main(arguments):
         state = "passed" if result.passed else "FAILED"
         print(f"pattern selftest: {name}, {len(patterns.patterns)} patterns: {result.summary}, "
               f"{result.seconds:.0f} s, {state}")
-        for mismatch in result.mismatches[:10]:
-            pattern, chain, step, seen, expected = mismatch
-            path_of = model.chains[chain].paths[model.chains[chain].length - 1 - step] if chain < len(model.chains) else ()
+        chains = {chain.index: chain for chain in model.chains}
+        for pattern, chain, step, seen, expected in result.mismatches[:10]:
+            flop = chains[chain].paths[chains[chain].length - 1 - step]
             print(f"pattern selftest:   pattern {pattern} chain {chain} bit {step} "
-                  f"({scan_netlist.display_path(path_of)}) seen {seen} expected {expected}")
+                  f"({scan_netlist.display_path(flop)}) seen {seen} expected {expected}")
         failed += not result.passed
     if failed:
         print(f"pattern selftest: {level}: {failed} of {len(files)} files failed", file=sys.stderr)

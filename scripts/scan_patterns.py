@@ -71,7 +71,8 @@ def read_patterns(path):
             raise problem(number, f"{keyword} after the first pattern")
         if keyword == "design" and len(arguments) == 1:
             patterns.design = arguments[0]
-        elif keyword == "shift_period" and len(arguments) == 1 and re.match(r"^\d+(\.\d+)?$", arguments[0]):
+        elif keyword == "shift_period" and arguments[1:] in ([], ["ns"], ["(ns)"]) \
+                and re.match(r"^\d+(\.\d+)?$", arguments[0]) and float(arguments[0]) > 0:
             patterns.period = float(arguments[0])
         elif keyword == "chain" and len(arguments) == 4 and arguments[0].isdigit() and arguments[1].isdigit():
             index = int(arguments[0])
@@ -118,6 +119,7 @@ def read_patterns(path):
         elif keyword == "capture" and arguments:
             if current is None:
                 raise problem(number, "capture outside a pattern")
+            arguments = [word for argument in arguments for word in argument.split(",") if word]
             if arguments == ["none"]:
                 clocks = set()
             elif set(arguments) <= set(CLOCKS) and len(set(arguments)) == len(arguments):
