@@ -205,7 +205,7 @@ def functional(model, folder):
             found[key][4] += 1
         match = SUMMARY.match(line)
         if match:
-            summary = line.strip()
+            summary = line.strip()[len("reset test: "):]
             flops, checks, mismatches = (int(value) for value in match.groups())
     for (pulse, index, pin), (seen, expected, first, last, count) in list(found.items())[:40]:
         path = model.flops[index]
