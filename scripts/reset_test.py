@@ -207,6 +207,8 @@ def functional(model, folder):
         if match:
             summary = line.strip()[len("reset test: "):]
             flops, checks, mismatches = (int(value) for value in match.groups())
+    if found:
+        print(f"reset test: functional, {len(found)} flop pins mismatch, the first {min(40, len(found))} of them:")
     for (pulse, index, pin), (seen, expected, first, last, count) in list(found.items())[:40]:
         path = model.flops[index]
         print(f"reset test: functional, {pulse} pulse: {scan_netlist.display_path(path)} "
