@@ -107,8 +107,13 @@ reset-test-top: $(KIT_DIR)/allowed_cells.txt
 
 # The test must fail in both modes on a copy with one flop's reset pin tied
 # high: a core reset flop of the partition, and a ring reset flop of the top.
+# It must also fail in functional mode on a partition whose reset register is
+# bypassed there as in test mode, where the reset pins fall before edge 1.
 test-reset-test: $(KIT_DIR)/allowed_cells.txt
 	@mkdir -p $(SIM_CASE_DIR)
+	@python3 tests/cases/reset_bypass_stuck.py build/gsd_partition/final/final.v $(SIM_CASE_DIR)/reset_bypass_stuck.v
+	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
+		$(SIM_CASE_DIR)/reset_bypass_stuck.v,reset_bypass_stuck,^reset test: functional. rst_n pulse: .* RESET_B seen 0 expected 1 .*after clk edge 0)
 	@python3 tests/cases/reset_tied_high.py build/gsd_partition/final/final.v $(SIM_CASE_DIR)/reset_tied_high_partition.v \
 		'u_egress.out_valid$$_DFF_PP0_'
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
