@@ -89,6 +89,8 @@ def check_against_design(patterns, design, path):
     if patterns.design != design.top:
         raise SimulationError(f"{path} is for {patterns.design}, not {design.top}")
     traced = {chain.scan_in: chain for chain in design.chains()}
+    if design.problems:
+        raise SimulationError(f"{'; '.join(design.problems)} on a scan chain")
     order = []
     for index in sorted(patterns.chains):
         length, scan_in, scan_out = patterns.chains[index]

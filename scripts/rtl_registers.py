@@ -197,7 +197,7 @@ class Elaborated:
                 if name in self.registers:
                     bits = self.registers[name].bits()
                 else:
-                    kind_, msb, lsb = self.ports[name]
+                    _, msb, lsb = self.ports[name]
                     bits = [name] if msb is None else [f"{name}[{i}]" for i in range(min(msb, lsb), max(msb, lsb) + 1)]
                 sources.extend((kind, bit) for bit in bits)
         if len(sources) != width:

@@ -230,10 +230,6 @@ class Design:
         self.pin_net[module.name] = pin_net
         module.outputs = outputs
 
-    def flops(self, module_name):
-        module = self.modules[module_name]
-        return [name for name in module.order if is_flop(module.instances[name][0])]
-
     def scan_points(self, module_name, net):
         module = self.modules[module_name]
         sinks = self.sinks[module_name]
