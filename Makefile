@@ -90,6 +90,9 @@ own-checks: gds-partition gds-top
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
 	$(MAKE) buffer-trees test-buffer-trees
+	$(MAKE) memory-test-all test-memory-test
+	$(MAKE) check-atpg test-check-atpg atpg-sim test-pattern-sim
+	$(MAKE) reset-test test-reset-test
 
 signoff: signoff-top
 	$(MAKE) own-checks
@@ -122,6 +125,65 @@ test-scan-enable-timing: $(FLAT_INPUTS) $(call flat_spef,gsd_partition,slow) $(c
 	@sed -e 's/set_case_analysis 1 \[get_ports test_mode\]/&; set_case_analysis 1 [get_ports scan_en]/' constraints/gsd_partition.sdc > $(CASE_DIR)/held_scan_enable.sdc
 	@$(call expect_failure,$(call scan_enable_run,gsd_partition,slow,$(CASE_DIR)/late_scan_enable.sdc,_case),scan_enable_late,setup -[0-9.]* ns.*FAIL)
 	@$(call expect_failure,$(call scan_enable_run,gsd_partition,fast,$(CASE_DIR)/held_scan_enable.sdc,_case),scan_enable_held,no timed max path starts at scan_en)
+
+# stuck-at patterns
+# The test generator is installed from crates.io into the build folder. It
+# generates the capture patterns of each level's final netlist within a time
+# budget, and atpg_grade.py then fault-simulates them with the reset and
+# chain test patterns, proves the faults left over and writes the report,
+# the patterns and the scan DEF. The top is taken flat with its partitions.
+ATPG_DIR := $(BUILD)/atpg
+ATPG_TOOL := $(ATPG_DIR)/tool/bin/quaigh
+ATPG_TOOL_VERSION := 0.0.5
+ATPG_BUDGET ?= 2400
+ATPG_PROOF_BUDGET ?= 1800
+ATPG_MIN_COVERAGE := 95
+ATPG_SCRIPTS := $(call content,scripts/atpg_model.py scripts/atpg_grade.py)
+atpg_netlists_gsd_partition = build/gsd_partition/final/final.v
+atpg_netlists_gsd_top = build/gsd_top/final/final.v build/gsd_partition/final/final.v
+
+$(ATPG_TOOL):
+	cargo install --quiet --locked --root $(ATPG_DIR)/tool quaigh@$(ATPG_TOOL_VERSION)
+
+define atpg_rules
+$(ATPG_DIR)/$(1)/coverage.json: $(ATPG_TOOL) $(atpg_netlists_$(1)) $(ATPG_SCRIPTS)
+	rm -rf $(ATPG_DIR)/$(1) && mkdir -p $(ATPG_DIR)/$(1)
+	python3 scripts/atpg_model.py $(1) $(ATPG_DIR)/$(1)/$(1).bench $(atpg_netlists_$(1))
+	timeout $(ATPG_BUDGET) $(ATPG_TOOL) atpg --seed 1 $(ATPG_DIR)/$(1)/$(1).bench \
+		-o $(ATPG_DIR)/$(1)/$(1).capture.pat > $(ATPG_DIR)/$(1)/generator.log 2>&1 || \
+		{ echo "atpg: the test generator failed or ran out of its $(ATPG_BUDGET) s"; exit 1; }
+	$(ATPG_TOOL) simulate $(ATPG_DIR)/$(1)/$(1).bench -i $(ATPG_DIR)/$(1)/$(1).capture.pat \
+		-o $(ATPG_DIR)/$(1)/$(1).capture.expected > $(ATPG_DIR)/$(1)/simulate.log 2>&1
+	python3 scripts/atpg_grade.py $(1) $(addprefix --netlist ,$(atpg_netlists_$(1))) \
+		--patterns $(ATPG_DIR)/$(1)/$(1).capture.pat --expected $(ATPG_DIR)/$(1)/$(1).capture.expected \
+		--quaigh $(ATPG_TOOL) \
+		--budget $(ATPG_PROOF_BUDGET) --out $(ATPG_DIR)/$(1) > $(ATPG_DIR)/$(1)/grade.log 2>&1 || \
+		{ tail -20 $(ATPG_DIR)/$(1)/grade.log; exit 1; }
+	grep -A30 '^class' $(ATPG_DIR)/$(1)/coverage.txt
+endef
+$(eval $(call atpg_rules,gsd_partition))
+$(eval $(call atpg_rules,gsd_top))
+
+.PHONY: atpg-install atpg check-atpg test-check-atpg atpg-sim
+atpg-install: $(ATPG_TOOL)
+atpg: $(ATPG_DIR)/gsd_partition/coverage.json $(ATPG_DIR)/gsd_top/coverage.json
+check-atpg: atpg
+	python3 scripts/check_atpg.py --min $(ATPG_MIN_COVERAGE) $(ATPG_DIR)/gsd_partition/coverage.json $(ATPG_DIR)/gsd_top/coverage.json
+
+# every pattern of both levels on the final netlists, compared bit by bit
+atpg-sim: atpg
+	$(MAKE) pattern-sim-partition PARTITION_PATTERNS=$(ATPG_DIR)/gsd_partition/patterns.txt
+	$(MAKE) pattern-sim-top TOP_PATTERNS=$(ATPG_DIR)/gsd_top/patterns.txt PATTERN_JOBS=8
+
+# the coverage check must reject a report under the target and one without its classes
+test-check-atpg:
+	@mkdir -p $(BUILD)/tests
+	@if python3 scripts/check_atpg.py --min $(ATPG_MIN_COVERAGE) tests/cases/atpg_low_coverage.json > $(BUILD)/tests/atpg_low.log 2>&1; then \
+		echo "coverage check passed a low coverage"; exit 1; fi
+	grep -q 'top logic: test coverage 94.90% is under 95%' $(BUILD)/tests/atpg_low.log
+	@if python3 scripts/check_atpg.py --min $(ATPG_MIN_COVERAGE) tests/cases/atpg_no_classes.json > $(BUILD)/tests/atpg_classes.log 2>&1; then \
+		echo "coverage check passed a report without classes"; exit 1; fi
+	grep -q 'gsd_partition: no count of class AU' $(BUILD)/tests/atpg_classes.log
 
 # hand-off views
 # The SDC files come from handoff-sdc into $(HANDOFF)/sdc, so that folder is
@@ -325,7 +387,8 @@ test-buffer-trees:
 # continuous integration
 # The two function runs share the machine's cores.
 CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
-	test-memory-clock-lead equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees
+	test-memory-clock-lead equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees \
+	memory-test test-memory-test test-check-atpg
 
 .PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
 function-both:
@@ -352,4 +415,6 @@ help:
 	@echo "make early       constraint checks before routing"
 	@echo "make signoff     every level to GDS, whole sign-off of both levels and the project's own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC and the set-up script in build/handoff, with their listing"
+	@echo "make atpg        stuck-at patterns and coverage of both levels (check-atpg holds the coverage target)"
+	@echo "make memory-test March C- of one memory of each kind through the ring (memory-test-all: all 20)"
 	@echo "make check-handoff-sdc  the hand-off SDC files read against the hand-off views, beside sign-off's slack"
