@@ -190,7 +190,7 @@ test-check-atpg:
 # left alone here and the listing fails on any file in it that is not a view.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SOURCE ?= build
-HANDOFF_FOLDERS = gds lef lib netlist spef setup
+HANDOFF_FOLDERS = gds lef lib netlist spef setup test
 
 # The hand-off parasitics are extracted from the final DEF in OpenROAD with
 # the kit's rules, as sign-off extracts them, and then written once for each
@@ -212,7 +212,7 @@ $(eval $(call handoff_spef_rules,gsd_partition))
 $(eval $(call handoff_spef_rules,gsd_top))
 
 .PHONY: handoff test-check-lef-antenna test-handoff-manifest
-handoff: gds-partition gds-top views-partition views-top handoff-sdc \
+handoff: gds-partition gds-top views-partition views-top handoff-sdc atpg \
 		$(call handoff_spef_files,gsd_partition) $(call handoff_spef_files,gsd_top)
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS) MANIFEST.rst)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS))
@@ -224,6 +224,13 @@ handoff: gds-partition gds-top views-partition views-top handoff-sdc \
 	cp $(HANDOFF_SOURCE)/gsd_partition/final/final.v $(HANDOFF)/netlist/gsd_partition.v
 	cp $(call handoff_spef_files,gsd_top) $(call handoff_spef_files,gsd_partition) $(HANDOFF)/spef/
 	cp flow/kit/make_kit.tcl flow/kit/removed_cells.txt $(HANDOFF)/setup/
+	for level in gsd_partition gsd_top; do \
+		atpg=$(HANDOFF_SOURCE)/atpg/$$level; \
+		cp $$atpg/$$level.scan.def $$atpg/$$level.bench $$atpg/$$level.capture.pat $$atpg/$$level.capture.expected $(HANDOFF)/test/ && \
+		cp $$atpg/test_setup.txt $(HANDOFF)/test/$${level}_test_setup.txt && \
+		cp $$atpg/patterns.txt $(HANDOFF)/test/$$level.patterns.txt && \
+		cp $$atpg/coverage.txt $(HANDOFF)/test/$$level.coverage.txt || exit 1; \
+	done
 	python3 scripts/check_lef_antenna.py $(HANDOFF)/lef/gsd_partition.lef $(HANDOFF)/lef/gsd_top.lef
 # each level alone, so that the top's four partition copies count as macros
 	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/gsd_partition.v

@@ -9,6 +9,15 @@ CORNERS = ("slow", "typ", "fast")
 SPEF_CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 MODES = ("func", "shift")
 MANIFEST = "MANIFEST.rst"
+TEST_FILES = (
+    (".scan.def", "scan chains, scripts/atpg_grade.py"),
+    ("_test_setup.txt", "test-mode settings, scripts/atpg_grade.py"),
+    (".bench", "capture model of the test generator, scripts/atpg_model.py"),
+    (".capture.pat", "capture patterns, test generator"),
+    (".capture.expected", "capture responses, test generator"),
+    (".patterns.txt", "tester patterns with expected unloads, scripts/atpg_grade.py"),
+    (".coverage.txt", "stuck-at coverage report, scripts/atpg_grade.py"),
+)
 
 
 def expected_files():
@@ -23,6 +32,8 @@ def expected_files():
             files[f"spef/{level}_{corner}.spef"] = "make handoff (scripts/extract_spef.tcl on the final DEF, then scripts/spef_corners.py)"
         for mode in MODES:
             files[f"sdc/{level}_{mode}.sdc"] = "make handoff-sdc"
+        for suffix, text in TEST_FILES:
+            files[f"test/{level}{suffix}"] = f"make atpg ({text})"
     for name in ("make_kit.tcl", "removed_cells.txt"):
         files[f"setup/{name}"] = f"flow/kit/{name} as committed"
     return files
