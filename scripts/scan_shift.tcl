@@ -436,11 +436,11 @@ write_text [file join $out chains.txt] [join $report \n]\n
 proc flow_lengths {path} {
     set lengths {}
     foreach line [split [read_text $path] \n] {
-        if {[string trim $line] eq ""} {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
             continue
         }
         set fields [split $line \t]
-        if {[llength $fields] != 5 || ![string is integer -strict [lindex $fields 0]] \
+        if {[llength $fields] < 5 || ![string is integer -strict [lindex $fields 0]] \
                 || ![string is integer -strict [lindex $fields 2]]} {
             fail "unparsed line in $path: $line"
         }
@@ -448,14 +448,9 @@ proc flow_lengths {path} {
     }
     return $lengths
 }
-set reported [flow_lengths [file join $pnr gsd_partition scan_chains.txt]]
-if {$design eq "gsd_top"} {
-    set partition_lengths $reported
-    set reported [flow_lengths [file join $pnr gsd_top scan_chains.txt]]
-    dict for {index length} $partition_lengths {
-        dict set reported $index [expr {4 * $length}]
-    }
-}
+# The top's report gives the whole length of each chain, the partitions'
+# flops included.
+set reported [flow_lengths [file join $pnr $design scan_chains.txt]]
 for {set index 0} {$index < $chain_count} {incr index} {
     if {![dict exists $reported $index]} {
         fail "the flow reports no chain $index"
