@@ -50,17 +50,28 @@ proc is_buffer {inst} {
     return [regexp {^sg13g2_(buf|inv|dlygate\w*)_} [[$inst getMaster] getName]]
 }
 
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
 # Follows a net forward through buffers and inverters, and through a
 # hardened block from its scan_in[i] to its scan_out[i], and returns the SCD
-# pins and output ports that it reaches.
-proc scan_loads {net} {
+# pins, blocks and output ports that it reaches. The scan wire on the way is
+# counted from each driving scan pin to the next scan pin, so the buffers in
+# between add nothing to it.
+proc scan_loads {net origin} {
     set found {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
+    set wire 0
+    set queue [list [list $net $origin]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue item]
+        lassign $item net origin
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
                 lappend found port [$bterm getName]
+                if {[string match scan_out* [$bterm getName]]} {
+                    set wire [expr {$wire + [distance $origin [center [$bterm getBBox]]]}]
+                }
             }
         }
         foreach iterm [$net getITerms] {
@@ -71,22 +82,24 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend found flop $inst
+                set wire [expr {$wire + [distance $origin [center [$iterm getBBox]]]}]
             } elseif {[is_buffer $inst]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
+                        lappend queue [list [$output getNet] $origin]
                     }
                 }
             } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
                 set output [$inst findITerm scan_out\[$bit\]]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend found block [$inst getName]
-                    lappend nets [$output getNet]
+                    lappend found block [list [$inst getName] $bit]
+                    set wire [expr {$wire + [distance $origin [center [$iterm getBBox]]]}]
+                    lappend queue [list [$output getNet] [center [$output getBBox]]]
                 }
             }
         }
     }
-    return $found
+    return [list $found $wire]
 }
 
 proc clock_port {iterm} {
@@ -313,7 +326,36 @@ proc check {} {
             dict set scan_flops [$cell getName] 0
         }
     }
+
+    # At the top, each pass through a partition adds the length of that
+    # partition chain, as the partition's stitch reports it.
+    set inside {}
+    if {$::level eq "top"} {
+        set report [file join $::partition_results scan_chains.txt]
+        if {![file readable $report]} {
+            error "cannot read $report"
+        }
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            set fields [split $line \t]
+            if {[llength $fields] < 5 || ![string is integer -strict [lindex $fields 0]] \
+                    || ![string is integer -strict [lindex $fields 2]]} {
+                error "unparsed line in $report: $line"
+            }
+            dict set inside [lindex $fields 0] [lrange $fields 1 2]
+        }
+        close $channel
+        if {[dict size $inside] == 0} {
+            error "no chains in $report"
+        }
+    }
+
     set lengths {}
+    set passes {}
+    set total_wire 0
     for {set index 0} {$index < $chains} {incr index} {
         set scan_in [$block findBTerm scan_in\[$index\]]
         if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -321,12 +363,38 @@ proc check {} {
             continue
         }
         set net [$scan_in getNet]
+        set origin [center [$scan_in getBBox]]
         set length 0
+        set own 0
+        set crossed 0
+        set wire 0
         set clocks {}
         set last ""
         set result "runs into nothing"
         while 1 {
-            set loads [scan_loads $net]
+            lassign [scan_loads $net $origin] loads hops
+            set wire [expr {$wire + $hops}]
+            set unreported ""
+            foreach {kind item} $loads {
+                if {$kind ne "block"} {
+                    continue
+                }
+                lassign $item name bit
+                dict incr passes "$name $bit"
+                if {![dict exists $inside $bit]} {
+                    set unreported "passes $name scan_in\[$bit\], a chain that the partition does not report"
+                    continue
+                }
+                lassign [dict get $inside $bit] clock_pin inner
+                incr length $inner
+                incr crossed
+                dict set clocks [clock_port [[$block findInst $name] findITerm $clock_pin]] 1
+                set last $name
+            }
+            if {$unreported ne ""} {
+                set result $unreported
+                break
+            }
             set flops [lmap {kind item} $loads {expr {$kind eq "flop" ? $item : [continue]}}]
             set ports [lmap {kind item} $loads {expr {$kind eq "port" ? $item : [continue]}}]
             if {[llength $flops] > 1} {
@@ -349,9 +417,11 @@ proc check {} {
             }
             dict set scan_flops $name 1
             incr length
+            incr own
             set last $name
             dict set clocks [clock_port [$flop findITerm CLK]] 1
             set net [[$flop findITerm Q] getNet]
+            set origin [center [[$flop findITerm Q] getBBox]]
         }
         set synchronizer 0
         foreach pattern $::synchronizer_first_stages {
@@ -369,20 +439,77 @@ proc check {} {
         if {$result eq "ok" && [llength [[$scan_out getNet] getBTerms]] > 1} {
             set result "shares its net with [lmap bterm [[$scan_out getNet] getBTerms] {$bterm getName}]"
         }
-        verdict "chain $index" [expr {$result eq "ok"}] \
-            "scan_in\[$index\] to scan_out\[$index\]: $result, $length flops, clock [dict keys $clocks]"
-        if {$length > 0} {
-            lappend lengths $length
+        set parts [expr {$crossed > 0 ? " ($own at the top and $crossed partition chains)" : ""}]
+        verdict "chain $index" [expr {$result eq "ok"}] [format "scan_in\[%d\] to scan_out\[%d\]: %s, %d flops%s, clock %s, scan wire %.0f um" \
+            $index $index $result $length $parts [dict keys $clocks] [microns $wire]]
+        if {$length > 0 && [dict size $clocks] == 1} {
+            dict lappend lengths [dict keys $clocks] $length
         }
+        set total_wire [expr {$total_wire + $wire}]
     }
     set loose [dict keys [dict filter $scan_flops value 0]]
     verdict "chain cover" [expr {[llength $loose] == 0}] \
         "[llength $loose] of [dict size $scan_flops] scan flops on no chain [lrange $loose 0 2]"
-    if {[llength $lengths] > 0} {
-        set shortest [tcl::mathfunc::min {*}$lengths]
-        set longest [tcl::mathfunc::max {*}$lengths]
-        verdict "chain balance" [expr {$::level eq "top" || $longest - $shortest <= max(2, 0.05 * $longest)}] \
-            "lengths from $shortest to $longest"
+    puts [format "info  scan wire: %.0f um from scan inputs and Q pins to SCD pins and scan outputs" [microns $total_wire]]
+
+    # every partition chain is passed once, and together the partition
+    # chains hold every scan flop of the partition
+    if {$::level eq "top"} {
+        set faults {}
+        foreach inst $macros {
+            foreach bit [dict keys $inside] {
+                set count [expr {[dict exists $passes "[$inst getName] $bit"] ? [dict get $passes "[$inst getName] $bit"] : 0}]
+                if {$count != 1} {
+                    lappend faults "[$inst getName] chain $bit passed $count times"
+                }
+            }
+        }
+        set expected [expr {[llength $macros] * [dict size $inside]}]
+        verdict "partition chains" [expr {[llength $faults] == 0}] \
+            "[expr {$expected - [llength $faults]}] of $expected passed once [lrange $faults 0 2]"
+
+        set layout [file join $::partition_results 10_final.def]
+        if {![file readable $layout]} {
+            error "cannot read $layout"
+        }
+        set channel [open $layout]
+        set text [read $channel]
+        close $channel
+        set start [string first "\nCOMPONENTS " $text]
+        set end [string first "\nEND COMPONENTS" $text $start]
+        if {$start < 0 || $end < 0} {
+            error "no COMPONENTS section in $layout"
+        }
+        set components [string range $text $start $end]
+        set partition_flops 0
+        set scan_masters {}
+        foreach {- master} [regexp -all -inline {\n\s*-\s+\S+\s+(\S+)} $components] {
+            if {![dict exists $scan_masters $master]} {
+                set found [[ord::get_db] findMaster $master]
+                dict set scan_masters $master [expr {$found ne "NULL" && [$found findMTerm SCD] ne "NULL"}]
+            }
+            incr partition_flops [dict get $scan_masters $master]
+        }
+        set threaded 0
+        dict for {bit figures} $inside {
+            incr threaded [lindex $figures 1]
+        }
+        set flat [expr {[dict size $scan_flops] + [llength $macros] * $partition_flops}]
+        set covered [expr {[dict size $scan_flops] - [llength $loose] + [llength $macros] * $threaded}]
+        verdict "flat chain cover" [expr {$covered == $flat && [llength $faults] == 0}] \
+            "$covered of $flat scan flops of the flat block on the chains, [dict size $scan_flops] at the top and [llength $macros] x $partition_flops in the partitions"
+    }
+
+    # The longest chain of a clock sets its shift time, so it may be at most
+    # 2% above an even share of the clock's flops.
+    dict for {clock figures} $lengths {
+        set total [tcl::mathop::+ {*}$figures]
+        set share [expr {double($total) / [llength $figures]}]
+        set longest [tcl::mathfunc::max {*}$figures]
+        set bound [expr {1.02 * $share}]
+        verdict "chain balance $clock" [expr {$longest <= $bound}] [format \
+            "longest %d of %d chains, even share %.1f of %d flops, bound %.1f, shortest %d" \
+            $longest [llength $figures] $share $total $bound [tcl::mathfunc::min {*}$figures]]
     }
 
     # layers
