@@ -113,6 +113,11 @@ global-place-partition: $(PNR_DIR)/gsd_partition/4_global_place.odb
 test-check-floorplan: $(PNR_DIR)/gsd_partition/6_detail_place.odb
 	tests/cases/check_floorplan_moved_pin.sh
 
+# the top with every one of its own clk flops on chain 8
+.PHONY: test-check-floorplan-chains
+test-check-floorplan-chains: $(PNR_DIR)/gsd_top/6_detail_place.odb
+	tests/cases/check_floorplan_unbalanced_chains.sh
+
 # The clock tree stage stops where the memories' clock does not lead the
 # registers' by the lead it is given.
 MEMORY_LEAD_CASE = $(PNR_DIR)/cases/memory_clock_lead
