@@ -85,7 +85,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) check-cells test-check-cells
 	$(MAKE) flat-timing hold-buffers layout-targets test-own-checks
 	$(MAKE) scan-shift xcheck
-	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan test-memory-clock-lead
+	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan test-check-floorplan-chains test-memory-clock-lead
 	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
