@@ -135,16 +135,22 @@ proc has_reset {inst} {
 # stage nor a flop that drives a port already, which would put two ports on
 # one net. It must have a reset, so that the scan output is known after
 # reset in functional mode.
+proc can_end_chain {flop} {
+    if {[llength [[[$flop findITerm Q] getNet] getBTerms]] > 0 || ![has_reset $flop]} {
+        return 0
+    }
+    foreach pattern $::synchronizer_first_stages {
+        if {[string match $pattern [$flop getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc end_on_fit_flop {chain index} {
     for {set swap [expr {[llength $chain] - 1}]} {$swap >= 0} {incr swap -1} {
         set flop [lindex $chain $swap]
-        set unfit [expr {[llength [[[$flop findITerm Q] getNet] getBTerms]] > 0 || ![has_reset $flop]}]
-        foreach pattern $::synchronizer_first_stages {
-            if {[string match $pattern [$flop getName]]} {
-                set unfit 1
-            }
-        }
-        if {!$unfit} {
+        if {[can_end_chain $flop]} {
             return [concat [lreplace $chain $swap $swap] [list $flop]]
         }
     }
@@ -165,8 +171,14 @@ proc stitch {source flops load} {
         set net [$output getNet]
         set from [center $output]
     }
-    if {[$load getNet] ne $net} {
+    set old [$load getNet]
+    if {$old ne $net} {
         $load connect $net
+        # A net left with a port's name after the port has moved would be
+        # joined to the port again in a written netlist.
+        if {[string match *dbBTerm* $load] && $old ne "NULL" && [$old getName] eq [$load getName]} {
+            $old rename [string map {[ _ ] {}} [$load getName]]_link
+        }
     }
     return [expr {$wire + [distance $from [center $load]]}]
 }
@@ -298,17 +310,18 @@ dict for {clock indices} $scan_chains {
         }
     }
 
-    # Each flop goes to the gap where it adds the least wire, which is its
-    # distance to the gap's two pins less the distance between them. The
-    # cheapest offers are taken first, while the chain has room.
+    # Only the gap after the last partition takes flops. A flop in an
+    # earlier gap would drive a partition's scan_in, which the netlist
+    # connects to a port or to the partition before, and the equivalence
+    # checks compare every partition input with the netlist's. Each flop
+    # goes to the chain where it adds the least wire, which is its distance
+    # to the gap's two pins less the distance between them. The cheapest
+    # offers are taken first, while the chain has room.
     set offers {}
     set ends {}
     foreach index $threaded {
-        set number 0
-        foreach pins [dict get $gaps $index] {
-            dict set ends $index,$number [lmap pin $pins {center $pin}]
-            incr number
-        }
+        set last [expr {[llength [dict get $gaps $index]] - 1}]
+        dict set ends $index,$last [lmap pin [lindex [dict get $gaps $index] end] {center $pin}]
     }
     foreach inst $flops {
         set point [center $inst]
@@ -317,9 +330,24 @@ dict for {clock indices} $scan_chains {
             lappend offers [list [expr {[distance $from $point] + [distance $point $to] - [distance $from $to]}] $inst $gap]
         }
     }
+    # each chain first takes the cheapest flop that can end it
+    set offers [lsort -integer -index 0 $offers]
     set segments {}
     set taken {}
-    foreach offer [lsort -integer -index 0 $offers] {
+    set ended {}
+    foreach offer $offers {
+        lassign $offer cost inst gap
+        set index [lindex [split $gap ,] 0]
+        if {[dict exists $ended $index] || [dict exists $taken $inst] || [dict get $room $index] == 0
+                || ![can_end_chain $inst]} {
+            continue
+        }
+        dict set ended $index 1
+        dict set taken $inst 1
+        dict incr room $index -1
+        dict lappend segments $gap $inst
+    }
+    foreach offer $offers {
         lassign $offer cost inst gap
         set index [lindex [split $gap ,] 0]
         if {[dict exists $taken $inst] || [dict get $room $index] == 0} {
