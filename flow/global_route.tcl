@@ -36,7 +36,10 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {
 
 # Area and power are recovered where setup keeps this much slack, which lies
 # above release 1.0's worst setup slack at each level (1.85 ns in the
-# partition, 1.20 ns at the top). The port buffers are held, since every port
+# partition, 1.20 ns at the top). The top's margin also holds the 0.69 ns by
+# which these estimates read its long nets faster than sign-off, because
+# recovery had shrunk the drivers of the ring bridge's read-back nets until
+# sign-off read +0.79 ns there. The port buffers are held, since every port
 # that switches keeps its buffer.
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -52,7 +55,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
-repair_timing -recover_power 100 -skip_pin_swap -skip_gate_cloning -setup_margin [dict get {partition 1.95 top 1.5} $level]
+repair_timing -recover_power 100 -skip_pin_swap -skip_gate_cloning -setup_margin [dict get {partition 1.95 top 2.2} $level]
 foreach inst $port_buffers {
     $inst setDoNotTouch 0
 }
