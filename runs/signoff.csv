@@ -21,16 +21,16 @@ gsd_top,bench_latency_cycles,8
 gsd_top,bench_pedestal_bias_madc,-30
 gsd_top,bench_workload_end_ns,709630
 gsd_top,bench_workload_start_ns,692860
-gsd_top,cell_area_um2,186413
+gsd_top,cell_area_um2,186526
 gsd_top,core_area_um2,1.24421e+07
 gsd_top,die_area_um2,1.25081e+07
 gsd_top,excepted_endpoints,1432
 gsd_top,exceptions,15
-gsd_top,hold_slack_ns,0.047789
+gsd_top,hold_slack_ns,0.066058
 gsd_top,max_delays_ns,50
 gsd_top,period_ns,10
-gsd_top,power_mw,11.7628
-gsd_top,setup_slack_ns,1.59787
+gsd_top,power_mw,11.7155
+gsd_top,setup_slack_ns,2.00841
 gsd_top,synth_cells,4473
 gsd_top,timed_endpoints,11288
-gsd_top,wire_length_um,1.44402e+06
+gsd_top,wire_length_um,1.45187e+06
