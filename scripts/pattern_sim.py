@@ -243,6 +243,7 @@ class Result:
         self.seconds = 0
         self.log = None
         self.summary = None
+        self.problems = []
 
 
 MISMATCH = re.compile(r"^pattern sim: mismatch pattern (\d+) chain (\d+) bit (\d+) seen (\S+) expected (\S+)")
@@ -261,13 +262,15 @@ def slices(patterns, count):
     return parts
 
 
-def run(level, pattern_path, run, files=None, timeout=None):
+def run(level, pattern_path, run, files=None, timeout=None, simulated=None, design=None):
     """Simulates a pattern file, and writes the unload seen in seen.txt.
     PATTERN_SIM_JOBS above 1 splits a long file into as many runs at once,
-    each with the SIMULATE_SLICE command."""
+    each with the SIMULATE_SLICE command. The chains are traced in files,
+    and simulated names other netlists to run in their place, such as a
+    copy with a fault in it. A design already read from files can be given."""
     patterns = scan_patterns.read_patterns(pattern_path)
     files = files or netlists(level)
-    design = load_design(level, files)
+    design = design or load_design(level, files)
     order = check_against_design(patterns, design, pattern_path)
     parts = slices(patterns, int(setting("PATTERN_SIM_JOBS", "1")))
     command = setting("SIMULATE" if len(parts) == 1 else "SIMULATE_SLICE", "")
@@ -284,7 +287,7 @@ def run(level, pattern_path, run, files=None, timeout=None):
         longest = write_setup(folder, part, design, order, os.path.abspath(os.path.join(folder, "seen.txt")))
         sources = os.path.join(folder, "sources.f")
         with open(sources, "w") as handle:
-            handle.write("\n".join([f"+incdir+{folder}"] + models() + files
+            handle.write("\n".join([f"+incdir+{folder}"] + models() + (simulated or files)
                                    + ["tests/pattern_sim_tb.v"]) + "\n")
         log = open(os.path.join(folder, "sim.log"), "w")
         process = subprocess.Popen(command.split() + [sources], stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
@@ -336,6 +339,7 @@ def run(level, pattern_path, run, files=None, timeout=None):
         problems.append(f"{result.patterns} of {len(patterns.patterns)} patterns ran")
     if problems:
         result.summary += "; " + "; ".join(problems)
+    result.problems = problems
     result.passed = not problems and result.mismatch_count == 0
     result.shift_cycles = (len(patterns.patterns) + len(parts)) * longest
     return result
