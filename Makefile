@@ -185,6 +185,32 @@ test-check-atpg:
 		echo "coverage check passed a report without classes"; exit 1; fi
 	grep -q 'gsd_partition: no count of class AU' $(BUILD)/tests/atpg_classes.log
 
+# Sampled stuck-at faults are injected into copies of the final netlists. A
+# detected fault must make its first detecting pattern fail (the chain test
+# for class DI), and an untestable one should pass every pattern. At the top
+# the untestable faults share runs where their forward cones do not meet, and
+# run against a draw of the capture patterns, because all 1545 take about 11
+# minutes a run in four slices (FAULT_SAMPLE_TOP_PATTERNS=0 runs them all).
+FAULT_SAMPLE_DIR := $(ATPG_DIR)/fault_sample
+FAULT_SAMPLE_SEED ?= 1
+FAULT_SAMPLE_TOP_PATTERNS ?= 200
+fault_sample = $(PATTERN_SETTINGS) python3 $(1) $(2) $(ATPG_DIR)/$(2) $(3) --seed $(FAULT_SAMPLE_SEED) $(4)
+
+.PHONY: atpg-fault-sample test-atpg-fault-sample
+atpg-fault-sample: $(KIT_DIR)/allowed_cells.txt
+	rm -rf $(FAULT_SAMPLE_DIR)
+	@status=0; \
+	$(call fault_sample,scripts/fault_sample.py,gsd_partition,$(FAULT_SAMPLE_DIR)/gsd_partition) || status=1; \
+	$(call fault_sample,scripts/fault_sample.py,gsd_top,$(FAULT_SAMPLE_DIR)/gsd_top,--group --untestable-patterns $(FAULT_SAMPLE_TOP_PATTERNS)) || status=1; \
+	grep -hv '^#' $(FAULT_SAMPLE_DIR)/gsd_partition/summary.txt $(FAULT_SAMPLE_DIR)/gsd_top/summary.txt || status=1; \
+	exit $$status
+
+# with every injection undone, the detected faults of the sample must fail the check
+test-atpg-fault-sample: $(KIT_DIR)/allowed_cells.txt
+	@mkdir -p $(SIM_CASE_DIR)
+	@rm -rf $(SIM_CASE_DIR)/fault_sample_undone
+	@$(call expect_failure,$(call fault_sample,tests/cases/fault_sample_undone.py,gsd_partition,$(SIM_CASE_DIR)/fault_sample_undone,--detected 6 --chain 2 --untestable 0),fault_sample_undone,^fault sample: FAIL. gsd_partition: 8 detected faults without a mismatch. 0 good-netlist runs with one. 0 crashes$$)
+
 # hand-off views
 # The SDC files come from handoff-sdc into $(HANDOFF)/sdc, so that folder is
 # left alone here and the listing fails on any file in it that is not a view.
@@ -423,5 +449,6 @@ help:
 	@echo "make signoff     every level to GDS, whole sign-off of both levels and the project's own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC and the set-up script in build/handoff, with their listing"
 	@echo "make atpg        stuck-at patterns and coverage of both levels (check-atpg holds the coverage target)"
+	@echo "make atpg-fault-sample  sampled stuck-at faults injected into the final netlists and run against the patterns"
 	@echo "make memory-test March C- of one memory of each kind through the ring (memory-test-all: all 20)"
 	@echo "make check-handoff-sdc  the hand-off SDC files read against the hand-off views, beside sign-off's slack"
