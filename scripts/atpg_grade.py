@@ -54,18 +54,18 @@ def trace_chains(model):
         """Scan loads reached from a net through single-input cells."""
         found = []
         crossed = []
-        frontier = [(net, 0)]
+        frontier = [(net, 0, ())]
         seen = set()
         while frontier:
-            current, parity = frontier.pop()
+            current, parity, cells = frontier.pop()
             if current in seen:
                 continue
             seen.add(current)
             crossed.extend(block_pins.get(current, []))
             if current in port_load:
-                found.append(("port", port_load[current], parity))
+                found.append(("port", port_load[current], parity, cells))
             for flop in flop_by_scd.get(current, []):
-                found.append(("flop", flop, parity))
+                found.append(("flop", flop, parity, cells))
             for path, pin in model.loads.get(current, []):
                 if path == "port":
                     continue
@@ -75,8 +75,10 @@ def trace_chains(model):
                 output = [p for p, d in directions.items() if d == "output"][0]
                 tree = am.parse_function(model.library[cell][output][1])
                 inverting = tree[0] == "not"
-                frontier.append((pins[output], parity ^ int(inverting)))
+                frontier.append((pins[output], parity ^ int(inverting), cells + (path,)))
         return found, crossed
+
+    model.chain_cells = set()
 
     # scan pins of hardened blocks, by their net in the flat model
     block_pins = {}
@@ -102,8 +104,9 @@ def trace_chains(model):
             if len(found) != 1:
                 fail("chain %d branches or ends after %d flops at net %s (%d scan loads)"
                      % (index, len(flops), net, len(found)))
-            kind, item, inversion = found[0]
+            kind, item, inversion, cells = found[0]
             parity ^= inversion
+            model.chain_cells.update(cells)
             if kind == "port":
                 if item != "scan_out[%d]" % index:
                     fail("chain %d ends at %s" % (index, item))
@@ -323,39 +326,31 @@ def fault_key(fault):
     return (fault["path"], fault["pin"], fault["value"])
 
 
-def scan_only_cells(model):
-    """Single-input cells whose outputs reach only scan inputs (SCD pins or
-    scan_out ports), and the scan enable tree."""
-    scan_only = set()
-    enable_tree = set()
+def enable_tree_cells(model):
+    """Cells of the scan enable tree, each with the value of its input and its
+    output while the chains shift."""
+    shifting = {}
     changed = True
     while changed:
         changed = False
         for path, (cell, kind, pins, directions) in model.cells.items():
-            if kind != "logic" or len(pins) != 2 or path in scan_only or path in model.clock_cells:
-                continue
-            output = [p for p, d in directions.items() if d == "output"][0]
-            loads = model.loads.get(pins[output], [])
-            if not loads:
-                continue
-            if all(p == "port" and pin.startswith("scan_out") or p != "port" and (
-                    model.cells[p][1] == "flop" and pin == "SCD" or p in scan_only) for p, pin in loads):
-                scan_only.add(path)
-                changed = True
-    changed = True
-    while changed:
-        changed = False
-        for path, (cell, kind, pins, directions) in model.cells.items():
-            if kind != "logic" or len(pins) != 2 or path in enable_tree:
+            if kind != "logic" or len(pins) != 2 or path in shifting:
                 continue
             inputs = [p for p, d in directions.items() if d == "input"]
+            output = [p for p, d in directions.items() if d == "output"][0]
             source = model.drivers.get(pins[inputs[0]])
             if source is None:
                 continue
-            if source == ("port", "scan_en") or source[0] in enable_tree:
-                enable_tree.add(path)
-                changed = True
-    return scan_only, enable_tree
+            if source == ("port", "scan_en"):
+                value = 1
+            elif source[0] in shifting:
+                value = shifting[source[0]][source[1]]
+            else:
+                continue
+            tree = am.parse_function(model.library[cell][output][1])
+            shifting[path] = {inputs[0]: value, output: value ^ int(tree[0] == "not")}
+            changed = True
+    return shifting
 
 
 def clock_to_flops(model):
@@ -489,7 +484,7 @@ def main():
           % (len(capture), len(reset_patterns), time.time() - start))
 
     # the chain test
-    scan_only, enable_tree = scan_only_cells(test)
+    enable_tree = enable_tree_cells(test)
     clocking = clock_to_flops(test)
     for r in representatives:
         if r in status:
@@ -506,10 +501,12 @@ def main():
         elif kind == "flop" and (fault["pin"] in ("SCD", "Q") or fault["pin"] == "SCE" and fault["value"] == 0):
             status[r] = "DI"
             cause[r] = "scan path"
-        elif fault["path"] in scan_only:
+        elif fault["path"] in test.chain_cells:
             status[r] = "DI"
             cause[r] = "scan path"
-        elif fault["path"] in enable_tree and fault["value"] == 0:
+        elif fault["path"] in enable_tree and fault["value"] != enable_tree[fault["path"]][fault["pin"]]:
+            # stuck at the value opposite to the shift value, so the flops
+            # behind it take their functional inputs while the chains shift
             status[r] = "DI"
             cause[r] = "scan enable"
 
