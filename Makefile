@@ -92,6 +92,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) buffer-trees test-buffer-trees
 	$(MAKE) memory-test-all test-memory-test
 	$(MAKE) check-atpg test-check-atpg atpg-sim test-pattern-sim
+	$(MAKE) atpg-fault-sample test-atpg-fault-sample
 	$(MAKE) reset-test test-reset-test
 
 signoff: signoff-top
