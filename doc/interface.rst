@@ -13,31 +13,31 @@ Latency is counted in clock edges, with the edge that samples a beat at the ingr
 gsd_top ports
 -------------
 
-=====================  =====  ======  ==========  ===============================================
-port                   dir    width   clock       function
-=====================  =====  ======  ==========  ===============================================
-clk                    in     1                   core clock, 100 MHz
-ring_clk               in     1                   register ring clock, 20 MHz, asynchronous to clk
-rst_n                  in     1       async       core reset, active low, at least 200 ns
-ring_rst_n             in     1       async       ring reset, active low, at least 200 ns
-scan_en                in     1       clk         scan shift enable, 0 in functional mode
-test_mode              in     1       static      1 in scan modes: opens clock gates, bypasses reset synchronizers
-scan_in                in     10      clk/ring    scan chain inputs (chains 0 to 8 clk, chain 9 ring_clk)
-scan_out               out    10      clk/ring    scan chain outputs
-in0_valid .. in3_valid in     1       clk         beat strobe of ingress stream p
-in0_data .. in3_data   in     32      clk         two samples of stream p (sample 0 in 15:0, sample 1 in 31:16)
-in_hdr_valid           in     1       clk         frame header strobe
-in_hdr_data            in     16      clk         frame header
-out0_valid .. out3_..  out    1       clk         output beat strobe of stream p
-out0_first .. out3_..  out    1       clk         first beat of a frame on stream p
-out0_data .. out3_..   out    68      clk         two output samples (sample 0 in 33:0, sample 1 in 67:34)
-out_hdr_valid          out    1       clk         output header strobe, in the cycle of the first output beat
-out_hdr_data           out    16      clk         header of the frame whose first beat leaves in this cycle
-ring_in_valid          in     1       ring_clk    a flit is on ring_in_data
-ring_in_data           in     56      ring_clk    ring flit from the previous node
-ring_out_valid         out    1       ring_clk    a flit is on ring_out_data
-ring_out_data          out    56      ring_clk    ring flit to the next node
-=====================  =====  ======  ==========  ===============================================
+=========================  =====  ======  ==========  ===============================================
+port                       dir    width   clock       function
+=========================  =====  ======  ==========  ===============================================
+clk                        in     1                   core clock, 100 MHz
+ring_clk                   in     1                   register ring clock, 20 MHz, asynchronous to clk
+rst_n                      in     1       async       core reset, active low, at least 200 ns
+ring_rst_n                 in     1       async       ring reset, active low, at least 200 ns
+scan_en                    in     1       clk         scan shift enable, 0 in functional mode
+test_mode                  in     1       static      1 in scan modes: opens clock gates, bypasses reset synchronizers
+scan_in                    in     10      clk/ring    scan chain inputs (chains 0 to 8 clk, chain 9 ring_clk)
+scan_out                   out    10      clk/ring    scan chain outputs
+in0_valid .. in3_valid     in     1       clk         beat strobe of ingress stream p
+in0_data .. in3_data       in     32      clk         two samples of stream p (sample 0 in 15:0, sample 1 in 31:16)
+in_hdr_valid               in     1       clk         frame header strobe
+in_hdr_data                in     16      clk         frame header
+out0_valid .. out3_valid   out    1       clk         output beat strobe of stream p
+out0_first .. out3_first   out    1       clk         first beat of a frame on stream p
+out0_data .. out3_data     out    68      clk         two output samples (sample 0 in 33:0, sample 1 in 67:34)
+out_hdr_valid              out    1       clk         output header strobe, in the cycle of the first output beat
+out_hdr_data               out    16      clk         header of the frame whose first beat leaves in this cycle
+ring_in_valid              in     1       ring_clk    a flit is on ring_in_data
+ring_in_data               in     56      ring_clk    ring flit from the previous node
+ring_out_valid             out    1       ring_clk    a flit is on ring_out_data
+ring_out_data              out    56      ring_clk    ring flit to the next node
+=========================  =====  ======  ==========  ===============================================
 
 gsd_top has one parameter, NODE (3 bits, default 0), the ring node number of the block.
 
@@ -196,6 +196,8 @@ Resets
 
 Edges after a reset pin changes are counted from the first rising edge of the domain's clock after the change, which is edge 1. Each reset is synchronized on both edges in its own domain by two flip-flops, so the block must see the clock of a domain running while its reset is low. Both resets must be low for at least 200 ns, which is four ring_clk periods and covers the ring side's synchronizer and the core side's longest access (15 clk cycles).
 
+The top's clk registers and the ring registers take their reset at edge 2 after its pin falls and leave it at edge 2 after the pin rises. The partitions' registers, which take the core reset through one more register at each partition's west edge, take it at edge 3 and leave it at edge 3. The outcomes below hold from edge 3.
+
 Core reset (rst_n low), from three clk edges after rst_n falls until three edges after it rises:
 
 * every clk register but the SRAM pin and holding registers returns to its reset value: registers of the table above, frame counts, bad counts, sequencer state, lane pipelines and dither generators;
@@ -216,43 +218,43 @@ gsd_partition ports
 
 The partition is hardened once and placed four times. Every port is registered inside the partition, and the top registers every port on its side, so a partition port path has 40% of the period inside the partition. All ports belong to clk.
 
-==================  =====  =====  ====  ================================================================
-port                dir    width  edge  function
-==================  =====  =====  ====  ================================================================
-clk                 in     1      W     core clock
-rst_n               in     1      W     synchronized core reset from the top, active low
-scan_en             in     1      W     scan shift enable
-test_mode           in     1      W     opens clock gates, bypasses the reset register
-scan_in, scan_out   in/out 8      W     scan chains
-in_valid            in     1      W     an accepted beat
-in_data             in     32     W     the beat's two samples
-up_stage            in     4      W     upper neighbors' stages of sample 0 (1:0) and sample 1 (3:2)
-st_beat             in     6      W     beat number within the frame
-st_cell             in     4      W     storage cell
-st_first            in     1      W     beat 0 of a frame
-st_row0             in     1      W     the beat is in sensor row 0 (no upper neighbor)
-st_kind             in     2      W     frame kind: 00 forward only, 01 dark high, 10 dark medium, 11 dark low
-st_w                in     3      W     weight shift w
-st_h                in     3      W     history depth h
-st_load             in     1      W     n = 0: load pedestal and variance
-st_settled          in     1      W     w has reached K: the variance limit applies
-st_count_limit      in     7      W     COUNT_LIMIT
-st_var_limit        in     16     W     variance limit of the frame's forced stage
-st_header           in     16     W     the frame's header
-mem_valid           in     1      W     memory operation
-mem_write           in     1      W     write (1) or read (0)
-mem_select          in     3      W     memory code 0 to 4
-mem_address         in     10     W     word address
-mem_wdata           in     32     W     write data
-mem_rdata           out    32     W     read data
-mem_done            out    1      W     the operation is complete; mem_rdata is valid with it
-bad_set             out    2      W     a bad flag was newly set for sample 0 (bit 0) or sample 1 (bit 1)
-bad_cell            out    4      W     storage cell of those flags
-out_valid           out    1      E     output beat
-out_first           out    1      E     first beat of a frame
-out_header          out    16     E     header of the frame, valid with out_first
-out_data            out    68     E     two output samples
-==================  =====  =====  ====  ================================================================
+==================  ======  =====  ====  ================================================================
+port                dir     width  edge  function
+==================  ======  =====  ====  ================================================================
+clk                 in      1      W     core clock
+rst_n               in      1      W     synchronized core reset from the top, active low
+scan_en             in      1      W     scan shift enable
+test_mode           in      1      W     opens clock gates, bypasses the reset register
+scan_in, scan_out   in/out  8      W     scan chains
+in_valid            in      1      W     an accepted beat
+in_data             in      32     W     the beat's two samples
+up_stage            in      4      W     upper neighbors' stages of sample 0 (1:0) and sample 1 (3:2)
+st_beat             in      6      W     beat number within the frame
+st_cell             in      4      W     storage cell
+st_first            in      1      W     beat 0 of a frame
+st_row0             in      1      W     the beat is in sensor row 0 (no upper neighbor)
+st_kind             in      2      W     frame kind: 00 forward only, 01 dark high, 10 dark medium, 11 dark low
+st_w                in      3      W     weight shift w
+st_h                in      3      W     history depth h
+st_load             in      1      W     n = 0: load pedestal and variance
+st_settled          in      1      W     w has reached K: the variance limit applies
+st_count_limit      in      7      W     COUNT_LIMIT
+st_var_limit        in      16     W     variance limit of the frame's forced stage
+st_header           in      16     W     the frame's header
+mem_valid           in      1      W     memory operation
+mem_write           in      1      W     write (1) or read (0)
+mem_select          in      3      W     memory code 0 to 4
+mem_address         in      10     W     word address
+mem_wdata           in      32     W     write data
+mem_rdata           out     32     W     read data
+mem_done            out     1      W     the operation is complete; mem_rdata is valid with it
+bad_set             out     2      W     a bad flag was newly set for sample 0 (bit 0) or sample 1 (bit 1)
+bad_cell            out     4      W     storage cell of those flags
+out_valid           out     1      E     output beat
+out_first           out     1      E     first beat of a frame
+out_header          out     16     E     header of the frame, valid with out_first
+out_data            out     68     E     two output samples
+==================  ======  =====  ====  ================================================================
 
 Partition port timing, counting the edge at which the partition registers a port as a:
 

@@ -134,7 +134,7 @@ The ring node runs on ring_clk. Requests are taken into a holding register that 
 
 The ring side's view of the core reset is the core reset pin passed through a two-flop synchronizer in the ring domain, and every ring register uses only that synchronized copy. A copy that asserted asynchronously could split one decision between registers, forwarding a reserved slot while recording no pending request, so that the slot circulated forever (second plan review, case 2).
 
-Memory accesses go from the bridge to one partition's mem_ ports and complete in a fixed number of cycles. The bridge decides an access from the idle state at the current edge, which includes the ingress header register, so an access decided after a header has been registered is busy.
+Memory accesses go from the bridge to one partition's ``mem_`` ports and complete in a fixed number of cycles. The bridge decides an access from the idle state at the current edge, which includes the ingress header register, so an access decided after a header has been registered is busy.
 
 Alignment
 ~~~~~~~~~
@@ -161,10 +161,6 @@ shift  switching, 1         scan shift and capture at 25 MHz on both clocks
 Each reset is synchronized on both edges by two flip-flops of its own domain. A reset that asserted asynchronously would clear the pipeline registers at slightly different times just before an edge, and the SRAM pin registers could sample a mix of old and cleared bits and write a corrupt word (second plan review, case 1). With both edges synchronized, the reset net is launched by a register and timed for recovery and removal in both directions. At the edge where the reset takes effect the SRAM pin registers take a complete old value, and at the next edge they take the cleared pipeline's disabled write. The partition registers the top's synchronized reset once more at its west edge before distributing it. In test mode every reset synchronizer is bypassed, so that a shifting reset register cannot clear the chains.
 
 The minimum reset length is 200 ns for both resets. That covers four ring_clk periods (the ring side's synchronizer and one sampled edge to spare) and the core side's longest access of 15 clk cycles, so an access that a ring reset interrupts has finished before the ring node can take a new request.
-
-Every register is a scan flip-flop. Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains. The top threads chain i (0 to 7) through u_part0 to u_part3 and adds chain 8 of its own clk registers and chain 9 of its ring_clk registers. No chain mixes clocks, since the cell list has no lockup latch, and no chain ends on a synchronizer's first stage.
-
-In test, scan_en is high while a pattern shifts, falls after the last shift edge, stays low for one capture edge and rises again before the first unload edge. Both resets are held high throughout. scan_en is timed in shift mode as a test input of clk with 40% of the 40 ns period outside the top (16 ns after the clk edge at the mean arrival of the registers, and no earlier than that edge), and with the partition's port budget inside it. It reaches the SCE pin of every scan flip-flop through a buffer tree and must settle within one shift period, so the capture edge times the functional D paths at 40 ns. The window at the top's pins, counted from the clk edge at the clk pin, is given in the integration notes.
 
 SRAM use
 --------
@@ -255,6 +251,113 @@ The clock tree is built at the clock tree stage with sg13g2_buf_8 and sg13g2_buf
 The memories need that early clock. Their clock-to-output time of 7.48 ns at the slow corner leaves a read path about 1.5 ns for wire and setup with 0.5 ns of lead (see Budgets), and a trial with the memories balanced against the registers read the partition's setup slack at +1.52 ns, under release 1.0's +1.851 ns. The clock tree stage therefore ends on a check that the latest memory clock pin leads the registers' median clock arrival at the slow corner by at least 0.5 ns, on the stage's own estimates, and stops the build otherwise.
 
 Until run 12 the early clock was asked for as a latency of -0.5 ns on the memories' clock pins, which the builder met under a skew bound of 0.15 ns by delaying every other branch of the ungated clock. Those branches drive the 51 clock gates, the 36 registers without a gate and the ten memory clock pins, and they switch at the full clock rate, while the branches behind the clock gates switch only when their registers load. In run 11 the ungated clock had 74 buffers, which drew 1.11 mW of the partition's 2.256 mW. With the wider bound and no latency on the pins it has 35 (0.72 mW in run 12, where the partition's clock power is 0.860 mW against 1.260 mW in run 11), the memory clock pins lead the registers' median by 0.69 ns at slow and 0.30 ns at fast, and the registers' clock arrivals at slow lie within 0.123 ns of each other. The top, which has no memories, takes the same bound: in a try with the bound of 0.15 ns it needed 348 hold cells against 140 and read +1.136 ns of setup slack against +1.598 ns (the run 12 record gives the tries).
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+Every register is a scan flip-flop. Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains of 212 (even chains) or 213 flops (odd chains). The top has nine clk chains and one ring_clk chain. Chain i (0 to 7) runs from scan_in[i] through u_part0 to u_part3, as the netlist connects them, and then through a segment of the top's own clk registers to scan_out[i]. Chain 8 holds the rest of the top's clk registers and chain 9 its ring_clk registers.
+
+The longest clk chain sets the shift time, so the layout spreads the top's clk registers over the nine clk chains. Chains 0 to 7 take top registers up to the even share, and a register goes to the chain where it adds the least wire, which is its distance to the chain's last partition pin and its scan_out pin less the distance between them. Each segment is ordered from the partition pin towards the port. A segment stands only after u_part3, because one before a partition would drive that partition's scan_in, which the netlist connects to the port or the partition before, and the equivalence checks compare every partition input with the netlist. The scan_in pins are on the south edge and u_part0 in the north, so each of chains 0 to 7 runs the length of the top once, up to u_part0, and comes back down through the partitions.
+
+=====  ========  =====  ==============================================
+chain  clock     flops  path from scan_in to scan_out
+=====  ========  =====  ==============================================
+0      clk       926    u_part0, u_part1, u_part2, u_part3, 78 top
+1      clk       926    u_part0, u_part1, u_part2, u_part3, 74 top
+2      clk       926    u_part0, u_part1, u_part2, u_part3, 78 top
+3      clk       926    u_part0, u_part1, u_part2, u_part3, 74 top
+4      clk       926    u_part0, u_part1, u_part2, u_part3, 78 top
+5      clk       926    u_part0, u_part1, u_part2, u_part3, 74 top
+6      clk       926    u_part0, u_part1, u_part2, u_part3, 78 top
+7      clk       926    u_part0, u_part1, u_part2, u_part3, 74 top
+8      clk       921    921 top
+9      ring_clk  117    117 top
+=====  ========  =====  ==============================================
+
+No chain mixes clocks, since the cell list has no lockup latch. No chain ends on a synchronizer's first stage, and a chain that ends on a top register ends on one that has a reset and drives no port. The clk chains hold 8,329 flops (6,800 in the partitions and 1,529 at the top), so an even share of the nine clk chains is 925.4 flops, and the longest chain may hold at most 2% more (944). The layout's scan chain report gives each chain, and the floorplan check holds the chains to the bound.
+
+Test procedures
+~~~~~~~~~~~~~~~
+
+test_mode is high through every test. It opens every clock gate and bypasses every reset synchronizer, so rst_n and ring_rst_n reach the reset pins directly and a shifting reset register cannot clear the chains. Shift and capture run at 25 MHz on both clocks, which pulse together.
+
+==============  ============================================================================================================
+procedure       sequence
+==============  ============================================================================================================
+chain test      load 0011 repeated with scan_en high, no capture edge, unload; checks every chain, its scan inputs and clocks
+capture         load with scan_en high; scan_en falls and the inputs are forced after the last load edge; outputs are strobed; one capture edge on clk and ring_clk with scan_en low; scan_en rises; unload, overlapped with the next load
+reset           load all ones; scan_en falls; one reset is driven low for one shift period with no clock edge; unload. Every register of that reset's domain reads its reset value and every other register keeps its one
+==============  ============================================================================================================
+
+In shift and in a capture both resets are held high. scan_en is high while a pattern shifts, falls after the last shift edge, stays low for one capture edge and rises again before the first unload edge. scan_en is timed in shift mode as a test input of clk with 40% of the 40 ns period outside the top (16 ns after the clk edge at the mean arrival of the registers, and no earlier than that edge), and with the partition's port budget inside it. It reaches the SCE pin of every scan flip-flop through a buffer tree and must settle within one shift period, so the capture edge times the functional D paths at 40 ns. The window at the top's pins, counted from the clk edge at the clk pin, is given in the integration notes. A reset pattern has no clock edge, so its reset is timed only for recovery before the first unload edge, which the shift mode's bound of one period on each reset input covers.
+
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+The patterns are generated for each level's final netlist from a full-scan capture model. Each scan flip-flop's output is a pseudo input and the value that it captures is a pseudo output, through its scan multiplexer and, behind a clock gate, the gate's enable (GATE or SCE), so that a closed gate holds its registers. In a reset pattern, a reset pin held low holds its register at zero. In a capture test_mode is 1, scan_en is 0 and both resets are 1. The top is taken flat with the four partition netlists. This is exact, and it also covers the logic between a partition's port registers and the top's, which a model with the partitions as black boxes would leave out: the ports' delay cells, the reset and test-mode paths and the chains between the partitions.
+
+The SRAMs are black boxes. Their read data are unknown in test, so every capture that their read data can reach is masked (the 160 read data registers of each partition), and their inputs are not observed. Captures across clk and ring_clk are masked too, because both clocks pulse in a capture and the crossings between them have no hold check: 85 registers at the top, the receiving registers of the ring bridge's request and response words and of its two synchronizers.
+
+The fault list is stuck-at 0 and 1 on every pin of every standard cell, less tie and antenna cells (the netlists hold no fill or tap cells), collapsed by equivalence within each cell and along each net with a single load. The capture patterns come from an open test generator, quaigh (crates.io, version 0.0.5), on a bench file of the capture model from which constant logic and logic that reaches no observed capture are left out. Its responses are compared with the project's own fault simulator, which then grades the capture patterns, the reset patterns and the chain test. The chain test is credited with the faults that stop a chain from shifting: the flops' scan inputs and outputs, every cell on a chain's path between two flops, the clock tree, and the scan enable tree stuck at the opposite of its value in shift, so that the flops behind it take their functional inputs instead. These are detected by implication, not fault by fault. Every fault left over is proved on its cone with the test generator's equivalence check: it either gives a pattern, which is added to the set, or the fault is untestable under the test constants. An untestable fault is then proved again without the test constants, so that a fault that no input can detect is counted as redundant and a fault that only test mode hides as ATPG untestable. Tied and blocked faults are found by constant propagation from the tie cells.
+
+Every pattern is simulated on the final netlists with the kit's cell models and compared bit by bit (make atpg-sim). A seeded sample of faults is also injected into copies of the final netlists and run against its first detecting pattern (make atpg-fault-sample): 40 of each level's detected faults, 10 of those credited to the chain test and 10 untestable ones, which must pass every pattern. Several clock and scan-enable faults of the sample show only as unknown values at the scan outputs, because the simulation starts from unknown values and the flops that they stop are never loaded.
+
+=========================================  =============  ==========  ==========  ==========
+figure (run 16)                            gsd_partition  gsd_top     gsd_top     gsd_top
+                                                          top logic   partitions  block
+=========================================  =============  ==========  ==========  ==========
+collapsed faults                           35,440         32,815      140,736     173,551
+uncollapsed faults                         46,574         47,812      186,296     234,108
+detected by the patterns (DT)              23,332         20,460      92,130      112,590
+detected by the chain test (DI)            10,711         10,235      42,895      53,130
+untestable, tied (UT)                      229            1,152       919         2,071
+untestable, blocked (UB)                   0              0           120         120
+untestable, redundant (UR)                 65             70          260         330
+ATPG untestable in test mode (AU)          1,103          898         4,412       5,310
+aborted (AB)                               0              0           0           0
+not detected (ND)                          0              0           0           0
+fault coverage                             96.06%         93.54%      95.94%      95.49%
+test coverage (target 95%)                 96.86%         97.16%      96.84%      96.90%
+patterns: chain test, capture, reset       1, 291, 1                              1, 1,565, 2
+longest chain                              213                                    926
+test time at 25 MHz                        2.528 ms                               58.241 ms
+=========================================  =============  ==========  ==========  ==========
+
+Test coverage counts detected faults against all faults less the tied, blocked and redundant ones, so the ATPG untestable faults count against it.
+
+The ATPG untestable faults fall into four causes. A fault that reaches both a clock gate's enable and a memory is counted under the clock gate.
+
+======================================  =============  ==========  ==========
+cause (run 16)                          gsd_partition  gsd_top     gsd_top
+                                                       top logic   partitions
+======================================  =============  ==========  ==========
+memory read data, inputs and clock      920            0           3,680
+clock-gate enable                       117            312         468
+held by test_mode or scan_en            66             70          264
+clock crossing                          0              516         0
+======================================  =============  ==========  ==========
+
+The faults held by test_mode or scan_en are the clock gates' test enables and the test_mode buffer tree stuck at their test value, which no test-mode pattern can tell from the good circuit. The clock crossings are the logic in front of the 85 masked registers of the ring bridge. The memories cost 2.6% of each partition's faults (920 of 35,440): the logic that only their read data feed and the logic that only feeds their inputs. A test-mode path from each memory's write data to its read data inside the SRAM wrapper would make both testable, and the clock gates' test enable on scan_en instead of test_mode would make their enable logic testable. Neither is built, because the coverage target is met without them and both would change the frozen RTL and the test architecture. The memories are tested through the register ring instead (see Memory test).
+
+Memory test
+~~~~~~~~~~~
+
+The 20 memories are tested through the register ring between bursts, by a ring master that runs March C- on one memory at a time: {any(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); any(r0)}, 10 operations a word. It runs twice on each memory, first on a checkerboard background (0x55555555 in even words and 0xAAAAAAAA in odd words, with the complement as the inverse value) and then on a solid one (0x00000000, inverse 0xFFFFFFFF). The checkerboard sets neighbouring bits of a word and the same bit of neighbouring words to opposite values, which a solid background cannot do, and the solid pass last leaves every word at zero. Every operation is one ring transaction on a whole word.
+
+With the block alone on the ring, a memory access takes 5 ring_clk cycles from the request flit to the response, and the node takes the next request 4 cycles after the response, so an operation takes 9 ring_clk cycles (450 ns at 20 MHz).
+
+=================================  ==========  ===============
+item                               one memory  all 20 memories
+=================================  ==========  ===============
+operations (ring transactions)     20,480      409,600
+ring_clk cycles                    184,320     3,686,400
+time at 20 MHz                     9.216 ms    184.32 ms
+=================================  ==========  ===============
+
+The test misses faults that need other address orders or data backgrounds, retention and read-disturb faults, and a write that reaches two memories, which the testbench's ring tests cover. The memories' bit and column arrangement is not given in the kit's views, so the logical checkerboard may not be a physical one.
 
 Budgets
 -------

@@ -325,6 +325,72 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 186,413
      - r13_release
+   * - 14
+     - 59dbc63
+     - partition
+     - sign-off (PASS), clean build
+     - +1.92
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 169,374
+     - r14_chain_equivalence
+   * - 14
+     - 59dbc63
+     - top
+     - sign-off (FAIL: equiv, rtl), clean build
+     - +1.64
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 185,669
+     - r14_chain_equivalence
+   * - 15
+     - 68b420d
+     - partition
+     - sign-off (PASS), clean build, record renewed
+     - +1.92
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 169,374
+     - r15_test
+   * - 15
+     - 68b420d
+     - top
+     - sign-off (PASS), clean build, record renewed
+     - +2.01
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 186,526
+     - r15_test
+   * - 16
+     - a5a11e9
+     - partition
+     - sign-off (PASS, release), clean build, record compared
+     - +1.92
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 169,374
+     - r16_release
+   * - 16
+     - a5a11e9
+     - top
+     - sign-off (PASS, release), clean build, record compared
+     - +2.01
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 186,526
+     - r16_release
 
 RTL freeze
 ----------
@@ -339,6 +405,7 @@ release  signed off at   built from   runs
 =======  ==============  ===========  =======================================================
 1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
+1.2      (next)          a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
 
 A first cut of release 1.1 at commit b5bdda3, built from 8ca177d (runs 10 and 11), passed sign-off but missed the power targets and the top's area target of its job. It is superseded by the cut above and stays buildable from its commit.
