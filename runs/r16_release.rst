@@ -1,7 +1,7 @@
 Run 16: release 1.2
 ===================
 
-Run 16 is the release build. A clean checkout of commit a5a11e9, beside the locked limits, was built with ``make signoff`` (sign-off without ``--record``, 12 cores, 47 minutes), which compares every figure with the record that run 15 renewed. ``signoff run --release`` of both levels (side by side, 7 cores each) and ``make handoff check-handoff-sdc`` then ran in the same tree. After the tree was moved on to the release commit, whose changes since are documents only, ``signoff run --release`` passed again at both levels.
+Run 16 is the release build. A clean checkout of commit a5a11e9, beside the locked limits, was built with ``make signoff`` (sign-off without ``--record``, 12 cores, 47 minutes), which compares every figure with the record that run 15 renewed. ``signoff run --release`` of both levels (side by side, 7 cores each) and ``make handoff check-handoff-sdc`` then ran in the same tree. After the tree was moved on to the release commit 076d2f0, whose changes since are documents only, ``signoff run --release`` passed again at both levels.
 
 ::
 
@@ -74,4 +74,4 @@ Hand-off
 
 The top's shift-mode file gives scan_en a window from 1.188 ns (the fast corner's early clock latency) to 18.821 ns (16 ns and the slow corner's late latency of 2.821 ns) after the clk edge at the pin, against 1.091 and 18.676 ns in release 1.1; the integration notes carry it.
 
-
+CI (``.ci/run`` with an empty HOME, on a clean clone of commit 076d2f0) passed: "ci: 16 passed, 0 failed", 5.7 minutes.

@@ -8,7 +8,7 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 The pictures (made by `make picture` from the final layouts) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers.
 
-Release 1.2 is signed off. A clean checkout of commit a5a11e9, whose build inputs are the same, was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed, the stuck-at coverage, the pattern simulation, the reset test and the memory test among them. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views listed in the run record (run 16 in [runs](runs/README.rst)). Release 1.2 makes the block testable as delivered: balanced scan chains, stuck-at patterns of both levels with their coverage and a bit-by-bit simulation on the final netlists, the reset patterns of test mode, a March C- test of the 20 memories through the register ring, and the test views in the hand-off (the specification's Test section). Releases 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.2. The figures below are from run 16.
+Release 1.2 is signed off at commit 076d2f0. A clean checkout of commit a5a11e9, whose build inputs are the same, was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed, the stuck-at coverage, the pattern simulation, the reset test and the memory test among them. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views listed in the run record (run 16 in [runs](runs/README.rst)). Release 1.2 makes the block testable as delivered: balanced scan chains, stuck-at patterns of both levels with their coverage and a bit-by-bit simulation on the final netlists, the reset patterns of test mode, a March C- test of the 20 memories through the register ring, and the test views in the hand-off (the specification's Test section). Releases 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.2. The figures below are from run 16.
 
 ## Targets and results
 
