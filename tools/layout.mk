@@ -19,6 +19,7 @@ layout_run = mkdir -p $(PNR_DIR)/$(1) && \
 	{ rm -f $@; tail -30 $(PNR_DIR)/$(1)/$(3).log; exit 1; }
 
 LAYOUT_COMMON = $(call content,flow/settings.tcl) $(call content,flow/tracks.tcl)
+ROUTED_PARASITICS = $(call content,scripts/extract_spef.tcl scripts/spef_corners.py)
 
 # final files and views, outside the stage folders
 PARTITION_VIEWS = build/gsd_partition/views
@@ -60,10 +61,10 @@ $(PNR_DIR)/$(1)/8_global_route.odb: $(PNR_DIR)/$(1)/7_clock_tree.odb $(call cont
 		$(call content,$(wildcard flow/$(2)/antennas.tcl))
 	$$(call layout_run,$(1),global_route,8_global_route)
 
-$(PNR_DIR)/$(1)/9_detail_route.odb: $(PNR_DIR)/$(1)/8_global_route.odb $(call content,flow/detail_route.tcl)
+$(PNR_DIR)/$(1)/9_detail_route.odb: $(PNR_DIR)/$(1)/8_global_route.odb $(call content,flow/detail_route.tcl) $(ROUTED_PARASITICS)
 	$$(call layout_run,$(1),detail_route,9_detail_route)
 
-$(PNR_DIR)/$(1)/10_final.odb: $(PNR_DIR)/$(1)/9_detail_route.odb $(call content,flow/final.tcl)
+$(PNR_DIR)/$(1)/10_final.odb: $(PNR_DIR)/$(1)/9_detail_route.odb $(call content,flow/final.tcl) $(ROUTED_PARASITICS)
 	$$(call layout_run,$(1),final,10_final)
 
 build/$(1)/final/final.gds: $(PNR_DIR)/$(1)/10_final.odb $(call content,flow/gds.py) $(5)
