@@ -21,11 +21,11 @@ set view_sdc [file join $results $design.views.sdc]
 set channel [open $view_sdc w]
 puts $channel $constraints
 close $channel
+source [file join $platform setRC.tcl]
+read_spef [file join $results ${stage}_[lindex [dict get $corner_names $corner] 0].spef]
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-source [file join $platform setRC.tcl]
-read_spef [file join $results $stage.spef]
 
 write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
 # the abstract comes with the slow view

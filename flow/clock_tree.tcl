@@ -16,12 +16,13 @@ clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf
     -sink_clustering_size 8 {*}$tree_options
 set_propagated_clock [all_clocks]
 
-# port budgets count from the mean clock arrival once the tree stands
+# Port budgets count from the mean clock arrival once the tree stands, so
+# the constraints are read again on the tree's wires.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_hold $hold_margin
 detailed_placement

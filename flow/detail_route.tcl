@@ -15,9 +15,7 @@ check_antennas
 
 save_stage 9_detail_route
 
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef [file join $results 9_detail_route.spef]
-read_spef [file join $results 9_detail_route.spef]
+read_routed_parasitics 9_detail_route
 report_checks -path_delay max -corner slow -group_path_count 10 > [file join $results 9_detail_route.paths.rpt]
 report_checks -path_delay min -corner fast -group_path_count 10 > [file join $results 9_detail_route.hold.rpt]
 report_stage 9_detail_route

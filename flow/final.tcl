@@ -4,62 +4,80 @@ load_stage 9_detail_route {slow fast}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# slew and load on the extracted wires
-# Global-route estimates put some long nets across the top's channels at a
-# sixth of their extracted load, so slew and load are repaired again on the
-# routed wires, and the nets of every cell that the repair adds, resizes or
-# moves are routed anew.
-set rules [file join $platform rcx_patterns.rules]
-extract_parasitics -ext_model_file $rules -for_timing
-remove_fillers
 set block [ord::get_db_block]
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
-detailed_placement
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+    return $places
+}
+
+# Wires of every net whose pins an edit added, resized or moved are taken out,
+# so that the router joins them again.
+proc release_touched {places} {
+    set touched {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
             continue
         }
-        # nets of new buffers have no wire yet and are routed as well
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set touched [$net getName] 1
         }
-        dict set touched [$net getName] 1
+    }
+    return [dict size $touched]
+}
+
+# post-route repair
+# Each round repairs slew, load, setup and hold on the routed wires as sign-off
+# extracts them, routes the nets that it touched and extracts again.
+set rounds [setting REPAIR_ROUNDS 3]
+for {set round 1} {$round <= $rounds} {incr round} {
+    read_routed_parasitics 10_final.round$round
+    puts [format "post-route round %d: setup %.3f ns (slow), hold %.3f ns (fast)" $round \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+    set places [cell_places]
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $routed_setup_margin
+    repair_hold $hold_margin
+    detailed_placement
+    set touched [release_touched $places]
+    global_route -end_incremental
+    puts "post-route round $round: $touched nets routed anew"
+    if {$touched > 0} {
+        detailed_route -output_drc [file join $results 10_final.drc.rpt]
+    }
+    filler_placement $fill_cells
+    global_connect
+    if {$touched == 0} {
+        break
     }
 }
-global_route -end_incremental
-puts "electrical repair: [dict size $touched] nets routed anew"
-if {[dict size $touched] > 0} {
-    detailed_route -output_drc [file join $results 10_final.drc.rpt]
-}
-filler_placement $fill_cells
-global_connect
 
 # antennas
 # The router cures what it can with bridges. Any net still over a ratio gets
 # diodes, which need room in the rows, so the fill is taken out for the round
 # and put back after it.
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
     remove_fillers
     repair_antenna_ratios 10
     detailed_placement
     detailed_route -output_drc [file join $results 10_final.drc.rpt]
     filler_placement $fill_cells
     global_connect
-    incr rounds
+    incr antenna_rounds
 }
 set antennas [file join $results 10_final.antenna.rpt]
 if {[check_antennas -verbose -report_file $antennas] > 0} {
@@ -76,10 +94,10 @@ foreach kind {odb def} {
 }
 write_verilog -remove_cells $fill_cells [file join $final_dir final.v]
 
-extract_parasitics -ext_model_file $rules
-write_spef [file join $results 10_final.spef]
+read_routed_parasitics 10_final
 file copy -force [file join $results 10_final.spef] [file join $final_dir final.spef]
-read_spef [file join $results 10_final.spef]
-report_checks -path_delay max -corner slow -group_path_count 10 > [file join $results 10_final.paths.rpt]
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} \
+    > [file join $results 10_final.paths.rpt]
 report_checks -path_delay min -corner fast -group_path_count 10 > [file join $results 10_final.hold.rpt]
 report_stage 10_final
+report_endpoints 10_final

@@ -25,6 +25,8 @@ dict for {layer adjustment} $adjustments {
 set congestion [file join $results 8_global_route.congestion.rpt]
 global_route -verbose -congestion_report_file $congestion
 estimate_parasitics -global_routing
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 # Sign-off's slow corner loads the wires 12% more than these estimates, and
 # the long nets across the top's channels more again once routed, so slew and
 # load are repaired with a fifth in hand, also after the timing repair, whose
@@ -34,13 +36,8 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_hold $hold_margin
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
 
-# Area and power are recovered where setup keeps this much slack, which lies
-# above release 1.0's worst setup slack at each level (1.85 ns in the
-# partition, 1.20 ns at the top). The top's margin also holds the 0.69 ns by
-# which these estimates read its long nets faster than sign-off, because
-# recovery had shrunk the drivers of the ring bridge's read-back nets until
-# sign-off read +0.79 ns there. The port buffers are held, since every port
-# that switches keeps its buffer.
+# Area and power are recovered down to the setup margin. The port buffers are
+# held, since every port that switches keeps its buffer.
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -55,7 +52,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
-repair_timing -recover_power 100 -skip_pin_swap -skip_gate_cloning -setup_margin [dict get {partition 1.95 top 2.2} $level]
+repair_timing -recover_power 100 -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
 foreach inst $port_buffers {
     $inst setDoNotTouch 0
 }
@@ -70,8 +67,11 @@ repair_antenna_ratios 30
 check_placement
 
 estimate_parasitics -global_routing
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner slow -group_path_count 10 > [file join $results 8_global_route.paths.rpt]
 report_checks -path_delay min -corner fast -group_path_count 10 > [file join $results 8_global_route.hold.rpt]
 
 save_stage 8_global_route
 report_stage 8_global_route
+report_endpoints 8_global_route

@@ -112,6 +112,7 @@ set signal_layers Metal1-Metal5
 set placement_options {}
 set tree_options {}
 set repair_options {}
+set hold_options {}
 set options_file [setting LAYOUT_OPTIONS ""]
 if {$options_file ne ""} {
     source $options_file
@@ -160,6 +161,40 @@ proc save_stage {stage} {
     write_def [file join $::results $stage.def]
 }
 
+# Routed timing reads the parasitics of sign-off's extraction, one file a
+# corner, and reads the constraints again, because the port budgets count from
+# the mean clock arrival, which the wires move.
+proc read_routed_parasitics {stage} {
+    set prefix [file join $::results $stage]
+    if {[info procs tool_extract_spef] ne ""} {
+        tool_extract_spef $prefix.def $prefix.spef
+    } else {
+        extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+        write_spef $prefix.spef
+    }
+    exec python3 [file join $::root scripts spef_corners.py] $prefix.spef $prefix
+    foreach corner $::corners {
+        read_spef -corner $corner ${prefix}_[lindex [dict get $::corner_names $corner] 0].spef
+    }
+    read_sdc $::sdc
+    set_propagated_clock [all_clocks]
+}
+
+# endpoint slacks in the functional mode, for the comparison with sign-off
+proc report_endpoints {stage} {
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::sdc
+    set_propagated_clock [all_clocks]
+    set prefix [file join $::results $stage]
+    report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+        -format end -digits 4 > $prefix.endpoints.max
+    report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+        -format end -digits 4 > $prefix.endpoints.min
+    set ::env(SIGNOFF_MODE) flow
+    read_sdc $::sdc
+    set_propagated_clock [all_clocks]
+}
+
 # Hold is repaired to a margin of 0.1 ns over the estimates at both levels,
 # release 1.0's margin. Sign-off reads the fast corner with 0.88 times the
 # wire capacitance, and read hold up to 0.04 ns below these estimates in
@@ -172,9 +207,18 @@ set hold_margin [dict get {partition 0.1 top 0.1} $level]
 # goes on the branch that needs it.
 set hold_setup_margin [dict get {partition 1.95 top 0} $level]
 
+# Recovery before routing gives area and power back down to a setup slack
+# 0.1 ns above release 1.0's worst setup slack at each level (1.851 ns in the
+# partition, 1.203 ns at the top). Repair after routing holds 0.05 ns above
+# it on the extracted wires, which the flow times within 0.01 ns of
+# sign-off, and so mends the paths that the estimates of global routing read
+# too fast.
+set setup_margin [dict get {partition 1.95 top 1.3} $level]
+set routed_setup_margin [dict get {partition 1.90 top 1.25} $level]
+
 proc repair_hold {margin} {
     unset_dont_use [get_lib_cells $::delay_cell]
-    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin {*}$::hold_options
     set_dont_use [get_lib_cells $::delay_cell]
 }
 
