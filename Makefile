@@ -70,6 +70,11 @@ early-partition: $(PNR_DIR)/gsd_partition/6_detail_place.def
 early-top: $(SYN_DIR)/gsd_top/gsd_top.v
 	signoff run signoff/gsd_top.toml --early $< --out $(SIGNOFF_OUT)/gsd_top.early
 
+# the routed top with a tie cell moved from its loads and a net across the columns
+.PHONY: test-check-floorplan-crossings
+test-check-floorplan-crossings: $(PNR_DIR)/gsd_top/10_final.odb
+	tests/cases/check_floorplan_routed_crossings.sh
+
 # sign-off, whole runs
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 # The top's run reads the partition's report, so the partition runs first.
@@ -86,7 +91,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) flat-timing hold-buffers layout-targets test-own-checks
 	$(MAKE) scan-shift xcheck
 	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan test-check-floorplan-chains test-memory-clock-lead
-	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed
+	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed test-check-floorplan-crossings
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
 	$(MAKE) buffer-trees test-buffer-trees

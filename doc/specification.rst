@@ -213,7 +213,7 @@ The grid uses only Metal5 and TopMetal1 above the Metal1 rails. TopMetal1 straps
 Top
 ~~~
 
-The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
+The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. No signal net other than a clock joins the west column to the east column, because such a net would cross the whole die. The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
 
 Buffering
 ---------
@@ -222,7 +222,7 @@ Layout builds the buffer trees itself, at detailed placement, once every port ha
 
 Every signal net with more than eight loads, other than a clock, gets a planned tree. Its loads are split into groups of at most eight by halving their placed box along its longer side, with as few groups as the count allows, and each group gets one driver at its centre. These drivers are grouped again in the same way until the net's own driver has eight or fewer loads. The levels are inverters, each sized for its group's pin and wire load. A tree of four cells or more also gets a root cell beside the net's driver, an inverter where the levels are odd and a buffer where they are even, so that the driver sees only a short wire. A smaller tree with an odd number of levels has buffers (sg13g2_buf_8) beside the driver in its level nearest the root. A tree therefore has the fanout-8 minimum of cells, plus one where it has a root cell. The tree nets and cells are held against later repair, with one exception. Tree nets into the memories and the partitions are left to repair, because the memories' address pins have a slew limit of 0.595 ns at the slow corner and need hold delay cells, and the top's nets into the partitions run up to 4.8 mm along its west column and need repeaters. The reset trees keep twice the usual spacing from neighbouring wires.
 
-Each tie cell drives at most eight pins, grouped by placement, and stands at the centre of its group, so no buffer or inverter stands on a constant net.
+Each tie cell drives at most eight pins, grouped by placement, and stands at the centre of its group, so no buffer or inverter stands on a constant net. Every load of a tie cell lies within 100 um of its output pin.
 
 The trees are planned rather than left to repair because repair had built them as chains. In release 1.0 one tie cell of the partition drove 227 reset pins through 118 buffers and inverters, and the worst recovery paths passed 16 buffers in series in the partition and 17 at the top. The clock tree builder was not used for these nets, because it balances skew that they do not need. Replicated release registers were not used either, because they would change the frozen RTL, and after the trees the recovery paths have more than 6 ns of slack.
 
@@ -241,7 +241,7 @@ The counts are those of run 12's final netlists, read by the project's own tree 
 
 Every port has a buffer of its own. Hold repair turns most of them into the delay cell sg13g2_dlygate4sd3_1 (115 of the partition's 155 input cells and 95 of its 133 output cells in run 12), for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, need delay at the port.
 
-Repair after the trees keeps a hold margin of 0.1 ns over its estimates at both levels, since sign-off read hold up to 0.04 ns lower in run 12. Long-wire repair leaves no wire longer than 1 mm in the partition and 1.5 mm at the top, where sign-off's worst slew in run 12 was 2.10 ns against the limit of 2.507 ns. In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. Area and power are then recovered down to a setup slack of 1.95 ns in the partition and 1.5 ns at the top, and the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
+Repair after the trees keeps a hold margin of 0.1 ns over its estimates at both levels, since sign-off read hold up to 0.04 ns lower in run 12. Long-wire repair leaves no wire longer than 1 mm in the partition and 1.5 mm at the top, where sign-off's worst slew in run 12 was 2.10 ns against the limit of 2.507 ns. The routed layout is held to the same figures: no load of a signal net other than a clock lies farther from its driver than 1 mm in the partition and 1.5 mm at the top, measured from pin to pin along x and y. A net beyond that needs its reason in the list of accepted long nets. In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. Area and power are then recovered down to a setup slack of 1.95 ns in the partition and 1.5 ns at the top, and the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
 
 Clock tree
 ----------

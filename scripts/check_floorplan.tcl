@@ -46,6 +46,52 @@ proc edge_of {bterm} {
     return [expr {[llength $sides] == 1 ? [lindex $sides 0] : "none"}]
 }
 
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        return [center [[$iterm getInst] getBBox]]
+    }
+    return [list $x $y]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# driver and loads of a net as {name point}, a port by its box centre
+proc net_pins {net} {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [list [pin_name $iterm] [pin_point $iterm]]
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads [list [pin_name $iterm] [pin_point $iterm]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set driver [list [$bterm getName] [center [$bterm getBBox]]]
+        } elseif {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loads [list [$bterm getName] [center [$bterm getBBox]]]
+        }
+    }
+    return [list $driver $loads]
+}
+
+proc farthest {driver loads} {
+    set far -1
+    set name ""
+    foreach load $loads {
+        set reach [distance [lindex $driver 1] [lindex $load 1]]
+        if {$reach > $far} {
+            set far $reach
+            set name [lindex $load 0]
+        }
+    }
+    return [list $far $name]
+}
+
 proc is_buffer {inst} {
     return [regexp {^sg13g2_(buf|inv|dlygate\w*)_} [[$inst getMaster] getName]]
 }
@@ -572,6 +618,181 @@ proc check {} {
     } else {
         puts "not checked  wire layers: no signal wires at stage $::stage"
     }
+
+    if {$::stage ne "10_final"} {
+        puts "not checked  wire rule, tie cells, columns: only at stage 10_final"
+        return
+    }
+    routed_checks $block $macros
+}
+
+proc read_explained {file} {
+    if {![file readable $file]} {
+        error "cannot read $file"
+    }
+    set explained {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S.*)$} $line -> design net reason]} {
+            error "unparsed line in $file: $line"
+        }
+        if {$design eq $::design} {
+            dict set explained $net $reason
+        }
+    }
+    close $channel
+    return $explained
+}
+
+proc net_kind {driver} {
+    set name [lindex [split [lindex $driver 0] /] 0]
+    if {[string match tree_* $name]} {
+        return tree
+    }
+    if {[string match tie_* $name]} {
+        return tie
+    }
+    if {[regexp {^(rebuffer|max_length|max_cap|load_slew|fanout|split|hold|wire|clone|gain)\d+$} $name]} {
+        return repair
+    }
+    return other
+}
+
+proc routed_checks {block macros} {
+    set units [$block getDbUnitsPerMicron]
+
+    # wire rule
+    # Clock nets are the tree builder's and are left out. The limit is the
+    # layout's own wire length limit of the level.
+    set limit [expr {$::max_wire_length * $units}]
+    set explained [read_explained [setting LONG_NETS_EXPLAINED [file join $::root signoff long_nets.explained]]]
+    set nets 0
+    set long {}
+    set longest {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [net_pins $net] driver loads
+        if {$driver eq "" || [llength $loads] == 0} {
+            continue
+        }
+        incr nets
+        lassign [farthest $driver $loads] far load
+        set kind [net_kind $driver]
+        if {![dict exists $longest $kind] || $far > [lindex [dict get $longest $kind] 1]} {
+            dict set longest $kind [list [$net getName] $far]
+        }
+        if {$far > $limit} {
+            lappend long [list [$net getName] $far [lindex $driver 0] $load]
+        }
+    }
+    set long [lsort -real -decreasing -index 1 $long]
+    set failing {}
+    set accepted 0
+    foreach item $long {
+        lassign $item name far driver load
+        set figure [format "%.1f um from %s to %s" [expr {$far / double($units)}] $driver $load]
+        if {[dict exists $explained $name]} {
+            puts "explained  $name: $figure, [dict get $explained $name]"
+            dict unset explained $name
+            incr accepted
+        } else {
+            puts "  over  $name: $figure"
+            lappend failing $name
+        }
+    }
+    set stale [dict keys $explained]
+    set kinds {}
+    foreach kind {tree tie repair other} {
+        if {[dict exists $longest $kind]} {
+            lassign [dict get $longest $kind] name far
+            set over [llength [lmap item $long {expr {[net_kind [list [lindex $item 2]]] eq $kind ? 1 : [continue]}}]]
+            lappend kinds [format "%s %s %.0f um (%d over)" $kind $name [expr {$far / double($units)}] $over]
+        }
+    }
+    set detail [format "%d of %d signal nets have a load over %d um from their driver, %d of them explained, longest %s" \
+        [llength $long] $nets $::max_wire_length $accepted [join $kinds ", "]]
+    if {[llength $stale] > 0} {
+        append detail ", [llength $stale] explained nets within the limit or missing [lrange $stale 0 2]"
+    }
+    verdict "wire rule" [expr {[llength $failing] == 0 && [llength $stale] == 0}] $detail
+
+    # tie cells
+    set tie_reach 100.0
+    set tie_pins 8
+    set ties 0
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr ties
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lassign [net_pins [$iterm getNet]] driver loads
+            set driver [list [pin_name $iterm] [pin_point $iterm]]
+            lassign [farthest $driver $loads] far load
+            set far [expr {$far / double($units)}]
+            if {$far > $tie_reach || [llength $loads] > $tie_pins} {
+                lappend faults [list [$inst getName] $far [llength $loads] $load]
+            }
+        }
+    }
+    set faults [lsort -real -decreasing -index 1 $faults]
+    foreach item $faults {
+        puts [format "  tie  %s: %d pins, farthest %.1f um (%s)" {*}[lreplace $item 1 2 [lindex $item 2] [lindex $item 1]]]
+    }
+    verdict "tie cells" [expr {[llength $faults] == 0}] [format \
+        "%d of %d tie cells with a load over %.0f um away or over %d pins %s" \
+        [llength $faults] $ties $tie_reach $tie_pins [lmap item [lrange $faults 0 2] {lindex $item 0}]]
+
+    # columns
+    # West and east are taken from the partitions' edges, so cells in the
+    # channels belong to neither column.
+    if {$::level ne "top"} {
+        return
+    }
+    set west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+    set crossing {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set sides {}
+        foreach iterm [$net getITerms] {
+            set x [lindex [center [[$iterm getInst] getBBox]] 0]
+            if {$x < $west} {
+                dict lappend sides west [pin_name $iterm]
+            } elseif {$x > $east} {
+                dict lappend sides east [pin_name $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set x [lindex [center [$bterm getBBox]] 0]
+            if {$x < $west} {
+                dict lappend sides west [$bterm getName]
+            } elseif {$x > $east} {
+                dict lappend sides east [$bterm getName]
+            }
+        }
+        if {[dict exists $sides west] && [dict exists $sides east]} {
+            lappend crossing [$net getName]
+            puts [format "  across  %s: %d west pins (%s) and %d east pins (%s)" [$net getName] \
+                [llength [dict get $sides west]] [lindex [dict get $sides west] 0] \
+                [llength [dict get $sides east]] [lindex [dict get $sides east] 0]]
+        }
+    }
+    verdict columns [expr {[llength $crossing] == 0}] [format \
+        "%d signal nets join the west column (x under %.2f um) and the east column (x over %.2f um) %s" \
+        [llength $crossing] [expr {$west / double($units)}] [expr {$east / double($units)}] [lrange $crossing 0 3]]
 }
 
 if {[catch check message]} {
