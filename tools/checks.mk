@@ -149,3 +149,32 @@ test-layout-targets:
 	@echo "layout_targets_top_metal2: rejected, $$(grep -m1 '^FAIL  TM2.bR' $(CASE_DIR)/layout_targets_top_metal2.log)"
 	@$(KLAYOUT_PYTHON) tests/cases/top_metal2_gds.py $(CASE_DIR)/top_metal2.gds
 	@$(call expect_failure,$(KLAYOUT_PYTHON) scripts/gds_top_metal2.py $(CASE_DIR)/top_metal2.gds,gds_top_metal2,^FAIL  TM2.bR in GDS.* 2 edge pairs under)
+
+# noise estimate
+# Each level's final database is read with sign-off's parasitics at both
+# corners, and the repair's estimate of nets that neighbours could flip is
+# read net by net in trials that are taken back (tools/noise_estimate.tcl).
+NOISE_DIR := $(CHECK_DIR)/noise
+NOISE_SPEF_DIR ?= $(BUILD)/handoff_spef
+noise_run = DESIGN=$(1) THREADS=$(PNR_THREADS) LAYOUT_OPTIONS=tools/layout_options.tcl \
+	NOISE_SPEF_SLOW=$(2)/$(1)_slow_1p08V_125C.spef NOISE_SPEF_FAST=$(2)/$(1)_fast_1p32V_m40C.spef \
+	NOISE_REPORT=$(3) $(CHECK_SESSION) tools/noise_estimate.tcl
+
+define noise_rules
+noise-estimate-$(1): $(PNR_DIR)/$(1)/10_final.odb $(call content,tools/noise_estimate.tcl) \
+		$(NOISE_SPEF_DIR)/$(1)_slow_1p08V_125C.spef $(NOISE_SPEF_DIR)/$(1)_fast_1p32V_m40C.spef
+	@mkdir -p $(NOISE_DIR)
+	@$$(call noise_run,$(1),$(NOISE_SPEF_DIR),$(NOISE_DIR)/$(1).rpt) > $(NOISE_DIR)/$(1).log 2>&1 || \
+		{ tail -20 $(NOISE_DIR)/$(1).log; exit 1; }
+	@grep '^noise_estimate:' $(NOISE_DIR)/$(1).log
+endef
+$(eval $(call noise_rules,gsd_partition))
+$(eval $(call noise_rules,gsd_top))
+
+.PHONY: noise-estimate noise-estimate-gsd_partition noise-estimate-gsd_top test-noise-estimate
+noise-estimate: noise-estimate-gsd_partition noise-estimate-gsd_top
+
+# the estimate must stop where sign-off's parasitics are missing
+test-noise-estimate: $(PNR_DIR)/gsd_partition/10_final.odb
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,$(call noise_run,gsd_partition,$(CASE_DIR)/no_parasitics,$(CASE_DIR)/noise_missing.rpt),noise_estimate_missing,cannot read the slow parasitics)
