@@ -92,6 +92,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) scan-shift xcheck
 	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan test-check-floorplan-chains test-memory-clock-lead
 	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed test-check-floorplan-crossings
+	$(MAKE) noise-estimate test-noise-estimate
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
 	$(MAKE) buffer-trees test-buffer-trees

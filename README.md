@@ -68,7 +68,7 @@ The design is about a third of the requirements' size estimate. The variance squ
   - The top's scan wire grew from 131.8 mm to 147.9 mm, because the top segments can stand only after u_part3 and chains 0 to 7 still run the length of the top from the south scan_in pins to u_part0. The top's output ports have 286 delay cells for hold against 42 in release 1.1, which raises its hold cells to 5.21% of cell area.
 - Clock tree. The tree's skew bound is 0.8 ns, so that it leaves the memories' clock pins on its upper levels (0.69 ns ahead of the registers' median at slow in run 13). The flow checks that lead (at least 0.5 ns), but nothing in the flow bounds the registers' own spread besides the tree builder's balancing; run 13 read 0.123 ns between the earliest and the latest register at slow in the partition, and 0.153 ns among the top's clk registers.
 - Routed wire rule. The floorplan check of the routed layouts (`make check-floorplan-routed-gsd_top`, with `CHECK_DEF=FILE` for another layout) fails on release 1.2. At the top 35 signal nets have a load more than 1.5 mm from their driver (tree_65_net 3.3 mm, tie_330_net 3.2 mm), 29 of the 150 tie cells have a load more than 100 um away (tie_330 and tie_407 over 2.4 mm), and 14 nets join the west and east columns, most of them reset and scan-enable tree nets. In the partition 24 nets are over 1 mm (tree_566_net 1.8 mm) and 20 of the 191 tie cells are over 100 um.
-- Buffer trees. 32 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits into both memory rows, and at the top test_mode and the ring bridge's request word into the four partitions. The layout's own noise estimate during placement and global routing flags up to 27 reset-tree nets at the top and 23 in the partition that switching neighbours could pulse (run 13). Run again on run 13's routed layouts with extracted wires, it flags none in the partition, where the reset trees' double spacing applies, and 10 at the top, the worst a leaf net of the core reset tree that could move by 0.95 of the supply. No other noise analysis was run, and sign-off has none.
+- Buffer trees. 32 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits into both memory rows, and at the top test_mode and the ring bridge's request word into the four partitions. The layout's own noise estimate during placement and global routing flags up to 27 reset-tree nets at the top and 23 in the partition that switching neighbours could pulse (run 13). Run again on run 13's routed layouts with extracted wires, it flags none in the partition, where the reset trees' double spacing applies, and 10 at the top, the worst a leaf net of the core reset tree that could move by 0.95 of the supply. `make noise-estimate` reads the same estimate on the final layouts with the hand-off parasitics at slow and fast, net by net: release 1.2 has none in the partition and 16 at the top, all reset-tree nets, the worst tree_33_net and tree_65_net at 1.00 of the supply. No other noise analysis was run, and sign-off has none.
 - Top timing margin. The top's setup slack (+2.008 ns) moves with small changes elsewhere. Its worst path, the ring bridge's read-back logic, runs long nets between two gated branches of the top's clock tree, and the flow's estimates read the top 0.69 ns more optimistic than sign-off. Tries of the new chains read +0.79 ns until the top's power recovery kept 2.2 ns of setup margin instead of 1.5 ns (run 15 record). A later change may move it again.
 - Parasitics. The router's own extraction gives the nets about a quarter of the resistance of sign-off's extraction with the same rules, so the flow's own slack is optimistic, most at the top. The hand-off parasitics are extracted as sign-off extracts them (see [tools/README.rst](tools/README.rst)).
 - Hand-off constraints. A single SDC per level and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners.
