@@ -37,6 +37,71 @@ proc release_touched {places} {
     return [dict size $touched]
 }
 
+# A cell on one of the worst setup paths of a group that drives its net with
+# a slew over this limit takes the next larger cell of its kind, or a buffer
+# beside it where it has none, since the ring bridge's read-back logic lost
+# over a nanosecond to small gates on long nets there. Sign-off's limit on
+# those paths is 1.0 ns.
+set worst_paths 20
+set worst_path_slew 0.9
+set slew_buffer sg13g2_buf_8
+
+proc slow_drivers {} {
+    with_output_to_variable report {report_checks -path_delay max -corner slow \
+        -group_path_count $::worst_paths -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 4}
+    set drivers {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s+\d+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [\^v] (\S+)/(\S+) \((\S+)\)$} $line -> slew inst pin cell]
+                && $slew > $::worst_path_slew} {
+            dict set drivers $inst [list $cell $pin]
+        }
+    }
+    return $drivers
+}
+
+proc next_size {cell} {
+    if {![regexp {^(.*)_(\d+)$} $cell -> kind size]} {
+        return ""
+    }
+    set best ""
+    foreach lib_cell [get_lib_cells -quiet ${kind}_*] {
+        set name [get_name $lib_cell]
+        if {[regexp {_(\d+)$} $name -> other] && $other > $size && $name ni $::dont_use
+                && ($best eq "" || $other < [lindex [split $best _] end])} {
+            set best $name
+        }
+    }
+    return $best
+}
+
+proc mend_slow_drivers {} {
+    set count 0
+    set units [$::block getDbUnitsPerMicron]
+    dict for {name driver} [slow_drivers] {
+        lassign $driver cell pin
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set larger [next_size $cell]
+        if {$larger ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $larger]
+            incr count
+            continue
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [string match slew_net* [$net getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell $::slew_buffer \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name slew_buffer -net_name slew_net
+        incr count
+    }
+    return $count
+}
+
 # post-route repair
 # Each round repairs slew, load, setup and hold on the routed wires as sign-off
 # extracts them, routes the nets that it touched and extracts again.
@@ -48,6 +113,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set places [cell_places]
     remove_fillers
     global_route -start_incremental
+    puts "post-route round $round: [mend_slow_drivers] slow drivers of the worst paths mended"
     repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $routed_setup_margin
     repair_hold $hold_margin
