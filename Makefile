@@ -96,6 +96,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
 	$(MAKE) buffer-trees test-buffer-trees
+	$(MAKE) timing-correlation test-timing-correlation path-slews test-path-slews
 	$(MAKE) memory-test-all test-memory-test
 	$(MAKE) check-atpg test-check-atpg atpg-sim test-pattern-sim
 	$(MAKE) atpg-fault-sample test-atpg-fault-sample
@@ -459,3 +460,33 @@ help:
 	@echo "make atpg-fault-sample  sampled stuck-at faults injected into the final netlists and run against the patterns"
 	@echo "make memory-test March C- of one memory of each kind through the ring (memory-test-all: all 20)"
 	@echo "make check-handoff-sdc  the hand-off SDC files read against the hand-off views, beside sign-off's slack"
+
+# routed timing of the flow against sign-off's, and the slews on sign-off's
+# worst setup paths
+CORRELATION_DIR := $(CHECK_DIR)/correlation
+correlation_run = python3 scripts/timing_correlation.py $(3) "$(1) $(2)" $(PNR_DIR)/$(1)/$(2).endpoints.max $(PNR_DIR)/$(1)/$(2).endpoints.min \
+	$(SIGNOFF_OUT)/$(1).full/timing/func/slow_1p08V_125C/sta.tsv $(SIGNOFF_OUT)/$(1).full/timing/func/fast_1p32V_m40C/sta.tsv
+.PHONY: timing-correlation test-timing-correlation path-slews test-path-slews
+timing-correlation:
+	@mkdir -p $(CORRELATION_DIR)
+	@status=0; for level in gsd_partition gsd_top; do \
+		$(call correlation_run,$$level,8_global_route) || status=1; \
+		$(call correlation_run,$$level,10_final,--targets) || status=1; \
+	done; exit $$status
+
+# the final stage's worst endpoint read 0.5 ns lower must fail
+test-timing-correlation:
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/shift_worst_endpoint.py $(PNR_DIR)/gsd_partition/10_final.endpoints.max -0.5 > $(CASE_DIR)/shifted.endpoints.max
+	@$(call expect_failure,python3 scripts/timing_correlation.py --targets shifted $(CASE_DIR)/shifted.endpoints.max \
+		$(PNR_DIR)/gsd_partition/10_final.endpoints.min $(SIGNOFF_OUT)/gsd_partition.full/timing/func/slow_1p08V_125C/sta.tsv \
+		$(SIGNOFF_OUT)/gsd_partition.full/timing/func/fast_1p32V_m40C/sta.tsv,timing_correlation_shifted,FAIL  shifted: setup WNS differs)
+
+path-slews:
+	@python3 scripts/check_path_slews.py 1.0 gsd_partition $(SIGNOFF_OUT)/gsd_partition.full/timing/func/slow_1p08V_125C/setup.rpt; \
+		first=$$?; python3 scripts/check_path_slews.py 1.0 gsd_top $(SIGNOFF_OUT)/gsd_top.full/timing/func/slow_1p08V_125C/setup.rpt; \
+		second=$$?; test $$first -eq 0 -a $$second -eq 0
+
+test-path-slews:
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,python3 scripts/check_path_slews.py 1.0 release_1_2 tests/cases/path_slews_release_1_2.rpt,path_slews_release_1_2,_04545_/Y (sg13g2_nor2_1) 1.173 ns)
