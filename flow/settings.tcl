@@ -90,11 +90,14 @@ close $channel
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The top's buses run up to 4.5 mm along its west column, where an unbroken
-# wire's own resistance breaks the slew limit whatever drives it, so repair
-# leaves no wire longer than 1.5 mm there. At 1 mm the top carried 492
+# wire's own resistance breaks the slew limit whatever drives it, so no load
+# may lie more than 1.5 mm from its driver there. At 1 mm the top carried 492
 # repeaters for length alone, and at 1.5 mm 183, with sign-off's worst slew
-# at 2.10 ns against the limit of 2.507 ns. The partition keeps 1 mm.
-set max_wire_length [dict get {partition 1000 top 1500} $level]
+# at 2.10 ns against the limit of 2.507 ns. The partition keeps 1 mm. Repair
+# is given a tenth less, because it measures its own wire from a driver and
+# detailed placement moves the cells after it.
+set wire_limit [dict get {partition 1000 top 1500} $level]
+set max_wire_length [expr {int(0.9 * $wire_limit)}]
 
 # site, rows and supply straps shared by both levels
 set site CoreSite
