@@ -23,6 +23,37 @@ dict for {layer adjustment} $adjustments {
 }
 
 set congestion [file join $results 8_global_route.congestion.rpt]
+# The clock tree stage moves clock gates toward their registers, by up to
+# 0.75 mm, so a held net with a load now beyond repair's wire length is
+# opened to repair and held again after it.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set opened {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend pins [list [$iterm isOutputSignal] $x $y]
+        }
+    }
+    set driver [lsearch -inline -index 0 $pins 1]
+    if {$driver eq ""} {
+        continue
+    }
+    foreach pin $pins {
+        set length [expr {(abs([lindex $pin 1] - [lindex $driver 1]) + abs([lindex $pin 2] - [lindex $driver 2])) / double($units)}]
+        if {$length > $max_wire_length} {
+            $net setDoNotTouch 0
+            lappend opened $net
+            break
+        }
+    }
+}
+puts "global route: [llength $opened] held nets opened to repair"
+
 global_route -verbose -congestion_report_file $congestion
 estimate_parasitics -global_routing
 read_sdc $sdc
@@ -58,6 +89,9 @@ foreach inst $port_buffers {
 }
 # recovery takes no account of long wires, so their repeaters are restored
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {*}$repair_options
+foreach net $opened {
+    $net setDoNotTouch 1
+}
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $congestion
