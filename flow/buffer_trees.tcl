@@ -16,6 +16,21 @@ set tree_db [ord::get_db]
 set tree_units [$tree_block getDbUnitsPerMicron]
 set tree_serial 0
 
+# Every load of a planned net lies within the reach of its driver, which
+# keeps 15% of the wire rule for legalization and routing. Tie cells stand
+# within 60 um of their pins, which leaves legalization 40 um of the 100 um allowed.
+set tree_reach [expr {round(0.85 * $wire_limit * $tree_units)}]
+set tree_tie_reach [expr {round(60 * $tree_units)}]
+set tree_edge [expr {round(10 * $tree_units)}]
+if {![info exists tree_columns]} {
+    set tree_columns {}
+    set tree_windows {}
+}
+set tree_slots {}
+# a window site is wide enough for the largest cell that sizing can choose
+set tree_slot_width [[$tree_db findMaster sg13g2_buf_16] getWidth]
+set tree_unreached {}
+
 # A buffer of the netlist is part of a tree unless it stands at a port.
 proc tree_buffer {inst} {
     set master [[$inst getMaster] getName]
@@ -71,6 +86,9 @@ proc tree_walk {net} {
     return [list $sinks $buffers]
 }
 
+# Global placement leaves some cells of the top over the partitions, and
+# legalization will take them to the nearer column, so they are taken to be
+# there.
 proc tree_position {term} {
     if {[string match *dbBTerm* $term]} {
         set box [$term getBBox]
@@ -79,7 +97,15 @@ proc tree_position {term} {
     lassign [$term getAvgXY] found x y
     if {!$found} {
         set box [[$term getInst] getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[tree_region $x] == 2} {
+        lassign [tree_window_at $y] left bottom right top
+        if {$left eq "" || $x < $left || $x > $right} {
+            lassign $::tree_columns west east
+            set x [expr {[tree_side $x] ? $east + $::tree_edge : $west - $::tree_edge}]
+        }
     }
     return [list $x $y]
 }
@@ -118,6 +144,166 @@ proc tree_split {items groups} {
     return [concat \
         [tree_split [lrange $items 0 [expr {$left - 1}]] $left_groups] \
         [tree_split [lrange $items $left end] $right_groups]]
+}
+
+# Loads west and east of the top's partitions are grouped apart, so that
+# each column gets its own branch.
+proc tree_side {x} {
+    if {[llength $::tree_columns] == 0} {
+        return 0
+    }
+    lassign $::tree_columns west east
+    return [expr {2 * $x >= $west + $east}]
+}
+
+proc tree_groups {items} {
+    set groups {}
+    foreach side {0 1} {
+        set part [lmap item $items {if {[tree_side [lindex $item 0]] == $side} {set item} else continue}]
+        if {[llength $part] > 0} {
+            lappend groups {*}[tree_split $part [expr {([llength $part] + $::tree_fanout - 1) / $::tree_fanout}]]
+        }
+    }
+    return $groups
+}
+
+# region of a point at the top: 0 west column, 1 east column, 2 a channel
+proc tree_region {x} {
+    if {[llength $::tree_columns] == 0} {
+        return 0
+    }
+    lassign $::tree_columns west east
+    if {$x < $west + $::tree_edge} {
+        return 0
+    }
+    if {$x > $east - $::tree_edge} {
+        return 1
+    }
+    return 2
+}
+
+proc tree_window_at {y} {
+    foreach window $::tree_windows {
+        lassign $window left bottom right top
+        if {$y >= $bottom && $y <= $top} {
+            return $window
+        }
+    }
+    return {}
+}
+
+# Path of a wire as pieces {x0 y0 x1 y1 open}. Within a column or the
+# partition it is an L. Between the columns it runs through the channel
+# whose window makes it shortest, and only the window is open there.
+proc tree_path {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set start [tree_region $x0]
+    set end [tree_region $x1]
+    if {$start == $end && $start != 2} {
+        return [list [list $x0 $y0 $x0 $y1 1] [list $x0 $y1 $x1 $y1 1]]
+    }
+    set window [tree_window_at [expr {$start == 2 ? $y0 : $y1}]]
+    if {$start != 2 && $end != 2} {
+        set best ""
+        foreach candidate $::tree_windows {
+            set y [expr {([lindex $candidate 1] + [lindex $candidate 3]) / 2}]
+            set length [expr {abs($y0 - $y) + abs($y1 - $y)}]
+            if {$best eq "" || $length < $best} {
+                set best $length
+                set window $candidate
+            }
+        }
+    }
+    lassign $window left bottom right top
+    set y [expr {($bottom + $top) / 2}]
+    lassign $::tree_columns west east
+    set west [expr {$west - $::tree_edge}]
+    set east [expr {$east + $::tree_edge}]
+    set pieces [list [list $x0 $y0 $x0 $y 1]]
+    set marks [lsort -integer -unique [list $x0 $x1 \
+        {*}[lmap x [list $west $left $right $east] {expr {$x > min($x0, $x1) && $x < max($x0, $x1) ? $x : [continue]}}]]]
+    if {$x1 < $x0} {
+        set marks [lreverse $marks]
+    }
+    foreach a [lrange $marks 0 end-1] b [lrange $marks 1 end] {
+        set middle [expr {($a + $b) / 2}]
+        set open [expr {$middle <= $west || $middle >= $east || ($middle >= $left && $middle <= $right)}]
+        lappend pieces [list $a $y $b $y $open]
+    }
+    lappend pieces [list $x1 $y $x1 $y1 1]
+    return $pieces
+}
+
+proc tree_length {from to} {
+    set length 0
+    foreach piece [tree_path $from $to] {
+        lassign $piece x0 y0 x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# The farthest open point of the path within the reach, or with mouth set the
+# last one before the path enters a channel.
+proc tree_point {from to reach {mouth 0}} {
+    set last $from
+    set travelled 0
+    foreach piece [tree_path $from $to] {
+        lassign $piece x0 y0 x1 y1 open
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {!$open && ($mouth || $travelled + $length >= $reach)} {
+            return $last
+        }
+        if {$open && $travelled + $length >= $reach} {
+            set share [expr {$length > 0 ? double($reach - $travelled) / $length : 0.0}]
+            return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+        }
+        incr travelled $length
+        if {$open} {
+            set last [list $x1 $y1]
+        }
+    }
+    return $to
+}
+
+# A cell is centred on its point. In a channel window it takes the next free
+# site of the row nearest the point and is fixed there, since the window
+# must hold these repeaters and nothing that legalization brings.
+proc tree_put {inst x y} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    if {[tree_region $x] != 2} {
+        $inst setLocation [expr {$x - $width / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        return
+    }
+    set window [tree_window_at $y]
+    if {[llength $window] == 0} {
+        error "tree cell [$inst getName] in a channel outside its window"
+    }
+    lassign $window left bottom right top
+    set rows {}
+    foreach row [$::tree_block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMin] <= $left && [$box xMax] >= $right} {
+            lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
+        }
+    }
+    set site [[[lindex $rows 0 1] getSite] getWidth]
+    foreach entry [lsort -integer -index 0 $rows] {
+        set row [lindex $entry 1]
+        set key [$row getName]
+        set free [expr {[dict exists $::tree_slots $key] ? [dict get $::tree_slots $key] : $left}]
+        if {$free + $::tree_slot_width <= $right} {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $free [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            dict set ::tree_slots $key [expr {$free + $::tree_slot_width + $site}]
+            return
+        }
+    }
+    error "channel window at y [expr {$y / double($::tree_units)}] um is full"
 }
 
 proc tree_master {sizes load} {
@@ -160,9 +346,7 @@ proc tree_cell {group master prefix x y} {
     foreach item $group {
         tree_connect [lindex $item 2] $net
     }
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$x - $width / 2}] $y
-    $inst setPlacementStatus PLACED
+    tree_put $inst $x $y
     # A tree net into the memories or the partitions stays open to repair. The
     # memories' pins have a slew limit of their own and need hold delay cells,
     # and the top's nets into the partitions run up to 4.8 mm along the west
@@ -174,6 +358,7 @@ proc tree_cell {group master prefix x y} {
         lappend ::tree_reset_nets $net
     }
     lappend ::tree_cells $inst
+    dict set ::tree_new [$inst getName] 1
     return [list $x $y $inst]
 }
 
@@ -205,12 +390,15 @@ proc tree_input {inst} {
 # nothing to it, and the cells beside the driver are sized for the wires to
 # their loads.
 proc tree_build {root driver sinks} {
+    set ::tree_new {}
     set origin [tree_position [expr {[string match *dbBTerm* $driver] ? $driver : [tree_output $driver]}]]
     set items [lmap sink $sinks {concat [tree_position $sink] [list $sink [tree_pin_cap $sink]]}]
+    set counts [lmap side {0 1} {llength [lmap item $items {if {[tree_side [lindex $item 0]] == $side} {set item} else continue}]}]
     set levels 0
     set cells 0
-    for {set count [llength $items]} {$count > $::tree_fanout} {incr cells $count} {
-        set count [expr {($count + $::tree_fanout - 1) / $::tree_fanout}]
+    while {[tcl::mathop::+ {*}$counts] > $::tree_fanout} {
+        set counts [lmap count $counts {expr {($count + $::tree_fanout - 1) / $::tree_fanout}}]
+        incr cells [tcl::mathop::+ {*}$counts]
         incr levels
     }
     set root_cell [expr {$cells >= 4}]
@@ -218,10 +406,14 @@ proc tree_build {root driver sinks} {
     for {set level 1} {$level <= $top} {incr level} {
         set buffer [expr {$level == $top && $top % 2 == 1}]
         set sizes [expr {$buffer ? $::tree_buffers : $::tree_inverters}]
-        set groups [expr {([llength $items] + $::tree_fanout - 1) / $::tree_fanout}]
+        if {$level == $top && $root_cell} {
+            set groups [list $items]
+        } else {
+            set groups [tree_groups $items]
+        }
         set next {}
         set share [expr {$level == $top ? 1.0 : 0.0}]
-        foreach group [tree_split $items $groups] {
+        foreach group $groups {
             set load [tree_load [expr {$level == $top ? [concat $group [list [concat $origin {{} 0}]]] : $group}]]
             lassign [tree_driver $group [tree_master $sizes $load] tree $origin $share] x y inst
             set input [tree_input $inst]
@@ -234,23 +426,144 @@ proc tree_build {root driver sinks} {
         tree_connect [lindex $item 2] $root
     }
     lappend ::tree_nets $root
+    tree_spread $root $origin
+    dict for {name unused} $::tree_new {
+        tree_size [$::tree_block findInst $name]
+    }
     return $top
+}
+
+# Cells of a tree are pulled along their path toward the driver, top level
+# first, until each lies within the reach, with 20 um to spare for the
+# offset of the input pin. Fixed loads of a held net that
+# are still out of reach get repeaters.
+proc tree_spread {net origin} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![dict exists $::tree_new [$inst getName]]} {
+            continue
+        }
+        set position [tree_position $iterm]
+        if {[tree_length $origin $position] > $::tree_reach} {
+            tree_put $inst {*}[tree_point $origin $position [expr {$::tree_reach - 2 * $::tree_edge}]]
+        }
+        set output [tree_output $inst]
+        tree_spread [$output getNet] [tree_position $output]
+    }
+    if {$net in $::tree_nets} {
+        tree_repeat $net $origin
+    }
+}
+
+proc tree_loads {net} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend items [concat [tree_position $iterm] [list $iterm [tree_pin_cap $iterm]]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend items [concat [tree_position $bterm] [list $bterm [tree_pin_cap $bterm]]]
+        }
+    }
+    return $items
+}
+
+# Loads out of reach are gathered by column and by direction, and each
+# gathering gets a buffer at the reach along its path, again from there until
+# every load is in reach. With mouth set the first buffer stands where the
+# path leaves the driver's column, so that the driver's own net stays within
+# the column and open to repair.
+proc tree_repeat {net origin {mouth 0} {depth 0}} {
+    lassign $origin x0 y0
+    set region [tree_region $x0]
+    set clusters {}
+    foreach item [tree_loads $net] {
+        lassign $item x y
+        if {[tree_length $origin [list $x $y]] <= $::tree_reach} {
+            continue
+        }
+        if {[tree_region $x] != $region} {
+            set key across
+        } elseif {abs($x - $x0) >= abs($y - $y0)} {
+            set key [expr {$x > $x0 ? "east" : "west"}]
+        } else {
+            set key [expr {$y > $y0 ? "north" : "south"}]
+        }
+        dict lappend clusters $key $item
+    }
+    if {[dict size $clusters] > 0 && $depth >= 8} {
+        lappend ::tree_unreached [list [$net getName] "loads out of reach after $depth repeaters"]
+        return
+    }
+    dict for {key group} $clusters {
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+        set point [tree_point $origin $centre $::tree_reach $mouth]
+        if {[tree_length $origin $point] < $::tree_edge} {
+            set point [tree_point $origin $centre $::tree_reach]
+        }
+        if {[tree_length $origin $point] < $::tree_edge} {
+            lappend ::tree_unreached [list [$net getName] "no open point on the path to its $key loads"]
+            continue
+        }
+        set load [tree_load [concat $group [list [concat $point {{} 0}]]]]
+        set inst [lindex [tree_cell $group [tree_master $::tree_buffers $load] repeater {*}$point] 2]
+        [tree_input $inst] connect $net
+        set output [tree_output $inst]
+        tree_repeat [$output getNet] [tree_position $output] 0 [expr {$depth + 1}]
+    }
+}
+
+# each tree cell sized for the pins and wire of its placed net
+proc tree_size {inst} {
+    set master [[$inst getMaster] getName]
+    set sizes [expr {[string match sg13g2_inv_* $master] ? $::tree_inverters : $::tree_buffers}]
+    set output [tree_output $inst]
+    set items [concat [list [concat [tree_position $output] {{} 0}]] [tree_loads [$output getNet]]]
+    set wanted [tree_master $sizes [tree_load $items]]
+    if {$wanted ne $master} {
+        $inst swapMaster [$::tree_db findMaster $wanted]
+    }
+}
+
+# groups halved until every item lies within the reach of their centre
+proc tree_fit {group reach} {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set far 0
+    foreach item $group {
+        set far [expr {max($far, abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y))}]
+    }
+    if {[llength $group] == 1 || $far <= $reach} {
+        return [list $group]
+    }
+    set halves [tree_split $group 2]
+    return [concat [tree_fit [lindex $halves 0] $reach] [tree_fit [lindex $halves 1] $reach]]
 }
 
 # one tie cell for each group of at most tree_fanout loads, beside them
 proc tree_ties {tie sinks} {
     set master [[$tie getMaster] getName]
     set items [lmap sink $sinks {concat [tree_position $sink] [list $sink 0]}]
-    set groups [expr {([llength $items] + $::tree_fanout - 1) / $::tree_fanout}]
+    set groups {}
+    foreach group [tree_groups $items] {
+        lappend groups {*}[tree_fit $group $::tree_tie_reach]
+    }
     set old [[tree_output $tie] getNet]
-    foreach group [tree_split $items $groups] {
+    foreach group $groups {
         tree_driver $group $master tie
     }
     odb::dbInst_destroy $tie
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
     }
-    return $groups
+    return [llength $groups]
 }
 
 proc tree_is_clock {sinks} {
@@ -264,7 +577,10 @@ proc tree_is_clock {sinks} {
 
 proc tree_reaches_block {sinks} {
     foreach sink $sinks {
-        if {![string match *dbBTerm* $sink] && [[[$sink getInst] getMaster] isBlock]} {
+        if {[string match *dbBTerm* $sink]} {
+            continue
+        }
+        if {[[[$sink getInst] getMaster] isBlock]} {
             return 1
         }
     }
@@ -336,7 +652,7 @@ foreach root $tree_roots {
     }
     set named [tree_named $net $driver]
     set tree_reset [expr {!$tie && [tree_reaches_reset $sinks]}]
-    set wanted [expr {$count > $tree_fanout || ($tie && [llength $buffers] > 0)}]
+    set wanted [expr {$count > $tree_fanout || $tie}]
     if {!$wanted} {
         continue
     }
@@ -366,6 +682,54 @@ foreach root $tree_roots {
     }
 }
 
+# Every other net with loads in both columns of the top crosses through a
+# channel window on repeaters, which are held with their nets. Repair would
+# otherwise buffer such a net over a partition, and legalization would pull
+# the buffer back into a column.
+set tree_reset 0
+set tree_held [dict create {*}[concat {*}[lmap net $tree_nets {list $net 1}]]]
+set tree_crossing 0
+if {[llength $tree_columns] > 0} {
+    foreach net [$tree_block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [dict exists $tree_held $net]} {
+            continue
+        }
+        set origin ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set origin [tree_position $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set origin [tree_position $bterm]
+            }
+        }
+        set loads [tree_loads $net]
+        if {$origin eq "" || [llength $loads] == 0 || [tree_is_clock [lmap item $loads {lindex $item 2}]]} {
+            continue
+        }
+        set from [tree_region [lindex $origin 0]]
+        set across 0
+        foreach item $loads {
+            set to [tree_region [lindex $item 0]]
+            if {$to != $from && $to != 2 && $from != 2} {
+                set across 1
+            }
+        }
+        if {$across} {
+            tree_repeat $net $origin 1
+            incr tree_crossing
+        }
+    }
+}
+foreach entry $tree_unreached {
+    puts "buffer trees: net [lindex $entry 0] out of reach, [lindex $entry 1]"
+}
+if {[llength $tree_unreached] > 0} {
+    error "[llength $tree_unreached] planned nets with loads out of reach"
+}
+
 # The nets of the reset trees keep twice the spacing from their neighbours,
 # which keeps the crosstalk that reaches a reset pin low.
 create_ndr -name reset_tree -width *1 -spacing *2
@@ -380,4 +744,6 @@ foreach net $tree_nets {
 foreach inst $tree_cells {
     $inst setDoNotTouch 1
 }
-puts "buffer trees: $tree_count trees of [expr {[llength $tree_cells] - $tie_count}] cells, $tie_count tie cells, $tree_removed buffers removed"
+set repeaters [llength [lsearch -all [lmap inst $tree_cells {$inst getName}] repeater_*]]
+puts "buffer trees: $tree_count trees of [expr {[llength $tree_cells] - $tie_count - $repeaters}] cells, $tie_count tie cells, $tree_removed buffers removed"
+puts "buffer trees: $repeaters repeaters, $tree_crossing nets across the channels"
