@@ -213,16 +213,20 @@ The grid uses only Metal5 and TopMetal1 above the Metal1 rails. TopMetal1 straps
 Top
 ~~~
 
-The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. No signal net other than a clock joins the west column to the east column, because such a net would cross the whole die. The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
+The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. Each channel has a window of 60 um at its mid-width (x 1301.76 um to 1361.76 um) that holds only the layout's repeaters for the nets between the west and the east column. The window stays blocked through global placement, so that the logic of those nets is not drawn into it, and detailed placement opens it and fixes the repeaters on its sites. Every other part of a channel stays blocked, so legalization brings no cell into it. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. No signal net other than a clock joins a cell of the west column to a cell of the east column. The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
 
 Buffering
 ---------
 
 Layout builds the buffer trees itself, at detailed placement, once every port has its buffer. Timing-driven global placement places the cells without changing the netlist, and later repair keeps the netlist's logic and inverters, so the trees are planned for the nets as synthesis wrote them.
 
-Every signal net with more than eight loads, other than a clock, gets a planned tree. Its loads are split into groups of at most eight by halving their placed box along its longer side, with as few groups as the count allows, and each group gets one driver at its centre. These drivers are grouped again in the same way until the net's own driver has eight or fewer loads. The levels are inverters, each sized for its group's pin and wire load. A tree of four cells or more also gets a root cell beside the net's driver, an inverter where the levels are odd and a buffer where they are even, so that the driver sees only a short wire. A smaller tree with an odd number of levels has buffers (sg13g2_buf_8) beside the driver in its level nearest the root. A tree therefore has the fanout-8 minimum of cells, plus one where it has a root cell. The tree nets and cells are held against later repair, with one exception. Tree nets into the memories and the partitions are left to repair, because the memories' address pins have a slew limit of 0.595 ns at the slow corner and need hold delay cells, and the top's nets into the partitions run up to 4.8 mm along its west column and need repeaters. The reset trees keep twice the usual spacing from neighbouring wires.
+Every signal net with more than eight loads, other than a clock, gets a planned tree. The tree is planned on legalized positions. Its loads are split into groups of at most eight by halving their placed box along its longer side, with as few groups as the count allows, and each group gets one driver at its centre. These drivers are grouped again in the same way until the net's own driver has eight or fewer loads. At the top the loads west of the partitions and those east of them are grouped apart at every level, so that each column has its own branch and the two branches meet only at the root cell or at the net's own driver. This can add a level to a tree whose loads lie in both columns. The levels are inverters, each sized for its group's pin and wire load. A tree of four cells or more also gets a root cell beside the net's driver, an inverter where the levels are odd and a buffer where they are even, so that the driver sees only a short wire. A smaller tree with an odd number of levels has buffers (sg13g2_buf_8) beside the driver in its level nearest the root. A tree therefore has the fanout-8 minimum of cells, plus one where it has a root cell. The tree nets and cells are held against later repair, with one exception. Tree nets into the memories and the partitions are left to repair, because the memories' address pins have a slew limit of 0.595 ns at the slow corner and need hold delay cells, and the top's nets into the partitions run up to 4.8 mm along its west column and need repeaters. The reset trees keep twice the usual spacing from neighbouring wires.
 
-Each tie cell drives at most eight pins, grouped by placement, and stands at the centre of its group, so no buffer or inverter stands on a constant net. Every load of a tie cell lies within 100 um of its output pin.
+No load of a signal net may lie farther from its driver than 1,000 um in the partition or 1,500 um at the top, measured between the pins on the final layout. A net beyond that needs its reason in the list of accepted long nets, which is empty. The tree builder plans for 85% of that distance (850 um and 1,275 um), which leaves the rest to legalization. Once a tree is built, its cells are pulled along the wire's path toward their driver, the top level first, until each lies within that distance, and the loads of a held net that are still farther away get repeaters (sg13g2_buf_8 or buf_16, sized for the wire) at that distance along the path. The repeaters are held like the tree. While detailed placement improves the wire length, the planned cells stay where legalization put them, because the improvement takes no account of the distance to their drivers. The clock tree stage then moves clock gates toward their registers by up to 0.75 mm, so global routing opens to repair every held net with a load beyond repair's wire length and holds it again afterwards. A net that cannot be planned within the distance stops the detailed placement stage with its name and the reason.
+
+At the top a path from one column to the other runs through the channel whose window makes it shortest, and only the window can take a cell on the way. A tree's branch reaches the other column in that way, and so does every other net with loads in both columns. Such a net gets a repeater where its path leaves the driver's column, one in the window and more in the far column as needed, and these repeaters and their nets are held. The driver's own net then stays within its column and open to repair. Without the windows, repair buffered these nets over a partition and legalization took the buffer back to a column, which left wires of up to 2.4 mm between the columns.
+
+Each tie cell drives at most eight pins, within 100 um of its output pin, so no buffer or inverter stands on a constant net. The pins of a tie net are grouped by placement and a group is halved until each pin lies within 60 um of its centre, where the tie cell stands. Detailed placement centres each tie cell on its pins again after its improvement step.
 
 The trees are planned rather than left to repair because repair had built them as chains. In release 1.0 one tie cell of the partition drove 227 reset pins through 118 buffers and inverters, and the worst recovery paths passed 16 buffers in series in the partition and 17 at the top. The clock tree builder was not used for these nets, because it balances skew that they do not need. Replicated release registers were not used either, because they would change the frozen RTL, and after the trees the recovery paths have more than 6 ns of slack.
 
@@ -230,18 +234,29 @@ The trees are planned rather than left to repair because repair had built them a
 level      net         loads  cells  fanout-8 minimum  cells in series
 =========  ==========  =====  =====  ================  ===============
 partition  scan_en     1,700  245    244               4
-partition  core reset  1,483  227    213               6
-partition  test_mode   52     8      7                 2
-top        scan_en     1,650  246    237               6
-top        core reset  509    80     72                5
-top        test_mode   59     12     8                 3
+partition  core reset  1,483  226    213               6
+partition  test_mode   52     14     7                 4
+top        scan_en     1,650  272    237               6
+top        core reset  509    84     72                6
+top        test_mode   59     16     8                 5
 =========  ==========  =====  =====  ================  ===============
 
-The counts are those of run 12's final netlists, read by the project's own tree check, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, repair added them on the nets into the memories and partitions.
+The counts are those of the final netlists of the layouts with trees grouped by column, read by the project's own tree check, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. The longest nets of the final layouts lie well within the wire rule:
+
+=========  =============================  ==============================
+kind       partition (rule 1,000 um)      top (rule 1,500 um)
+=========  =============================  ==============================
+tree       940.2 um (tree_621_net)        1,319.7 um (tree_459_net)
+tie        85.1 um                        69.2 um
+repair     943.2 um (a max_length net)    1,381.0 um (a rebuffer net)
+other      954.5 um                       1,377.8 um (a partition output)
+=========  =============================  ==============================
+
+The distances are Manhattan distances between a net's driver pin and its farthest load pin.
 
 Every port has a buffer of its own. Hold repair turns most of them into the delay cell sg13g2_dlygate4sd3_1 (115 of the partition's 155 input cells and 95 of its 133 output cells in run 12), for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, need delay at the port.
 
-Repair after the trees keeps a hold margin of 0.1 ns over its estimates at both levels, since sign-off read hold up to 0.04 ns lower in run 12. Long-wire repair leaves no wire longer than 1 mm in the partition and 1.5 mm at the top, where sign-off's worst slew in run 12 was 2.10 ns against the limit of 2.507 ns. The routed layout is held to the same figures: no load of a signal net other than a clock lies farther from its driver than 1 mm in the partition and 1.5 mm at the top, measured from pin to pin along x and y. A net beyond that needs its reason in the list of accepted long nets. In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. Area and power are then recovered down to a setup slack of 1.95 ns in the partition and 1.5 ns at the top, and the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
+Repair after the trees keeps a hold margin of 0.1 ns over its estimates at both levels, since sign-off read hold up to 0.04 ns lower in run 12. Long-wire repair is given 900 um in the partition and 1,350 um at the top, a tenth below the wire rule, because it measures its own wire from each driver and detailed placement moves the cells after it. At the top the rule of 1.5 mm keeps sign-off's worst slew within its limit (2.10 ns against 2.507 ns in run 12). In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. Area and power are then recovered down to a setup slack of 1.95 ns in the partition and 1.5 ns at the top, and the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
 
 Clock tree
 ----------

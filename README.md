@@ -24,7 +24,7 @@ Release 1.2 is signed off at commit 076d2f0. A clean checkout of commit a5a11e9,
 | throughput | one frame every 64 cycles | 64 cycles per frame | testbench |
 | outline | at most 2,800,000 um2 (partition), 12,520,000 um2 (top) | 2,793,536 um2 (2361.12 by 1183.14 um), 12,508,103 um2 (2577.12 by 4853.52 um) | sign-off goals |
 | partition shape | about 2:1, 52% starting utilization | 2.000, 52.0% (core 2351.52 by 1175.58 um) | own layout targets |
-| top channels | at most 40 um | 37.80 um, no cells in them | own layout targets, floorplan check |
+| top channels | at most 40 um, repeaters only | 37.80 um, repeaters only, in the window at mid-width | own layout targets, floorplan check |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 empty | as required, routed wires included; 0 TopMetal2 shapes in database and GDS | sign-off routing; own layout targets and floorplan check |
 | static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.036% and 0.077%, fed at every TopMetal1 pin | sign-off ir |
 | hold buffers | under 10% of cell area at each level | 4.35% (partition), 5.21% (top) | own hold-buffer check |
