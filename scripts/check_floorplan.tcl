@@ -668,7 +668,7 @@ proc routed_checks {block macros} {
     # wire rule
     # Clock nets are the tree builder's and are left out. The limit is the
     # layout's own wire length limit of the level.
-    set limit [expr {$::max_wire_length * $units}]
+    set limit [expr {$::wire_limit * $units}]
     set explained [read_explained [setting LONG_NETS_EXPLAINED [file join $::root signoff long_nets.explained]]]
     set nets 0
     set long {}
@@ -716,7 +716,7 @@ proc routed_checks {block macros} {
         }
     }
     set detail [format "%d of %d signal nets have a load over %d um from their driver, %d of them explained, longest %s" \
-        [llength $long] $nets $::max_wire_length $accepted [join $kinds ", "]]
+        [llength $long] $nets $::wire_limit $accepted [join $kinds ", "]]
     if {[llength $stale] > 0} {
         append detail ", [llength $stale] explained nets within the limit or missing [lrange $stale 0 2]"
     }
