@@ -25,6 +25,10 @@ proc reading {quiet} {
     begin_trial
     foreach net $quiet {
         set_load 0 [get_nets $net]
+        set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+        if {[llength $drivers] > 0} {
+            set_case_analysis 1 $drivers
+        }
     }
     with_output_to_variable text {
         repair_design -slew_margin 20 -cap_margin 20 {*}$::repair_options
@@ -83,7 +87,8 @@ set first [reading {}]
 set found [lindex $first 0]
 set flagged {}
 set hidden {}
-if {[lindex $first end] eq "shown"} {
+set stopped ""
+if {[lindex $first end] eq "shown" && [catch {
     set quiet {}
     set current $first
     while 1 {
@@ -139,6 +144,8 @@ if {[lindex $first end] eq "shown"} {
         }
         set current $next
     }
+} message]} {
+    set stopped $message
 }
 
 # report
@@ -151,7 +158,11 @@ puts $channel "# parasitics: [dict get $spefs slow] (slow), [dict get $spefs fas
 puts $channel "# figure: how far the net may move, in parts of the supply; hidden nets left the estimate with the named net"
 puts $channel "design $design"
 puts $channel "found_by_repair $found"
-puts $channel "flagged [expr {[llength $flagged] + [llength $hidden]}]"
+puts $channel "flagged [expr {[lindex $first end] eq "shown" ? [lindex $first 1] : 0}]"
+puts $channel "listed [expr {[llength $flagged] + [llength $hidden]}]"
+if {$stopped ne ""} {
+    puts $channel "# the listing stopped: $stopped"
+}
 puts $channel [join {net figure wire_um driver loads} \t]
 foreach item [concat $flagged $hidden] {
     lassign $item name figure with
@@ -175,4 +186,8 @@ foreach item [concat $flagged $hidden] {
 close $channel
 
 set worst [expr {[llength $flagged] > 0 ? "worst [lindex $flagged 0 0] [lindex $flagged 0 1] of the supply" : "none"}]
-puts "noise_estimate: $design [expr {[llength $flagged] + [llength $hidden]}] nets flagged, $worst, $found found by repair, report $report_file"
+set count [expr {[lindex $first end] eq "shown" ? [lindex $first 1] : 0}]
+puts "noise_estimate: $design $count nets flagged, [expr {[llength $flagged] + [llength $hidden]}] listed, $worst, $found found by repair, report $report_file"
+if {$stopped ne ""} {
+    puts "noise_estimate: $design listing stopped: $stopped"
+}
