@@ -211,13 +211,14 @@ set hold_margin [dict get {partition 0.1 top 0.1} $level]
 set hold_setup_margin [dict get {partition 1.95 top 0} $level]
 
 # Recovery before routing gives area and power back down to a setup slack
-# 0.1 ns above release 1.0's worst setup slack at each level (1.851 ns in the
-# partition, 1.203 ns at the top). Repair after routing holds 0.05 ns above
-# it on the extracted wires, which the flow times within 0.01 ns of
-# sign-off, and so mends the paths that the estimates of global routing read
-# too fast.
-set setup_margin [dict get {partition 1.95 top 1.3} $level]
-set routed_setup_margin [dict get {partition 1.90 top 1.25} $level]
+# 0.05 ns above release 1.0's worst setup slack at each level (1.851 ns in the
+# partition, 1.203 ns at the top). The estimates of global routing read single
+# paths of the top up to 1.6 ns faster than the routed wires, so repair after
+# routing takes every path back to that slack on the extracted wires, with
+# 0.01 ns more for the difference between the flow's routed timing and
+# sign-off's.
+set setup_margin [dict get {partition 1.90 top 1.25} $level]
+set routed_setup_margin [expr {$setup_margin + 0.01}]
 
 proc repair_hold {margin} {
     unset_dont_use [get_lib_cells $::delay_cell]
