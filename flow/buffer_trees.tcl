@@ -444,15 +444,27 @@ proc tree_spread {net origin} {
             continue
         }
         set position [tree_position $iterm]
-        if {[tree_length $origin $position] > $::tree_reach} {
+        set output [tree_output $inst]
+        if {[tree_length $origin $position] > $::tree_reach && !($::tree_reset && [tree_leaf $output])} {
             tree_put $inst {*}[tree_point $origin $position [expr {$::tree_reach - 2 * $::tree_edge}]]
         }
-        set output [tree_output $inst]
         tree_spread [$output getNet] [tree_position $output]
     }
     if {$net in $::tree_nets} {
         tree_repeat $net $origin
     }
+}
+
+# A reset tree's last cells stay at the centre of their registers, and the
+# net above them gets repeaters instead, because a long net into reset pins
+# is one that switching neighbours can pulse.
+proc tree_leaf {output} {
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $::tree_new [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc tree_loads {net} {
