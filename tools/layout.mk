@@ -4,7 +4,7 @@
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PNR_DIR ?= build/pnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 
 # One laypnr run per stage, each reading the database of the stage before;
 # a fourth argument sets more of the environment. With LAYOUT_STRICT=1 each
