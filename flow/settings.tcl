@@ -198,11 +198,13 @@ proc report_endpoints {stage} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold is repaired to a margin of 0.1 ns over the estimates at both levels,
-# release 1.0's margin. Sign-off reads the fast corner with 0.88 times the
-# wire capacitance, and read hold up to 0.04 ns below these estimates in
-# run 12.
-set hold_margin [dict get {partition 0.1 top 0.1} $level]
+# Hold is repaired a little above release 1.0's worst hold slack at each
+# level (0.074 ns in the partition, 0.037 ns at the top). The estimates of
+# global routing read hold within 0.01 ns of the routed wires at the worst
+# end, and after routing the flow times hold within 0.01 ns of sign-off and
+# repairs again, so no more is kept. The former margin of 0.1 ns at both
+# levels had taken over 300 delay cells at the top.
+set hold_margin [dict get {partition 0.09 top 0.05} $level]
 
 # In the partition the worst setup paths start at input ports, whose buffers
 # hold repair would make delay cells for the other branches of the same net.
