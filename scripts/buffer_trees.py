@@ -11,6 +11,7 @@ from collections import Counter, defaultdict
 FANOUT = 8
 DEPTH_LIMIT = 6
 SIZE_MARGIN = 1.25
+REPEATER_PREFIX = "repeater_"
 WIDE_NET = 64
 TEST_PORTS = ("scan_en", "test_mode")
 DELAY_CELL = re.compile(r"dlygate")
@@ -660,6 +661,7 @@ class Tree:
         self.sinks = 0
         self.cells = 0
         self.delays = 0
+        self.repeaters = 0
         self.depth = 0
         self.clock = False
         self.reset = False
@@ -671,6 +673,7 @@ class Tree:
 
     def describe(self):
         delays = f" (and {self.delays} delay cells)" if self.delays else ""
+        delays += f" (and {self.repeaters} repeaters)" if self.repeaters else ""
         return (f"net {self.net}  driver {self.driver} ({self.cell})  {self.sinks} sinks  "
                 f"{self.cells} cells{delays}  minimum {self.minimum}  depth {self.depth}")
 
@@ -702,9 +705,12 @@ def walk_trees(design):
                     if load in reached:
                         raise CheckError(f"tree cell {load} is reached twice")
                     reached.add(load)
-                    # hold delay cells count in series, not in the tree's size
+                    # hold delay cells and the repeaters of the wire rule
+                    # count in series, not in the tree's size
                     if load in design.delay_cells:
                         tree.delays += 1
+                    elif load.lstrip("\\").startswith(REPEATER_PREFIX):
+                        tree.repeaters += 1
                     else:
                         tree.cells += 1
                     for output in design.outputs[load].values():
