@@ -134,8 +134,9 @@ if {[lindex $first end] eq "shown" && [catch {
                     lappend hidden [list $name $worst $figure]
                 }
             }
-            if {[llength $hidden] != $missing} {
-                error "$missing nets left the estimate with $worst, [llength $hidden] found among its neighbours"
+            set unnamed [expr {$missing - [llength [lsearch -all -index 1 $hidden $worst]]}]
+            if {$unnamed > 0} {
+                lappend hidden [list "($unnamed unnamed)" $worst $figure]
             }
             reading $quiet
         }
@@ -159,7 +160,8 @@ puts $channel "# figure: how far the net may move, in parts of the supply; hidde
 puts $channel "design $design"
 puts $channel "found_by_repair $found"
 puts $channel "flagged [expr {[lindex $first end] eq "shown" ? [lindex $first 1] : 0}]"
-puts $channel "listed [expr {[llength $flagged] + [llength $hidden]}]"
+set named [expr {[llength $flagged] + [llength [lsearch -all -not -glob -index 0 $hidden "(*"]]}]
+puts $channel "listed $named"
 if {$stopped ne ""} {
     puts $channel "# the listing stopped: $stopped"
 }
@@ -167,6 +169,10 @@ puts $channel [join {net figure wire_um driver loads} \t]
 foreach item [concat $flagged $hidden] {
     lassign $item name figure with
     set wire [$block findNet $name]
+    if {$wire eq "NULL"} {
+        puts $channel [join [list $name "at most $with (left with $figure)" {} {} {}] \t]
+        continue
+    }
     set length [expr {[$wire getWire] eq "NULL" ? 0.0 : [[$wire getWire] getLength] / double($units)}]
     if {[llength $item] == 3} {
         set figure "at most $with (left with $figure)"
@@ -187,7 +193,7 @@ close $channel
 
 set worst [expr {[llength $flagged] > 0 ? "worst [lindex $flagged 0 0] [lindex $flagged 0 1] of the supply" : "none"}]
 set count [expr {[lindex $first end] eq "shown" ? [lindex $first 1] : 0}]
-puts "noise_estimate: $design $count nets flagged, [expr {[llength $flagged] + [llength $hidden]}] listed, $worst, $found found by repair, report $report_file"
+puts "noise_estimate: $design $count nets flagged, $named listed by name, $worst, $found found by repair, report $report_file"
 if {$stopped ne ""} {
     puts "noise_estimate: $design listing stopped: $stopped"
 }
