@@ -8,6 +8,10 @@ set tree_ports {scan_en test_mode}
 set tree_wire_cap 0.000173
 set tree_wire_factor 1.2
 set tree_inverters {sg13g2_inv_1 0.03 sg13g2_inv_2 0.06 sg13g2_inv_4 0.12 sg13g2_inv_8 0.24 sg13g2_inv_16 10}
+# A reset net held by a small inverter is one that switching neighbours can
+# pulse, so the top's reset trees, which run beside the partitions' buses in
+# the columns, take no inverter below sg13g2_inv_8.
+set tree_reset_inverters [expr {$level eq "top" ? {sg13g2_inv_8 0.24 sg13g2_inv_16 10} : $tree_inverters}]
 set tree_reset 0
 set tree_buffers {sg13g2_buf_8 0.5 sg13g2_buf_16 10}
 
@@ -393,9 +397,10 @@ proc tree_build {root driver sinks} {
     set ::tree_new {}
     set origin [tree_position [expr {[string match *dbBTerm* $driver] ? $driver : [tree_output $driver]}]]
     set items [lmap sink $sinks {concat [tree_position $sink] [list $sink [tree_pin_cap $sink]]}]
-    set counts [lmap side {0 1} {llength [lmap item $items {if {[tree_side [lindex $item 0]] == $side} {set item} else continue}]}]
-    set levels 0
-    set cells 0
+    set leaves [tree_groups $items]
+    set counts [lmap side {0 1} {llength [lmap group $leaves {if {[tree_side [lindex $group 0 0]] == $side} {set group} else continue}]}]
+    set levels 1
+    set cells [llength $leaves]
     while {[tcl::mathop::+ {*}$counts] > $::tree_fanout} {
         set counts [lmap count $counts {expr {($count + $::tree_fanout - 1) / $::tree_fanout}}]
         incr cells [tcl::mathop::+ {*}$counts]
@@ -405,9 +410,11 @@ proc tree_build {root driver sinks} {
     set top [expr {$levels + $root_cell}]
     for {set level 1} {$level <= $top} {incr level} {
         set buffer [expr {$level == $top && $top % 2 == 1}]
-        set sizes [expr {$buffer ? $::tree_buffers : $::tree_inverters}]
+        set sizes [expr {$buffer ? $::tree_buffers : ($::tree_reset ? $::tree_reset_inverters : $::tree_inverters)}]
         if {$level == $top && $root_cell} {
             set groups [list $items]
+        } elseif {$level == 1} {
+            set groups $leaves
         } else {
             set groups [tree_groups $items]
         }
@@ -533,7 +540,7 @@ proc tree_repeat {net origin {mouth 0} {depth 0}} {
 # each tree cell sized for the pins and wire of its placed net
 proc tree_size {inst} {
     set master [[$inst getMaster] getName]
-    set sizes [expr {[string match sg13g2_inv_* $master] ? $::tree_inverters : $::tree_buffers}]
+    set sizes [expr {[string match sg13g2_inv_* $master] ? ($::tree_reset ? $::tree_reset_inverters : $::tree_inverters) : $::tree_buffers}]
     set output [tree_output $inst]
     set items [concat [list [concat [tree_position $output] {{} 0}]] [tree_loads [$output getNet]]]
     set wanted [tree_master $sizes [tree_load $items]]
