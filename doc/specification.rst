@@ -254,9 +254,28 @@ other      954.5 um                       1,377.8 um (a partition output)
 
 The distances are Manhattan distances between a net's driver pin and its farthest load pin.
 
-Every port has a buffer of its own. Hold repair turns most of them into the delay cell sg13g2_dlygate4sd3_1 (115 of the partition's 155 input cells and 95 of its 133 output cells in run 12), for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, need delay at the port.
+Every port has a buffer of its own. Hold repair turns some of them into the delay cell sg13g2_dlygate4sd3_1 for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, can need delay at the port.
 
-Repair after the trees keeps a hold margin of 0.1 ns over its estimates at both levels, since sign-off read hold up to 0.04 ns lower in run 12. Long-wire repair is given 900 um in the partition and 1,350 um at the top, a tenth below the wire rule, because it measures its own wire from each driver and detailed placement moves the cells after it. At the top the rule of 1.5 mm keeps sign-off's worst slew within its limit (2.10 ns against 2.507 ns in run 12). In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. Area and power are then recovered down to a setup slack of 1.95 ns in the partition and 1.5 ns at the top, and the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
+The top's reset trees take no inverter smaller than sg13g2_inv_8, and the last cells of a reset tree stay at the centre of their registers while the net above them gets repeaters, because a long reset net held by a small inverter beside the columns' buses is one that switching neighbours can pulse.
+
+Margins
+~~~~~~~
+
+The margins follow from how closely the flow's own timing agrees with sign-off. After routing, the flow times each stage on the parasitics of sign-off's own extraction of the stage's layout, one file for each corner, and reads the constraints again on them, because the port budgets count from the mean clock arrival, which the wires move. Its slack then lies within 0.01 ns of sign-off's at each level, at the worst endpoint and at each of the 200 worst setup endpoints, for setup at slow and for hold at fast. Before routing, the estimates of global routing read hold within 0.02 ns of the routed layout at the worst endpoint. They read setup within 0.03 ns in the partition, but they read single paths of the top up to 1.0 ns too fast, and its 200 worst setup endpoints by 0.44 ns on average, because the top's long nets in the crowded west column load their drivers by about a third more once routed. Run 17's record gives the figures.
+
+============================  =========  =========  ==============================================================
+margin                        partition  top        reason
+============================  =========  =========  ==============================================================
+setup, recovery of area       1.90 ns    1.25 ns    0.05 ns above release 1.0's worst setup slack
+setup, repair after routing   1.91 ns    1.26 ns    the same, with 0.01 ns for the flow's agreement with sign-off
+hold, every repair            0.09 ns    0.05 ns    about 0.015 ns above release 1.0's worst hold slack
+============================  =========  =========  ==============================================================
+
+Release 1.0's worst slacks, which later releases must not fall below, are 1.851 ns and 0.074 ns in the partition and 1.203 ns and 0.037 ns at the top. Area and power are recovered before routing down to the setup margin, and the repair after routing takes every path that the estimates read too fast back to it on the extracted wires. The top's earlier recovery margin of 2.2 ns covered only the optimism of the flow's old routed timing, and hold margins of 0.1 ns covered a difference of up to 0.04 ns against sign-off, so both are gone.
+
+The repair after routing works in rounds. Each round repairs slew and load with a fifth in hand, repairs setup and hold to the margins, routes again the nets of every cell that it added, resized or moved, and extracts again. In each round, a cell on one of a path group's 20 worst setup paths at slow that drives its net with a slew over 0.9 ns takes the next larger cell of its kind, or a buffer beside it where the cell list has none. The ring bridge's read-back logic, which reads the four partitions along the west column, had lost over a nanosecond to small gates on long nets there, and sign-off allows at most 1.0 ns of slew at the drivers of those paths.
+
+Long-wire repair is given 900 um in the partition and 1,350 um at the top, a tenth below the wire rule, because it measures its own wire from each driver and detailed placement moves the cells after it. At the top the rule of 1.5 mm keeps sign-off's worst slew within its limit (2.10 ns against 2.507 ns in run 12). In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. After the recovery of area the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
 
 Clock tree
 ----------
