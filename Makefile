@@ -429,7 +429,7 @@ test-buffer-trees:
 # The two function runs share the machine's cores.
 CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
 	test-memory-clock-lead equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees \
-	memory-test test-memory-test test-check-atpg
+	memory-test test-memory-test test-check-atpg test-path-slews
 
 .PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
 function-both:
