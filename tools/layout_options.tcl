@@ -20,6 +20,33 @@ set tree_options {-max_skew 0.8}
 proc tool_timing_setup {} {
     set_extraction_rules_file [file join $::platform rcx_patterns.rules]
     set_opt_config -keep_logic 1
+    tool_via_resistance
+}
+
+# The platform's RC script sets the via layers to a tenth of the technology
+# LEF's resistance, 2 ohms a cut against 20, and with the rules file the
+# estimates gave the top's long nets too little resistance. The LEF's values
+# are set again, which took the top's estimates of global routing from 0.30
+# to 0.19 ns too fast on average over the 200 worst setup endpoints of the
+# routed layout, and the partition's hold at its worst endpoint to within
+# 0.001 ns of it.
+proc tool_via_resistance {} {
+    set channel [open [lindex $::lefs 0]]
+    set text [read $channel]
+    close $channel
+    set name ""
+    set cut 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set name $layer
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && $name ni {"" Cont} && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}] -fitted
+            set name ""
+        }
+    }
 }
 
 # test_mode is held by case analysis in layout, and repair still buffers the
