@@ -195,3 +195,43 @@ A reading of release 1.0's final netlists found four gaps in how the layout buff
      - serious
      - The clock tree's skew bound is 0.8 ns and the memories' pins carry no latency: the tree leaves them on its upper levels, and the clock tree stage checks that they lead the registers by at least 0.5 ns. Hold repair keeps 0.1 ns at both levels. The top's repeaters stand at most 1.5 mm apart.
      - runs 12 and 13: 1.852 and 11.763 mW, 5.590 and 2.907 uW, 169,374 and 186,413 um2, setup +1.923 and +1.598 ns, hold +0.081 and +0.048 ns, all against the baseline; memory clock lead 0.697 ns, and its failing case in CI
+
+Findings for release 1.3
+------------------------
+
+A reading of release 1.2's build against its sign-off found that the flow timed its routed layouts on its own terms (B6, B7), that the top's worst path ran small gates on long nets (B8), that nets at the top crossed the die against the wire rule (B9) and that the top's egress ports carried delay cells with no recorded cause (B10). No change eases a requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B6
+     - The router's own extraction leaves out via resistance, so the flow timed routed nets with a fifth of sign-off's resistance and read the top's final setup 0.65 ns better than sign-off. The top's power recovery kept 2.2 ns of margin only to absorb that.
+     - serious
+     - Routed stages read OpenROAD's extraction of their DEF, one file a corner, and read the constraints again on it. The margins are derived from the measured agreement (specification, Margins).
+     - ``make timing-correlation``, runs 17 and 18: final setup and hold within 0.01 ns of sign-off at both levels, at the worst endpoint and at each of the 200 worst setup endpoints
+   * - B7
+     - The router times output delays with a reference pin on the pin's capture-side arrival, which read every output 0.24 ns worse at slow and egress hold 0.12 ns worse at fast than sign-off, and hold repair put 286 delay cells on the top's egress ports (42 in release 1.1).
+     - minor
+     - In the router's sessions such delays are set against the clock edge, moved by the arrival that sign-off takes (the tools page, Parasitics).
+     - runs 17 and 18: no delay cell on an output port; top hold cells 1.67% of cell area against 5.21%
+   * - B8
+     - On the top's worst path (the ring bridge's read-back logic) sg13g2_nor2_1 _04545_ drove 90 fF with 1.17 ns of output slew, and three more small gates drove 57 fF or more.
+     - minor
+     - Repair after routing works on the extracted wires and, in each round, gives a slow driver on a group's 20 worst setup paths the next larger size or a buffer beside it.
+     - ``make path-slews``, runs 17 and 18: worst output slew on sign-off's setup paths 0.886 ns at the top against 1.179 ns, limit 1.0 ns
+   * - B9
+     - Leaf nets of the top's core-reset tree and two tie nets joined registers of the west and the east column (up to 4.3 mm), two repair nets ran 2.4 mm between the columns, and tree nets, held against repair, ran up to 3.1 mm along the west column: 35 nets over the wire rule at the top and 24 in the partition. The router's noise estimate flagged 16 reset-tree nets at the top.
+     - serious
+     - Trees are grouped by column, held repeaters keep every load within the wire rule, nets between the columns cross through a repeater window in each channel, tie cells reach at most 100 um, and the top's reset trees take inverters of sg13g2_inv_8 and larger.
+     - floorplan check on the routed layouts (fails on release 1.2's top), ``make noise-estimate``, runs 17 and 18: no net over the wire rule, no tie load over 100 um, no net between the columns; 5 nets flagged at the top, listed in the README
+   * - B10
+     - The egress delay cells of B7 raised the top's hold cells from 2.88% to 5.21% of cell area, and no run record gave their cause.
+     - minor
+     - As B7; run 17's record gives the cause with the figures of one port.
+     - run 17 record
