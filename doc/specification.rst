@@ -213,7 +213,7 @@ The grid uses only Metal5 and TopMetal1 above the Metal1 rails. TopMetal1 straps
 Top
 ~~~
 
-The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. Each channel has three windows of 60 um, at a quarter, a half and three quarters of its width (x 711.36 to 771.36 um, 1301.76 to 1361.76 um and 1892.16 to 1952.16 um), that hold only the layout's repeaters for the nets between the west and the east column, so that no wire runs more than about 560 um along a channel without one. The windows stay blocked through global placement, so that the logic of those nets is not drawn into them, and detailed placement opens them and fixes the repeaters on their sites. Every other part of a channel stays blocked, so legalization brings no cell into it. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. No signal net other than a clock joins a cell of the west column to a cell of the east column. The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
+The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. Each channel has a window of 60 um at its mid-width (x 1301.76 um to 1361.76 um) that holds only the layout's repeaters for the nets between the west and the east column. The window stays blocked through global placement, so that the logic of those nets is not drawn into it, and detailed placement opens it and fixes the repeaters on its sites. Every other part of a channel stays blocked, so legalization brings no cell into it. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. No signal net other than a clock joins a cell of the west column to a cell of the east column. The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
 
 Buffering
 ---------
@@ -224,7 +224,7 @@ Every signal net with more than eight loads, other than a clock, gets a planned 
 
 No load of a signal net may lie farther from its driver than 1,000 um in the partition or 1,500 um at the top, measured between the pins on the final layout. A net beyond that needs its reason in the list of accepted long nets, which is empty. The tree builder plans for 85% of that distance (850 um and 1,275 um), which leaves the rest to legalization. Once a tree is built, its cells are pulled along the wire's path toward their driver, the top level first, until each lies within that distance, and the loads of a held net that are still farther away get repeaters (sg13g2_buf_8 or buf_16, sized for the wire) at that distance along the path. The repeaters are held like the tree. While detailed placement improves the wire length, the planned cells stay where legalization put them, because the improvement takes no account of the distance to their drivers. The clock tree stage then moves clock gates toward their registers by up to 0.75 mm, so global routing opens to repair every held net with a load beyond repair's wire length and holds it again afterwards. A net that cannot be planned within the distance stops the detailed placement stage with its name and the reason.
 
-At the top a path from one column to the other runs through the channel that makes it shortest, and only the channel's windows can take a cell on the way. A tree's branch reaches the other column in that way, and so does every other net with loads in both columns. Such a net gets a repeater where its path leaves the driver's column, one in the farthest window within reach and more in the far column as needed, and these repeaters and their nets are held. The driver's own net then stays within its column and open to repair. Without the windows, repair buffered these nets over a partition and legalization took the buffer back to a column, which left wires of up to 2.4 mm between the columns.
+At the top a path from one column to the other runs through the channel whose window makes it shortest, and only the window can take a cell on the way. A tree's branch reaches the other column in that way, and so does every other net with loads in both columns. Such a net gets a repeater where its path leaves the driver's column, one in the window and more in the far column as needed, and these repeaters and their nets are held. The driver's own net then stays within its column and open to repair. Without the windows, repair buffered these nets over a partition and legalization took the buffer back to a column, which left wires of up to 2.4 mm between the columns.
 
 Each tie cell drives at most eight pins, within 100 um of its output pin, so no buffer or inverter stands on a constant net. The pins of a tie net are grouped by placement and a group is halved until each pin lies within 60 um of its centre, where the tie cell stands. Detailed placement centres each tie cell on its pins again after its improvement step.
 
@@ -256,7 +256,7 @@ The distances are Manhattan distances between a net's driver pin and its farthes
 
 Every port has a buffer of its own. Hold repair turns some of them into the delay cell sg13g2_dlygate4sd3_1 for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, can need delay at the port.
 
-The top's reset trees are built of sg13g2_inv_16 alone, their loads lie within 45% of the wire rule of their drivers (675 um) instead of 85%, a reset net that runs along a channel is driven by sg13g2_inv_16 or sg13g2_buf_16, and the last cells of a reset tree stay at the centre of their registers while the net above them gets repeaters. A long reset net held by a small inverter beside the columns' buses is one that switching neighbours can pulse, and a pulse on a net ahead of further tree cells reaches every register below them. The layout's noise estimate (see the run record of release 1.3) read the nets of release 1.2's top that way, and with sg13g2_inv_8 allowed, the reach of 85% or one window a channel it still read some of them so. The partition's reset trees keep the sizes and reach of the other trees, and the estimate flags none of them.
+The top's reset trees take no inverter smaller than sg13g2_inv_8, and the last cells of a reset tree stay at the centre of their registers while the net above them gets repeaters, because a long reset net held by a small inverter beside the columns' buses is one that switching neighbours can pulse.
 
 Margins
 ~~~~~~~
