@@ -10,9 +10,8 @@ set tree_wire_factor 1.2
 set tree_inverters {sg13g2_inv_1 0.03 sg13g2_inv_2 0.06 sg13g2_inv_4 0.12 sg13g2_inv_8 0.24 sg13g2_inv_16 10}
 # A reset net held by a small inverter is one that switching neighbours can
 # pulse, so the top's reset trees, which run beside the partitions' buses in
-# the columns, take only sg13g2_inv_16. With sg13g2_inv_8 allowed, the
-# layout's noise estimate still read two of their nets at 0.65 of the supply.
-set tree_reset_inverters [expr {$level eq "top" ? {sg13g2_inv_16 10} : $tree_inverters}]
+# the columns, take no inverter below sg13g2_inv_8.
+set tree_reset_inverters [expr {$level eq "top" ? {sg13g2_inv_8 0.24 sg13g2_inv_16 10} : $tree_inverters}]
 set tree_reset 0
 set tree_buffers {sg13g2_buf_8 0.5 sg13g2_buf_16 10}
 
@@ -26,14 +25,6 @@ set tree_serial 0
 # within 60 um of their pins, which leaves legalization 40 um of the 100 um allowed.
 set tree_reach [expr {round(0.85 * $wire_limit * $tree_units)}]
 set tree_tie_reach [expr {round(60 * $tree_units)}]
-# At the top a reset tree's loads lie within 45% of the wire rule of their
-# driver, 675 um, since the layout's noise estimate read the top's reset nets
-# of 1 mm or more, with their inverters, as ones that switching neighbours
-# could flip.
-set tree_reset_reach [expr {$level eq "top" ? round(0.45 * $wire_limit * $tree_units) : $tree_reach}]
-proc tree_reach_now {} {
-    return [expr {$::tree_reset ? $::tree_reset_reach : $::tree_reach}]
-}
 set tree_edge [expr {round(10 * $tree_units)}]
 if {![info exists tree_columns]} {
     set tree_columns {}
@@ -114,7 +105,8 @@ proc tree_position {term} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {[tree_region $x] == 2} {
-        if {[llength [tree_window_at $x $y]] == 0} {
+        lassign [tree_window_at $y] left bottom right top
+        if {$left eq "" || $x < $left || $x > $right} {
             lassign $::tree_columns west east
             set x [expr {[tree_side $x] ? $east + $::tree_edge : $west - $::tree_edge}]
         }
@@ -194,22 +186,10 @@ proc tree_region {x} {
     return 2
 }
 
-# the windows of the channel at a height, west to east
-proc tree_channel_windows {y} {
-    set found {}
+proc tree_window_at {y} {
     foreach window $::tree_windows {
         lassign $window left bottom right top
         if {$y >= $bottom && $y <= $top} {
-            lappend found $window
-        }
-    }
-    return [lsort -integer -index 0 $found]
-}
-
-proc tree_window_at {x y} {
-    foreach window [tree_channel_windows $y] {
-        lassign $window left bottom right top
-        if {$x >= $left && $x <= $right} {
             return $window
         }
     }
@@ -217,8 +197,8 @@ proc tree_window_at {x y} {
 }
 
 # Path of a wire as pieces {x0 y0 x1 y1 open}. Within a column or the
-# partition it is an L. Between the columns it runs through the channel that
-# makes it shortest, and only the channel's windows are open there.
+# partition it is an L. Between the columns it runs through the channel
+# whose window makes it shortest, and only the window is open there.
 proc tree_path {from to} {
     lassign $from x0 y0
     lassign $to x1 y1
@@ -227,7 +207,7 @@ proc tree_path {from to} {
     if {$start == $end && $start != 2} {
         return [list [list $x0 $y0 $x0 $y1 1] [list $x0 $y1 $x1 $y1 1]]
     }
-    set windows [tree_channel_windows [expr {$start == 2 ? $y0 : $y1}]]
+    set window [tree_window_at [expr {$start == 2 ? $y0 : $y1}]]
     if {$start != 2 && $end != 2} {
         set best ""
         foreach candidate $::tree_windows {
@@ -235,28 +215,24 @@ proc tree_path {from to} {
             set length [expr {abs($y0 - $y) + abs($y1 - $y)}]
             if {$best eq "" || $length < $best} {
                 set best $length
-                set windows [tree_channel_windows $y]
+                set window $candidate
             }
         }
     }
-    lassign [lindex $windows 0] - bottom - top
+    lassign $window left bottom right top
     set y [expr {($bottom + $top) / 2}]
     lassign $::tree_columns west east
     set west [expr {$west - $::tree_edge}]
     set east [expr {$east + $::tree_edge}]
     set pieces [list [list $x0 $y0 $x0 $y 1]]
-    set edges [list $west $east]
-    foreach window $windows {
-        lappend edges [lindex $window 0] [lindex $window 2]
-    }
     set marks [lsort -integer -unique [list $x0 $x1 \
-        {*}[lmap x $edges {expr {$x > min($x0, $x1) && $x < max($x0, $x1) ? $x : [continue]}}]]]
+        {*}[lmap x [list $west $left $right $east] {expr {$x > min($x0, $x1) && $x < max($x0, $x1) ? $x : [continue]}}]]]
     if {$x1 < $x0} {
         set marks [lreverse $marks]
     }
     foreach a [lrange $marks 0 end-1] b [lrange $marks 1 end] {
         set middle [expr {($a + $b) / 2}]
-        set open [expr {$middle <= $west || $middle >= $east || [llength [tree_window_at $middle $y]] > 0}]
+        set open [expr {$middle <= $west || $middle >= $east || ($middle >= $left && $middle <= $right)}]
         lappend pieces [list $a $y $b $y $open]
     }
     lappend pieces [list $x1 $y $x1 $y1 1]
@@ -306,9 +282,9 @@ proc tree_put {inst x y} {
         $inst setPlacementStatus PLACED
         return
     }
-    set window [tree_window_at $x $y]
+    set window [tree_window_at $y]
     if {[llength $window] == 0} {
-        error "tree cell [$inst getName] in a channel outside its windows"
+        error "tree cell [$inst getName] in a channel outside its window"
     }
     lassign $window left bottom right top
     set rows {}
@@ -321,7 +297,7 @@ proc tree_put {inst x y} {
     set site [[[lindex $rows 0 1] getSite] getWidth]
     foreach entry [lsort -integer -index 0 $rows] {
         set row [lindex $entry 1]
-        set key [list [$row getName] $left]
+        set key [$row getName]
         set free [expr {[dict exists $::tree_slots $key] ? [dict get $::tree_slots $key] : $left}]
         if {$free + $::tree_slot_width <= $right} {
             $inst setOrient [$row getOrient]
@@ -476,9 +452,8 @@ proc tree_spread {net origin} {
         }
         set position [tree_position $iterm]
         set output [tree_output $inst]
-        set reach [tree_reach_now]
-        if {[tree_length $origin $position] > $reach && !($::tree_reset && [tree_leaf $output])} {
-            tree_put $inst {*}[tree_point $origin $position [expr {$reach - 2 * $::tree_edge}]]
+        if {[tree_length $origin $position] > $::tree_reach && !($::tree_reset && [tree_leaf $output])} {
+            tree_put $inst {*}[tree_point $origin $position [expr {$::tree_reach - 2 * $::tree_edge}]]
         }
         tree_spread [$output getNet] [tree_position $output]
     }
@@ -525,7 +500,7 @@ proc tree_repeat {net origin {mouth 0} {depth 0}} {
     set clusters {}
     foreach item [tree_loads $net] {
         lassign $item x y
-        if {[tree_length $origin [list $x $y]] <= [tree_reach_now]} {
+        if {[tree_length $origin [list $x $y]] <= $::tree_reach} {
             continue
         }
         if {[tree_region $x] != $region} {
@@ -546,10 +521,9 @@ proc tree_repeat {net origin {mouth 0} {depth 0}} {
         set ys [lmap item $group {lindex $item 1}]
         set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
             [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-        set reach [tree_reach_now]
-        set point [tree_point $origin $centre $reach $mouth]
+        set point [tree_point $origin $centre $::tree_reach $mouth]
         if {[tree_length $origin $point] < $::tree_edge} {
-            set point [tree_point $origin $centre $reach]
+            set point [tree_point $origin $centre $::tree_reach]
         }
         if {[tree_length $origin $point] < $::tree_edge} {
             lappend ::tree_unreached [list [$net getName] "no open point on the path to its $key loads"]
@@ -563,17 +537,6 @@ proc tree_repeat {net origin {mouth 0} {depth 0}} {
     }
 }
 
-# A reset net that runs along a channel, where the nets between the columns
-# switch beside it, is driven by the largest cell.
-proc tree_in_channel {output} {
-    foreach item [concat [list [tree_position $output]] [tree_loads [$output getNet]]] {
-        if {[tree_region [lindex $item 0]] == 2} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # each tree cell sized for the pins and wire of its placed net
 proc tree_size {inst} {
     set master [[$inst getMaster] getName]
@@ -581,9 +544,6 @@ proc tree_size {inst} {
     set output [tree_output $inst]
     set items [concat [list [concat [tree_position $output] {{} 0}]] [tree_loads [$output getNet]]]
     set wanted [tree_master $sizes [tree_load $items]]
-    if {$::tree_reset && [tree_in_channel $output]} {
-        set wanted [lindex $sizes end-1]
-    }
     if {$wanted ne $master} {
         $inst swapMaster [$::tree_db findMaster $wanted]
     }

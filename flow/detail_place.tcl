@@ -10,8 +10,8 @@ buffer_ports
 # placement left over the partitions to the columns.
 detailed_placement
 
-# The windows of the top's channels are opened for the repeaters of the nets
-# that cross between the columns.
+# The windows at mid-width of the top's channels are opened for the
+# repeaters of the nets that cross between the columns.
 set tree_columns {}
 set tree_windows {}
 if {$level eq "top"} {
@@ -22,12 +22,12 @@ if {$level eq "top"} {
     set tree_columns [list $west $east]
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
-        if {[$box xMin] > $west && [$box xMax] < $east && [$box dx] == round($window_width * [$block getDbUnitsPerMicron])} {
+        if {[$box xMin] > $west && [$box xMax] < $east} {
             lappend tree_windows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             odb::dbBlockage_destroy $blockage
         }
     }
-    if {[llength $tree_windows] != ([llength $parts] - 1) * [llength $window_shares]} {
+    if {[llength $tree_windows] != [llength $parts] - 1} {
         error "[llength $tree_windows] channel windows for [llength $parts] partitions"
     }
 }
@@ -42,8 +42,7 @@ foreach window $tree_windows {
         if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMin] > $left || [$box xMax] < $right} {
             continue
         }
-        set key [list [$row getName] $left]
-        set free [expr {[dict exists $tree_slots $key] ? [dict get $tree_slots $key] : $left}]
+        set free [expr {[dict exists $tree_slots [$row getName]] ? [dict get $tree_slots [$row getName]] : $left}]
         if {$free < $right} {
             odb::dbBlockage_create $block $free [$box yMin] $right [$box yMax]
         }

@@ -99,13 +99,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set wire_limit [dict get {partition 1000 top 1500} $level]
 set max_wire_length [expr {int(0.9 * $wire_limit)}]
 
-# Each of the top's channels has windows of 60 um for the repeaters of the
-# nets between the columns, at a quarter, half and three quarters of its
-# width, so that no wire runs more than about 560 um along a channel
-# without a repeater.
-set window_width 60.0
-set window_shares {0.25 0.5 0.75}
-
 # site, rows and supply straps shared by both levels
 set site CoreSite
 set site_width 0.48

@@ -46,20 +46,17 @@ cut_rows
 # The channels hold repeaters only. No net runs along them, since every
 # partition port faces a column, so they are blocked for all cells; soft
 # blockages let detailed placement legalize flops into them. Each channel is
-# blocked in pieces, and its windows are taken out at detailed placement,
-# where they take the repeaters of the nets that cross from one column to the
-# other. They stay blocked until then, so that global placement cannot pull
-# the logic of those nets into them.
-set edges [list $part_x]
-foreach share $window_shares {
-    set window_left [expr {$part_x + round(($share * $part_width - $window_width / 2) / $site_width) * $site_width}]
-    lappend edges $window_left [expr {$window_left + $window_width}]
-}
-lappend edges [expr {$part_x + $part_width}]
+# blocked in three pieces, and the piece at mid-width is taken out at
+# detailed placement, where it takes the repeaters of the nets that cross
+# from one column to the other. It stays blocked until then, so that global
+# placement cannot pull the logic of those nets into it.
+set window_width 60.0
+set window_left [expr {$part_x + round(($part_width - $window_width) / 2 / $site_width) * $site_width}]
+set window_right [expr {$window_left + $window_width}]
 foreach upper [lrange $parts 0 end-1] lower [lrange $parts 1 end] {
     set bottom [expr {round(($part_bottom($lower) + $part_height) * $units)}]
     set top [expr {round($part_bottom($upper) * $units)}]
-    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    foreach {left right} [list $part_x $window_left $window_left $window_right $window_right [expr {$part_x + $part_width}]] {
         odb::dbBlockage_create $block [expr {round($left * $units)}] $bottom [expr {round($right * $units)}] $top
     }
 }
