@@ -199,7 +199,7 @@ A reading of release 1.0's final netlists found four gaps in how the layout buff
 Findings for release 1.3
 ------------------------
 
-A reading of release 1.2's build against its sign-off found that the flow timed its routed layouts on its own terms (B6, B7), that the top's worst path ran small gates on long nets (B8), that nets at the top crossed the die against the wire rule (B9) and that the top's egress ports carried delay cells with no recorded cause (B10). No change eases a requirement.
+A reading of release 1.2's build against its sign-off found that the flow timed its routed layouts on its own terms (B6, B7), that the top's worst path ran small gates on long nets (B8), that nets at the top crossed the die against the wire rule (B9) and that the top's egress ports carried delay cells with no recorded cause (B10). The release 1.3 build left two of its targets open (B11, B12). No change eases a requirement.
 
 .. list-table::
    :header-rows: 1
@@ -214,24 +214,34 @@ A reading of release 1.2's build against its sign-off found that the flow timed 
      - The router's own extraction leaves out via resistance, so the flow timed routed nets with a fifth of sign-off's resistance and read the top's final setup 0.65 ns better than sign-off. The top's power recovery kept 2.2 ns of margin only to absorb that.
      - serious
      - Routed stages read OpenROAD's extraction of their DEF, one file a corner, and read the constraints again on it. The margins are derived from the measured agreement (specification, Margins).
-     - ``make timing-correlation``, runs 17 and 18: final setup and hold within 0.01 ns of sign-off at both levels, at the worst endpoint and at each of the 200 worst setup endpoints
+     - ``make timing-correlation``, run 17 record, run 19: final setup and hold WNS within 0.005 ns of sign-off at both levels, each of the 200 worst setup endpoints within 0.015 ns
    * - B7
      - The router times output delays with a reference pin on the pin's capture-side arrival, which read every output 0.24 ns worse at slow and egress hold 0.12 ns worse at fast than sign-off, and hold repair put 286 delay cells on the top's egress ports (42 in release 1.1).
      - minor
      - In the router's sessions such delays are set against the clock edge, moved by the arrival that sign-off takes (the tools page, Parasitics).
-     - runs 17 and 18: no delay cell on an output port; top hold cells 1.67% of cell area against 5.21%
+     - run 17 record, run 19: no delay cell on an output port; top hold cells 1.95% of cell area against 5.21%
    * - B8
      - On the top's worst path (the ring bridge's read-back logic) sg13g2_nor2_1 _04545_ drove 90 fF with 1.17 ns of output slew, and three more small gates drove 57 fF or more.
      - minor
      - Repair after routing works on the extracted wires and, in each round, gives a slow driver on a group's 20 worst setup paths the next larger size or a buffer beside it.
-     - ``make path-slews``, runs 17 and 18: worst output slew on sign-off's setup paths 0.886 ns at the top against 1.179 ns, limit 1.0 ns
+     - ``make path-slews``, run 19: worst output slew on sign-off's setup paths 0.891 ns at the top against 1.179 ns, limit 1.0 ns
    * - B9
      - Leaf nets of the top's core-reset tree and two tie nets joined registers of the west and the east column (up to 4.3 mm), two repair nets ran 2.4 mm between the columns, and tree nets, held against repair, ran up to 3.1 mm along the west column: 35 nets over the wire rule at the top and 24 in the partition. The router's noise estimate flagged 16 reset-tree nets at the top.
      - serious
      - Trees are grouped by column, held repeaters keep every load within the wire rule, nets between the columns cross through a repeater window in each channel, tie cells reach at most 100 um, and the top's reset trees take inverters of sg13g2_inv_8 and larger.
-     - floorplan check on the routed layouts (fails on release 1.2's top), ``make noise-estimate``, runs 17 and 18: no net over the wire rule, no tie load over 100 um, no net between the columns; 5 nets flagged at the top, listed in the README
+     - floorplan check on the routed layouts (fails on release 1.2's top), ``make noise-estimate``, run 17 record, run 19: no net over the wire rule, no tie load over 100 um, no net between the columns; 6 nets flagged at the top against 16, listed in the README as a missed target
    * - B10
      - The egress delay cells of B7 raised the top's hold cells from 2.88% to 5.21% of cell area, and no run record gave their cause.
      - minor
      - As B7; run 17's record gives the cause with the figures of one port.
      - run 17 record
+   * - B11
+     - The router's noise estimate still flags six nets of the top's core reset tree: its crossing from the mid channel's window to the east column (1,269 um, 1.00 of the supply), the leaf nets below it to u_align's reset pins, and two nets in the west column (0.73 and 0.70).
+     - serious
+     - Open. A layout with three windows a channel, a reach of 675 um and sg13g2_inv_16 in the top's reset trees flagged none, but put 10 cells in series on the crossing branch where the trees may have 6, and was taken back.
+     - ``make noise-estimate``, run 17 record; listed in the README as a missed target
+   * - B12
+     - Leakage is over release 1.0's at both levels (5.688 against 5.685 uW, 2.994 against 2.981 uW), with the area that the wire rule, the trees by column and the repair after routing added.
+     - minor
+     - Open; total power is below releases 1.0 and 1.2 at both levels.
+     - sign-off power, run 19; listed in the README as a missed target

@@ -234,22 +234,22 @@ The trees are planned rather than left to repair because repair had built them a
 level      net         loads  cells  fanout-8 minimum  cells in series
 =========  ==========  =====  =====  ================  ===============
 partition  scan_en     1,700  245    244               4
-partition  core reset  1,483  226    213               6
-partition  test_mode   52     14     7                 4
+partition  core reset  1,483  225    213               6
+partition  test_mode   52     13     7                 4
 top        scan_en     1,650  272    237               6
-top        core reset  509    84     72                6
-top        test_mode   59     16     8                 5
+top        core reset  509    83     72                5
+top        test_mode   59     18     8                 6
 =========  ==========  =====  =====  ================  ===============
 
-The counts are those of the final netlists of the layouts with trees grouped by column, read by the project's own tree check, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. The longest nets of the final layouts lie well within the wire rule:
+The counts are those of release 1.3's final netlists (run 19), read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. The longest nets of the final layouts lie well within the wire rule:
 
 =========  =============================  ==============================
 kind       partition (rule 1,000 um)      top (rule 1,500 um)
 =========  =============================  ==============================
-tree       940.2 um (tree_621_net)        1,319.7 um (tree_459_net)
-tie        85.1 um                        69.2 um
-repair     943.2 um (a max_length net)    1,381.0 um (a rebuffer net)
-other      954.5 um                       1,377.8 um (a partition output)
+tree       853 um (tree_638_net)          1,291 um (tree_533_net)
+tie        86 um                          69 um
+repair     959 um (a max_length net)      1,371 um (a repair net)
+other      948 um (a memory's read data)  1,357 um (a scan link)
 =========  =============================  ==============================
 
 The distances are Manhattan distances between a net's driver pin and its farthest load pin.
@@ -261,7 +261,7 @@ The top's reset trees take no inverter smaller than sg13g2_inv_8, and the last c
 Margins
 ~~~~~~~
 
-The margins follow from how closely the flow's own timing agrees with sign-off. After routing, the flow times each stage on the parasitics of sign-off's own extraction of the stage's layout, one file for each corner, and reads the constraints again on them, because the port budgets count from the mean clock arrival, which the wires move. Its slack then lies within 0.01 ns of sign-off's at each level, at the worst endpoint and at each of the 200 worst setup endpoints, for setup at slow and for hold at fast. Before routing, the estimates of global routing read hold within 0.02 ns of the routed layout at the worst endpoint. They read setup within 0.03 ns in the partition, but they read single paths of the top up to 1.0 ns too fast, and its 200 worst setup endpoints by 0.44 ns on average, because the top's long nets in the crowded west column load their drivers by about a third more once routed. Run 17's record gives the figures.
+The margins follow from how closely the flow's own timing agrees with sign-off. After routing, the flow times each stage on the parasitics of sign-off's own extraction of the stage's layout, one file for each corner, and reads the constraints again on them, because the port budgets count from the mean clock arrival, which the wires move. Its slack then lies within 0.005 ns of sign-off's at each level at the worst endpoint, for setup at slow and for hold at fast, and within 0.015 ns at each of the 200 worst setup endpoints. Before routing, the estimates of global routing read hold within 0.02 ns of the routed layout at the worst endpoint. They read the partition's setup within 0.02 ns at the worst endpoint and within 0.10 ns at each of its 200 worst setup endpoints, but they read the top's worst endpoint 0.70 ns, single paths up to 1.16 ns and its 200 worst setup endpoints 0.46 ns on average too fast, because the top's long nets in the crowded west column load their drivers by about a third more once routed. Run 17's record gives the figures of release 1.3's build.
 
 ============================  =========  =========  ==============================================================
 margin                        partition  top        reason
@@ -340,41 +340,41 @@ The fault list is stuck-at 0 and 1 on every pin of every standard cell, less tie
 Every pattern is simulated on the final netlists with the kit's cell models and compared bit by bit (make atpg-sim). A seeded sample of faults is also injected into copies of the final netlists and run against its first detecting pattern (make atpg-fault-sample): 40 of each level's detected faults, 10 of those credited to the chain test and 10 untestable ones, which must pass every pattern. Several clock and scan-enable faults of the sample show only as unknown values at the scan outputs, because the simulation starts from unknown values and the flops that they stop are never loaded.
 
 =========================================  =============  ==========  ==========  ==========
-figure (run 16)                            gsd_partition  gsd_top     gsd_top     gsd_top
+figure (run 19)                            gsd_partition  gsd_top     gsd_top     gsd_top
                                                           top logic   partitions  block
 =========================================  =============  ==========  ==========  ==========
-collapsed faults                           35,440         32,815      140,736     173,551
-uncollapsed faults                         46,574         47,812      186,296     234,108
-detected by the patterns (DT)              23,332         20,460      92,130      112,590
-detected by the chain test (DI)            10,711         10,235      42,895      53,130
+collapsed faults                           35,482         32,897      140,882     173,779
+uncollapsed faults                         47,082         47,444      188,328     235,772
+detected by the patterns (DT)              23,390         20,509      92,362      112,871
+detected by the chain test (DI)            10,691         10,283      42,793      53,076
 untestable, tied (UT)                      229            1,152       919         2,071
 untestable, blocked (UB)                   0              0           120         120
-untestable, redundant (UR)                 65             70          260         330
-ATPG untestable in test mode (AU)          1,103          898         4,412       5,310
+untestable, redundant (UR)                 61             57          244         301
+ATPG untestable in test mode (AU)          1,111          896         4,444       5,340
 aborted (AB)                               0              0           0           0
 not detected (ND)                          0              0           0           0
-fault coverage                             96.06%         93.54%      95.94%      95.49%
-test coverage (target 95%)                 96.86%         97.16%      96.84%      96.90%
-patterns: chain test, capture, reset       1, 291, 1                              1, 1,565, 2
+fault coverage                             96.05%         93.60%      95.93%      95.49%
+test coverage (target 95%)                 96.84%         97.17%      96.82%      96.88%
+patterns: chain test, capture, reset       1, 291, 1                              1, 1,555, 2
 longest chain                              213                                    926
-test time at 25 MHz                        2.528 ms                               58.241 ms
+test time at 25 MHz                        2.528 ms                               57.870 ms
 =========================================  =============  ==========  ==========  ==========
 
 Test coverage counts detected faults against all faults less the tied, blocked and redundant ones, so the ATPG untestable faults count against it.
 
-The ATPG untestable faults fall into four causes. A fault that reaches both a clock gate's enable and a memory is counted under the clock gate.
+The ATPG untestable faults fall into four causes. A fault that reaches a clock crossing is counted under the crossing, and one that reaches both a clock gate's enable and a memory under the clock gate.
 
 ======================================  =============  ==========  ==========
-cause (run 16)                          gsd_partition  gsd_top     gsd_top
+cause (run 19)                          gsd_partition  gsd_top     gsd_top
                                                        top logic   partitions
 ======================================  =============  ==========  ==========
-memory read data, inputs and clock      920            0           3,680
-clock-gate enable                       117            312         468
-held by test_mode or scan_en            66             70          264
-clock crossing                          0              516         0
+memory read data, inputs and clock      924            0           3,696
+clock-gate enable                       117            309         466
+held by test_mode or scan_en            70             73          280
+clock crossing                          0              514         2
 ======================================  =============  ==========  ==========
 
-The faults held by test_mode or scan_en are the clock gates' test enables and the test_mode buffer tree stuck at their test value, which no test-mode pattern can tell from the good circuit. The clock crossings are the logic in front of the 85 masked registers of the ring bridge. The memories cost 2.6% of each partition's faults (920 of 35,440): the logic that only their read data feed and the logic that only feeds their inputs. A test-mode path from each memory's write data to its read data inside the SRAM wrapper would make both testable, and the clock gates' test enable on scan_en instead of test_mode would make their enable logic testable. Neither is built, because the coverage target is met without them and both would change the frozen RTL and the test architecture. The memories are tested through the register ring instead (see Memory test).
+The faults held by test_mode or scan_en are the clock gates' test enables and the test_mode buffer tree stuck at their test value, which no test-mode pattern can tell from the good circuit. The clock crossings are the logic in front of the 85 masked registers of the ring bridge. The memories cost 2.6% of each partition's faults (924 of 35,482): the logic that only their read data feed and the logic that only feeds their inputs. A test-mode path from each memory's write data to its read data inside the SRAM wrapper would make both testable, and the clock gates' test enable on scan_en instead of test_mode would make their enable logic testable. Neither is built, because the coverage target is met without them and both would change the frozen RTL and the test architecture. The memories are tested through the register ring instead (see Memory test).
 
 Memory test
 ~~~~~~~~~~~

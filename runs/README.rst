@@ -391,6 +391,94 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 186,526
      - r16_release
+   * - 17
+     - 02b2da5
+     - partition
+     - sign-off (PASS), clean build, record renewed; own checks not finished
+     - +2.07
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 172,477
+     - r17_flow_timing
+   * - 17
+     - 02b2da5
+     - top
+     - sign-off (PASS), clean build, record renewed; own checks not finished
+     - +1.99
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 188,402
+     - r17_flow_timing
+   * - 17
+     - 89b6de3
+     - partition
+     - sign-off (PASS), clean build, record renewed; own tree check FAIL on the top
+     - +2.07
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 172,477
+     - r17_flow_timing
+   * - 17
+     - 89b6de3
+     - top
+     - sign-off (PASS), clean build, record renewed; own tree check FAIL (10 cells in series)
+     - +1.41
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 191,597
+     - r17_flow_timing
+   * - 18
+     - 6251b78
+     - partition
+     - sign-off (PASS), clean build, record renewed
+     - +2.07
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 172,477
+     - r18_release
+   * - 18
+     - 6251b78
+     - top
+     - sign-off (PASS), clean build, record renewed
+     - +1.99
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 188,402
+     - r18_release
+   * - 19
+     - 2514c7e
+     - partition
+     - sign-off (PASS, release), clean build, record compared
+     - +2.07
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 172,477
+     - r18_release
+   * - 19
+     - 2514c7e
+     - top
+     - sign-off (PASS, release), clean build, record compared
+     - +1.99
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 188,402
+     - r18_release
 
 RTL freeze
 ----------
@@ -406,9 +494,9 @@ release  signed off at   built from   runs
 1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
+1.3      (next)          2514c7e      run 17 (development), run 18 (build, record renewed), run 19 (clean build, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
 
 A first cut of release 1.1 at commit b5bdda3, built from 8ca177d (runs 10 and 11), passed sign-off but missed the power targets and the top's area target of its job. It is superseded by the cut above and stays buildable from its commit.
 
 Each release rebuilds from its own commit, since every build input is committed.
-
