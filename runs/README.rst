@@ -494,7 +494,7 @@ release  signed off at   built from   runs
 1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
-1.3      (next)          2514c7e      run 17 (development), run 18 (build, record renewed), run 19 (clean build, ``--release``, hand-off)
+1.3      02ade21         2514c7e      run 17 (development), run 18 (build, record renewed), run 19 (clean build, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
 
 A first cut of release 1.1 at commit b5bdda3, built from 8ca177d (runs 10 and 11), passed sign-off but missed the power targets and the top's area target of its job. It is superseded by the cut above and stays buildable from its commit.

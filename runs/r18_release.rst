@@ -1,7 +1,7 @@
 Runs 18 and 19: release 1.3
 ============================
 
-Run 18 built a clean checkout of commit 6251b78 beside the locked limits with ``make signoff SIGNOFF_FLAGS=--record`` (10 cores, 15 cores on the machine) and renewed the figure record (commit 2514c7e). Its build inputs are those of commit 02b2da5, whose build in run 17 gave the same figures. Run 19 is the release build: a clean checkout of commit 2514c7e, whose build inputs are the same, built with ``make signoff`` (sign-off without ``--record``, 8 cores, 58 minutes, the first 20 of them beside run 18's own checks), which compares every figure with the record. ``signoff run --release`` of both levels and ``make handoff check-handoff-sdc`` then ran in the same tree. After the tree was moved on to the release commit, whose changes since are documents only, ``signoff run --release`` passed again at both levels.
+Run 18 built a clean checkout of commit 6251b78 beside the locked limits with ``make signoff SIGNOFF_FLAGS=--record`` (10 cores, 15 cores on the machine) and renewed the figure record (commit 2514c7e). Its build inputs are those of commit 02b2da5, whose build in run 17 gave the same figures. Run 19 is the release build: a clean checkout of commit 2514c7e, whose build inputs are the same, built with ``make signoff`` (sign-off without ``--record``, 8 cores, 58 minutes, the first 20 of them beside run 18's own checks), which compares every figure with the record. ``signoff run --release`` of both levels and ``make handoff check-handoff-sdc`` then ran in the same tree. After the tree was moved on to the release commit 02ade21, whose changes since are documents only, ``signoff run --release`` passed again at both levels.
 
 ::
 
@@ -90,3 +90,5 @@ Hand-off
   handoff_sdc gsd_top_shift fast_1p32V_m40C: hold 0.051 ns, sign-off 0.051 ns (+0.000), read messages 0, unconstrained 0: PASS
 
 The top's shift-mode file gives scan_en a window from 1.037 ns (the fast corner's early clock latency) to 18.530 ns (16 ns and the slow corner's late latency of 2.530 ns) after the clk edge at the pin, against 1.188 and 18.821 ns in release 1.2; the integration notes carry it.
+
+CI (``.ci/run`` with an empty HOME, on a clean clone of commit 02ade21) passed: "ci: 17 passed, 0 failed", 7.0 minutes, beside the second ``--release`` runs.
