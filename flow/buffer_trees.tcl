@@ -25,6 +25,10 @@ set tree_serial 0
 # within 60 um of their pins, which leaves legalization 40 um of the 100 um allowed.
 set tree_reach [expr {round(0.85 * $wire_limit * $tree_units)}]
 set tree_tie_reach [expr {round(60 * $tree_units)}]
+# A reset leaf net at the top's east column runs beside the egress and
+# header buses, so the registers of each leaf there lie within 300 um of
+# its inverter.
+set tree_leaf_reach [expr {round(300 * $tree_units)}]
 set tree_edge [expr {round(10 * $tree_units)}]
 if {![info exists tree_columns]} {
     set tree_columns {}
@@ -398,6 +402,9 @@ proc tree_build {root driver sinks} {
     set origin [tree_position [expr {[string match *dbBTerm* $driver] ? $driver : [tree_output $driver]}]]
     set items [lmap sink $sinks {concat [tree_position $sink] [list $sink [tree_pin_cap $sink]]}]
     set leaves [tree_groups $items]
+    if {$::tree_reset} {
+        set leaves [concat {*}[lmap group $leaves {expr {[tree_side [lindex $group 0 0]] ? [tree_fit $group $::tree_leaf_reach] : [list $group]}}]]
+    }
     set counts [lmap side {0 1} {llength [lmap group $leaves {if {[tree_side [lindex $group 0 0]] == $side} {set group} else continue}]}]
     set levels 1
     set cells [llength $leaves]
