@@ -93,6 +93,7 @@ own-checks: gds-partition gds-top
 	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan test-check-floorplan-chains test-memory-clock-lead
 	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed test-check-floorplan-crossings
 	$(MAKE) noise-estimate test-noise-estimate
+	$(MAKE) reset-crosstalk test-reset-crosstalk
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
 	$(MAKE) buffer-trees test-buffer-trees
@@ -375,6 +376,52 @@ test-check-handoff-sdc: $(HANDOFF)/sdc/gsd_partition_func.sdc
 	@$(call handoff_expect_failure,$(call handoff_check,gsd_partition,func,fast,$(HANDOFF_SDC_CASES)/no_output_delay.sdc,_case),no_output_delay,unconstrained [1-9][0-9]*: FAIL)
 	@$(call handoff_expect_failure,$(call handoff_check,gsd_partition,func,slow,constraints/gsd_partition.sdc,_case),project_sdc,if is not a standard SDC command)
 	@$(call handoff_expect_failure,$(call handoff_check,gsd_partition,func,slow,$<,_case,tests/cases/handoff_sdc_no_figures.json),no_figure,has no figure setup_slack_func_slow_1p08V_125C_ns)
+
+# crosstalk on the reset nets
+# The nets ahead of every reset pin are read flat across both levels, with the
+# kit's extraction values for the share that switching neighbours hold, the
+# hand-off parasitics for the rest, and the kit's transistor netlists for the
+# drivers and the receivers' margins.
+CROSSTALK_DIR := $(CHECK_DIR)/crosstalk
+CROSSTALK_KIT = --lef $(KIT_DIR)/sg13g2_tech.lef --macro-lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef \
+	--rules $(PDK_ROOT)/ihp-sg13g2/libs.tech/magic/ihp-sg13g2-extract.tech \
+	--cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+	--models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/cornerMOSlv.lib \
+	--spiceinit $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit
+CROSSTALK_JOBS ?= 8
+crosstalk_spef = $(HANDOFF_SPEF_WORK)/$(1)_$(FLAT_CORNER_$(2)).spef
+net_loads_run = mkdir -p $(CROSSTALK_DIR) && \
+	SIGNOFF_MODE=func SIGNOFF_CORNER=$(FLAT_CORNER_$(1)) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+	FLAT_PARTITION_NETLIST=$(call flat_netlist,gsd_partition) FLAT_TOP_NETLIST=$(call flat_netlist,gsd_top) \
+	FLAT_PARTITION_SPEF=$(call crosstalk_spef,gsd_partition,$(1)) FLAT_TOP_SPEF=$(call crosstalk_spef,gsd_top,$(1)) \
+	FLAT_SDC=constraints/gsd_top.sdc NET_LOADS=$(CROSSTALK_DIR)/loads_$(1).txt \
+	$(STA) -no_init -exit scripts/reset_net_loads.tcl > $(CROSSTALK_DIR)/loads_$(1).log 2>&1 || \
+	{ tail -20 $(CROSSTALK_DIR)/loads_$(1).log; exit 1; }
+crosstalk_run = python3 scripts/reset_crosstalk.py \
+	--top-def $(HANDOFF_SOURCE)/gsd_top/final/final.def --partition-def $(HANDOFF_SOURCE)/gsd_partition/final/final.def \
+	$(CROSSTALK_KIT) --margins $(CROSSTALK_DIR)/margins.json --jobs $(CROSSTALK_JOBS) \
+	$(foreach corner,fast slow,--corner $(corner):$(call crosstalk_spef,gsd_top,$(corner)):$(call crosstalk_spef,gsd_partition,$(corner)):$(CROSSTALK_DIR)/loads_$(corner).txt) \
+	--run-dir $(CROSSTALK_DIR)/$(1) --report $(2) $(3)
+
+$(CROSSTALK_DIR)/margins.json: scripts/receiver_margins.py
+	@mkdir -p $(CROSSTALK_DIR)
+	@python3 scripts/receiver_margins.py --run-dir $(CROSSTALK_DIR)/margins --out $@ > $(CROSSTALK_DIR)/margins.log 2>&1 || \
+		{ rm -f $@; tail -20 $(CROSSTALK_DIR)/margins.log; exit 1; }
+	@tail -3 $(CROSSTALK_DIR)/margins.log
+
+.PHONY: reset-crosstalk test-reset-crosstalk
+reset-crosstalk: noise-estimate $(CROSSTALK_DIR)/margins.json $(FLAT_INPUTS) $(foreach level,gsd_partition gsd_top,$(call handoff_spef_files,$(level)))
+	@$(call net_loads_run,fast)
+	@$(call net_loads_run,slow)
+	@$(call crosstalk_run,run,$(CROSSTALK_DIR)/reset_crosstalk.rpt,\
+		$(foreach level,gsd_top gsd_partition,--listed $(level):$(NOISE_DIR)/$(level).rpt)) > $(CROSSTALK_DIR)/reset_crosstalk.log 2>&1; \
+		status=$$?; grep -h '^reset_crosstalk' $(CROSSTALK_DIR)/reset_crosstalk.log; exit $$status
+
+# the same layouts with twice the switching share, and a bad margin curve
+test-reset-crosstalk: reset-crosstalk
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,$(call crosstalk_run,doubled,$(CASE_DIR)/crosstalk_doubled.rpt,--coupling-scale 2),crosstalk_doubled,FAIL.*at or over the margin)
+	@$(call expect_failure,python3 scripts/receiver_margins.py --self-test --run-dir $(CASE_DIR)/margins_self_test,margins_self_test,.)
 
 # README pictures, committed and made here
 PICTURES ?= doc
