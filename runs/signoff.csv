@@ -21,16 +21,16 @@ gsd_top,bench_latency_cycles,8
 gsd_top,bench_pedestal_bias_madc,-30
 gsd_top,bench_workload_end_ns,709630
 gsd_top,bench_workload_start_ns,692860
-gsd_top,cell_area_um2,188402
+gsd_top,cell_area_um2,188689
 gsd_top,core_area_um2,1.24421e+07
 gsd_top,die_area_um2,1.25081e+07
 gsd_top,excepted_endpoints,1432
 gsd_top,exceptions,15
-gsd_top,hold_slack_ns,0.050907
+gsd_top,hold_slack_ns,0.052264
 gsd_top,max_delays_ns,50
 gsd_top,period_ns,10
-gsd_top,power_mw,11.5527
-gsd_top,setup_slack_ns,1.98535
+gsd_top,power_mw,11.6454
+gsd_top,setup_slack_ns,1.73848
 gsd_top,synth_cells,4473
 gsd_top,timed_endpoints,11288
-gsd_top,wire_length_um,1.4453e+06
+gsd_top,wire_length_um,1.44516e+06
