@@ -199,7 +199,7 @@ A reading of release 1.0's final netlists found four gaps in how the layout buff
 Findings for release 1.3
 ------------------------
 
-A reading of release 1.2's build against its sign-off found that the flow timed its routed layouts on its own terms (B6, B7), that the top's worst path ran small gates on long nets (B8), that nets at the top crossed the die against the wire rule (B9) and that the top's egress ports carried delay cells with no recorded cause (B10). The release 1.3 build left two of its targets open (B11, B12). No change eases a requirement.
+A reading of release 1.2's build against its sign-off found that the flow timed its routed layouts on its own terms (B6, B7), that the top's worst path ran small gates on long nets (B8), that nets at the top crossed the die against the wire rule (B9) and that the top's egress ports carried delay cells with no recorded cause (B10). The first cut of release 1.3 left two of its targets open (B11, B12), and the second closed B11. No change eases a requirement.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +238,10 @@ A reading of release 1.2's build against its sign-off found that the flow timed 
    * - B11
      - The router's noise estimate still flags six nets of the top's core reset tree: its crossing from the mid channel's window to the east column (1,269 um, 1.00 of the supply), the leaf nets below it to u_align's reset pins, and two nets in the west column (0.73 and 0.70).
      - serious
-     - Open. A layout with three windows a channel, a reach of 675 um and sg13g2_inv_16 in the top's reset trees flagged none, but put 10 cells in series on the crossing branch where the trees may have 6, and was taken back.
-     - ``make noise-estimate``, run 17 record; listed in the README as a missed target
+     - The estimate adds its figure up along a chain and does not see wire spacing. A crosstalk check of every reset net now gives each net's excursion against the margins of the pins that it reaches. It found two leaf nets of 1.6 and 1.7 mm beside the header bus in the east column at and over the margin, so a reset leaf there takes only registers within 300 um of its inverter (specification, Buffering and Crosstalk on the reset nets).
+     - ``make reset-crosstalk`` (fails on the same layouts with twice the switching share), run 20 record, run 22: worst excursion 0.462 V against 0.594 V at fast and 0.420 V against 0.488 V at slow; the five nets that the estimate flags listed in the README with their excursions
    * - B12
-     - Leakage is over release 1.0's at both levels (5.688 against 5.685 uW, 2.994 against 2.981 uW), with the area that the wire rule, the trees by column and the repair after routing added.
+     - Leakage is over release 1.0's at both levels (5.688 against 5.685 uW, 3.012 against 2.981 uW), with the area that the wire rule, the trees by column and the repair after routing added.
      - minor
      - Open; total power is below releases 1.0 and 1.2 at both levels.
-     - sign-off power, run 19; listed in the README as a missed target
+     - sign-off power, runs 19 and 22; listed in the README as a missed target

@@ -237,26 +237,44 @@ partition  scan_en     1,700  245    244               4
 partition  core reset  1,483  225    213               6
 partition  test_mode   52     13     7                 4
 top        scan_en     1,650  272    237               6
-top        core reset  509    83     72                5
+top        core reset  509    88     72                6
 top        test_mode   59     18     8                 6
 =========  ==========  =====  =====  ================  ===============
 
-The counts are those of release 1.3's final netlists (run 19), read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. The longest nets of the final layouts lie well within the wire rule:
+The counts are those of release 1.3's final netlists (run 22), read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. The longest nets of the final layouts lie well within the wire rule:
 
 =========  =============================  ==============================
 kind       partition (rule 1,000 um)      top (rule 1,500 um)
 =========  =============================  ==============================
-tree       853 um (tree_638_net)          1,291 um (tree_533_net)
-tie        86 um                          69 um
-repair     959 um (a max_length net)      1,371 um (a repair net)
-other      948 um (a memory's read data)  1,357 um (a scan link)
+tree       853 um (tree_638_net)          1,291 um (tree_538_net)
+tie        86 um                          63 um
+repair     959 um (a max_length net)      1,381 um (a repair net)
+other      948 um (a memory's read data)  1,372 um (a logic net)
 =========  =============================  ==============================
 
 The distances are Manhattan distances between a net's driver pin and its farthest load pin.
 
 Every port has a buffer of its own. Hold repair turns some of them into the delay cell sg13g2_dlygate4sd3_1 for hold at the partition boundary. The port budgets allow the outside a minimum delay of 0 from the registers' mean clock arrival, so an input that reaches a register clocked after the mean, and an output that a register clocked before the mean launches, can need delay at the port.
 
-The top's reset trees take no inverter smaller than sg13g2_inv_8, and the last cells of a reset tree stay at the centre of their registers while the net above them gets repeaters, because a long reset net held by a small inverter beside the columns' buses is one that switching neighbours can pulse.
+The top's reset trees take no inverter smaller than sg13g2_inv_8, and the last cells of a reset tree stay at the centre of their registers while the net above them gets repeaters, because a long reset net held by a small inverter beside the columns' buses is one that switching neighbours can pulse. In the east column, whose reset registers stand level with each partition beside the egress and header buses, a reset leaf takes only registers within 300 um of its inverter, so no leaf net runs along the column.
+
+Crosstalk on the reset nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pulse on a reset net can clear registers in operation, so every net ahead of a reset pin is checked for crosstalk at the slow and fast corners. The nets are traced back from each RESET_B pin through buffers, inverters, delay cells and the test-mode reset mux (on its A0 input, which test_mode low selects) to the register, tie cell or port that drives them, flat across both levels. Each net holds one level while the resets are released. Its excursion from that level must stay below the margin of every pin that it reaches.
+
+===============================  ==============================================================================
+quantity                         rule
+===============================  ==============================================================================
+switching share                  the routed wires' sidewall, overlap and fringe capacitance to other signal nets, against that to the supply wires and the substrate, with the kit's nominal extraction values; the part of a wire's open length over the cells' own Metal1 or a memory's Metal4 counts half as switching
+net capacitance                  the hand-off parasitics of the corner, split by that share
+aggressors                       every neighbour switches toward the other rail at the same moment, with the fastest transition of its driver at the corner; a net with no transition of its own takes the design's fastest
+victim                           the driver's transistor netlist holding the level, the largest driver-to-load resistance, and all capacitance at the far end
+excursion                        the simulated peak, plus what the driver passes on from the excursion of its own input
+margin                           the receiving pin's unity-gain point from a DC sweep of its cell (a register's RESET_B: the unity-gain point of the internal node that it drives); a memory pin takes the smallest margin of the cells
+===============================  ==============================================================================
+
+A scan flip-flop's SCD pin is not a receiver, because scan_en is low in operation. The rule leaves out timing windows and the cells' own Metal1 shapes, so it reads high. The layout's noise estimate, which flags nets by a figure of its own, names nets that pass this rule. The README lists them with their excursions.
 
 Margins
 ~~~~~~~
@@ -340,21 +358,21 @@ The fault list is stuck-at 0 and 1 on every pin of every standard cell, less tie
 Every pattern is simulated on the final netlists with the kit's cell models and compared bit by bit (make atpg-sim). A seeded sample of faults is also injected into copies of the final netlists and run against its first detecting pattern (make atpg-fault-sample): 40 of each level's detected faults, 10 of those credited to the chain test and 10 untestable ones, which must pass every pattern. Several clock and scan-enable faults of the sample show only as unknown values at the scan outputs, because the simulation starts from unknown values and the flops that they stop are never loaded.
 
 =========================================  =============  ==========  ==========  ==========
-figure (run 19)                            gsd_partition  gsd_top     gsd_top     gsd_top
+figure (run 22)                            gsd_partition  gsd_top     gsd_top     gsd_top
                                                           top logic   partitions  block
 =========================================  =============  ==========  ==========  ==========
-collapsed faults                           35,482         32,897      140,882     173,779
-uncollapsed faults                         47,082         47,444      188,328     235,772
-detected by the patterns (DT)              23,390         20,509      92,362      112,871
-detected by the chain test (DI)            10,691         10,283      42,793      53,076
+collapsed faults                           35,482         33,051      140,856     173,907
+uncollapsed faults                         47,082         47,276      188,328     235,604
+detected by the patterns (DT)              23,390         20,542      92,336      112,878
+detected by the chain test (DI)            10,691         10,403      42,793      53,196
 untestable, tied (UT)                      229            1,152       919         2,071
 untestable, blocked (UB)                   0              0           120         120
 untestable, redundant (UR)                 61             57          244         301
-ATPG untestable in test mode (AU)          1,111          896         4,444       5,340
+ATPG untestable in test mode (AU)          1,111          897         4,444       5,341
 aborted (AB)                               0              0           0           0
 not detected (ND)                          0              0           0           0
-fault coverage                             96.05%         93.60%      95.93%      95.49%
-test coverage (target 95%)                 96.84%         97.17%      96.82%      96.88%
+fault coverage                             96.05%         93.63%      95.93%      95.50%
+test coverage (target 95%)                 96.84%         97.18%      96.82%      96.88%
 patterns: chain test, capture, reset       1, 291, 1                              1, 1,555, 2
 longest chain                              213                                    926
 test time at 25 MHz                        2.528 ms                               57.870 ms
@@ -365,12 +383,12 @@ Test coverage counts detected faults against all faults less the tied, blocked a
 The ATPG untestable faults fall into four causes. A fault that reaches a clock crossing is counted under the crossing, and one that reaches both a clock gate's enable and a memory under the clock gate.
 
 ======================================  =============  ==========  ==========
-cause (run 19)                          gsd_partition  gsd_top     gsd_top
+cause (run 22)                          gsd_partition  gsd_top     gsd_top
                                                        top logic   partitions
 ======================================  =============  ==========  ==========
 memory read data, inputs and clock      924            0           3,696
 clock-gate enable                       117            309         466
-held by test_mode or scan_en            70             73          280
+held by test_mode or scan_en            70             74          280
 clock crossing                          0              514         2
 ======================================  =============  ==========  ==========
 

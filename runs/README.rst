@@ -479,6 +479,61 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 188,402
      - r18_release
+   * - 20
+     - ea054bb
+     - top
+     - trial build of the top on run 19's partition; own crosstalk check PASS
+     - +1.74
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 188,689
+     - r20_reset_crosstalk
+   * - 21
+     - 825a780
+     - partition
+     - sign-off (PASS), clean build, record renewed
+     - +2.07
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 172,477
+     - r21_release
+   * - 21
+     - 825a780
+     - top
+     - sign-off (PASS), clean build, record renewed
+     - +1.74
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 188,689
+     - r21_release
+   * - 22
+     - 25988f2
+     - partition
+     - sign-off (PASS, release), clean build, record compared
+     - +2.07
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 172,477
+     - r21_release
+   * - 22
+     - 25988f2
+     - top
+     - sign-off (PASS, release), clean build, record compared
+     - +1.74
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 188,689
+     - r21_release
 
 RTL freeze
 ----------
@@ -494,8 +549,10 @@ release  signed off at   built from   runs
 1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
-1.3      02ade21         2514c7e      run 17 (development), run 18 (build, record renewed), run 19 (clean build, ``--release``, hand-off)
+1.3      (next)          25988f2      run 20 (development), run 21 (build, record renewed), run 22 (clean build, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
+
+A first cut of release 1.3 at commit 02ade21, built from 2514c7e (runs 17 to 19), passed sign-off but missed the noise target of its job, and its top's east-column reset leaves failed the crosstalk check added after it. It is superseded by the cut above and stays buildable from its commit.
 
 A first cut of release 1.1 at commit b5bdda3, built from 8ca177d (runs 10 and 11), passed sign-off but missed the power targets and the top's area target of its job. It is superseded by the cut above and stays buildable from its commit.
 

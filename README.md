@@ -6,54 +6,55 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 ![top layout](doc/top_layout.png)
 
-The pictures (made by `make picture` from run 18's final layouts, which run 19 rebuilt the same) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers.
+The pictures (made by `make picture` from run 22's final layouts) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers.
 
-Release 1.3 is signed off at commit 02ade21. A clean checkout of commit 2514c7e, whose build inputs are the same, was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views (run 19 in [runs](runs/README.rst)). Release 1.3 times the layouts after routing on the parasitics that sign-off extracts, so the flow's final slack lies within 0.01 ns of sign-off's, repairs the worst paths on those wires, keeps every net of both levels within the wire rule and every tie cell within 100 um of its loads, joins no cell of the top's west column to one of its east column, and leaves no delay cell on the top's outputs (run 17 record). Two of its targets are missed: the layout's noise estimate still flags six reset-tree nets at the top, and leakage is above release 1.0's at both levels (see below). Releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.3, nor was the testbench. The figures below are from run 19.
+Release 1.3 is signed off. A clean checkout of commit 25988f2 was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views (run 22 in [runs](runs/README.rst)). Release 1.3 times the layouts after routing on the parasitics that sign-off extracts, so the flow's final slack lies within 0.01 ns of sign-off's, repairs the worst paths on those wires, keeps every net of both levels within the wire rule and every tie cell within 100 um of its loads, joins no cell of the top's west column to one of its east column, and leaves no delay cell on the top's outputs (run 17 record). It also checks every net ahead of a reset pin for crosstalk against the margins of the pins that it reaches, and lists each net that the layout's noise estimate flags with its excursion (run 20 record). One target is missed: leakage is above release 1.0's at both levels (see below). A first cut of release 1.3 at commit 02ade21 (runs 18 and 19) had two leaf nets of the top's core reset along the east column whose worst-case crosstalk excursion reached the registers' margin; it is superseded by this cut and stays buildable. Releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.3, nor was the testbench. The figures below are from run 22, which gave the same layouts and sign-off figures as run 21.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +2.067 ns (partition), +1.985 ns (top), +1.972 ns flat | sign-off; own flat timing |
-| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.090 ns (partition), +0.051 ns (top), +0.051 ns flat | sign-off; own flat timing |
+| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +2.067 ns (partition), +1.738 ns (top), +1.738 ns flat | sign-off; own flat timing |
+| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.090 ns (partition), +0.052 ns (top), +0.046 ns flat | sign-off; own flat timing |
 | ring clock | 50 ns, asynchronous | met in every mode and corner, crossings listed and bounded | sign-off slack, crossings |
-| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.95 ns (partition), +15.19 ns (top), hold as in func | sign-off |
-| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +13.922 ns and hold +0.217 ns (partition, 1,700 pins); +19.517 ns and +0.441 ns flat (8,446 pins) | own scan-enable check |
-| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew at most 0.090 ns and 0.104 ns | sign-off sdc, clocks |
+| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.95 ns (partition), +15.12 ns (top), hold as in func | sign-off |
+| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +13.922 ns and hold +0.217 ns (partition, 1,700 pins); +19.627 ns and +0.390 ns flat (8,446 pins) | own scan-enable check |
+| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew at most 0.090 ns and 0.161 ns | sign-off sdc, clocks |
 | latency, ingress pin to egress pin | constant, at most 9 cycles | 8 cycles on every beat | testbench |
 | throughput | one frame every 64 cycles | 64 cycles per frame | testbench |
 | outline | at most 2,800,000 um2 (partition), 12,520,000 um2 (top) | 2,793,536 um2 (2361.12 by 1183.14 um), 12,508,103 um2 (2577.12 by 4853.52 um) | sign-off goals |
 | partition shape | about 2:1, 52% starting utilization | 2.000, 52.0% (core 2351.52 by 1175.58 um) | own layout targets |
 | top channels | at most 40 um, repeaters only | 37.80 um, repeaters only, in the window at mid-width | own layout targets, floorplan check |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 empty | as required, routed wires included; 0 TopMetal2 shapes in database and GDS | sign-off routing; own layout targets and floorplan check |
-| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.067% and 0.108%, fed at every TopMetal1 pin | sign-off ir |
-| hold buffers | under 10% of cell area at each level | 3.44% (partition), 1.95% (top) | own hold-buffer check |
+| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.067% and 0.081%, fed at every TopMetal1 pin | sign-off ir |
+| hold buffers | under 10% of cell area at each level | 3.44% (partition), 1.78% (top) | own hold-buffer check |
 | SRAM-input delay cells | at most 3% of cell area | 1.99% | own hold-buffer check |
-| cell list | no instance outside it, at either level | 36,964 instances in six netlists (synthesis, after the tree, final), none outside; both hand-off netlists | own cell check |
+| cell list | no instance outside it, at either level | 36,875 instances in six netlists (synthesis, after the tree, final), none outside; both hand-off netlists | own cell check |
 | DRC, LVS | no marker, no fault | 0 and 0 at both levels | sign-off drc, lvs |
-| size | about 66,000 cells (estimate) | 22,167 logic cells after synthesis; 34,561 placed (4 x 6,653 + 7,949) | sign-off size, placement |
-| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 717 and 727 tree cells against minimums of 637 and 591, 34 nets listed with their reason; at most 6 in series at both levels; no cell on a constant net, at most 8 pins a tie cell | own tree check |
-| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +2.067 and +0.090 ns, +1.985 and +0.051 ns: met | sign-off |
-| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 192 (partition) and 439 (top), against 1,479 and 1,808: met | own tree check |
-| cell area against release 1.0 | below 181,344 and 191,227 um2 | 172,477 um2 (partition) and 188,402 um2 (top): met | sign-off |
-| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.688 uW and 1.810 mW, 2.994 uW and 11.553 mW: total power met, leakage missed at both levels (by 0.05% and 0.4%) | sign-off power |
-| flow timing against sign-off, final stage | setup WNS within 0.10 ns, each of sign-off's 200 worst setup endpoints within 0.15 ns, hold WNS within 0.03 ns | partition +0.004, at most +0.004 and -0.000 ns; top -0.001, at most -0.014 and -0.000 ns: met | own correlation check (`make timing-correlation`) |
-| margins derived from that agreement | setup at least 1.91 ns (partition) and 1.26 ns (top), hold at least 0.09 and 0.05 ns | +2.067 and +0.090 ns, +1.985 and +0.051 ns: met | sign-off; specification, Margins |
-| slew on the worst paths | no driver on a group's 20 worst setup paths at slow over 1.0 ns | 0.480 ns (partition, 10 paths in sign-off's report) and 0.891 ns (top, 20 paths): met | own path-slew check (`make path-slews`) |
-| routed wire rule | no load over 1.0 mm (partition) or 1.5 mm (top) from its driver, tie loads within 100 um, no net between the top's west and east columns | longest 959 um and 1,371 um, ties 86 and 69 um, no net between the columns: met | own floorplan check of the routed layouts |
-| noise estimate | no net flagged, or each one listed with its figure and the reason why it cannot upset a register | none in the partition; 6 at the top, listed below without such a reason: missed | layout's noise estimate (`make noise-estimate`) |
+| size | about 66,000 cells (estimate) | 22,167 logic cells after synthesis; 34,519 placed (4 x 6,653 + 7,907) | sign-off size, placement |
+| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 717 and 741 tree cells against minimums of 637 and 591, 34 nets listed with their reason; at most 6 in series at both levels; no cell on a constant net, at most 8 pins a tie cell | own tree check |
+| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +2.067 and +0.090 ns, +1.738 and +0.052 ns: met | sign-off |
+| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 192 (partition) and 331 (top), against 1,479 and 1,808: met | own tree check |
+| cell area against release 1.0 | below 181,344 and 191,227 um2 | 172,477 um2 (partition) and 188,689 um2 (top): met | sign-off |
+| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.688 uW and 1.810 mW, 3.012 uW and 11.645 mW: total power met, leakage missed at both levels (by 0.05% and 1.0%) | sign-off power |
+| flow timing against sign-off, final stage | setup WNS within 0.10 ns, each of sign-off's 200 worst setup endpoints within 0.15 ns, hold WNS within 0.03 ns | partition +0.004, at most +0.004 and -0.000 ns; top -0.000, at most +0.011 and -0.002 ns: met | own correlation check (`make timing-correlation`) |
+| margins derived from that agreement | setup at least 1.91 ns (partition) and 1.26 ns (top), hold at least 0.09 and 0.05 ns | +2.067 and +0.090 ns, +1.738 and +0.052 ns: met | sign-off; specification, Margins |
+| slew on the worst paths | no driver on a group's 20 worst setup paths at slow over 1.0 ns | 0.480 ns (partition, 10 paths in sign-off's report) and 0.888 ns (top, 20 paths): met | own path-slew check (`make path-slews`) |
+| routed wire rule | no load over 1.0 mm (partition) or 1.5 mm (top) from its driver, tie loads within 100 um, no net between the top's west and east columns | longest 959 um and 1,381 um, ties 86 and 63 um, no net between the columns: met | own floorplan check of the routed layouts |
+| noise estimate | no net flagged, or each one listed with its figure and the reason why it cannot upset a register | none in the partition; 5 at the top, each listed below with its figure and its crosstalk excursion, which stays under the margin of every pin that it reaches: met | layout's noise estimate (`make noise-estimate`); own crosstalk check |
+| crosstalk on the reset nets | excursion of every net ahead of a reset pin under the margin of each pin that it reaches, at slow and fast (specification, Crosstalk on the reset nets) | 1,393 nets; worst 0.462 V against 0.594 V (fast, net7917) and 0.420 V against 0.488 V (slow, tie_322_net): met | own crosstalk check (`make reset-crosstalk`) |
 | egress delay cells | at most release 1.1's 42 on output ports, hold met at every egress pin | 0, egress hold met: met | own count; sign-off |
-| top hold cells against release 1.1 | at most 2.88% of cell area | 1.95%: met | own hold-buffer check |
-| cell area and total power against release 1.2 | at most 169,374 and 186,526 um2, 1.852 and 11.716 mW, or the reason given | 172,477 and 188,402 um2 (above, reason in the run 17 record), 1.810 and 11.553 mW | sign-off |
+| top hold cells against release 1.1 | at most 2.88% of cell area | 1.78%: met | own hold-buffer check |
+| cell area and total power against release 1.2 | at most 169,374 and 186,526 um2, 1.852 and 11.716 mW, or the reason given | 172,477 and 188,689 um2 (above, reason in the run 17 record), 1.810 and 11.645 mW | sign-off |
 | coverage | 90% of lines and branches | 99.75% and 98.21% (partition), 99.86% and 99.19% (top) | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% and 85.0% (partition), 93.3% and 95.0% (top) | sign-off mutants |
 | scan | full scan, 8 chains a partition | 1,700 flops on 8 chains a partition (212 to 213 each); top chains 0 to 7 hold 926 flops, chain 8 921 and chain 9 117; all 10 shift through | own scan shift simulation, floorplan check |
 | chain balance | longest clk chain at most 2% above an even share of the 8,329 clk flops (925.4 over 9 chains) | 926 against a bound of 944 | own floorplan check |
-| stuck-at test coverage | at least 95% at each level | 96.84% (partition), 97.17% (top logic), 96.88% (whole block); 0 aborted, 0 not detected | own coverage report and check |
+| stuck-at test coverage | at least 95% at each level | 96.84% (partition), 97.18% (top logic), 96.88% (whole block); 0 aborted, 0 not detected | own coverage report and check |
 | stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 488,040 bits (partition, 293 patterns) and 12,582,671 bits (top, 1,558 patterns) | own pattern simulation |
 | fault sample | a sampled detected fault fails its pattern on the netlist | 40 of 40 detected and 10 of 10 chain-test faults at each level; 10 of 10 untestable ones without a mismatch | own fault sample |
 | reset in test mode | each reset clears exactly its domain's registers; without test mode only through the synchronizers, at the specified edge | as specified at both levels, in both modes | own reset test |
-| memory test | March C- on all 20 memories through the ring passes, and fails on a stuck bit and on two aliased words | passes in 108 s; both faults found in exactly the corrupted words | own memory test |
+| memory test | March C- on all 20 memories through the ring passes, and fails on a stuck bit and on two aliased words | passes in 110 s; both faults found in exactly the corrupted words | own memory test |
 | hand-off constraints | read alone, nothing unmatched or unconstrained | 4 files at slow and fast, slack within 0.001 ns of sign-off's | own hand-off SDC check |
 
 The design is about a third of the requirements' size estimate. The variance square needs only nine bits of the pedestal difference, since every larger difference saturates, and the five memories hold all per-pixel state. The partition core was sized from the netlist, so the starting utilization target still holds.
@@ -75,13 +76,23 @@ The design is about a third of the requirements' size estimate. The variance squ
   - The equivalence checks, and sign-off's equiv and rtl checks, hold scan_en and test_mode at 0.
   - The top's scan wire grew from 131.8 mm to 147.9 mm, because the top segments can stand only after u_part3 and chains 0 to 7 still run the length of the top from the south scan_in pins to u_part0.
 - Clock tree. The tree's skew bound is 0.8 ns, so that it leaves the memories' clock pins on its upper levels (0.69 ns ahead of the registers' median at slow in run 13). The flow checks that lead (at least 0.5 ns), but nothing in the flow bounds the registers' own spread besides the tree builder's balancing; run 13 read 0.123 ns between the earliest and the latest register at slow in the partition, and 0.153 ns among the top's clk registers.
-- Noise estimate (missed target). The layout's noise estimate (`make noise-estimate`, read on the final layouts with the hand-off parasitics at slow and fast, net by net) flags no net in the partition and six reset-tree nets at the top that switching neighbours could pulse: tree_75_net, the core reset's crossing from the mid channel's window to the east column (1,269 um, 1.00 of the supply), the two leaf nets below it to u_align's reset pins (tree_65_net and tree_66_net, at most 1.00) and one unnamed net that leaves the estimate with them, and tree_64_net (0.73) and tree_63_net (0.70) in the west column. Release 1.2 had 16. No reason is known why these could not upset a register. A layout with three windows in each channel, a reach of 675 um and sg13g2_inv_16 in the top's reset trees flagged none, but it put 10 cells in series on the core reset's branch to the east column, where the trees may have 6, and it was taken back (run 17 record). No other noise analysis was run, and sign-off has none.
-- Leakage (missed target). Leakage is 5.688 uW in the partition and 2.994 uW at the top, over release 1.0's 5.685 and 2.981 uW; total power is below release 1.0's and release 1.2's at both levels. The cell area that the wire rule's repeaters, the trees grouped by column, the top's reset inverters of sg13g2_inv_8 and up, and the repair after routing added since release 1.2 (3,103 um2 in the partition and 1,876 um2 at the top) raised it. A power recovery on the routed wires took back 26 um2 in the partition and was not kept.
+- Noise estimate and crosstalk. The layout's noise estimate (`make noise-estimate`, read on the final layouts with the hand-off parasitics) flags no net in the partition and five nets of the top's core reset tree. Its figure adds up along a chain of nets and does not see wire spacing (tools page, Noise estimate), so each flagged net is listed with the excursion that the crosstalk check (`make reset-crosstalk`) reads on it, against the smallest margin of the pins that it reaches:
+
+  | net | where | estimate | excursion at fast | excursion at slow |
+  |---|---|---|---|---|
+  | tree_78_net | crossing from the mid channel's window to the east column, 1,276 um on Metal5 | 0.94 | 0.017 V of 0.653 V | 0.008 V of 0.534 V |
+  | tree_63_net | leaf in the west column (u_sequencer and u_bad_count registers) | 0.67 | 0.212 V of 0.594 V | 0.187 V of 0.488 V |
+  | tree_67_net | leaf to two u_align registers in the east column | at most 0.94 | 0.182 V of 0.594 V | 0.130 V of 0.488 V |
+  | tree_68_net | leaf to three u_align registers in the east column | at most 0.94 | 0.458 V of 0.594 V | 0.270 V of 0.488 V |
+  | one net not named by the estimate | below tree_78_net | at most 0.94 | at most 0.458 V | at most 0.270 V |
+
+  Every net below tree_78_net stays under its margin, so none of these can upset a register by the check's reading. The check reads high by design: every neighbour switches at once at its fastest transition, all of a net's capacitance sits behind its largest resistance, and half of the open length over cells and memories counts as switching. It uses the kit's nominal extraction values, not a field solution, and sign-off has no noise analysis. In release 1.3's first cut the check failed on the leaf net tree_66_net (0.617 V against 0.594 V at fast), which ran 1.7 mm beside the header bus (run 20 record).
+- Leakage (missed target). Leakage is 5.688 uW in the partition and 3.012 uW at the top, over release 1.0's 5.685 and 2.981 uW; total power is below release 1.0's and release 1.2's at both levels. The cell area that the wire rule's repeaters, the trees grouped by column, the top's reset inverters of sg13g2_inv_8 and up, and the repair after routing added since release 1.2 (3,103 um2 in the partition and 2,163 um2 at the top) raised it. The top's leakage moves with its clock tree and repair from build to build (2.994 uW in the first cut of release 1.3, 3.012 uW now, with the reset leaves split). A power recovery on the routed wires took back 26 um2 in the partition and was not kept.
 - Routed wire rule. The floorplan check of the routed layouts (`make check-floorplan-routed-gsd_top`, with `CHECK_DEF=FILE` for another layout) passes at both levels and fails on release 1.2's top (35 nets over 1.5 mm, 29 tie cells with a load over 100 um away, 14 nets between the columns). The longest nets of release 1.3 are in the specification's Buffering section.
 - Buffer trees. 34 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits into both memory rows, and at the top test_mode, the ring bridge's request word into the four partitions and one net with loads in both columns.
 - Flow timing. After routing the flow times each stage on OpenROAD's extraction of its DEF, which is what sign-off extracts, and its final slack lies within 0.01 ns of sign-off's at both levels (run 17 record). The estimates of placement and global routing are calibrated only in the via resistance: at the top they still read single paths up to 1.16 ns, and the 200 worst setup endpoints 0.46 ns on average, faster than the routed wires, and the repair after routing takes that up. The estimates of placement were not compared.
-- Top timing margin. The top's setup slack (+1.985 ns) rests on the recovery margin of 1.25 ns before routing and the repair to 1.26 ns after it (specification, Margins). Its worst path is still the ring bridge's read-back logic along the west column.
-- Hold repair at the top's clock tree stage. Between development builds that differed only in the reset trees, the tree stage padded between 192 and 484 ends, most of them u_align's D pins from the partitions, because the east column's registers and the partitions' clock pins drift apart by up to about 0.1 ns within the tree builder's skew bound. The top's hold cells came out between 1.6% and 3.1% of cell area in those builds; release 1.3 has 1.95%. A later change to the layout may move it again.
+- Top timing margin. The top's setup slack (+1.738 ns) rests on the recovery margin of 1.25 ns before routing and the repair to 1.26 ns after it (specification, Margins). Its worst path is still the ring bridge's read-back logic along the west column.
+- Hold repair at the top's clock tree stage. Between development builds that differed only in the reset trees, the tree stage padded between 192 and 484 ends, most of them u_align's D pins from the partitions, because the east column's registers and the partitions' clock pins drift apart by up to about 0.1 ns within the tree builder's skew bound. The top's hold cells came out between 1.6% and 3.1% of cell area in those builds; release 1.3 has 1.78%. In run 20 a split of the reset leaves in both columns moved the tree and took 241 more delay cells, so the split is kept to the east column. A later change to the layout may move it again.
 - Hand-off constraints. A single SDC per level and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners.
 - The IR figures are fed at every TopMetal1 pin of a level. The chip's own drop to those pins is not modelled here.
 - The block's GDS carries no fill, and the kit's density rules were not run. The stricter antenna deck of the sign-off notes (the kit's antenna deck with the diode credit taken out where a diode joins only through a higher metal) found no marker in run 13's GDS of either level. On a copy of the top's GDS with its 1,087 diodes taken out it marks 106 nets (428 markers), so the deck sees what the diodes cure. It is run by hand, not by `make signoff`.
@@ -91,7 +102,7 @@ The design is about a third of the requirements' size estimate. The variance squ
 
 ## Use
 
-The tools the project needs are the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`. The test generator, quaigh 0.0.5 from crates.io, is installed into the build folder by `make atpg-install` (cargo). `build/` can be a link to a folder elsewhere.
+The tools the project needs are the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA, KLayout and ngspice (for the crosstalk check), with the IHP SG13G2 kit in `$PDK_ROOT`. The test generator, quaigh 0.0.5 from crates.io, is installed into the build folder by `make atpg-install` (cargo). `build/` can be a link to a folder elsewhere.
 
 | command | what it does |
 |---|---|
@@ -104,6 +115,7 @@ The tools the project needs are the sign-off command `signoff`, the synthesis, l
 | `make check-handoff-sdc` | each hand-off SDC file read alone with the hand-off views, beside sign-off's slack |
 | `make timing-correlation`, `make path-slews` | the flow's endpoint slacks at global routing and at the final stage against sign-off's, with the targets at the final stage; the output slew of every driver on sign-off's worst setup paths |
 | `make noise-estimate` | the layout's noise estimate on both final layouts with the hand-off parasitics, net by net |
+| `make reset-crosstalk` | the crosstalk check of every net ahead of a reset pin, flat across both levels, at slow and fast, with its failing cases in `make test-reset-crosstalk` |
 | `make check-floorplan-routed-gsd_top` (or `-gsd_partition`) | the floorplan check of a routed layout: wire rule, tie reach and the columns, among the rest |
 | `make synth`, `make route-partition`, `make route-top` | single steps |
 
