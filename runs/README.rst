@@ -549,7 +549,7 @@ release  signed off at   built from   runs
 1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
-1.3      (next)          25988f2      run 20 (development), run 21 (build, record renewed), run 22 (clean build, ``--release``, hand-off)
+1.3      f961293         25988f2      run 20 (development), run 21 (build, record renewed), run 22 (clean build, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
 
 A first cut of release 1.3 at commit 02ade21, built from 2514c7e (runs 17 to 19), passed sign-off but missed the noise target of its job, and its top's east-column reset leaves failed the crosstalk check added after it. It is superseded by the cut above and stays buildable from its commit.

@@ -17,7 +17,7 @@ tree_78_net, tree_77_net and tree_75_net                     2 nets, 1.00
 repeater_79_net, tree_65_net and tree_66_net                 2 nets, 0.85
 ===========================================================  ======================
 
-The figure thus adds up along a chain. East branches rebuilt by hand on the same layout, with segments of about 800 um of sg13g2_inv_16 and at most six cells in series, read 0.79 to 1.00, through the mid channel or through the channel nearest each register group. Wider spacing rules on the branch did not change the figure, because the hand-off parasitics carry no coupling capacitance: the kit's extraction rules ground it. The estimate alone therefore cannot tell whether a flagged net can upset a register, and six cells in series do not clear it at the top's distances.
+The figure thus adds up along a chain. East branches rebuilt by hand on the same layout, with segments of about 800 um of sg13g2_inv_16 and at most six cells in series, read 0.78 to 1.00, through the mid channel or, for the southern register groups, through the lower channel. Wider spacing rules on the branch did not change the figure, because the hand-off parasitics carry no coupling capacitance: the kit's extraction rules ground it. The estimate alone therefore cannot tell whether a flagged net can upset a register, and six cells in series do not clear it at the top's distances.
 
 The check
 ---------

@@ -1,7 +1,9 @@
 Runs 21 and 22: release 1.3, second cut
 ========================================
 
-Run 21 built a clean checkout of commit 825a780, which splits the top's reset leaves in the east column and adds the crosstalk check (r20 record), with ``make signoff SIGNOFF_FLAGS=--record`` (10 cores, 15 cores on the machine) and renewed the figure record (commit 25988f2). Its top is the layout of run 20's trial, file for file, and its partition that of run 19. Run 22 is the release build: a clean checkout of commit 25988f2, whose build inputs are the same, built with ``make signoff`` (8 cores, 49 minutes, the first 25 of them beside run 21's own checks), which compares every figure with the record. ``signoff run --release`` of both levels and ``make handoff check-handoff-sdc`` then ran in the same tree.
+Run 21 built a clean checkout of commit 825a780, which splits the top's reset leaves in the east column and adds the crosstalk check (r20 record), with ``make signoff SIGNOFF_FLAGS=--record`` (10 cores, 15 cores on the machine) and renewed the figure record (commit 25988f2). Its top is the layout of run 20's trial, file for file, and its partition that of run 19. Run 22 is the release build: a clean checkout of commit 25988f2, whose build inputs are the same, built with ``make signoff`` (8 cores, 49 minutes, the first 25 of them beside run 21's own checks), which compares every figure with the record. ``signoff run --release`` of both levels and ``make handoff check-handoff-sdc`` then ran in the same tree. After the tree was moved on to the release commit f961293, whose changes since are documents only, ``signoff run --release`` passed again at both levels.
+
+CI (``.ci/run`` with an empty HOME, on a clean clone of commit f961293) passed: "ci: 17 passed, 0 failed", about 8 minutes, beside the second ``--release`` runs.
 
 ::
 
@@ -10,6 +12,10 @@ Run 21 built a clean checkout of commit 825a780, which splits the top's reset le
   SIGNOFF PASS gsd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
   make signoff (25988f2, run 22):
+  SIGNOFF PASS gsd_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS gsd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+  signoff run --release (25988f2, and again on the release commit):
   SIGNOFF PASS gsd_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS gsd_top: 31 passed; not applicable: frozen, rebuilt, faults
 
