@@ -23,6 +23,112 @@ estimate_parasitics -placement
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The tree builder starts every clock net, those behind the clock gates too,
+# with the root buffer sg13g2_buf_16. Behind a clock gate that root drives a
+# few buffers of the gate's own registers: 0.04 to 0.16 pF at an output slew
+# under 0.1 ns in the partition's tree of release 1.3, where the tree's own
+# sg13g2_buf_8 drive up to 0.23 pF at up to 0.19 ns. Such a root takes
+# sg13g2_buf_8, which leaks half as much, where its load is under 0.2 pF;
+# repair and hold repair then time the tree as it stands.
+set gated_root_cell sg13g2_buf_8
+set gated_root_load [setting GATED_ROOT_LOAD 0.2]
+set gated_roots 0
+foreach inst [get_cells -quiet clkbuf_0_*] {
+    if {[get_property $inst ref_name] ne "sg13g2_buf_16"} {
+        continue
+    }
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set gate [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $gate] != 1 || ![string match *lgcp* [get_property [get_cells -of_objects $gate] ref_name]]} {
+        continue
+    }
+    set output [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    if {[$output capacitance [sta::find_corner slow] max] < $gated_root_load} {
+        [[ord::get_db_block] findInst [get_full_name $inst]] swapMaster [[ord::get_db] findMaster $gated_root_cell]
+        incr gated_roots
+    }
+}
+puts "clock gates' roots: $gated_roots take $gated_root_cell"
+estimate_parasitics -placement
+
+# Hold between the top and its partitions. The tree builder leaves each
+# partition's clock pin on an upper level of the top's tree, about 0.6 ns at
+# fast ahead of the top's registers that take the partitions' outputs, so
+# that those paths meet hold only just: after the tree, 311 such endpoints
+# lay at a median of +0.004 ns at fast in a trial, against setup slack of
+# 3.1 ns and more. A few picoseconds in the partition's views then decided
+# between about 50 and 300 delay cells at the top. Each partition's clock pin
+# takes sg13g2_buf_8 in series, one at a time on every partition, until the
+# worst hold slack from the partitions' outputs reaches the hold margin with
+# block_hold_guard to spare. A buffer is not added where, by the step before,
+# it would leave the worst hold slack into the partitions' inputs under the
+# hold margin or under the slack from their outputs, since the two sides
+# move in opposite directions.
+set block_clock_cell sg13g2_buf_8
+set block_hold_guard 0.05
+set block_hold_target [expr {$hold_margin + $block_hold_guard}]
+set block_clock_buffers [setting BLOCK_CLOCK_BUFFERS 6]
+set blocks [get_cells -quiet -filter "is_hierarchical == 0 && is_macro == 1 && ref_name != $sram"]
+
+proc block_hold {blocks} {
+    set outputs {}
+    set inputs {}
+    foreach block $blocks {
+        foreach pin [get_pins -of_objects $block -filter "direction == output"] {
+            lappend outputs $pin
+        }
+        foreach pin [get_pins -of_objects $block -filter "direction == input"] {
+            if {[llength [get_property $pin clocks]] == 0} {
+                lappend inputs $pin
+            }
+        }
+    }
+    set worst {}
+    foreach {kind pins} [list -through $outputs -to $inputs] {
+        set slack 1e9
+        foreach path [find_timing_paths $kind $pins -path_delay min -corner fast -group_path_count 1] {
+            set slack [expr {min($slack, [get_property $path slack])}]
+        }
+        lappend worst $slack
+    }
+    return $worst
+}
+
+if {[llength $blocks] > 0} {
+    set clock_pins [lmap block $blocks {
+        set pin [get_pins -quiet [get_full_name $block]/clk]
+        if {[llength $pin] != 1} {
+            error "no clock pin clk on [get_full_name $block]"
+        }
+        set pin
+    }]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set added 0
+    set step 0.0
+    while 1 {
+        lassign [block_hold $blocks] from_blocks into_blocks
+        puts [format "partitions' clock: %d buffers each, hold from the partitions %.3f ns, into them %.3f ns (fast)" \
+            $added $from_blocks $into_blocks]
+        if {$from_blocks >= $block_hold_target || $added >= $block_clock_buffers
+                || ($added > 0 && ($into_blocks - $step < $hold_margin
+                    || $into_blocks - $step < $from_blocks + $step))} {
+            break
+        }
+        set before [lmap pin $clock_pins {get_property $pin arrival_min_rise}]
+        foreach pin $clock_pins {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
+            insert_buffer -buffer_cell $block_clock_cell -load_pins $pin \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name partition_clock -net_name partition_clock_net
+        }
+        estimate_parasitics -placement
+        set after [lmap pin $clock_pins {get_property $pin arrival_min_rise}]
+        set step [tcl::mathfunc::max {*}[lmap a $after b $before {expr {$a - $b}}]]
+        incr added
+    }
+}
+
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_hold $hold_margin
 detailed_placement

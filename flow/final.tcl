@@ -102,6 +102,29 @@ proc mend_slow_drivers {} {
     return $count
 }
 
+# Power recovery on the routed wires. Once the first round has repaired the
+# routed layout, every cell that is not held takes the smallest size that
+# keeps its paths at the routed setup margin, on the parasitics of sign-off's
+# extraction. Buffers stay where they are, and the trees and the clock tree
+# are held. The two smallest inverters, which the top's repair leaves out
+# while the estimates read long wires light, may be taken here, where the
+# loads are extracted. The round's repair then mends any slew, load or hold
+# that the smaller cells lost, and the next round times them routed.
+proc recover_leakage {} {
+    set before [cell_places]
+    unset_dont_use [get_lib_cells {sg13g2_inv_1 sg13g2_inv_2}]
+    repair_timing -recover_power 100 -setup_margin $::routed_setup_margin -skip_buffer_removal
+    set_dont_use [get_lib_cells -quiet $::dont_use]
+    set resized 0
+    dict for {name place} $before {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $place 0]} {
+            incr resized
+        }
+    }
+    return $resized
+}
+
 # post-route repair
 # Each round repairs slew, load, setup and hold on the routed wires as sign-off
 # extracts them, routes the nets that it touched and extracts again.
@@ -113,6 +136,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set places [cell_places]
     remove_fillers
     global_route -start_incremental
+    if {$round == 2} {
+        puts "post-route round 2: [recover_leakage] cells resized for leakage"
+    }
     puts "post-route round $round: [mend_slow_drivers] slow drivers of the worst paths mended"
     repair_design -slew_margin 20 -cap_margin 20 {*}$repair_options
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $routed_setup_margin
@@ -126,7 +152,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     filler_placement $fill_cells
     global_connect
-    if {$touched == 0} {
+    if {$touched == 0 && $round >= 2} {
         break
     }
 }
