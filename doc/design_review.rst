@@ -199,7 +199,7 @@ A reading of release 1.0's final netlists found four gaps in how the layout buff
 Findings for release 1.3
 ------------------------
 
-A reading of release 1.2's build against its sign-off found that the flow timed its routed layouts on its own terms (B6, B7), that the top's worst path ran small gates on long nets (B8), that nets at the top crossed the die against the wire rule (B9) and that the top's egress ports carried delay cells with no recorded cause (B10). The first cut of release 1.3 left two of its targets open (B11, B12), and the second closed B11. No change eases a requirement.
+A reading of release 1.2's build against its sign-off found that the flow timed its routed layouts on its own terms (B6, B7), that the top's worst path ran small gates on long nets (B8), that nets at the top crossed the die against the wire rule (B9) and that the top's egress ports carried delay cells with no recorded cause (B10). The first cut of release 1.3 left two of its targets open (B11, B12), the second closed B11, and the third closed B12 after the development for it found that the top's hold repair and its nets between the columns turned on small changes of the partition's views (B13). No change eases a requirement.
 
 .. list-table::
    :header-rows: 1
@@ -239,9 +239,14 @@ A reading of release 1.2's build against its sign-off found that the flow timed 
      - The router's noise estimate still flags six nets of the top's core reset tree: its crossing from the mid channel's window to the east column (1,269 um, 1.00 of the supply), the leaf nets below it to u_align's reset pins, and two nets in the west column (0.73 and 0.70).
      - serious
      - The estimate adds its figure up along a chain and does not see wire spacing. A crosstalk check of every reset net now gives each net's excursion against the margins of the pins that it reaches. It found two leaf nets of 1.6 and 1.7 mm beside the header bus in the east column at and over the margin, so a reset leaf there takes only registers within 300 um of its inverter (specification, Buffering and Crosstalk on the reset nets).
-     - ``make reset-crosstalk`` (fails on the same layouts with twice the switching share), run 20 record, run 22: worst excursion 0.462 V against 0.594 V at fast and 0.420 V against 0.488 V at slow; the five nets that the estimate flags listed in the README with their excursions
+     - ``make reset-crosstalk`` (fails on the same layouts with twice the switching share), run 20 record, run 22: worst excursion 0.462 V against 0.594 V at fast and 0.420 V against 0.488 V at slow; run 25: 0.467 V against 0.578 V and 0.403 V against 0.476 V; the five nets that the estimate flags listed in the README with their excursions
    * - B12
      - Leakage is over release 1.0's at both levels (5.688 against 5.685 uW, 3.012 against 2.981 uW), with the area that the wire rule, the trees by column and the repair after routing added.
      - minor
-     - Open; total power is below releases 1.0 and 1.2 at both levels.
-     - sign-off power, runs 19 and 22; listed in the README as a missed target
+     - The clock gates' tree roots take sg13g2_buf_8 where their load allows, and a power recovery on the extracted wires resizes cells down to the routed setup margin in the repair after routing (specification, Clock tree and Margins).
+     - sign-off power, runs 23 to 25: 5.631 and 2.938 uW, against release 1.0's 5.685 and 2.981 uW
+   * - B13
+     - At the top, legalization took cells that global placement had left over the partitions to the nearer column, and the paths from the partitions' outputs into u_align's registers met hold at about +0.004 ns after the tree. Each change of the partition's views then moved the top between 2 and 22 nets across the channels and between about 50 and 300 hold cells at the tree stage.
+     - minor
+     - Such cells go to the column of the cells that they share nets with, before scan stitching, and each partition's clock pin takes buffers after the tree until hold from and into the partitions is balanced (specification, Floorplan and Clock tree).
+     - run 23 record, run 25: 2 nets across the channels, 4 hold buffers at the tree stage, top hold cells 1.72% of cell area

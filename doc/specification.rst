@@ -213,7 +213,7 @@ The grid uses only Metal5 and TopMetal1 above the Metal1 rails. TopMetal1 straps
 Top
 ~~~
 
-The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. Each channel has a window of 60 um at its mid-width (x 1301.76 um to 1361.76 um) that holds only the layout's repeaters for the nets between the west and the east column. The window stays blocked through global placement, so that the logic of those nets is not drawn into it, and detailed placement opens it and fixes the repeaters on its sites. Every other part of a channel stays blocked, so legalization brings no cell into it. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. No signal net other than a clock joins a cell of the west column to a cell of the east column. The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
+The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. Each channel has a window of 60 um at its mid-width (x 1301.76 um to 1361.76 um) that holds only the layout's repeaters for the nets between the west and the east column. The window stays blocked through global placement, so that the logic of those nets is not drawn into it, and detailed placement opens it and fixes the repeaters on its sites. Every other part of a channel stays blocked, so legalization brings no cell into it. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. No signal net other than a clock joins a cell of the west column to a cell of the east column. Global placement leaves some cells over the partitions. Before scan stitching, each of them goes to the edge of the column that holds most of the cells and ports that it shares a net with, counting nets of up to 16 pins, or to the nearer column where none of these lies in a column yet, and legalization then places it in that column. Left to legalization alone, such a cell went to the nearer column, and which nets then crossed between the columns changed with every change of the partition's views: 2 in one build and 22, with 75 more repeaters, in the next (run 23 record). The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
 
 Buffering
 ---------
@@ -234,22 +234,22 @@ The trees are planned rather than left to repair because repair had built them a
 level      net         loads  cells  fanout-8 minimum  cells in series
 =========  ==========  =====  =====  ================  ===============
 partition  scan_en     1,700  245    244               4
-partition  core reset  1,483  225    213               6
+partition  core reset  1,483  226    213               6
 partition  test_mode   52     13     7                 4
 top        scan_en     1,650  272    237               6
-top        core reset  509    88     72                6
-top        test_mode   59     18     8                 6
+top        core reset  509    87     72                6
+top        test_mode   59     19     8                 6
 =========  ==========  =====  =====  ================  ===============
 
-The counts are those of release 1.3's final netlists (run 22), read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. The longest nets of the final layouts lie well within the wire rule:
+The counts are those of release 1.3's final netlists (run 25), read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. The longest nets of the final layouts lie well within the wire rule:
 
 =========  =============================  ==============================
 kind       partition (rule 1,000 um)      top (rule 1,500 um)
 =========  =============================  ==============================
-tree       853 um (tree_638_net)          1,291 um (tree_538_net)
-tie        86 um                          63 um
+tree       853 um (tree_638_net)          1,290 um (tree_459_net)
+tie        86 um                          67 um
 repair     959 um (a max_length net)      1,381 um (a repair net)
-other      948 um (a memory's read data)  1,372 um (a logic net)
+other      948 um (a memory's read data)  1,374 um (a logic net)
 =========  =============================  ==============================
 
 The distances are Manhattan distances between a net's driver pin and its farthest load pin.
@@ -285,7 +285,8 @@ The margins follow from how closely the flow's own timing agrees with sign-off. 
 margin                        partition  top        reason
 ============================  =========  =========  ==============================================================
 setup, recovery of area       1.90 ns    1.25 ns    0.05 ns above release 1.0's worst setup slack
-setup, repair after routing   1.91 ns    1.26 ns    the same, with 0.01 ns for the flow's agreement with sign-off
+setup, repair after routing   1.91 ns    1.26 ns    the same, with 0.01 ns for the flow's agreement with sign-off;
+                                                    the power recovery after routing stops there too
 hold, every repair            0.09 ns    0.05 ns    about 0.015 ns above release 1.0's worst hold slack
 ============================  =========  =========  ==============================================================
 
@@ -293,7 +294,9 @@ Release 1.0's worst slacks, which later releases must not fall below, are 1.851 
 
 The repair after routing works in rounds. Each round repairs slew and load with a fifth in hand, repairs setup and hold to the margins, routes again the nets of every cell that it added, resized or moved, and extracts again. In each round, a cell on one of a path group's 20 worst setup paths at slow that drives its net with a slew over 0.9 ns takes the next larger cell of its kind, or a buffer beside it where the cell list has none. The ring bridge's read-back logic, which reads the four partitions along the west column, had lost over a nanosecond to small gates on long nets there, and sign-off allows at most 1.0 ns of slew at the drivers of those paths.
 
-Long-wire repair is given 900 um in the partition and 1,350 um at the top, a tenth below the wire rule, because it measures its own wire from each driver and detailed placement moves the cells after it. At the top the rule of 1.5 mm keeps sign-off's worst slew within its limit (2.10 ns against 2.507 ns in run 12). In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. After the recovery of area the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates.
+Long-wire repair is given 900 um in the partition and 1,350 um at the top, a tenth below the wire rule, because it measures its own wire from each driver and detailed placement moves the cells after it. At the top the rule of 1.5 mm keeps sign-off's worst slew within its limit (2.10 ns against 2.507 ns in run 12). In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. After the recovery of area the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates. The power recovery after routing may take them, since it works on the extracted wires.
+
+In the second round of the repair after routing, once the first round has repaired the routed layout, a power recovery gives every cell that is not held the smallest size that keeps its paths at the routed setup margin, on the extracted parasitics. It takes out no buffer and leaves the trees and the clock tree as they are. The rest of the round repairs slew, load, setup and hold on the new sizes, and the next round times them routed. Repair before routing leaves the top with sg13g2_inv_4 where the extracted wires allow inv_1 or inv_2, and in run 25 the recovery resized 409 cells of the top and 9 of the partition.
 
 Clock tree
 ----------
@@ -303,6 +306,10 @@ The clock tree is built at the clock tree stage with sg13g2_buf_8 and sg13g2_buf
 The memories need that early clock. Their clock-to-output time of 7.48 ns at the slow corner leaves a read path about 1.5 ns for wire and setup with 0.5 ns of lead (see Budgets), and a trial with the memories balanced against the registers read the partition's setup slack at +1.52 ns, under release 1.0's +1.851 ns. The clock tree stage therefore ends on a check that the latest memory clock pin leads the registers' median clock arrival at the slow corner by at least 0.5 ns, on the stage's own estimates, and stops the build otherwise.
 
 Until run 12 the early clock was asked for as a latency of -0.5 ns on the memories' clock pins, which the builder met under a skew bound of 0.15 ns by delaying every other branch of the ungated clock. Those branches drive the 51 clock gates, the 36 registers without a gate and the ten memory clock pins, and they switch at the full clock rate, while the branches behind the clock gates switch only when their registers load. In run 11 the ungated clock had 74 buffers, which drew 1.11 mW of the partition's 2.256 mW. With the wider bound and no latency on the pins it has 35 (0.72 mW in run 12, where the partition's clock power is 0.860 mW against 1.260 mW in run 11), the memory clock pins lead the registers' median by 0.69 ns at slow and 0.30 ns at fast, and the registers' clock arrivals at slow lie within 0.123 ns of each other. The top, which has no memories, takes the same bound: in a try with the bound of 0.15 ns it needed 348 hold cells against 140 and read +1.136 ns of setup slack against +1.598 ns (the run 12 record gives the tries).
+
+The builder gives the branch behind each clock gate the root buffer of the clock itself, sg13g2_buf_16. That root drives only a few buffers of the gate's own registers: 0.04 to 0.16 pF at an output slew under 0.1 ns in the partition's tree, where the tree's own sg13g2_buf_8 drive up to 0.23 pF at up to 0.19 ns. A gate's root with a load under 0.2 pF therefore takes sg13g2_buf_8, which leaks half as much, and the repair and hold repair of the stage time the tree as it stands. In run 25 that applied to all 46 gated roots of the partition and all 51 of the top.
+
+At the top the builder leaves each partition's clock pin on an upper level of the tree, about 0.55 ns at fast against 1.2 ns for the east column's u_align registers, which take the partitions' out_data. After the tree the paths from the partitions' outputs into the top's registers met hold only just (311 endpoints at a median of +0.004 ns at fast in a trial, against setup slack of 3.1 ns and more), so a shift of about 0.013 ns in the partition's views moved the top's hold repair between about 50 and 300 delay cells (run 23 record). After the tree, each partition's clock pin therefore takes sg13g2_buf_8 in series, one at a time and the same number on every partition, until the worst hold slack from the partitions' outputs reaches the hold margin with 0.05 ns to spare. A buffer is not added where, by the step before, it would leave the worst hold slack into the partitions' inputs under the hold margin or under the slack from their outputs, since the two move in opposite directions. In run 25 each partition's clock pin took one buffer, which moved the worst hold slack from the partitions from -0.007 to +0.045 ns and that into them from 0.160 to 0.102 ns at fast, and the stage's hold repair then took 4 delay cells.
 
 Test
 ----
@@ -358,24 +365,24 @@ The fault list is stuck-at 0 and 1 on every pin of every standard cell, less tie
 Every pattern is simulated on the final netlists with the kit's cell models and compared bit by bit (make atpg-sim). A seeded sample of faults is also injected into copies of the final netlists and run against its first detecting pattern (make atpg-fault-sample): 40 of each level's detected faults, 10 of those credited to the chain test and 10 untestable ones, which must pass every pattern. Several clock and scan-enable faults of the sample show only as unknown values at the scan outputs, because the simulation starts from unknown values and the flops that they stop are never loaded.
 
 =========================================  =============  ==========  ==========  ==========
-figure (run 22)                            gsd_partition  gsd_top     gsd_top     gsd_top
+figure (run 25)                            gsd_partition  gsd_top     gsd_top     gsd_top
                                                           top logic   partitions  block
 =========================================  =============  ==========  ==========  ==========
-collapsed faults                           35,482         33,051      140,856     173,907
-uncollapsed faults                         47,082         47,276      188,328     235,604
-detected by the patterns (DT)              23,390         20,542      92,336      112,878
-detected by the chain test (DI)            10,691         10,403      42,793      53,196
+collapsed faults                           35,484         33,087      140,814     173,901
+uncollapsed faults                         47,022         47,512      188,088     235,600
+detected by the patterns (DT)              23,388         20,564      92,279      112,843
+detected by the chain test (DI)            10,691         10,416      42,792      53,208
 untestable, tied (UT)                      229            1,152       919         2,071
 untestable, blocked (UB)                   0              0           120         120
-untestable, redundant (UR)                 61             57          244         301
-ATPG untestable in test mode (AU)          1,111          897         4,444       5,341
+untestable, redundant (UR)                 61             60          244         304
+ATPG untestable in test mode (AU)          1,115          895         4,460       5,355
 aborted (AB)                               0              0           0           0
 not detected (ND)                          0              0           0           0
-fault coverage                             96.05%         93.63%      95.93%      95.50%
-test coverage (target 95%)                 96.84%         97.18%      96.82%      96.88%
-patterns: chain test, capture, reset       1, 291, 1                              1, 1,555, 2
+fault coverage                             96.04%         93.63%      95.92%      95.49%
+test coverage (target 95%)                 96.83%         97.19%      96.80%      96.88%
+patterns: chain test, capture, reset       1, 291, 1                              1, 1,544, 2
 longest chain                              213                                    926
-test time at 25 MHz                        2.528 ms                               57.870 ms
+test time at 25 MHz                        2.528 ms                               57.462 ms
 =========================================  =============  ==========  ==========  ==========
 
 Test coverage counts detected faults against all faults less the tied, blocked and redundant ones, so the ATPG untestable faults count against it.
@@ -383,16 +390,16 @@ Test coverage counts detected faults against all faults less the tied, blocked a
 The ATPG untestable faults fall into four causes. A fault that reaches a clock crossing is counted under the crossing, and one that reaches both a clock gate's enable and a memory under the clock gate.
 
 ======================================  =============  ==========  ==========
-cause (run 22)                          gsd_partition  gsd_top     gsd_top
+cause (run 25)                          gsd_partition  gsd_top     gsd_top
                                                        top logic   partitions
 ======================================  =============  ==========  ==========
-memory read data, inputs and clock      924            0           3,696
-clock-gate enable                       117            309         466
-held by test_mode or scan_en            70             74          280
-clock crossing                          0              514         2
+memory read data, inputs and clock      925            0           3,700
+clock-gate enable                       119            309         476
+held by test_mode or scan_en            71             72          284
+clock crossing                          0              514         0
 ======================================  =============  ==========  ==========
 
-The faults held by test_mode or scan_en are the clock gates' test enables and the test_mode buffer tree stuck at their test value, which no test-mode pattern can tell from the good circuit. The clock crossings are the logic in front of the 85 masked registers of the ring bridge. The memories cost 2.6% of each partition's faults (924 of 35,482): the logic that only their read data feed and the logic that only feeds their inputs. A test-mode path from each memory's write data to its read data inside the SRAM wrapper would make both testable, and the clock gates' test enable on scan_en instead of test_mode would make their enable logic testable. Neither is built, because the coverage target is met without them and both would change the frozen RTL and the test architecture. The memories are tested through the register ring instead (see Memory test).
+The faults held by test_mode or scan_en are the clock gates' test enables and the test_mode buffer tree stuck at their test value, which no test-mode pattern can tell from the good circuit. The clock crossings are the logic in front of the 85 masked registers of the ring bridge. The memories cost 2.6% of each partition's faults (925 of 35,484): the logic that only their read data feed and the logic that only feeds their inputs. A test-mode path from each memory's write data to its read data inside the SRAM wrapper would make both testable, and the clock gates' test enable on scan_en instead of test_mode would make their enable logic testable. Neither is built, because the coverage target is met without them and both would change the frozen RTL and the test architecture. The memories are tested through the register ring instead (see Memory test).
 
 Memory test
 ~~~~~~~~~~~

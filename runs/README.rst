@@ -486,7 +486,7 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - +1.74
      - 0
      - +0.051
-     - 0
+     - 6
      - 0
      - 188,689
      - r20_reset_crosstalk
@@ -508,7 +508,7 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - +1.74
      - 0
      - +0.052
-     - 0
+     - 6
      - 0
      - 188,689
      - r21_release
@@ -530,10 +530,76 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - +1.74
      - 0
      - +0.052
-     - 0
+     - 6
      - 0
      - 188,689
      - r21_release
+   * - 23
+     - 7617230
+     - partition
+     - trial build (development); sign-off slack, electrical and clocks PASS
+     - +1.93
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 170,940
+     - r23_leakage
+   * - 23
+     - 7617230
+     - top
+     - trial build (development); sign-off slack, electrical and clocks PASS
+     - +1.79
+     - 0
+     - +0.051
+     - 20
+     - 0
+     - 186,823
+     - r23_leakage
+   * - 24
+     - 7617230
+     - partition
+     - sign-off (PASS), clean build, record renewed; own checks on 66184f3
+     - +1.93
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 170,940
+     - r23_leakage
+   * - 24
+     - 7617230
+     - top
+     - sign-off (PASS), clean build, record renewed; own checks on 66184f3
+     - +1.79
+     - 0
+     - +0.051
+     - 20
+     - 0
+     - 186,823
+     - r23_leakage
+   * - 25
+     - dfa0a4d
+     - partition
+     - sign-off (PASS, release), clean build, record compared
+     - +1.93
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 170,940
+     - r23_leakage
+   * - 25
+     - dfa0a4d
+     - top
+     - sign-off (PASS, release), clean build, record compared
+     - +1.79
+     - 0
+     - +0.051
+     - 20
+     - 0
+     - 186,823
+     - r23_leakage
 
 RTL freeze
 ----------
@@ -549,8 +615,10 @@ release  signed off at   built from   runs
 1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
-1.3      f961293         25988f2      run 20 (development), run 21 (build, record renewed), run 22 (clean build, ``--release``, hand-off)
+1.3      (next)          dfa0a4d      run 23 (development), run 24 (build, record renewed), run 25 (clean build, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
+
+A second cut of release 1.3 at commit f961293, built from 25988f2 (runs 20 to 22), passed sign-off but missed leakage at both levels. It is superseded by the cut above and stays buildable from its commit.
 
 A first cut of release 1.3 at commit 02ade21, built from 2514c7e (runs 17 to 19), passed sign-off but missed the noise target of its job, and its top's east-column reset leaves failed the crosstalk check added after it. It is superseded by the cut above and stays buildable from its commit.
 

@@ -6,55 +6,55 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 ![top layout](doc/top_layout.png)
 
-The pictures (made by `make picture` from run 22's final layouts) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers.
+The pictures (made by `make picture` from run 24's final layouts, which run 25 rebuilt file for file) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers.
 
-Release 1.3 is signed off at commit f961293. A clean checkout of commit 25988f2, whose build inputs are the same, was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views (run 22 in [runs](runs/README.rst)). Release 1.3 times the layouts after routing on the parasitics that sign-off extracts, so the flow's final slack lies within 0.01 ns of sign-off's, repairs the worst paths on those wires, keeps every net of both levels within the wire rule and every tie cell within 100 um of its loads, joins no cell of the top's west column to one of its east column, and leaves no delay cell on the top's outputs (run 17 record). It also checks every net ahead of a reset pin for crosstalk against the margins of the pins that it reaches, and lists each net that the layout's noise estimate flags with its excursion (run 20 record). One target is missed: leakage is above release 1.0's at both levels (see below). A first cut of release 1.3 at commit 02ade21 (runs 18 and 19) had two leaf nets of the top's core reset along the east column whose worst-case crosstalk excursion reached the registers' margin; it is superseded by this cut and stays buildable. Releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.3, nor was the testbench. The figures below are from run 22, which gave the same layouts and sign-off figures as run 21.
+Release 1.3 is signed off. A clean checkout of commit dfa0a4d was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views (run 25 in [runs](runs/README.rst)). Release 1.3 times the layouts after routing on the parasitics that sign-off extracts, so the flow's final slack lies within 0.01 ns of sign-off's, repairs the worst paths on those wires, keeps every net of both levels within the wire rule and every tie cell within 100 um of its loads, joins no cell of the top's west column to one of its east column, and leaves no delay cell on the top's outputs (run 17 record). It also checks every net ahead of a reset pin for crosstalk against the margins of the pins that it reaches, and lists each net that the layout's noise estimate flags with its excursion (run 20 record). This third cut brings leakage under release 1.0's at both levels: the clock gates' tree roots take sg13g2_buf_8, and a power recovery on the extracted wires resizes cells down to the routed setup margin. It also keeps the top's layout steady when the partition changes: cells that global placement leaves over the partitions go to the column of their connections, and each partition's clock pin takes buffers until hold between the partitions and the top's registers is balanced (run 23 record). Every target is met. Two earlier cuts of release 1.3 are superseded and stay buildable. The first, at commit 02ade21 (runs 18 and 19), had two leaf nets of the top's core reset along the east column whose worst-case crosstalk reached the registers' margin. The second, at commit f961293 (runs 21 and 22), missed leakage at both levels. Releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.3, nor was the testbench. The figures below are from run 25, which gave the same layouts and sign-off figures as run 24.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +2.067 ns (partition), +1.738 ns (top), +1.738 ns flat | sign-off; own flat timing |
-| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.090 ns (partition), +0.052 ns (top), +0.046 ns flat | sign-off; own flat timing |
+| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +1.925 ns (partition), +1.794 ns (top), +1.546 ns flat | sign-off; own flat timing |
+| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.090 ns (partition), +0.051 ns (top), +0.050 ns flat | sign-off; own flat timing |
 | ring clock | 50 ns, asynchronous | met in every mode and corner, crossings listed and bounded | sign-off slack, crossings |
-| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.95 ns (partition), +15.12 ns (top), hold as in func | sign-off |
-| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +13.922 ns and hold +0.217 ns (partition, 1,700 pins); +19.627 ns and +0.390 ns flat (8,446 pins) | own scan-enable check |
-| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew at most 0.090 ns and 0.161 ns | sign-off sdc, clocks |
+| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.93 ns (partition), +14.97 ns (top), hold as in func | sign-off |
+| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +13.940 ns and hold +0.223 ns (partition, 1,700 pins); +19.438 ns and +0.424 ns flat (8,446 pins) | own scan-enable check |
+| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew at most 0.082 ns and 0.229 ns | sign-off sdc, clocks |
 | latency, ingress pin to egress pin | constant, at most 9 cycles | 8 cycles on every beat | testbench |
 | throughput | one frame every 64 cycles | 64 cycles per frame | testbench |
 | outline | at most 2,800,000 um2 (partition), 12,520,000 um2 (top) | 2,793,536 um2 (2361.12 by 1183.14 um), 12,508,103 um2 (2577.12 by 4853.52 um) | sign-off goals |
 | partition shape | about 2:1, 52% starting utilization | 2.000, 52.0% (core 2351.52 by 1175.58 um) | own layout targets |
 | top channels | at most 40 um, repeaters only | 37.80 um, repeaters only, in the window at mid-width | own layout targets, floorplan check |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 empty | as required, routed wires included; 0 TopMetal2 shapes in database and GDS | sign-off routing; own layout targets and floorplan check |
-| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.067% and 0.081%, fed at every TopMetal1 pin | sign-off ir |
-| hold buffers | under 10% of cell area at each level | 3.44% (partition), 1.78% (top) | own hold-buffer check |
-| SRAM-input delay cells | at most 3% of cell area | 1.99% | own hold-buffer check |
-| cell list | no instance outside it, at either level | 36,875 instances in six netlists (synthesis, after the tree, final), none outside; both hand-off netlists | own cell check |
+| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.067% and 0.096%, fed at every TopMetal1 pin | sign-off ir |
+| hold buffers | under 10% of cell area at each level | 3.69% (partition), 1.72% (top) | own hold-buffer check |
+| SRAM-input delay cells | at most 3% of cell area | 2.04% | own hold-buffer check |
+| cell list | no instance outside it, at either level | 36,962 instances in six netlists (synthesis, after the tree, final), none outside; both hand-off netlists | own cell check |
 | DRC, LVS | no marker, no fault | 0 and 0 at both levels | sign-off drc, lvs |
-| size | about 66,000 cells (estimate) | 22,167 logic cells after synthesis; 34,519 placed (4 x 6,653 + 7,907) | sign-off size, placement |
-| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 717 and 741 tree cells against minimums of 637 and 591, 34 nets listed with their reason; at most 6 in series at both levels; no cell on a constant net, at most 8 pins a tie cell | own tree check |
-| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +2.067 and +0.090 ns, +1.738 and +0.052 ns: met | sign-off |
-| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 192 (partition) and 331 (top), against 1,479 and 1,808: met | own tree check |
-| cell area against release 1.0 | below 181,344 and 191,227 um2 | 172,477 um2 (partition) and 188,689 um2 (top): met | sign-off |
-| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.688 uW and 1.810 mW, 3.012 uW and 11.645 mW: total power met, leakage missed at both levels (by 0.05% and 1.0%) | sign-off power |
-| flow timing against sign-off, final stage | setup WNS within 0.10 ns, each of sign-off's 200 worst setup endpoints within 0.15 ns, hold WNS within 0.03 ns | partition +0.004, at most +0.004 and -0.000 ns; top -0.000, at most +0.011 and -0.002 ns: met | own correlation check (`make timing-correlation`) |
-| margins derived from that agreement | setup at least 1.91 ns (partition) and 1.26 ns (top), hold at least 0.09 and 0.05 ns | +2.067 and +0.090 ns, +1.738 and +0.052 ns: met | sign-off; specification, Margins |
-| slew on the worst paths | no driver on a group's 20 worst setup paths at slow over 1.0 ns | 0.480 ns (partition, 10 paths in sign-off's report) and 0.888 ns (top, 20 paths): met | own path-slew check (`make path-slews`) |
-| routed wire rule | no load over 1.0 mm (partition) or 1.5 mm (top) from its driver, tie loads within 100 um, no net between the top's west and east columns | longest 959 um and 1,381 um, ties 86 and 63 um, no net between the columns: met | own floorplan check of the routed layouts |
+| size | about 66,000 cells (estimate) | 22,167 logic cells after synthesis; 34,536 placed (4 x 6,640 + 7,976) | sign-off size, placement |
+| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 719 and 739 tree cells against minimums of 637 and 591, 33 nets listed with their reason; at most 6 in series at both levels; no cell on a constant net, at most 8 pins a tie cell | own tree check |
+| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +1.925 and +0.090 ns, +1.794 and +0.051 ns: met | sign-off |
+| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 152 (partition) and 387 (top), against 1,479 and 1,808: met | own tree check |
+| cell area against release 1.0 | below 181,344 and 191,227 um2 | 170,940 um2 (partition) and 186,823 um2 (top): met | sign-off |
+| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.631 uW and 1.806 mW, 2.938 uW and 11.675 mW: met | sign-off power |
+| flow timing against sign-off, final stage | setup WNS within 0.10 ns, each of sign-off's 200 worst setup endpoints within 0.15 ns, hold WNS within 0.03 ns | partition +0.003, at most +0.003 and +0.000 ns; top -0.001, at most -0.032 and +0.000 ns: met | own correlation check (`make timing-correlation`) |
+| margins derived from that agreement | setup at least 1.91 ns (partition) and 1.26 ns (top), hold at least 0.09 and 0.05 ns | +1.925 and +0.090 ns, +1.794 and +0.051 ns: met | sign-off; specification, Margins |
+| slew on the worst paths | no driver on a group's 20 worst setup paths at slow over 1.0 ns | 0.622 ns (partition, 10 paths in sign-off's report) and 0.895 ns (top, 20 paths): met | own path-slew check (`make path-slews`) |
+| routed wire rule | no load over 1.0 mm (partition) or 1.5 mm (top) from its driver, tie loads within 100 um, no net between the top's west and east columns | longest 959 um and 1,381 um, ties 86 and 67 um, no net between the columns: met | own floorplan check of the routed layouts |
 | noise estimate | no net flagged, or each one listed with its figure and the reason why it cannot upset a register | none in the partition; 5 at the top, each listed below with its figure and its crosstalk excursion, which stays under the margin of every pin that it reaches: met | layout's noise estimate (`make noise-estimate`); own crosstalk check |
-| crosstalk on the reset nets | excursion of every net ahead of a reset pin under the margin of each pin that it reaches, at slow and fast (specification, Crosstalk on the reset nets) | 1,393 nets; worst 0.462 V against 0.594 V (fast, net7917) and 0.420 V against 0.488 V (slow, tie_322_net): met | own crosstalk check (`make reset-crosstalk`) |
+| crosstalk on the reset nets | excursion of every net ahead of a reset pin under the margin of each pin that it reaches, at slow and fast (specification, Crosstalk on the reset nets) | 1,390 nets; worst 0.467 V against 0.578 V (fast) and 0.403 V against 0.476 V (slow), both on repeater_82_net: met | own crosstalk check (`make reset-crosstalk`) |
 | egress delay cells | at most release 1.1's 42 on output ports, hold met at every egress pin | 0, egress hold met: met | own count; sign-off |
-| top hold cells against release 1.1 | at most 2.88% of cell area | 1.78%: met | own hold-buffer check |
-| cell area and total power against release 1.2 | at most 169,374 and 186,526 um2, 1.852 and 11.716 mW, or the reason given | 172,477 and 188,689 um2 (above, reason in the run 17 record), 1.810 and 11.645 mW | sign-off |
+| top hold cells against release 1.1 | at most 2.88% of cell area | 1.72%: met | own hold-buffer check |
+| cell area and total power against release 1.2 | at most 169,374 and 186,526 um2, 1.852 and 11.716 mW, or the reason given | 170,940 and 186,823 um2 (above, reason in the run 17 record), 1.806 and 11.675 mW | sign-off |
 | coverage | 90% of lines and branches | 99.75% and 98.21% (partition), 99.86% and 99.19% (top) | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% and 85.0% (partition), 93.3% and 95.0% (top) | sign-off mutants |
 | scan | full scan, 8 chains a partition | 1,700 flops on 8 chains a partition (212 to 213 each); top chains 0 to 7 hold 926 flops, chain 8 921 and chain 9 117; all 10 shift through | own scan shift simulation, floorplan check |
 | chain balance | longest clk chain at most 2% above an even share of the 8,329 clk flops (925.4 over 9 chains) | 926 against a bound of 944 | own floorplan check |
-| stuck-at test coverage | at least 95% at each level | 96.84% (partition), 97.18% (top logic), 96.88% (whole block); 0 aborted, 0 not detected | own coverage report and check |
-| stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 488,040 bits (partition, 293 patterns) and 12,582,671 bits (top, 1,558 patterns) | own pattern simulation |
+| stuck-at test coverage | at least 95% at each level | 96.83% (partition), 97.19% (top logic), 96.88% (whole block); 0 aborted, 0 not detected | own coverage report and check |
+| stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 488,040 bits (partition, 293 patterns) and 12,493,846 bits (top, 1,547 patterns) | own pattern simulation |
 | fault sample | a sampled detected fault fails its pattern on the netlist | 40 of 40 detected and 10 of 10 chain-test faults at each level; 10 of 10 untestable ones without a mismatch | own fault sample |
 | reset in test mode | each reset clears exactly its domain's registers; without test mode only through the synchronizers, at the specified edge | as specified at both levels, in both modes | own reset test |
-| memory test | March C- on all 20 memories through the ring passes, and fails on a stuck bit and on two aliased words | passes in 110 s; both faults found in exactly the corrupted words | own memory test |
+| memory test | March C- on all 20 memories through the ring passes, and fails on a stuck bit and on two aliased words | passes in 142 s; both faults found in exactly the corrupted words | own memory test |
 | hand-off constraints | read alone, nothing unmatched or unconstrained | 4 files at slow and fast, slack within 0.001 ns of sign-off's | own hand-off SDC check |
 
 The design is about a third of the requirements' size estimate. The variance square needs only nine bits of the pedestal difference, since every larger difference saturates, and the five memories hold all per-pixel state. The partition core was sized from the netlist, so the starting utilization target still holds.
@@ -68,10 +68,10 @@ The design is about a third of the requirements' size estimate. The variance squ
   - partition 30 (hold path of mem_rdata bit 5). The bit is cleared one edge after mem_rdata loads, at the same edge at which the bridge samples it.
   - partition 111 (u_control.valid_0 without reset). The top clears the partition's in_valid one edge before the partition's reset asserts, and no beat is taken until edge 3 after the release.
 - Test.
-  - The memories' read data and the logic that only feeds their inputs cannot be tested with the SRAMs as black boxes: 924 faults of each partition (2.6%). The clock gates' enable logic cannot be tested while test_mode holds every gate open (117 faults a partition, 309 in the top's logic). A test-mode path from write data to read data in the SRAM wrapper and the gates' test enable on scan_en would cure both, and neither is built, because the coverage target is met and both change the frozen RTL and the test architecture.
+  - The memories' read data and the logic that only feeds their inputs cannot be tested with the SRAMs as black boxes: 925 faults of each partition (2.6%). The clock gates' enable logic cannot be tested while test_mode holds every gate open (119 faults a partition, 309 in the top's logic). A test-mode path from write data to read data in the SRAM wrapper and the gates' test enable on scan_en would cure both, and neither is built, because the coverage target is met and both change the frozen RTL and the test architecture.
   - Both clocks pulse in a capture, so the 85 registers that receive the ring bridge's crossings are masked, and the logic in front of them (514 faults) is untested. Captures of one clock at a time would test it.
   - The chain test is credited by implication with the faults that stop a chain (scan inputs and outputs, scan-path cells, clock tree, scan enable stuck at its opposite value). The fault sample confirms a sample of them at gate level, but several show only as unknown values, because the simulation starts from unknown values.
-  - The patterns are stuck-at only: no transition or path-delay patterns and no IDDQ. They were simulated at zero delay. The top's 1,558 patterns come from the test generator's greedy compaction.
+  - The patterns are stuck-at only: no transition or path-delay patterns and no IDDQ. They were simulated at zero delay. The top's 1,547 patterns come from the test generator's greedy compaction.
   - The memory test ran at RTL with the kit's behavioural SRAM model, with the block alone on the ring. It does not cover retention, read-disturb or a write that reaches two memories.
   - The equivalence checks, and sign-off's equiv and rtl checks, hold scan_en and test_mode at 0.
   - The top's scan wire grew from 131.8 mm to 147.9 mm, because the top segments can stand only after u_part3 and chains 0 to 7 still run the length of the top from the south scan_in pins to u_part0.
@@ -80,19 +80,19 @@ The design is about a third of the requirements' size estimate. The variance squ
 
   | net | where | estimate | excursion at fast | excursion at slow |
   |---|---|---|---|---|
-  | tree_78_net | crossing from the mid channel's window to the east column, 1,276 um on Metal5 | 0.94 | 0.017 V of 0.653 V | 0.008 V of 0.534 V |
-  | tree_63_net | leaf in the west column (u_sequencer and u_bad_count registers) | 0.67 | 0.212 V of 0.594 V | 0.187 V of 0.488 V |
-  | tree_67_net | leaf to two u_align registers in the east column | at most 0.94 | 0.182 V of 0.594 V | 0.130 V of 0.488 V |
-  | tree_68_net | leaf to three u_align registers in the east column | at most 0.94 | 0.458 V of 0.594 V | 0.270 V of 0.488 V |
-  | one net not named by the estimate | below tree_78_net | at most 0.94 | at most 0.458 V | at most 0.270 V |
+  | tree_78_net | crossing from the mid channel's window to the east column, 1,275 um on Metal5 | 0.97 | 0.012 V of 0.653 V | 0.007 V of 0.534 V |
+  | tree_64_net | leaf in the west column (u_bad_count registers and two fanout buffers) | 0.65 | 0.238 V of 0.594 V | 0.192 V of 0.488 V |
+  | tree_67_net | leaf to two u_align registers in the east column | at most 0.97 | 0.124 V of 0.594 V | 0.083 V of 0.488 V |
+  | tree_68_net | leaf to three u_align registers in the east column | at most 0.97 | 0.285 V of 0.594 V | 0.174 V of 0.488 V |
+  | one net not named by the estimate | below tree_78_net | at most 0.97 | at most 0.467 V of 0.578 V | at most 0.403 V of 0.476 V |
 
   Every net below tree_78_net stays under its margin, so none of these can upset a register by the check's reading. The check reads high by design: every neighbour switches at once at its fastest transition, all of a net's capacitance sits behind its largest resistance, and half of the open length over cells and memories counts as switching. It uses the kit's nominal extraction values, not a field solution, and sign-off has no noise analysis. In release 1.3's first cut the check failed on the leaf net tree_66_net (0.617 V against 0.594 V at fast), which ran 1.7 mm beside the header bus (run 20 record).
-- Leakage (missed target). Leakage is 5.688 uW in the partition and 3.012 uW at the top, over release 1.0's 5.685 and 2.981 uW; total power is below release 1.0's and release 1.2's at both levels. The cell area that the wire rule's repeaters, the trees grouped by column, the top's reset inverters of sg13g2_inv_8 and up, and the repair after routing added since release 1.2 (3,103 um2 in the partition and 2,163 um2 at the top) raised it. The top's leakage moves with its clock tree and repair from build to build (2.994 uW in the first cut of release 1.3, 3.012 uW now, with the reset leaves split). A power recovery on the routed wires took back 26 um2 in the partition and was not kept.
+- Leakage. It is 5.631 uW in the partition and 2.938 uW at the top, under release 1.0's 5.685 and 2.981 uW by 0.9% and 1.4%. Before the top's layout was made steady against changes of the partition, the same flow gave the top between 2.938 and 3.184 uW on trial layouts (run 23 record); a later change of the layout may still move it by more than that margin. The largest share that no recovery reaches is the top's 364 output-port buffers (0.274 uW), since every port has a buffer of its own (specification, Buffering).
 - Routed wire rule. The floorplan check of the routed layouts (`make check-floorplan-routed-gsd_top`, with `CHECK_DEF=FILE` for another layout) passes at both levels and fails on release 1.2's top (35 nets over 1.5 mm, 29 tie cells with a load over 100 um away, 14 nets between the columns). The longest nets of release 1.3 are in the specification's Buffering section.
-- Buffer trees. 34 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits into both memory rows, and at the top test_mode, the ring bridge's request word into the four partitions and one net with loads in both columns.
-- Flow timing. After routing the flow times each stage on OpenROAD's extraction of its DEF, which is what sign-off extracts, and its final slack lies within 0.01 ns of sign-off's at both levels (run 17 record). The estimates of placement and global routing are calibrated only in the via resistance: at the top they still read single paths up to 1.16 ns, and the 200 worst setup endpoints 0.46 ns on average, faster than the routed wires, and the repair after routing takes that up. The estimates of placement were not compared.
-- Top timing margin. The top's setup slack (+1.738 ns) rests on the recovery margin of 1.25 ns before routing and the repair to 1.26 ns after it (specification, Margins). Its worst path is still the ring bridge's read-back logic along the west column.
-- Hold repair at the top's clock tree stage. Between development builds that differed only in the reset trees, the tree stage padded between 192 and 484 ends, most of them u_align's D pins from the partitions, because the east column's registers and the partitions' clock pins drift apart by up to about 0.1 ns within the tree builder's skew bound. The top's hold cells came out between 1.6% and 3.1% of cell area in those builds; release 1.3 has 1.78%. In run 20 a split of the reset leaves in both columns moved the tree and took 241 more delay cells, so the split is kept to the east column. A later change to the layout may move it again.
+- Buffer trees. 33 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits and test_mode into its clock gates, and at the top test_mode and the ring bridge's request word into the four partitions.
+- Flow timing. After routing the flow times each stage on OpenROAD's extraction of its DEF, which is what sign-off extracts, and its final slack lies within 0.01 ns of sign-off's at both levels (run 17 record). The estimates of placement and global routing are calibrated only in the via resistance: at the top they still read single paths up to 1.44 ns, and the 200 worst setup endpoints 0.21 ns on average, faster than the routed wires (run 25), and the repair after routing takes that up. The estimates of placement were not compared.
+- Top timing margin. The top's setup slack (+1.794 ns) rests on the recovery margin of 1.25 ns before routing and the repair and power recovery to 1.26 ns after it (specification, Margins). Its worst path is still the ring bridge's read-back logic along the west column. Flat timing reads +1.546 ns, on the path from the scan_in[7] port into u_part0, whose input budget counts from a register inside the partition when the levels are read flat; its repair cells there include an sg13g2_inv_1 of the power recovery with 1.0 ns of delay.
+- Hold repair at the top's clock tree stage. In release 1.3's first two cuts the paths from the partitions' outputs into the top's registers, most of them u_align's D pins, met hold at about +0.004 ns after the tree, and trial builds took between 50 and 305 hold buffers at that stage as the partition's views changed. Each partition's clock pin now takes buffers after the tree until hold from and into the partitions is balanced, and the stage took 4 hold buffers in runs 24 and 25 (specification, Clock tree). The rule adds the same number of buffers on every partition, and it was tried on two placements of the top only (one and three buffers).
 - Hand-off constraints. A single SDC per level and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners.
 - The IR figures are fed at every TopMetal1 pin of a level. The chip's own drop to those pins is not modelled here.
 - The block's GDS carries no fill, and the kit's density rules were not run. The stricter antenna deck of the sign-off notes (the kit's antenna deck with the diode credit taken out where a diode joins only through a higher metal) found no marker in run 13's GDS of either level. On a copy of the top's GDS with its 1,087 diodes taken out it marks 106 nets (428 markers), so the deck sees what the diodes cure. It is run by hand, not by `make signoff`.
