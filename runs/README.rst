@@ -615,7 +615,7 @@ release  signed off at   built from   runs
 1.0      e0a4fe8         38cecb2      run 9 (clean build, ``--release``, hand-off)
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
-1.3      (next)          dfa0a4d      run 23 (development), run 24 (build, record renewed), run 25 (clean build, ``--release``, hand-off)
+1.3      8b34b08         dfa0a4d      run 23 (development), run 24 (build, record renewed), run 25 (clean build, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
 
 A second cut of release 1.3 at commit f961293, built from 25988f2 (runs 20 to 22), passed sign-off but missed leakage at both levels. It is superseded by the cut above and stays buildable from its commit.

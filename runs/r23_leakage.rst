@@ -80,7 +80,7 @@ Run 24 built a clean checkout of commit 7617230, which holds the three layout ch
   atpg check: block: test coverage 96.88% meets 95%, 173901 faults, 0 aborted, 0 not detected, passed
   pattern sim: gsd_top, build/atpg/gsd_top/patterns.txt: 1547 patterns, 12493846 bits compared, 0 mismatches in 8 runs
 
-Run 25 gave the same final DEF files as run 24, byte for byte, the same figure record and the same own-check lines apart from run times; the lines above are run 24's. ``make handoff`` wrote 38 files, and each hand-off SDC file read alone agrees with sign-off's slack within 0.001 ns. CI (``.ci/run`` with an empty HOME, on a clean clone of dfa0a4d) passed: "ci: 17 passed, 0 failed", beside run 25.
+Run 25 gave the same final DEF files as run 24, byte for byte, the same figure record and the same own-check lines apart from run times; the lines above are run 24's. ``make handoff`` wrote 38 files, and each hand-off SDC file read alone agrees with sign-off's slack within 0.001 ns. CI (``.ci/run`` with an empty HOME, on a clean clone of dfa0a4d) passed: "ci: 17 passed, 0 failed", beside run 25. After the tree was moved on to the release commit 8b34b08, whose changes since dfa0a4d are documents only, ``signoff run --release`` passed again at both levels (30 and 31 checks).
 
 The layout steps of run 24 logged, in the top's clock tree stage, ``clock gates' roots: 51 take sg13g2_buf_8`` and ``partitions' clock: 1 buffers each, hold from the partitions 0.045 ns, into them 0.102 ns (fast)``, 4 hold buffers, and in the final stage 409 cells (top) and 9 (partition) resized by the power recovery. Its final DEF files equal those of trial 3 above, byte for byte.
 

@@ -8,7 +8,7 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 The pictures (made by `make picture` from run 24's final layouts, which run 25 rebuilt file for file) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers.
 
-Release 1.3 is signed off. A clean checkout of commit dfa0a4d was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views (run 25 in [runs](runs/README.rst)). Release 1.3 times the layouts after routing on the parasitics that sign-off extracts, so the flow's final slack lies within 0.01 ns of sign-off's, repairs the worst paths on those wires, keeps every net of both levels within the wire rule and every tie cell within 100 um of its loads, joins no cell of the top's west column to one of its east column, and leaves no delay cell on the top's outputs (run 17 record). It also checks every net ahead of a reset pin for crosstalk against the margins of the pins that it reaches, and lists each net that the layout's noise estimate flags with its excursion (run 20 record). This third cut brings leakage under release 1.0's at both levels: the clock gates' tree roots take sg13g2_buf_8, and a power recovery on the extracted wires resizes cells down to the routed setup margin. It also keeps the top's layout steady when the partition changes: cells that global placement leaves over the partitions go to the column of their connections, and each partition's clock pin takes buffers until hold between the partitions and the top's registers is balanced (run 23 record). Every target is met. Two earlier cuts of release 1.3 are superseded and stay buildable. The first, at commit 02ade21 (runs 18 and 19), had two leaf nets of the top's core reset along the east column whose worst-case crosstalk reached the registers' margin. The second, at commit f961293 (runs 21 and 22), missed leakage at both levels. Releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.3, nor was the testbench. The figures below are from run 25, which gave the same layouts and sign-off figures as run 24.
+Release 1.3 is signed off at commit 8b34b08. A clean checkout of commit dfa0a4d, whose build inputs are the same, was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views (run 25 in [runs](runs/README.rst)). `signoff run --release` passed again at both levels on commit 8b34b08. Release 1.3 times the layouts after routing on the parasitics that sign-off extracts, so the flow's final slack lies within 0.01 ns of sign-off's, repairs the worst paths on those wires, keeps every net of both levels within the wire rule and every tie cell within 100 um of its loads, joins no cell of the top's west column to one of its east column, and leaves no delay cell on the top's outputs (run 17 record). It also checks every net ahead of a reset pin for crosstalk against the margins of the pins that it reaches, and lists each net that the layout's noise estimate flags with its excursion (run 20 record). This third cut brings leakage under release 1.0's at both levels: the clock gates' tree roots take sg13g2_buf_8, and a power recovery on the extracted wires resizes cells down to the routed setup margin. It also keeps the top's layout steady when the partition changes: cells that global placement leaves over the partitions go to the column of their connections, and each partition's clock pin takes buffers until hold between the partitions and the top's registers is balanced (run 23 record). Every target is met. Two earlier cuts of release 1.3 are superseded and stay buildable. The first, at commit 02ade21 (runs 18 and 19), had two leaf nets of the top's core reset along the east column whose worst-case crosstalk reached the registers' margin. The second, at commit f961293 (runs 21 and 22), missed leakage at both levels. Releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.3, nor was the testbench. The figures below are from run 25, which gave the same layouts and sign-off figures as run 24.
 
 ## Targets and results
 
