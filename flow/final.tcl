@@ -102,6 +102,31 @@ proc mend_slow_drivers {} {
     return $count
 }
 
+# cells on paths from input ports into the partitions
+proc partition_feeds {} {
+    set partition_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == gsd_partition" *] \
+        -filter "direction == input"]
+    if {[llength $partition_pins] == 0} {
+        return {}
+    }
+    set ahead {}
+    foreach pin [get_fanin -to $partition_pins] {
+        dict set ahead [get_full_name $pin] 1
+    }
+    set feeds {}
+    foreach pin [get_fanout -from [all_inputs -no_clocks]] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"
+                || ![dict exists $ahead [get_full_name $pin]]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![[$inst getMaster] isBlock]} {
+            dict set feeds [$inst getName] $inst
+        }
+    }
+    return [dict values $feeds]
+}
+
 # Power recovery on the routed wires. Once the first round has repaired the
 # routed layout, every cell that is not held takes the smallest size that
 # keeps its paths at the routed setup margin, on the parasitics of sign-off's
@@ -115,6 +140,27 @@ proc recover_leakage {} {
     unset_dont_use [get_lib_cells {sg13g2_inv_1 sg13g2_inv_2}]
     repair_timing -recover_power 100 -setup_margin $::routed_setup_margin -skip_buffer_removal
     set_dont_use [get_lib_cells -quiet $::dont_use]
+    # Cells between the top's input ports and the partitions go back to their
+    # former size. The top times those paths into the partitions' views, which
+    # carry the partitions' own slack, and counts the port budget from its own
+    # registers, while the block read flat counts it from the mean of all
+    # registers, 0.27 ns later at slow. In release 1.3 the recovery took
+    # 0.89 ns from the scan_in[7] chain for 0.3 nW of leakage. Held through
+    # the recovery instead, they changed its other choices and cost the top's
+    # worst path 0.09 ns.
+    set feeds [partition_feeds]
+    set restored 0
+    foreach inst $feeds {
+        if {![dict exists $before [$inst getName]]} {
+            continue
+        }
+        set former [lindex [dict get $before [$inst getName]] 0]
+        if {[[$inst getMaster] getName] ne $former} {
+            $inst swapMaster [[ord::get_db] findMaster $former]
+            incr restored
+        }
+    }
+    puts "power recovery: $restored of [llength $feeds] cells between input ports and partitions restored"
     set resized 0
     dict for {name place} $before {
         set inst [$::block findInst $name]
@@ -191,5 +237,6 @@ file copy -force [file join $results 10_final.spef] [file join $final_dir final.
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} \
     > [file join $results 10_final.paths.rpt]
 report_checks -path_delay min -corner fast -group_path_count 10 > [file join $results 10_final.hold.rpt]
+report_power -corner slow -digits 4 > [file join $results 10_final.power.rpt]
 report_stage 10_final
 report_endpoints 10_final
