@@ -51,7 +51,8 @@ $(PNR_DIR)/$(1)/4_global_place.odb: $(PNR_DIR)/$(1)/3_power_grid.odb $(call cont
 $(PNR_DIR)/$(1)/5_scan_stitch.odb: $(PNR_DIR)/$(1)/4_global_place.odb $(call content,flow/scan_stitch.tcl) $(call content,flow/$(2)/scan.tcl)
 	$$(call layout_run,$(1),scan_stitch,5_scan_stitch)
 
-$(PNR_DIR)/$(1)/6_detail_place.odb: $(PNR_DIR)/$(1)/5_scan_stitch.odb $(call content,flow/detail_place.tcl) $(call content,flow/buffer_trees.tcl)
+$(PNR_DIR)/$(1)/6_detail_place.odb: $(PNR_DIR)/$(1)/5_scan_stitch.odb $(call content,flow/detail_place.tcl) $(call content,flow/buffer_trees.tcl) \
+		$(call content,flow/spare_cells.tcl)
 	$$(call layout_run,$(1),detail_place,6_detail_place)
 
 $(PNR_DIR)/$(1)/7_clock_tree.odb: $(PNR_DIR)/$(1)/6_detail_place.odb $(call content,flow/clock_tree.tcl)
