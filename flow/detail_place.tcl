@@ -74,6 +74,7 @@ foreach inst $tree_cells {
     }
 }
 detailed_placement
+source [file join [file dirname [info script]] spare_cells.tcl]
 check_placement
 
 estimate_parasitics -placement

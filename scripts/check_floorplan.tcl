@@ -177,6 +177,167 @@ proc clock_port {iterm} {
     return ""
 }
 
+# A spare is a cell named spare_*. It is unused while every input is on a
+# net that only a spare tie cell drives.
+proc spare_unused {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        set driver [lindex $drivers 0]
+        if {![string match spare_* [$driver getName]] || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# leakage of each cell kind, from the typical Liberty of the cells
+proc cell_leakage {} {
+    set file [file join $::kit sg13g2_stdcell_typ_1p20V_25C.lib]
+    if {![file readable $file]} {
+        error "cannot read $file"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set leakage {}
+    set name ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> found]} {
+            set name $found
+        } elseif {$name ne "" && [regexp {^\s*cell_leakage_power\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            dict set leakage $name $value
+            set name ""
+        }
+    }
+    if {[dict size $leakage] == 0} {
+        error "no cell leakage in $file"
+    }
+    return $leakage
+}
+
+# Every standard cell of the partition, or of each of the top's columns,
+# lies within the reach of a spare cluster's centre, and the spares keep
+# under their shares of the level's cell area and leakage.
+proc spare_checks {block macros} {
+    set reach [expr {$::level eq "partition" ? 300.0 : 450.0}]
+    set clusters {}
+    set spare_area 0.0
+    set spare_leakage 0.0
+    set design_area 0.0
+    set design_leakage 0.0
+    set leakage [cell_leakage]
+    set design_cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set name [$master getName]
+        if {![dict exists $leakage $name]} {
+            error "no leakage for $name"
+        }
+        if {[string match spare_* [$inst getName]]} {
+            if {![regexp {^spare_(c[0-9]+)_} [$inst getName] -> cluster]} {
+                error "spare [$inst getName] names no cluster"
+            }
+            dict lappend clusters $cluster [$inst getBBox]
+            set spare_area [expr {$spare_area + $area}]
+            set spare_leakage [expr {$spare_leakage + [dict get $leakage $name]}]
+        } else {
+            lappend design_cells $inst
+            set design_area [expr {$design_area + $area}]
+            set design_leakage [expr {$design_leakage + [dict get $leakage $name]}]
+        }
+    }
+    if {[dict size $clusters] == 0} {
+        verdict "spare reach" 0 "no spare cells"
+        return
+    }
+    set centres {}
+    dict for {cluster boxes} $clusters {
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+        dict set centres $cluster [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    }
+
+    # the top's columns lie west and east of the partitions; the channel
+    # windows between them hold repeaters and are not reached
+    # The partition's logic band lies between its two memory rows; the
+    # cells beside the rows' ends are counted apart.
+    set west 0
+    set east 0
+    set outside 0
+    if {$::level eq "top"} {
+        set west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+        set east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+    } else {
+        set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+        set band_bottom [tcl::mathfunc::max {*}[lmap inst $macros {expr {[[$inst getBBox] yMax] < $middle ? [[$inst getBBox] yMax] : [continue]}}]]
+        set band_top [tcl::mathfunc::min {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] > $middle ? [[$inst getBBox] yMin] : [continue]}}]]
+    }
+    set worst 0.0
+    set worst_cell ""
+    set counted 0
+    foreach inst $design_cells {
+        lassign [center [$inst getBBox]] x y
+        if {$::level eq "top" && $x > $west && $x < $east} {
+            continue
+        }
+        if {$::level eq "partition" && ($y < $band_bottom || $y > $band_top)} {
+            incr outside
+            continue
+        }
+        incr counted
+        set nearest ""
+        dict for {cluster point} $centres {
+            if {$::level eq "top" && ([lindex $point 0] < $west) != ($x < $west)} {
+                continue
+            }
+            set distance [microns [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest eq ""} {
+            set nearest inf
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell [$inst getName]
+        }
+    }
+    set where [expr {$::level eq "top" ? "of the columns" : "of the band"}]
+    verdict "spare reach" [expr {$worst <= $reach}] [format \
+        "%d clusters, every one of %d standard cells %s within %.1f um of a cluster in its column, the farthest %s, limit %.0f um" \
+        [dict size $centres] $counted $where $worst $worst_cell $reach]
+    if {$outside > 0} {
+        puts "info  spare reach: $outside cells beside the ends of the memory rows, outside the band, not counted"
+    }
+    set area_share [expr {100.0 * $spare_area / ($spare_area + $design_area)}]
+    set leakage_share [expr {100.0 * $spare_leakage / ($spare_leakage + $design_leakage)}]
+    verdict "spare area" [expr {$area_share <= 2.0}] [format \
+        "%.0f um2 of spares, %.2f%% of %.0f um2 of cells, limit 2%%" $spare_area $area_share [expr {$spare_area + $design_area}]]
+    verdict "spare leakage" [expr {$leakage_share <= 1.5}] [format \
+        "%.2f nW of spares, %.2f%% of %.3f uW of the cells' typical Liberty leakage, limit 1.5%%" \
+        [expr {$spare_leakage / 1000.0}] $leakage_share [expr {($spare_leakage + $design_leakage) / 1e6}]]
+}
+
 proc check {} {
     foreach lef $::lefs {
         read_lef $lef
@@ -368,7 +529,7 @@ proc check {} {
     set chains [expr {$::level eq "partition" ? 8 : 10}]
     set scan_flops {}
     foreach cell $cells {
-        if {[$cell findITerm SCD] ne "NULL"} {
+        if {[$cell findITerm SCD] ne "NULL" && ![spare_unused $cell]} {
             dict set scan_flops [$cell getName] 0
         }
     }
@@ -529,7 +690,11 @@ proc check {} {
         set components [string range $text $start $end]
         set partition_flops 0
         set scan_masters {}
-        foreach {- master} [regexp -all -inline {\n\s*-\s+\S+\s+(\S+)} $components] {
+        # the partition's own check holds its spare flip-flops unused
+        foreach {- name master} [regexp -all -inline {\n\s*-\s+(\S+)\s+(\S+)} $components] {
+            if {[string match spare_* $name]} {
+                continue
+            }
             if {![dict exists $scan_masters $master]} {
                 set found [[ord::get_db] findMaster $master]
                 dict set scan_masters $master [expr {$found ne "NULL" && [$found findMTerm SCD] ne "NULL"}]
@@ -557,6 +722,8 @@ proc check {} {
             "longest %d of %d chains, even share %.1f of %d flops, bound %.1f, shortest %d" \
             $longest [llength $figures] $share $total $bound [tcl::mathfunc::min {*}$figures]]
     }
+
+    spare_checks $block $macros
 
     # layers
     set top_layer [limit $limits_text top_layer]
