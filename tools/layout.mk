@@ -115,6 +115,7 @@ global-place-partition: $(PNR_DIR)/gsd_partition/4_global_place.odb
 
 test-check-floorplan: $(PNR_DIR)/gsd_partition/6_detail_place.odb
 	tests/cases/check_floorplan_moved_pin.sh
+	tests/cases/check_floorplan_removed_cluster.sh
 
 # the top with every one of its own clk flops on chain 8
 .PHONY: test-check-floorplan-chains
