@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # Each corner's timing view is written in a session of its own, since a view
 # written with several corners loaded takes the slow clock to output.
 set stage [setting ABSTRACT_STAGE 10_final]
-set views [file join $root build $design views]
+set views [setting VIEWS_DIR [file join $root build $design views]]
 file mkdir $views
 set corner [setting CORNER slow]
 foreach lib [dict get $corner_libs $corner] {
