@@ -18,6 +18,52 @@ $(STAMPS)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
+# release 1.4 change
+# The change is one patch of rtl/ and tb/, applied to a copy in build/eco.
+ECO_PATCH = eco/stage_code_10.patch
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_SYN_DIR := $(ECO_DIR)/syn
+ECO_DESIGNS = $(ECO_SOURCE)/design.json $(ECO_SOURCE)/designs/gsd_partition.json
+# Sign-off's bench takes twelve runs. In the copy, the change's two directed
+# runs take the places of the last two repeats with other seeds, which the
+# base's runs keep.
+ECO_BENCH_RUNS = -e 's,"+test=reset_ring +seed=5","+test=code10_pixels",' -e 's,"+test=outside +seed=6","+test=code10_errors",'
+
+# layout set
+# The own checks read the base layouts, or with LAYOUT_SET=eco the layouts of
+# the metal-only change with the patched RTL, its netlists and its sign-off
+# runs. The change keeps the base's placement, so stages before detailed
+# routing are the base's in both sets. Results of the ECO set go to build/eco.
+LAYOUT_SET ?= base
+ifeq ($(LAYOUT_SET),base)
+SET_SUFFIX :=
+SET_WORK := $(BUILD)
+SET_SYN_DIR = $(SYN_DIR)
+SET_RTL_INPUTS = $(RTL_FILES)
+SET_RTL_FILES = $(RTL_FILES)
+SET_LAYOUTS = gds-partition gds-top
+SET_VIEWS = views-partition views-top
+else ifeq ($(LAYOUT_SET),eco)
+SET_SUFFIX := _eco
+SET_WORK := $(ECO_DIR)
+SET_SYN_DIR = $(ECO_SYN_DIR)
+SET_RTL_INPUTS = $(ECO_DESIGNS)
+SET_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
+SET_LAYOUTS = gds-partition-eco gds-top-eco
+SET_VIEWS = views-partition-eco views-top-eco
+else
+$(error LAYOUT_SET is $(LAYOUT_SET), not base or eco)
+endif
+
+# A level's final files, views and whole sign-off run, and a stage's database
+# without its extension. The ECO's routed and final stages are its own
+# stage, on the base's routed layout.
+set_final = $(BUILD)/$(1)$(SET_SUFFIX)/final
+set_views = $(BUILD)/$(1)$(SET_SUFFIX)/views
+set_signoff = $(SIGNOFF_OUT)/$(1)$(SET_SUFFIX).full
+set_stage = $(if $(and $(SET_SUFFIX),$(filter 9_detail_route 10_final,$(2))),$(PNR_DIR)/$(1)_eco/10_final,$(PNR_DIR)/$(1)/$(2))
+
 include tools/tools.mk
 include tools/layout.mk
 -include tools/equiv.mk
@@ -33,9 +79,9 @@ kit: $(KIT_DIR)/allowed_cells.txt
 
 # approved cells in every netlist: after synthesis, after the clock tree and
 # hold repair, and final
-SYNTH_NETLISTS = $(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v
+SYNTH_NETLISTS = $(SET_SYN_DIR)/gsd_partition/gsd_partition.v $(SET_SYN_DIR)/gsd_top/gsd_top.v
 LAYOUT_NETLISTS = $(PNR_DIR)/gsd_partition/7_clock_tree.v $(PNR_DIR)/gsd_top/7_clock_tree.v \
-	build/gsd_partition/final/final.v build/gsd_top/final/final.v
+	$(call set_final,gsd_partition)/final.v $(call set_final,gsd_top)/final.v
 
 .PHONY: check-cells-synth
 check-cells-synth: $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS)
@@ -51,6 +97,54 @@ test-check-cells: $(KIT_DIR)/allowed_cells.txt
 		echo "cell check passed a barred cell"; exit 1; fi
 	grep -q 'sg13g2_buf_1' $(BUILD)/tests/bad_cells.log
 
+# patched copy
+# The copy is rebuilt whole when the patch or a source changes, and its design
+# descriptions name its own files. A hunk that needs fuzz, or a patch that the
+# sources already hold, stops the build.
+ECO_INPUTS = $(ECO_PATCH) $(sort $(wildcard rtl/* tb/*)) design.json designs/gsd_partition.json
+
+$(ECO_DESIGNS) &: $(call content,$(ECO_INPUTS))
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new/designs
+	cp -R rtl tb $(ECO_SOURCE).new/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE).new < $(ECO_PATCH) > $(ECO_SOURCE).log 2>&1 || \
+		{ cat $(ECO_SOURCE).log; echo "eco-source: $(ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
+	for description in design.json designs/gsd_partition.json; do \
+		sed -e 's#"\(rtl\|tb\)/#"$(ECO_SOURCE)/\1/#g' $(ECO_BENCH_RUNS) $$description > $(ECO_SOURCE).new/$$description || exit 1; \
+		grep -q '"+test=code10_pixels"' $(ECO_SOURCE).new/$$description && grep -q '"+test=code10_errors"' $(ECO_SOURCE).new/$$description || \
+			{ echo "eco-source: the change's runs did not replace two runs of $$description"; exit 1; }; \
+	done
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	cat $(ECO_SOURCE).log
+
+# the copy synthesized as the base is, the reference of the ECO's equivalence
+$(eval $(call synth_rules,$(ECO_SYN_DIR),$(ECO_DESIGNS)))
+$(ECO_SYN_DIR)/gsd_partition/gsd_partition.v $(ECO_SYN_DIR)/gsd_top/gsd_top.v: \
+	private export SYNTH_SOURCES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
+
+.PHONY: eco-source eco-synth test-eco-source
+eco-source: $(ECO_DESIGNS)
+
+eco-synth: $(ECO_SYN_DIR)/gsd_partition/gsd_partition.v $(ECO_SYN_DIR)/gsd_top/gsd_top.v \
+		$(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v
+	@for level in gsd_partition gsd_top; do \
+		echo "$$level base: $$(tr '\n' ' ' < $(SYN_DIR)/$$level/summary.txt)"; \
+		echo "$$level eco:  $$(tr '\n' ' ' < $(ECO_SYN_DIR)/$$level/summary.txt)"; \
+	done
+
+# A patch whose context no longer matches the sources must stop the copy.
+# The case's make is named through a variable, so that a dry run prints it
+# and does not run it.
+ECO_CASES = $(ECO_DIR)/cases
+ECO_CASE_MAKE = $(MAKE) --no-print-directory
+test-eco-source:
+	@mkdir -p $(ECO_CASES) $(CASE_DIR)
+	@sed -e 's#^     wire mismatch = #     wire mismatched = #' $(ECO_PATCH) > $(ECO_CASES)/stale_context.patch
+	@! cmp -s $(ECO_PATCH) $(ECO_CASES)/stale_context.patch || { echo "eco_stale_context: no context line to change"; exit 1; }
+	@$(call expect_failure,$(ECO_CASE_MAKE) eco-source ECO_PATCH=$(ECO_CASES)/stale_context.patch \
+		ECO_SOURCE=$(ECO_CASES)/stale_context,eco_stale_context,^eco-source: .* does not apply to rtl/ and tb/$$)
+	@grep -q '^Hunk #1 FAILED' $(CASE_DIR)/eco_stale_context.log || { echo "eco_stale_context: no failed hunk"; exit 1; }
+
 # sign-off, function group
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 SIGNOFF_CORES ?= 8
@@ -61,6 +155,14 @@ function-partition:
 	signoff run signoff/gsd_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_partition.function
 function-top:
 	signoff run signoff/gsd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_top.function
+
+# the same on the patched copy
+.PHONY: function-eco function-partition-eco function-top-eco
+function-eco: function-partition-eco function-top-eco
+function-partition-eco: $(ECO_DESIGNS)
+	signoff run signoff/gsd_partition_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_partition_eco.function
+function-top-eco: $(ECO_DESIGNS)
+	signoff run signoff/gsd_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_top_eco.function
 
 # sign-off, constraints before routing
 .PHONY: early early-partition early-top
@@ -78,15 +180,23 @@ test-check-floorplan-crossings: $(PNR_DIR)/gsd_top/10_final.odb
 # sign-off, whole runs
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 # The top's run reads the partition's report, so the partition runs first.
-.PHONY: signoff signoff-partition signoff-top own-checks
+# An ECO run compares its layout with the base's final one.
+.PHONY: signoff signoff-partition signoff-top signoff-partition-eco signoff-top-eco own-checks
 signoff-partition: gds-partition views-partition
 	signoff run signoff/gsd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_partition.full
 
 signoff-top: gds-top signoff-partition
 	signoff run signoff/gsd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_top.full
 
-# the project's own checks of what sign-off does not measure, each seen to fail on a bad input
-own-checks: gds-partition gds-top
+signoff-partition-eco: gds-partition-eco views-partition-eco eco-synth $(PNR_DIR)/gsd_partition/10_final.odb
+	signoff run signoff/gsd_partition_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_partition_eco.full
+
+signoff-top-eco: gds-top-eco signoff-partition-eco eco-synth $(PNR_DIR)/gsd_top/10_final.odb
+	signoff run signoff/gsd_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_top_eco.full
+
+# The project's own checks of what sign-off does not measure, each seen to
+# fail on a bad input. LAYOUT_SET picks the layouts that they read.
+own-checks: $(SET_LAYOUTS) $(if $(SET_SUFFIX),eco-synth)
 	$(MAKE) check-cells test-check-cells
 	$(MAKE) flat-timing hold-buffers layout-targets test-own-checks
 	$(MAKE) scan-shift xcheck
@@ -103,8 +213,12 @@ own-checks: gds-partition gds-top
 	$(MAKE) atpg-fault-sample test-atpg-fault-sample
 	$(MAKE) reset-test test-reset-test
 
-signoff: signoff-top
-	$(MAKE) own-checks
+# one whole sign-off run at a time
+signoff:
+	$(MAKE) signoff-top
+	$(MAKE) signoff-top-eco
+	$(MAKE) own-checks LAYOUT_SET=base
+	$(MAKE) own-checks LAYOUT_SET=eco
 
 # scan enable in shift
 # Each level is read with sign-off's netlist and parasitics; the top is read
@@ -141,18 +255,19 @@ test-scan-enable-timing: $(FLAT_INPUTS) $(call flat_spef,gsd_partition,slow) $(c
 # budget, and atpg_grade.py then fault-simulates them with the reset and
 # chain test patterns, proves the faults left over and writes the report,
 # the patterns and the scan DEF. The top is taken flat with its partitions.
-ATPG_DIR := $(BUILD)/atpg
-ATPG_TOOL := $(ATPG_DIR)/tool/bin/quaigh
+ATPG_DIR := $(SET_WORK)/atpg
+ATPG_TOOL_DIR := $(BUILD)/atpg/tool
+ATPG_TOOL := $(ATPG_TOOL_DIR)/bin/quaigh
 ATPG_TOOL_VERSION := 0.0.5
 ATPG_BUDGET ?= 2400
 ATPG_PROOF_BUDGET ?= 1800
 ATPG_MIN_COVERAGE := 95
 ATPG_SCRIPTS := $(call content,scripts/atpg_model.py scripts/atpg_grade.py)
-atpg_netlists_gsd_partition = build/gsd_partition/final/final.v
-atpg_netlists_gsd_top = build/gsd_top/final/final.v build/gsd_partition/final/final.v
+atpg_netlists_gsd_partition = $(call set_final,gsd_partition)/final.v
+atpg_netlists_gsd_top = $(call set_final,gsd_top)/final.v $(call set_final,gsd_partition)/final.v
 
 $(ATPG_TOOL):
-	cargo install --quiet --locked --root $(ATPG_DIR)/tool quaigh@$(ATPG_TOOL_VERSION)
+	cargo install --quiet --locked --root $(ATPG_TOOL_DIR) quaigh@$(ATPG_TOOL_VERSION)
 
 define atpg_rules
 $(ATPG_DIR)/$(1)/coverage.json: $(ATPG_TOOL) $(atpg_netlists_$(1)) $(ATPG_SCRIPTS)
@@ -203,7 +318,7 @@ test-check-atpg:
 FAULT_SAMPLE_DIR := $(ATPG_DIR)/fault_sample
 FAULT_SAMPLE_SEED ?= 1
 FAULT_SAMPLE_TOP_PATTERNS ?= 200
-fault_sample = $(PATTERN_SETTINGS) python3 $(1) $(2) $(ATPG_DIR)/$(2) $(3) --seed $(FAULT_SAMPLE_SEED) $(4)
+fault_sample = $(call level_settings,$(2)) python3 $(1) $(2) $(ATPG_DIR)/$(2) $(3) --seed $(FAULT_SAMPLE_SEED) $(4)
 
 .PHONY: atpg-fault-sample test-atpg-fault-sample
 atpg-fault-sample: $(KIT_DIR)/allowed_cells.txt
@@ -223,22 +338,24 @@ test-atpg-fault-sample: $(KIT_DIR)/allowed_cells.txt
 # hand-off views
 # The SDC files come from handoff-sdc into $(HANDOFF)/sdc, so that folder is
 # left alone here and the listing fails on any file in it that is not a view.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(SET_WORK)/handoff
 HANDOFF_SOURCE ?= build
 HANDOFF_FOLDERS = gds lef lib netlist spef setup test
+handoff_level = $(HANDOFF_SOURCE)/$(1)$(SET_SUFFIX)
+HANDOFF_ATPG = $(HANDOFF_SOURCE)$(if $(SET_SUFFIX),/eco)/atpg
 
 # The hand-off parasitics are extracted from the final DEF in OpenROAD with
 # the kit's rules, as sign-off extracts them, and then written once for each
 # corner. The router's own extraction gives these nets about a quarter of the
 # resistance.
-HANDOFF_SPEF_WORK := $(BUILD)/handoff_spef
+HANDOFF_SPEF_WORK := $(SET_WORK)/handoff_spef
 HANDOFF_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_spef_files = $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_SPEF_WORK)/$(1)_$(corner).spef)
 
 define handoff_spef_rules
-$(call handoff_spef_files,$(1)) &: $(HANDOFF_SOURCE)/$(1)/final/final.def $(call content,scripts/extract_spef.tcl scripts/spef_corners.py)
+$(call handoff_spef_files,$(1)) &: $(call handoff_level,$(1))/final/final.def $(call content,scripts/extract_spef.tcl scripts/spef_corners.py)
 	@mkdir -p $(HANDOFF_SPEF_WORK)
-	DESIGN=$(1) LAYOUT=$(HANDOFF_SOURCE)/$(1)/final/final.def SPEF=$(HANDOFF_SPEF_WORK)/$(1).spef \
+	DESIGN=$(1) LAYOUT=$(call handoff_level,$(1))/final/final.def SPEF=$(HANDOFF_SPEF_WORK)/$(1).spef \
 		$(OPENROAD) -exit -no_init scripts/extract_spef.tcl > $(HANDOFF_SPEF_WORK)/$(1).log 2>&1 || \
 		{ tail -20 $(HANDOFF_SPEF_WORK)/$(1).log; exit 1; }
 	python3 scripts/spef_corners.py $(HANDOFF_SPEF_WORK)/$(1).spef $(HANDOFF_SPEF_WORK)/$(1)
@@ -247,20 +364,20 @@ $(eval $(call handoff_spef_rules,gsd_partition))
 $(eval $(call handoff_spef_rules,gsd_top))
 
 .PHONY: handoff test-check-lef-antenna test-handoff-manifest
-handoff: gds-partition gds-top views-partition views-top handoff-sdc atpg \
+handoff: $(SET_LAYOUTS) $(SET_VIEWS) handoff-sdc atpg \
 		$(call handoff_spef_files,gsd_partition) $(call handoff_spef_files,gsd_top)
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS) MANIFEST.rst)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS))
-	cp $(HANDOFF_SOURCE)/gsd_top/final/final.gds $(HANDOFF)/gds/gsd_top.gds
-	cp $(HANDOFF_SOURCE)/gsd_partition/final/final.gds $(HANDOFF)/gds/gsd_partition.gds
-	cp $(HANDOFF_SOURCE)/gsd_top/views/gsd_top.lef $(HANDOFF_SOURCE)/gsd_partition/views/gsd_partition.lef $(HANDOFF)/lef/
-	cp $(foreach level,gsd_top gsd_partition,$(foreach corner,slow typ fast,$(HANDOFF_SOURCE)/$(level)/views/$(level)_$(corner).lib)) $(HANDOFF)/lib/
-	cp $(HANDOFF_SOURCE)/gsd_top/final/final.v $(HANDOFF)/netlist/gsd_top.v
-	cp $(HANDOFF_SOURCE)/gsd_partition/final/final.v $(HANDOFF)/netlist/gsd_partition.v
+	cp $(call handoff_level,gsd_top)/final/final.gds $(HANDOFF)/gds/gsd_top.gds
+	cp $(call handoff_level,gsd_partition)/final/final.gds $(HANDOFF)/gds/gsd_partition.gds
+	cp $(call handoff_level,gsd_top)/views/gsd_top.lef $(call handoff_level,gsd_partition)/views/gsd_partition.lef $(HANDOFF)/lef/
+	cp $(foreach level,gsd_top gsd_partition,$(foreach corner,slow typ fast,$(call handoff_level,$(level))/views/$(level)_$(corner).lib)) $(HANDOFF)/lib/
+	cp $(call handoff_level,gsd_top)/final/final.v $(HANDOFF)/netlist/gsd_top.v
+	cp $(call handoff_level,gsd_partition)/final/final.v $(HANDOFF)/netlist/gsd_partition.v
 	cp $(call handoff_spef_files,gsd_top) $(call handoff_spef_files,gsd_partition) $(HANDOFF)/spef/
 	cp flow/kit/make_kit.tcl flow/kit/removed_cells.txt $(HANDOFF)/setup/
 	for level in gsd_partition gsd_top; do \
-		atpg=$(HANDOFF_SOURCE)/atpg/$$level; \
+		atpg=$(HANDOFF_ATPG)/$$level; \
 		cp $$atpg/$$level.scan.def $$atpg/$$level.bench $$atpg/$$level.capture.pat $$atpg/$$level.capture.expected $(HANDOFF)/test/ && \
 		cp $$atpg/test_setup.txt $(HANDOFF)/test/$${level}_test_setup.txt && \
 		cp $$atpg/patterns.txt $(HANDOFF)/test/$$level.patterns.txt && \
@@ -293,7 +410,7 @@ test-handoff-manifest:
 # makes the read check take sign-off's netlist and parasitics instead of the
 # hand-off ones.
 HANDOFF_SDC_SOURCE ?= build
-HANDOFF_SDC_WORK ?= $(BUILD)/handoff_sdc
+HANDOFF_SDC_WORK ?= $(SET_WORK)/handoff_sdc
 HANDOFF_SDC_PARASITICS ?= final
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 HANDOFF_SDC_LEVELS := gsd_partition gsd_top
@@ -308,14 +425,14 @@ STA ?= sta
 
 handoff_lefs = $(HANDOFF_SDC_SOURCE)/kit/sg13g2_tech.lef $(HANDOFF_SDC_SOURCE)/kit/sg13g2_stdcell.lef \
 	$(HANDOFF_SRAM)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
-	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition/views/gsd_partition.lef)
+	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition$(SET_SUFFIX)/views/gsd_partition.lef)
 handoff_libs = $(HANDOFF_SDC_SOURCE)/kit/sg13g2_stdcell_$(HANDOFF_CORNER_$(2)).lib \
 	$(HANDOFF_SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_$(HANDOFF_SRAM_CORNER_$(2)).lib \
-	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition/views/gsd_partition_$(2).lib)
-handoff_final = $(HANDOFF_SDC_SOURCE)/$(1)/final/final.$(2)
+	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition$(SET_SUFFIX)/views/gsd_partition_$(2).lib)
+handoff_final = $(HANDOFF_SDC_SOURCE)/$(1)$(SET_SUFFIX)/final/final.$(2)
 # the final layout stage writes final.def, .spef and .v beside its database
-handoff_built = $(if $(filter build,$(HANDOFF_SDC_SOURCE)),$(KIT_DIR)/allowed_cells.txt $(PNR_DIR)/$(1)/10_final.odb)
-handoff_signoff = $(HANDOFF_SDC_SOURCE)/signoff-runs/$(1).full
+handoff_built = $(if $(filter build,$(HANDOFF_SDC_SOURCE)),$(KIT_DIR)/allowed_cells.txt $(call set_stage,$(1),10_final).odb)
+handoff_signoff = $(HANDOFF_SDC_SOURCE)/signoff-runs/$(1)$(SET_SUFFIX).full
 
 handoff_measure = STEP=measure LEVEL=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) SDC=constraints/$(1).sdc \
 	SIGNOFF_HELPER=$(HANDOFF_SDC_HELPER) LEFS="$(call handoff_lefs,$(1))" LIBS="$(call handoff_libs,$(1),$(3))" \
@@ -398,7 +515,7 @@ net_loads_run = mkdir -p $(CROSSTALK_DIR) && \
 	$(STA) -no_init -exit scripts/reset_net_loads.tcl > $(CROSSTALK_DIR)/loads_$(1).log 2>&1 || \
 	{ tail -20 $(CROSSTALK_DIR)/loads_$(1).log; exit 1; }
 crosstalk_run = python3 scripts/reset_crosstalk.py \
-	--top-def $(HANDOFF_SOURCE)/gsd_top/final/final.def --partition-def $(HANDOFF_SOURCE)/gsd_partition/final/final.def \
+	--top-def $(call handoff_level,gsd_top)/final/final.def --partition-def $(call handoff_level,gsd_partition)/final/final.def \
 	$(CROSSTALK_KIT) --margins $(CROSSTALK_DIR)/margins.json --jobs $(CROSSTALK_JOBS) \
 	$(foreach corner,fast slow,--corner $(corner):$(call crosstalk_spef,gsd_top,$(corner)):$(call crosstalk_spef,gsd_partition,$(corner)):$(CROSSTALK_DIR)/loads_$(corner).txt) \
 	--run-dir $(CROSSTALK_DIR)/$(1) --report $(2) $(3)
@@ -435,18 +552,18 @@ picture: $(PNR_DIR)/gsd_partition/10_final.png $(PNR_DIR)/gsd_top/10_final.png
 # Each level's final netlist is read beside its synthesized netlist with the
 # slow Liberty of the cells and the memory, and for the top the partition's
 # view. The tables of added cells are written for the run records.
-BUFFER_TREES_DIR := $(BUILD)/checks/buffer_trees
+BUFFER_TREES_DIR := $(CHECK_DIR)/buffer_trees
 BUFFER_TREES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BUFFER_TREES_LIBS := $(BUFFER_TREES_CELLS) \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-buffer_trees_run = python3 scripts/buffer_trees.py --level $(1) --netlist $(BUILD)/$(1)/final/final.v \
+buffer_trees_run = python3 scripts/buffer_trees.py --level $(1) --netlist $(call set_final,$(1))/final.v \
 	--synth $(SYN_DIR)/$(1)/$(1).v --explained signoff/buffer_trees.explained \
-	--liberty $(BUFFER_TREES_LIBS) $(if $(filter gsd_top,$(1)),$(BUILD)/gsd_partition/views/gsd_partition_slow.lib) \
+	--liberty $(BUFFER_TREES_LIBS) $(if $(filter gsd_top,$(1)),$(call set_views,gsd_partition)/gsd_partition_slow.lib) \
 	--table $(BUFFER_TREES_DIR)/$(1)_added_cells.rst --report $(BUFFER_TREES_DIR)/$(1).rpt \
 	> $(BUFFER_TREES_DIR)/$(1).log 2>&1 || status=1; cat $(BUFFER_TREES_DIR)/$(1).log;
 
 .PHONY: buffer-trees test-buffer-trees
-buffer-trees: gds-partition gds-top
+buffer-trees: $(SET_LAYOUTS)
 	@mkdir -p $(BUFFER_TREES_DIR)
 	@status=0; \
 	$(call buffer_trees_run,gsd_partition) \
@@ -473,14 +590,18 @@ test-buffer-trees:
 	@grep -q '^explained  tree_case  net one ' $(CASE_DIR)/buffer_trees_stale.log || { echo "buffer_trees_stale: net one not explained"; exit 1; }
 
 # continuous integration
-# The two function runs share the machine's cores.
+# The two function runs share the machine's cores, and so do the two on the
+# patched copy, which run last.
 CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
 	test-memory-clock-lead equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees \
-	memory-test test-memory-test test-check-atpg test-path-slews
+	memory-test test-memory-test test-check-atpg test-path-slews test-eco-source eco-synth function-eco-both
 
-.PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
+.PHONY: ci function-both function-eco-both place-partition-strict equiv-partition-placed-ci
 function-both:
 	$(MAKE) -j2 function SIGNOFF_CORES=7
+
+function-eco-both:
+	$(MAKE) -j2 function-eco SIGNOFF_CORES=7
 
 # Each stage stops on a constraint that matches nothing, an unconstrained
 # end point, an illegal macro or an unconnected supply pin.
@@ -496,13 +617,15 @@ ci: $(CI_STEPS)
 
 .PHONY: help
 help:
-	@echo "make ci          checks of every landing (function with coverage and mutants, synthesis, partition placement, equivalence, early sign-off)"
+	@echo "make ci          checks of every landing (function with coverage and mutants, synthesis, partition placement, equivalence, early sign-off, the patched copy)"
 	@echo "make synth       synthesis of both levels"
 	@echo "make place-partition, place-top, route-partition"
-	@echo "make function    bench and mutants of both levels"
+	@echo "make function    bench and mutants of both levels (function-eco: of the patched copy)"
+	@echo "make eco-source  the copy of rtl/ and tb/ with the release 1.4 patch (eco-synth: its netlists)"
 	@echo "make early       constraint checks before routing"
-	@echo "make signoff     every level to GDS, whole sign-off of both levels and the project's own checks"
+	@echo "make signoff     every level to GDS with the ECO, whole sign-off of all four configurations and the own checks of both layout sets"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC and the set-up script in build/handoff, with their listing"
+	@echo "                 (own-checks, handoff and the single checks take LAYOUT_SET=eco for the ECO's layouts, results in build/eco)"
 	@echo "make atpg        stuck-at patterns and coverage of both levels (check-atpg holds the coverage target)"
 	@echo "make atpg-fault-sample  sampled stuck-at faults injected into the final netlists and run against the patterns"
 	@echo "make memory-test March C- of one memory of each kind through the ring (memory-test-all: all 20)"
@@ -511,27 +634,29 @@ help:
 # routed timing of the flow against sign-off's, and the slews on sign-off's
 # worst setup paths
 CORRELATION_DIR := $(CHECK_DIR)/correlation
-correlation_run = python3 scripts/timing_correlation.py $(3) "$(1) $(2)" $(PNR_DIR)/$(1)/$(2).endpoints.max $(PNR_DIR)/$(1)/$(2).endpoints.min \
-	$(SIGNOFF_OUT)/$(1).full/timing/func/slow_1p08V_125C/sta.tsv $(SIGNOFF_OUT)/$(1).full/timing/func/fast_1p32V_m40C/sta.tsv
+correlation_run = python3 scripts/timing_correlation.py $(3) "$(1)$(SET_SUFFIX) $(2)" \
+	$(call set_stage,$(1),$(2)).endpoints.max $(call set_stage,$(1),$(2)).endpoints.min \
+	$(call set_signoff,$(1))/timing/func/slow_1p08V_125C/sta.tsv $(call set_signoff,$(1))/timing/func/fast_1p32V_m40C/sta.tsv
 .PHONY: timing-correlation test-timing-correlation path-slews test-path-slews
 timing-correlation:
 	@mkdir -p $(CORRELATION_DIR)
-	@status=0; for level in gsd_partition gsd_top; do \
-		$(call correlation_run,$$level,8_global_route) || status=1; \
-		$(call correlation_run,$$level,10_final,--targets) || status=1; \
-	done; exit $$status
+	@status=0; \
+	$(foreach level,gsd_partition gsd_top,\
+		$(call correlation_run,$(level),8_global_route) || status=1; \
+		$(call correlation_run,$(level),10_final,--targets) || status=1;) \
+	exit $$status
 
 # the final stage's worst endpoint read 0.5 ns lower must fail
 test-timing-correlation:
 	@mkdir -p $(CASE_DIR)
-	@python3 tests/cases/shift_worst_endpoint.py $(PNR_DIR)/gsd_partition/10_final.endpoints.max -0.5 > $(CASE_DIR)/shifted.endpoints.max
+	@python3 tests/cases/shift_worst_endpoint.py $(call set_stage,gsd_partition,10_final).endpoints.max -0.5 > $(CASE_DIR)/shifted.endpoints.max
 	@$(call expect_failure,python3 scripts/timing_correlation.py --targets shifted $(CASE_DIR)/shifted.endpoints.max \
-		$(PNR_DIR)/gsd_partition/10_final.endpoints.min $(SIGNOFF_OUT)/gsd_partition.full/timing/func/slow_1p08V_125C/sta.tsv \
-		$(SIGNOFF_OUT)/gsd_partition.full/timing/func/fast_1p32V_m40C/sta.tsv,timing_correlation_shifted,FAIL  shifted: setup WNS differs)
+		$(call set_stage,gsd_partition,10_final).endpoints.min $(call set_signoff,gsd_partition)/timing/func/slow_1p08V_125C/sta.tsv \
+		$(call set_signoff,gsd_partition)/timing/func/fast_1p32V_m40C/sta.tsv,timing_correlation_shifted,FAIL  shifted: setup WNS differs)
 
 path-slews:
-	@python3 scripts/check_path_slews.py 1.0 gsd_partition $(SIGNOFF_OUT)/gsd_partition.full/timing/func/slow_1p08V_125C/setup.rpt; \
-		first=$$?; python3 scripts/check_path_slews.py 1.0 gsd_top $(SIGNOFF_OUT)/gsd_top.full/timing/func/slow_1p08V_125C/setup.rpt; \
+	@python3 scripts/check_path_slews.py 1.0 gsd_partition $(call set_signoff,gsd_partition)/timing/func/slow_1p08V_125C/setup.rpt; \
+		first=$$?; python3 scripts/check_path_slews.py 1.0 gsd_top $(call set_signoff,gsd_top)/timing/func/slow_1p08V_125C/setup.rpt; \
 		second=$$?; test $$first -eq 0 -a $$second -eq 0
 
 test-path-slews:

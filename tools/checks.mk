@@ -1,31 +1,32 @@
 # Included by the top Makefile after tools.mk and layout.mk (BUILD, KIT_DIR,
-# PNR_DIR, LAYPNR, SIGNOFF_OUT). The side checks of sign-off run their
-# scripts in laypnr, which reads the layout databases, and in sta.
+# PNR_DIR, LAYPNR, SIGNOFF_OUT, and the layout set's SET_WORK and set_*
+# paths). The side checks of sign-off run their scripts in laypnr, which
+# reads the layout databases, and in sta.
 
-CHECK_DIR := $(BUILD)/checks
-CHECK_SESSION = $(LAYPNR) -exit
+CHECK_DIR := $(SET_WORK)/checks
+CHECK_SESSION = $(if $(SET_SUFFIX),PARTITION_VIEWS=$(call set_views,gsd_partition) )$(LAYPNR) -exit
 STA ?= sta
 KLAYOUT_PYTHON ?= python3
 
 # CHECK_LAYOUT picks the layout that the checks read: final, routed, or auto
 # for the final one where it exists.
 CHECK_LAYOUT ?= auto
-FINAL_LAYOUT_gsd_partition ?= $(BUILD)/gsd_partition/final/final.odb
-FINAL_LAYOUT_gsd_top ?= $(BUILD)/gsd_top/final/final.odb
-FINAL_GDS_gsd_partition ?= $(BUILD)/gsd_partition/final/final.gds
-FINAL_GDS_gsd_top ?= $(BUILD)/gsd_top/final/final.gds
+FINAL_LAYOUT_gsd_partition ?= $(call set_final,gsd_partition)/final.odb
+FINAL_LAYOUT_gsd_top ?= $(call set_final,gsd_top)/final.odb
+FINAL_GDS_gsd_partition ?= $(call set_final,gsd_partition)/final.gds
+FINAL_GDS_gsd_top ?= $(call set_final,gsd_top)/final.gds
 
 check_source = $(strip $(if $(filter final routed,$(CHECK_LAYOUT)),$(CHECK_LAYOUT),\
 	$(if $(filter auto,$(CHECK_LAYOUT)),$(if $(wildcard $(FINAL_LAYOUT_$(1))),final,routed),\
 	$(error CHECK_LAYOUT is $(CHECK_LAYOUT), not final, routed or auto))))
-check_layout = $(if $(filter final,$(call check_source,$(1))),$(FINAL_LAYOUT_$(1)),$(PNR_DIR)/$(1)/9_detail_route.odb)
+check_layout = $(if $(filter final,$(call check_source,$(1))),$(FINAL_LAYOUT_$(1)),$(call set_stage,$(1),9_detail_route).odb)
 
 # flat timing inputs
 # Once a whole sign-off run has written a level's netlist and parasitics,
 # those are read. Until then the netlist is written from the layout, and the
 # parasitics are those that the flow wrote beside it, or are extracted here.
 # The flow extracts one set of parasitics, which then serves both corners.
-SIGNOFF_FULL = $(SIGNOFF_OUT)/$(1).full
+SIGNOFF_FULL = $(call set_signoff,$(1))
 FLAT_DIR := $(CHECK_DIR)/flat_timing
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLAT_LIBS_slow = $(wildcard $(KIT_DIR)/*slow*.lib) $(wildcard $(SRAM_LIB_DIR)/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow*.lib)
@@ -155,13 +156,14 @@ test-layout-targets:
 # corners, and the repair's estimate of nets that neighbours could flip is
 # read net by net in trials that are taken back (tools/noise_estimate.tcl).
 NOISE_DIR := $(CHECK_DIR)/noise
-NOISE_SPEF_DIR ?= $(BUILD)/handoff_spef
-noise_run = DESIGN=$(1) THREADS=$(PNR_THREADS) LAYOUT_OPTIONS=tools/layout_options.tcl \
+NOISE_SPEF_DIR ?= $(SET_WORK)/handoff_spef
+noise_layout = $(if $(SET_SUFFIX), RESULTS_DIR=$(call set_final,$(1)) NOISE_STAGE=final)
+noise_run = DESIGN=$(1)$(call noise_layout,$(1)) THREADS=$(PNR_THREADS) LAYOUT_OPTIONS=tools/layout_options.tcl \
 	NOISE_SPEF_SLOW=$(2)/$(1)_slow_1p08V_125C.spef NOISE_SPEF_FAST=$(2)/$(1)_fast_1p32V_m40C.spef \
 	NOISE_REPORT=$(3) $(CHECK_SESSION) tools/noise_estimate.tcl
 
 define noise_rules
-noise-estimate-$(1): $(PNR_DIR)/$(1)/10_final.odb $(call content,tools/noise_estimate.tcl) \
+noise-estimate-$(1): $(call set_stage,$(1),10_final).odb $(call content,tools/noise_estimate.tcl) \
 		$(NOISE_SPEF_DIR)/$(1)_slow_1p08V_125C.spef $(NOISE_SPEF_DIR)/$(1)_fast_1p32V_m40C.spef
 	@mkdir -p $(NOISE_DIR)
 	@$$(call noise_run,$(1),$(NOISE_SPEF_DIR),$(NOISE_DIR)/$(1).rpt) > $(NOISE_DIR)/$(1).log 2>&1 || \
@@ -175,6 +177,6 @@ $(eval $(call noise_rules,gsd_top))
 noise-estimate: noise-estimate-gsd_partition noise-estimate-gsd_top
 
 # the estimate must stop where sign-off's parasitics are missing
-test-noise-estimate: $(PNR_DIR)/gsd_partition/10_final.odb
+test-noise-estimate: $(call set_stage,gsd_partition,10_final).odb
 	@mkdir -p $(CASE_DIR)
 	@$(call expect_failure,$(call noise_run,gsd_partition,$(CASE_DIR)/no_parasitics,$(CASE_DIR)/noise_missing.rpt),noise_estimate_missing,cannot read the slow parasitics)

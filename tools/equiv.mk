@@ -1,7 +1,8 @@
 # Included by the top Makefile after tools.mk and layout.mk, and run from the
-# repository root.
+# repository root. The layout set (SET_WORK, SET_SYN_DIR, SET_RTL_FILES,
+# set_stage) comes from the Makefile.
 
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR ?= $(SET_WORK)/equiv
 EQUIV_BUDGET ?= 300
 PNR_DIR ?= build/pnr
 PLACED_STAGE ?= 9_detail_route
@@ -11,8 +12,8 @@ EQUIV_LIBS = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
 EQUIV_RUN = LIBS="$(EQUIV_LIBS)" BUDGET=$(EQUIV_BUDGET) EQCHECK=$(EQCHECK) tools/equiv_run.sh
 EQUIV_SCRIPTS = $(call content,tools/equiv.mk) $(call content,tools/equiv_run.sh)
 
-PARTITION_SYN = $(SYN_DIR)/gsd_partition
-TOP_SYN = $(SYN_DIR)/gsd_top
+PARTITION_SYN = $(SET_SYN_DIR)/gsd_partition
+TOP_SYN = $(SET_SYN_DIR)/gsd_top
 PLACED = $(EQUIV_DIR)/placed
 PLACED_NETLIST = $(PLACED)/$(PLACED_STAGE)/gsd_partition_without_scan.v
 
@@ -41,15 +42,15 @@ equiv-top-synth: $(TOP_SYN)/gsd_top.v $(EQUIV_SCRIPTS)
 		"clock: ['clk', 'ring_clk']" "control_rule: off"
 
 # placed partition, after scan swap and stitching
-$(PLACED_NETLIST): $(PNR_DIR)/gsd_partition/$(PLACED_STAGE).odb $(call content,tools/write_netlist.tcl)
+$(PLACED_NETLIST): $(call set_stage,gsd_partition,$(PLACED_STAGE)).odb $(call content,tools/write_netlist.tcl)
 	mkdir -p $(@D)
 	ODB=$< NETLIST=$(@D)/gsd_partition.v NETLIST_WITHOUT_SCAN=$@ $(PNR) tools/write_netlist.tcl \
 		> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-$(PLACED)/reference.v: $(RTL_FILES) $(EQUIV_LIBS)
+$(PLACED)/reference.v: $(SET_RTL_INPUTS) $(EQUIV_LIBS)
 	mkdir -p $(@D)
 	$(GATESYN) -e "read_liberty $(EQUIV_LIBS)" \
-		"read_rtl -top gsd_partition -parameter LANES=$(LANES) $(RTL_FILES)" \
+		"read_rtl -top gsd_partition -parameter LANES=$(LANES) $(SET_RTL_FILES)" \
 		"remove_ports scan_out" \
 		"write_reference -findings $(@D)/reference.findings $@" > $(@D)/reference.log 2>&1 \
 		|| { tail -20 $(@D)/reference.log; exit 1; }

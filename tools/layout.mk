@@ -83,8 +83,8 @@ check-floorplan-$(1): $(PNR_DIR)/$(1)/6_detail_place.odb $(call content,scripts/
 	DESIGN=$(1) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # CHECK_DEF=FILE checks that layout in place of the build's own
-check-floorplan-routed-$(1): $(or $(CHECK_DEF),$(PNR_DIR)/$(1)/10_final.odb) $(call content,scripts/check_floorplan.tcl)
-	DESIGN=$(1) STAGE=10_final $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+check-floorplan-routed-$(1): $(or $(CHECK_DEF),$(call set_stage,$(1),10_final).odb) $(call content,scripts/check_floorplan.tcl)
+	CHECK_DEF=$(or $(CHECK_DEF),$(call set_stage,$(1),10_final).def) DESIGN=$(1) STAGE=10_final $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 endef
 
 $(eval $(call layout_rules,gsd_partition,partition,,,))

@@ -1,50 +1,61 @@
 # Included by the top Makefile, which runs from the repository root, after
-# tools.mk (POPPY, KIT_DIR, SYN_DIR) and layout.mk (PNR_DIR).
+# tools.mk (POPPY, KIT_DIR, SYN_DIR) and layout.mk (PNR_DIR). The layout set
+# (SET_WORK, SET_SYN_DIR, SET_RTL_FILES, set_final) comes from the Makefile.
 
-DFT_DIR ?= build/dft
+DFT_DIR ?= $(SET_WORK)/dft
 SCAN_STAGE ?= 9_detail_route
 
 # Every run is four-state from an all-X start. Netlists use the kit's cell
 # models with specify blocks off, so they run with zero delays.
 SIMULATE_TB = $(POPPY) sim -nospecify --threads 4 --seed 1 --top tb -f
-SIM_SETTINGS = SIMULATE="$(SIMULATE_TB)" DFT_DIR=$(DFT_DIR) KIT_DIR=$(KIT_DIR) SYN_DIR=$(SYN_DIR) \
-	PNR_DIR=$(PNR_DIR) SCAN_STAGE=$(SCAN_STAGE)
+SIM_SETTINGS = SIMULATE="$(SIMULATE_TB)" DFT_DIR=$(DFT_DIR) KIT_DIR=$(KIT_DIR) SYN_DIR=$(SET_SYN_DIR) \
+	PNR_DIR=$(PNR_DIR) SCAN_STAGE=$(SCAN_STAGE)$(if $(SET_SUFFIX), RTL_DIR=$(ECO_SOURCE)/rtl)
+
+# a level's final netlists, its own first
+level_netlists = $(strip $(call set_final,$(1))/final.v $(if $(filter gsd_top,$(1)),$(call set_final,gsd_partition)/final.v))
 
 # unknown control outputs after both resets
 .PHONY: xcheck xcheck-rtl xcheck-partition-netlist xcheck-top-netlist
 xcheck: xcheck-rtl xcheck-partition-netlist xcheck-top-netlist
 
+# The script takes the RTL from design.json, which names the base's sources
+# alone, so the ECO set stops here rather than check the base again.
 xcheck-rtl: $(KIT_DIR)/allowed_cells.txt
+	$(if $(SET_SUFFIX),@echo "xcheck: rtl: scripts/xcheck.sh reads the RTL of design.json and not the patched copy"; exit 1)
 	$(SIM_SETTINGS) scripts/xcheck.sh rtl
 
-xcheck-partition-netlist: $(KIT_DIR)/allowed_cells.txt $(SYN_DIR)/gsd_partition/gsd_partition.v
+xcheck-partition-netlist: $(KIT_DIR)/allowed_cells.txt $(SET_SYN_DIR)/gsd_partition/gsd_partition.v
 	$(SIM_SETTINGS) scripts/xcheck.sh partition-netlist
 
-xcheck-top-netlist: $(KIT_DIR)/allowed_cells.txt $(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v
+xcheck-top-netlist: $(KIT_DIR)/allowed_cells.txt $(SET_SYN_DIR)/gsd_partition/gsd_partition.v $(SET_SYN_DIR)/gsd_top/gsd_top.v
 	$(SIM_SETTINGS) scripts/xcheck.sh top-netlist
 
-# shift through every chain of the stitched layouts; the layouts are not
-# prerequisites, so that a check never starts a layout run
+# Shift through every chain of the stitched layouts; the layouts are not
+# prerequisites, so that a check never starts a layout run. The ECO set reads
+# its final netlists, since the script finds the stitched layout by the
+# level's name.
+scan_netlists = $(if $(SET_SUFFIX), SCAN_NETLISTS="$(call level_netlists,$(1))")
+
 .PHONY: scan-shift scan-shift-partition scan-shift-top
 scan-shift: scan-shift-partition scan-shift-top
 
 scan-shift-partition: $(KIT_DIR)/allowed_cells.txt
-	$(SIM_SETTINGS) tclsh scripts/scan_shift.tcl gsd_partition
+	$(SIM_SETTINGS)$(call scan_netlists,gsd_partition) tclsh scripts/scan_shift.tcl gsd_partition
 
 scan-shift-top: $(KIT_DIR)/allowed_cells.txt
-	$(SIM_SETTINGS) tclsh scripts/scan_shift.tcl gsd_top
+	$(SIM_SETTINGS)$(call scan_netlists,gsd_top) tclsh scripts/scan_shift.tcl gsd_top
 
 # March C- of the state memories through the register ring, at RTL with the
 # kit's SRAM model. MEMORIES is kinds (one memory of each code), all, or
 # PARTITION.CODE, and MEMORY_TEST_FLAGS takes more plusargs (+words=N,
 # +ring_delay=N, +ring_phase_ns=T).
-MEMORY_TEST_DIR ?= build/memory_test
+MEMORY_TEST_DIR ?= $(SET_WORK)/memory_test
 MEMORIES ?= kinds
 MEMORY_TEST_FLAGS ?=
 MEMORY_TEST_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 MEMORY_TEST_MODELS = $(KIT_DIR)/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell.v \
 	$(MEMORY_TEST_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(MEMORY_TEST_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
-MEMORY_TEST_SOURCES = +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $(RTL_FILES) tests/memory_test_tb.sv
+MEMORY_TEST_SOURCES = +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $(SET_RTL_FILES) tests/memory_test_tb.sv
 
 # $(1) run name, $(2) more arguments; the run's own exit code is kept in its log folder
 memory_test_run = mkdir -p $(MEMORY_TEST_DIR)/$(1) && started=$$(date +%s) && status=0 && \
@@ -54,7 +65,7 @@ memory_test_run = mkdir -p $(MEMORY_TEST_DIR)/$(1) && started=$$(date +%s) && st
 	echo $$status > $(MEMORY_TEST_DIR)/$(1)/status
 
 .PHONY: memory-test memory-test-all test-memory-test
-memory-test: $(KIT_DIR)/allowed_cells.txt
+memory-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
 	@$(call memory_test_run,clean_$(MEMORIES),+memories=$(MEMORIES) $(MEMORY_TEST_FLAGS))
 	@grep -h '^memory_test: \|^ERROR' $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/sim.log || true
 	@test "$$(cat $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/status)" = 0 || { tail -20 $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/sim.log; exit 1; }
@@ -77,7 +88,7 @@ memory_test_case = $(call memory_test_run,$(1),-f tests/cases/$(1).f +memories=$
 	[ "$$found" = "$$wanted" ] || { printf 'found:\n%s\nwanted:\n%s\n' "$$found" "$$wanted"; echo "$(1): other failed words"; exit 1; }; \
 	echo "$(1): failed as it should:"; echo "$$found"
 
-test-memory-test: $(KIT_DIR)/allowed_cells.txt
+test-memory-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
 	@$(call memory_test_case,memory_stuck_bit,2.2,memory_test: failed word partition 2 memory 2 (medium variance) word 0x2a7$(memory_test_comma) bits 00002000)
 	@$(call memory_test_case,memory_alias,3.3,memory_test: failed word partition 3 memory 3 (low variance) word 0x0c3$(memory_test_comma) bits ffffffff\nmemory_test: failed word partition 3 memory 3 (low variance) word 0x1c3$(memory_test_comma) bits ffffffff)
 
@@ -95,35 +106,36 @@ PATTERN_JOBS ?= 4
 SIMULATE_SLICE = $(POPPY) sim -nospecify --threads 1 --seed 1 --top tb -f
 PATTERN_SETTINGS = $(SIM_SETTINGS) ELABORATE=$(ELABORATE) GATESYN=$(GATESYN) \
 	PATTERN_SIM_JOBS=$(PATTERN_JOBS) SIMULATE_SLICE="$(SIMULATE_SLICE)"
+level_settings = $(PATTERN_SETTINGS) PATTERN_NETLISTS="$(call level_netlists,$(1))"
 
 .PHONY: reset-test reset-test-partition reset-test-top test-reset-test
 reset-test: reset-test-partition reset-test-top
 
-reset-test-partition: $(KIT_DIR)/allowed_cells.txt
-	$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition
+reset-test-partition: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+	$(call level_settings,gsd_partition) python3 scripts/reset_test.py gsd_partition
 
-reset-test-top: $(KIT_DIR)/allowed_cells.txt
-	$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_top
+reset-test-top: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+	$(call level_settings,gsd_top) python3 scripts/reset_test.py gsd_top
 
 # The test must fail in both modes on a copy with one flop's reset pin tied
 # high: a core reset flop of the partition, and a ring reset flop of the top.
 # It must also fail in functional mode on a partition whose reset register is
 # bypassed there as in test mode, where the reset pins fall before edge 1.
-test-reset-test: $(KIT_DIR)/allowed_cells.txt
+test-reset-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
 	@mkdir -p $(SIM_CASE_DIR)
-	@python3 tests/cases/reset_bypass_stuck.py build/gsd_partition/final/final.v $(SIM_CASE_DIR)/reset_bypass_stuck.v
+	@python3 tests/cases/reset_bypass_stuck.py $(call set_final,gsd_partition)/final.v $(SIM_CASE_DIR)/reset_bypass_stuck.v
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
 		$(SIM_CASE_DIR)/reset_bypass_stuck.v,reset_bypass_stuck,^reset test: functional. rst_n pulse: .* RESET_B seen 0 expected 1 .*after clk edge 0)
-	@python3 tests/cases/reset_tied_high.py build/gsd_partition/final/final.v $(SIM_CASE_DIR)/reset_tied_high_partition.v \
+	@python3 tests/cases/reset_tied_high.py $(call set_final,gsd_partition)/final.v $(SIM_CASE_DIR)/reset_tied_high_partition.v \
 		'u_egress.out_valid$$_DFF_PP0_'
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
 		$(SIM_CASE_DIR)/reset_tied_high_partition.v,reset_tied_high_partition,^reset test: test mode.*u_egress.out_valid.*seen 1 expected 0)
 	@grep -q '^reset test: functional, rst_n pulse: u_egress.out_valid.* RESET_B seen 1 expected 0' \
 		$(SIM_CASE_DIR)/reset_tied_high_partition.log || { echo "reset_tied_high_partition: functional mode passed"; exit 1; }
-	@python3 tests/cases/reset_tied_high.py build/gsd_top/final/final.v $(SIM_CASE_DIR)/reset_tied_high_top.v \
+	@python3 tests/cases/reset_tied_high.py $(call set_final,gsd_top)/final.v $(SIM_CASE_DIR)/reset_tied_high_top.v \
 		'u_ring_node.pending$$_DFFE_PP0P_'
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_top \
-		$(SIM_CASE_DIR)/reset_tied_high_top.v build/gsd_partition/final/final.v,reset_tied_high_top,^reset test: test mode. pattern 2: u_ring_node.pending.*seen 1 expected 0)
+		$(SIM_CASE_DIR)/reset_tied_high_top.v $(call set_final,gsd_partition)/final.v,reset_tied_high_top,^reset test: test mode. pattern 2: u_ring_node.pending.*seen 1 expected 0)
 	@grep -q '^reset test: functional, ring_rst_n pulse: u_ring_node.pending.* RESET_B seen 1 expected 0' \
 		$(SIM_CASE_DIR)/reset_tied_high_top.log || { echo "reset_tied_high_top: functional mode passed"; exit 1; }
 
@@ -133,26 +145,26 @@ test-reset-test: $(KIT_DIR)/allowed_cells.txt
 .PHONY: pattern-sim-partition pattern-sim-top pattern-selftest pattern-selftest-partition pattern-selftest-top test-pattern-sim
 pattern-sim-partition: $(KIT_DIR)/allowed_cells.txt
 	@test -n "$(PARTITION_PATTERNS)" || { echo "pattern-sim-partition: set PARTITION_PATTERNS to the pattern file"; exit 1; }
-	$(PATTERN_SETTINGS) python3 scripts/pattern_sim.py gsd_partition $(PARTITION_PATTERNS)
+	$(call level_settings,gsd_partition) python3 scripts/pattern_sim.py gsd_partition $(PARTITION_PATTERNS)
 
 pattern-sim-top: $(KIT_DIR)/allowed_cells.txt
 	@test -n "$(TOP_PATTERNS)" || { echo "pattern-sim-top: set TOP_PATTERNS to the pattern file"; exit 1; }
-	$(PATTERN_SETTINGS) python3 scripts/pattern_sim.py gsd_top $(TOP_PATTERNS)
+	$(call level_settings,gsd_top) python3 scripts/pattern_sim.py gsd_top $(TOP_PATTERNS)
 
 pattern-selftest: pattern-selftest-partition pattern-selftest-top
 
-pattern-selftest-partition: $(KIT_DIR)/allowed_cells.txt
-	$(PATTERN_SETTINGS) python3 scripts/pattern_selftest.py gsd_partition
+pattern-selftest-partition: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+	$(call level_settings,gsd_partition) python3 scripts/pattern_selftest.py gsd_partition
 
-pattern-selftest-top: $(KIT_DIR)/allowed_cells.txt
-	$(PATTERN_SETTINGS) python3 scripts/pattern_selftest.py gsd_top
+pattern-selftest-top: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+	$(call level_settings,gsd_top) python3 scripts/pattern_selftest.py gsd_top
 
 # a copy of the partition's shift patterns with one unload bit flipped must fail on that bit alone
 test-pattern-sim: pattern-selftest-partition
 	@mkdir -p $(SIM_CASE_DIR)
 	@python3 tests/cases/pattern_flipped_bit.py $(DFT_DIR)/pattern_selftest/gsd_partition/shift.patterns \
 		$(SIM_CASE_DIR)/flipped_bit.patterns 2 1 > $(SIM_CASE_DIR)/flipped_bit.expected
-	@if $(PATTERN_SETTINGS) python3 scripts/pattern_sim.py gsd_partition $(SIM_CASE_DIR)/flipped_bit.patterns \
+	@if $(call level_settings,gsd_partition) python3 scripts/pattern_sim.py gsd_partition $(SIM_CASE_DIR)/flipped_bit.patterns \
 		$(SIM_CASE_DIR)/flipped_bit > $(SIM_CASE_DIR)/flipped_bit.log 2>&1; then \
 		cat $(SIM_CASE_DIR)/flipped_bit.log; echo "pattern_sim_flipped_bit: the simulation passed a flipped bit"; exit 1; fi
 	@grep -qxF -f $(SIM_CASE_DIR)/flipped_bit.expected $(SIM_CASE_DIR)/flipped_bit.log && \

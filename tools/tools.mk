@@ -17,8 +17,8 @@ SIMULATE = $(POPPY) sim
 EQUIVALENCE = $(EQCHECK) --config
 
 # synthesis
-SYNTH = $(GATESYN) --run-record $(SYN_DIR)/$(1)/run.json tools/synth.tcl $(1) $(SYN_DIR)/$(1) $(2)
-SYNTH_INPUTS = $(KIT_DIR)/allowed_cells.txt $(call content,flow/kit/removed_cells.txt) $(call content,tools/synth.tcl) $(call content,$(RTL_FILES))
+SYNTH = $(GATESYN) --run-record $(@D)/run.json tools/synth.tcl $(1) $(@D) $(2)
+SYNTH_TOOLS = $(KIT_DIR)/allowed_cells.txt $(call content,flow/kit/removed_cells.txt) $(call content,tools/synth.tcl)
 
 .PHONY: synth synth-partition synth-top
 
@@ -26,13 +26,18 @@ synth: synth-partition synth-top
 synth-partition: $(SYN_DIR)/gsd_partition/gsd_partition.v
 synth-top: $(SYN_DIR)/gsd_top/gsd_top.v
 
-$(SYN_DIR)/gsd_partition/gsd_partition.v: $(SYNTH_INPUTS) $(call content,constraints/gsd_partition.sdc)
-	mkdir -p $(@D)
-	$(call SYNTH,gsd_partition,LANES=$(LANES)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	grep -A8 '^cells' $(@D)/results.txt
+# both levels into folder $(1), from sources $(2); SYNTH_SOURCES in the
+# environment names other sources than rtl/*.v
+define synth_rules
+$(1)/gsd_partition/gsd_partition.v: $(SYNTH_TOOLS) $(2) $(call content,constraints/gsd_partition.sdc)
+	mkdir -p $$(@D)
+	$$(call SYNTH,gsd_partition,LANES=$(LANES)) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	grep -A8 '^cells' $$(@D)/results.txt
 
 # gsd_partition stays a black box here; its hardened views come from layout
-$(SYN_DIR)/gsd_top/gsd_top.v: $(SYNTH_INPUTS) $(call content,constraints/gsd_top.sdc)
-	mkdir -p $(@D)
-	$(call SYNTH,gsd_top) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	grep -A8 '^cells' $(@D)/results.txt
+$(1)/gsd_top/gsd_top.v: $(SYNTH_TOOLS) $(2) $(call content,constraints/gsd_top.sdc)
+	mkdir -p $$(@D)
+	$$(call SYNTH,gsd_top) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	grep -A8 '^cells' $$(@D)/results.txt
+endef
+$(eval $(call synth_rules,$(SYN_DIR),$(call content,$(RTL_FILES))))

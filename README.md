@@ -106,8 +106,11 @@ The tools the project needs are the sign-off command `signoff`, the synthesis, l
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command of CI): the function checks of sign-off on both levels (lock, design, bench, mutants), synthesis, the cell-list check and its failing case, the partition through detailed placement with its floorplan check and the failing case of the memory clock lead, equivalence of the placed partition with the RTL, the early sign-off of both levels, the memory test of one memory of each kind, and the failing cases of the abstract antenna check, the hand-off listing, the tree check, the memory test and the coverage check |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels, and the project's own checks |
+| `make ci` | the checks of every landing (the test command of CI): the function checks of sign-off on both levels (lock, design, bench, mutants), synthesis, the cell-list check and its failing case, the partition through detailed placement with its floorplan check and the failing case of the memory clock lead, equivalence of the placed partition with the RTL, the early sign-off of both levels, the memory test of one memory of each kind, and the failing cases of the abstract antenna check, the hand-off listing, the tree check, the memory test and the coverage check; then the release 1.4 change: the failing case of its patch, the patched copy's synthesis and the function checks of sign-off on the patched copy at both levels |
+| `make signoff` | every level from a clean checkout to GDS, the metal-only ECO of both levels, the whole sign-off of the base and the ECO at both levels (four configurations), and the project's own checks on the base layouts and again on the ECO's |
+| `make eco-source`, `make eco-synth` | the copy of `rtl/` and `tb/` in `build/eco/source` with the patch `eco/stage_code_10.patch` and design descriptions that name the copy's files, and both levels of the copy synthesized into `build/eco/syn`, the reference of the ECO's equivalence |
+| `make function-eco`, `make signoff-partition-eco`, `make signoff-top-eco` | the function checks of sign-off on the patched copy, and the whole sign-off of the ECO layouts (`signoff/gsd_partition_eco.toml`, `signoff/gsd_top_eco.toml`) |
+| `make own-checks LAYOUT_SET=eco` | the project's own checks on the ECO's layouts, the patched RTL and its netlists, with their results in `build/eco`; `LAYOUT_SET=eco` serves `make handoff` and the single checks too |
 | `make handoff` | the release views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and their test files in `build/handoff/`, with their listing |
 | `make atpg`, `make check-atpg` | stuck-at patterns and coverage of both levels, and the coverage target; `make atpg-sim` simulates every pattern on the final netlists and `make atpg-fault-sample` injects a sample of faults |
 | `make memory-test`, `make memory-test-all` | March C- of one memory of each kind, or all 20, through the register ring |
