@@ -17,9 +17,9 @@ TOP_SYN = $(SET_SYN_DIR)/gsd_top
 PLACED = $(EQUIV_DIR)/placed
 PLACED_NETLIST = $(PLACED)/$(PLACED_STAGE)/gsd_partition_without_scan.v
 
-.PHONY: equiv equiv-partition-synth equiv-top-synth equiv-partition-placed test-equiv-altered
+.PHONY: equiv equiv-partition-synth equiv-top-synth equiv-partition-placed equiv-top-placed test-equiv-altered
 
-equiv: equiv-partition-synth equiv-top-synth equiv-partition-placed
+equiv: equiv-partition-synth equiv-top-synth equiv-partition-placed equiv-top-placed
 
 # partition after synthesis
 # test_mode is held low in the main job. When it is free, every clear comes
@@ -61,6 +61,27 @@ PLACED_KEYS = "clock: ['clk']" "clock_gates: as_enables" "constants: {scan_en: 0
 
 equiv-partition-placed: $(PLACED_NETLIST) $(PLACED)/reference.v $(PARTITION_SYN)/gsd_partition.v $(EQUIV_SCRIPTS)
 	$(EQUIV_RUN) $(EQUIV_DIR)/partition_placed gsd_partition $(PLACED)/reference.v $< $(PARTITION_SYN)/hints $(PLACED_KEYS)
+
+# placed top, after scan stitching, with the partitions as boxes
+TOP_PLACED = $(EQUIV_DIR)/top_placed
+TOP_PLACED_NETLIST = $(TOP_PLACED)/$(PLACED_STAGE)/gsd_top_without_scan.v
+
+$(TOP_PLACED_NETLIST): $(call set_stage,gsd_top,$(PLACED_STAGE)).odb $(call content,tools/write_netlist.tcl)
+	mkdir -p $(@D)
+	ODB=$< NETLIST=$(@D)/gsd_top.v NETLIST_WITHOUT_SCAN=$@ $(PNR) tools/write_netlist.tcl \
+		> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+$(TOP_PLACED)/reference.v: $(SET_RTL_INPUTS) $(EQUIV_LIBS)
+	mkdir -p $(@D)
+	$(GATESYN) -e "read_liberty $(EQUIV_LIBS)" \
+		"read_rtl -top gsd_top -blackbox gsd_partition $(SET_RTL_FILES)" \
+		"remove_ports scan_out" \
+		"write_reference -findings $(@D)/reference.findings $@" > $(@D)/reference.log 2>&1 \
+		|| { tail -20 $(@D)/reference.log; exit 1; }
+
+equiv-top-placed: $(TOP_PLACED_NETLIST) $(TOP_PLACED)/reference.v $(TOP_SYN)/gsd_top.v $(EQUIV_SCRIPTS)
+	$(EQUIV_RUN) $(EQUIV_DIR)/top_placed gsd_top $(TOP_PLACED)/reference.v $< $(TOP_SYN)/hints \
+		"clock: ['clk', 'ring_clk']" "control_rule: off" "constants: {scan_en: 0, test_mode: 0}"
 
 # the placed job must find one gate swapped for another
 test-equiv-altered: $(PLACED_NETLIST) $(PLACED)/reference.v $(PARTITION_SYN)/gsd_partition.v $(EQUIV_SCRIPTS)

@@ -163,7 +163,7 @@ $(PNR_DIR)/%/7_clock_tree.v: $(PNR_DIR)/%/7_clock_tree.odb $(call content,tools/
 # The stage reads the base's final database and netlist and writes its own
 # stage folder, final files, views and map of the spares that it used. The
 # top's change runs with the changed partition's views and GDS.
-ECO_INPUTS = $(call content,flow/eco.tcl scripts/eco_nets.py scripts/eco_plan.py) $(LAYOUT_COMMON)
+ECO_STAGE_INPUTS = $(call content,flow/eco.tcl scripts/eco_nets.py scripts/eco_plan.py) $(LAYOUT_COMMON)
 eco_run = mkdir -p $(PNR_DIR)/$(1)_eco && DESIGN=$(1) RESULTS_DIR=$(PNR_DIR)/$(1)_eco THREADS=$(PNR_THREADS) \
 	LAYOUT_OPTIONS=tools/layout_options.tcl $(2) $(LAYPNR) -exit flow/$(3).tcl > $(PNR_DIR)/$(1)_eco/$(4).log 2>&1 || \
 	{ rm -f $@; tail -30 $(PNR_DIR)/$(1)_eco/$(4).log; exit 1; }
@@ -174,11 +174,11 @@ PARTITION_ECO_GDS = build/gsd_partition_eco/final/final.gds
 TOP_ECO_VIEWS = build/gsd_top_eco/views
 
 $(PNR_DIR)/gsd_partition_eco/10_final.odb: $(PNR_DIR)/gsd_partition/10_final.odb build/gsd_partition/final/final.gds \
-		$(ECO_INPUTS) $(call content,flow/partition/eco_targets.txt)
+		$(ECO_STAGE_INPUTS) $(call content,flow/partition/eco_targets.txt)
 	$(call eco_run,gsd_partition,,eco,eco)
 
 $(PNR_DIR)/gsd_top_eco/10_final.odb: $(PNR_DIR)/gsd_top/10_final.odb build/gsd_top/final/final.gds \
-		$(PARTITION_ECO_VIEW_FILES) $(ECO_INPUTS) $(call content,flow/top/eco_targets.txt)
+		$(PARTITION_ECO_VIEW_FILES) $(ECO_STAGE_INPUTS) $(call content,flow/top/eco_targets.txt)
 	$(call eco_run,gsd_top,PARTITION_VIEWS=$(PARTITION_ECO_VIEWS),eco,eco)
 
 build/gsd_partition_eco/final/final.gds: $(PNR_DIR)/gsd_partition_eco/10_final.odb $(call content,flow/gds.py)
