@@ -386,8 +386,12 @@ def top(design, found, plan):
     if clock is None:
         clock = pick_leaf(design, plan, home, lambda net: re.fullmatch(r"clknet_leaf_\d+_clk", net) and all(
             plain(inst).startswith(core) for inst, pin in design.loads.get(net, [])), "CLK")
-    reset = pick_leaf(design, plan, home, lambda net: any(
-        plain(inst).startswith(core) and pin == "RESET_B" for inst, pin in design.loads.get(net, [])), "RESET_B")
+    # the reset leaf of registers with an asynchronous reset, as the RTL's
+    # errors[6:0] have; registers without one take a tie on RESET_B
+    reset = pick_leaf(design, plan, home, lambda net: net in design.drivers
+                      and "tie" not in design.insts[design.drivers[net][0]][0] and any(
+        plain(inst).startswith(core) and re.search(r"\$_DFF_P[PN][01]_$", inst) and pin == "RESET_B"
+        for inst, pin in design.loads.get(net, [])), "RESET_B")
     plan.connect(flop, "D", following)
     plan.connect(flop, "CLK", clock)
     plan.connect(flop, "RESET_B", reset)
