@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: SIMULATE="COMMAND" scripts/xcheck.sh rtl|partition-netlist|top-netlist
 # SIMULATE runs a four-state simulation of the file list given after it and
-# exits non-zero on an error of the testbench.
+# exits non-zero on an error of the testbench. DESIGN_JSON names the design
+# description whose RTL the rtl view reads.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,7 +26,10 @@ models=(
 
 case $view in
     rtl)
-        sources=($(sed -n 's/^ *"\(rtl\/[^"]*\)",\{0,1\}$/\1/p' design.json))
+        description=${DESIGN_JSON:-design.json}
+        [ -r "$description" ] || fail "cannot read $description"
+        sources=($(sed -n 's/^ *"\([^"]*rtl\/[^"]*\.v\)",\{0,1\}$/\1/p' "$description"))
+        [ ${#sources[@]} -gt 0 ] || fail "no RTL in $description"
         define=""
         ;;
     partition-netlist)
