@@ -18,11 +18,8 @@ level_netlists = $(strip $(call set_final,$(1))/final.v $(if $(filter gsd_top,$(
 .PHONY: xcheck xcheck-rtl xcheck-partition-netlist xcheck-top-netlist
 xcheck: xcheck-rtl xcheck-partition-netlist xcheck-top-netlist
 
-# The script takes the RTL from design.json, which names the base's sources
-# alone, so the ECO set stops here rather than check the base again.
-xcheck-rtl: $(KIT_DIR)/allowed_cells.txt
-	$(if $(SET_SUFFIX),@echo "xcheck: rtl: scripts/xcheck.sh reads the RTL of design.json and not the patched copy"; exit 1)
-	$(SIM_SETTINGS) scripts/xcheck.sh rtl
+xcheck-rtl: $(KIT_DIR)/allowed_cells.txt $(if $(SET_SUFFIX),$(ECO_DESIGNS))
+	$(SIM_SETTINGS)$(if $(SET_SUFFIX), DESIGN_JSON=$(ECO_SOURCE)/design.json) scripts/xcheck.sh rtl
 
 xcheck-partition-netlist: $(KIT_DIR)/allowed_cells.txt $(SET_SYN_DIR)/gsd_partition/gsd_partition.v
 	$(SIM_SETTINGS) scripts/xcheck.sh partition-netlist
@@ -171,3 +168,30 @@ test-pattern-sim: pattern-selftest-partition
 		grep -q '^pattern sim: [0-9]* patterns, [0-9]* bits compared, 1 mismatches' $(SIM_CASE_DIR)/flipped_bit.log || \
 		{ cat $(SIM_CASE_DIR)/flipped_bit.log; echo "pattern_sim_flipped_bit: not the one flipped bit"; exit 1; }
 	@echo "pattern_sim_flipped_bit: rejected, $$(cat $(SIM_CASE_DIR)/flipped_bit.expected)"
+
+# The change's directed runs of the patched bench on the final netlists, which
+# must fail on the base's and pass on the ECO's. The simulator exits 0
+# whatever the verdict, so a run passes on its last line alone.
+ECO_BENCH_DIR = $(ECO_DIR)/netlist_bench
+ECO_BENCH_TESTS = code10_pixels code10_errors
+eco_bench_netlists = $(if $(filter eco,$(1)),build/gsd_top_eco/final/final.v build/gsd_partition_eco/final/final.v,\
+	build/gsd_top/final/final.v build/gsd_partition/final/final.v)
+
+.PHONY: eco-bench-netlists
+eco-bench-netlists: $(KIT_DIR)/allowed_cells.txt $(ECO_DESIGNS)
+	@mkdir -p $(ECO_BENCH_DIR)
+	@status=0; for set in base eco; do \
+		netlists="$$([ $$set = eco ] && echo "$(call eco_bench_netlists,eco)" || echo "$(call eco_bench_netlists,base)")"; \
+		printf '%s\n' +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $$netlists $(ECO_SOURCE)/tb/gsd_model.sv $(ECO_SOURCE)/tb/gsd_tb.sv \
+			> $(ECO_BENCH_DIR)/$$set.f; \
+		for test in $(ECO_BENCH_TESTS); do \
+			log=$(ECO_BENCH_DIR)/$$set-$$test.log; \
+			$(POPPY) sim -nospecify --threads 4 --seed 1 --top gsd_tb -f $(ECO_BENCH_DIR)/$$set.f +test=$$test +period_ns=10 \
+				> $$log 2>&1; \
+			last=$$(tail -1 $$log); \
+			if [ $$set = eco ] && [ "$$last" = "BENCH PASS" ]; then echo "eco bench: $$test passes on the ECO's netlists"; \
+			elif [ $$set = base ] && [ "$$last" != "BENCH PASS" ] && grep -q '^ERROR\|BENCH FAIL' $$log; then \
+				echo "eco bench: $$test fails on the base's netlists, as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
+			else echo "eco bench: FAIL $$test on the $$set netlists ends with '$$last'"; status=1; fi; \
+		done; \
+	done; exit $$status
