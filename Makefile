@@ -209,6 +209,7 @@ own-checks: $(SET_LAYOUTS) $(if $(SET_SUFFIX),eco-synth)
 	$(MAKE) buffer-trees test-buffer-trees
 	$(MAKE) timing-correlation test-timing-correlation path-slews test-path-slews
 	$(MAKE) memory-test-all test-memory-test
+	$(if $(SET_SUFFIX),$(MAKE) eco-bench-netlists)
 	$(MAKE) check-atpg test-check-atpg atpg-sim test-pattern-sim
 	$(MAKE) atpg-fault-sample test-atpg-fault-sample
 	$(MAKE) reset-test test-reset-test
