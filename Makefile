@@ -267,7 +267,10 @@ ATPG_SCRIPTS := $(call content,scripts/atpg_model.py scripts/atpg_grade.py)
 atpg_netlists_gsd_partition = $(call set_final,gsd_partition)/final.v
 atpg_netlists_gsd_top = $(call set_final,gsd_top)/final.v $(call set_final,gsd_partition)/final.v
 
+# cargo needs a Rust toolchain of its own user; with rustup and an empty
+# HOME there is none, and the install stops here with that reason.
 $(ATPG_TOOL):
+	@cargo --version > /dev/null 2>&1 || { echo "atpg-install: cargo has no Rust toolchain (see the README)"; exit 1; }
 	cargo install --quiet --locked --root $(ATPG_TOOL_DIR) quaigh@$(ATPG_TOOL_VERSION)
 
 define atpg_rules

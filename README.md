@@ -102,7 +102,7 @@ The design is about a third of the requirements' size estimate. The variance squ
 
 ## Use
 
-The tools the project needs are the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA, KLayout and ngspice (for the crosstalk check), with the IHP SG13G2 kit in `$PDK_ROOT`. The test generator, quaigh 0.0.5 from crates.io, is installed into the build folder by `make atpg-install` (cargo). `build/` can be a link to a folder elsewhere.
+The tools the project needs are the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA, KLayout and ngspice (for the crosstalk check), with the IHP SG13G2 kit in `$PDK_ROOT`. The test generator, quaigh 0.0.5 from crates.io, is installed into the build folder by `make atpg-install`, which needs cargo with a stable Rust toolchain (1.95.0 was used). With rustup the toolchain belongs to the user's HOME: with a fresh HOME, run `rustup default stable` first, or set `RUSTUP_HOME` and `RUSTUP_TOOLCHAIN` to an installed toolchain. `build/` can be a link to a folder elsewhere.
 
 | command | what it does |
 |---|---|
