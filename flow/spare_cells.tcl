@@ -21,8 +21,8 @@ set spare_kinds {
     sg13g2_nor2_1 2
     sg13g2_inv_2 2
 }
-# The top's clusters carry no delay cell, which would take a fifth of their
-# leakage where the spares' share of the level's leakage is tightest.
+# The top's clusters carry no delay cell: twelve of them would take the
+# spares' share of the top's cell leakage from 1.35% to 1.51%, over 1.5%.
 if {$level eq "top"} {
     dict unset spare_kinds sg13g2_dlygate4sd3_1
 }

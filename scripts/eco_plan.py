@@ -26,6 +26,9 @@ BESIDE = 150.0
 # setup slack than its worst input
 SIDE = 0.5
 
+# Liberty's fanout limit
+FANOUT = 8
+
 # an OR of one cell is taken before a nor2 and inverter that lie up to this
 # much nearer
 SINGLE = 60.0
@@ -294,6 +297,34 @@ class Plan:
         self.connect(target_inst, target_pin, output)
         return output
 
+    def fanout(self):
+        """Keeps every net that the change loads at the fanout limit: the
+        loads over it move to a spare repeater at their centre."""
+        loads = {}
+        for net, load in self.new_loads:
+            loads.setdefault(net, set())
+        for (inst, pin), net in self.design.pins.items():
+            if net in loads and pin != OUTPUT.get(self.design.insts[inst][0]) and \
+                    (net not in self.design.drivers or self.design.drivers[net] != (inst, pin)):
+                loads[net].add((inst, pin))
+        for net, pins in loads.items():
+            if len(pins) <= FANOUT:
+                continue
+            source = self.where(net)
+            ordered = sorted(pins, key=lambda item: distance(source, self.design.point(item[0])))
+            moved = ordered[FANOUT - 1:]
+            inst = self.take("buf", centroid([self.design.point(item[0]) for item in moved]))
+            output = f"{plain(net)}_split"
+            self.new_nets[output] = inst
+            self.connect(inst, "A", net)
+            self.connect(inst, "X", output)
+            self.used[inst] = output
+            self.map.append((inst, "function", f"repeater of {plain(net)}"))
+            for load, pin in moved:
+                if (net, load) in self.new_loads:
+                    self.new_loads.remove((net, load))
+                self.connect(load, pin, output)
+
 
 def partition(design, found, plan):
     registers = lambda name: design.pins[(design.register(name), "Q")]
@@ -442,6 +473,7 @@ def main():
     west = design.edges[0] if args.level == "gsd_top" else None
     plan = Plan(design, args.level, west)
     (partition if args.level == "gsd_partition" else top)(design, found, plan)
+    plan.fanout()
     plan.repeat()
 
     # every load that the change adds lies within the repeat length of its driver
