@@ -3,6 +3,8 @@ Interface
 
 This manual gives what is seen at the ports and registers of gsd_top and gsd_partition, fully enough to verify the block from. The function behind it is in the specification (chapters Per-pixel function and Pipeline).
 
+It describes release 1.4, which changes the treatment of stage code 10. Where the base, built from the unchanged RTL, behaves otherwise, the text gives its behaviour.
+
 Clocks and timing conventions
 -----------------------------
 
@@ -157,7 +159,11 @@ bit  error (ERRORS register)
 4    header with the first bit inside an active burst
 5    valid bits of the four ingress streams disagreed
 6    first-beat markers of the four partitions disagreed at the egress
+7    a beat taken into an open frame of any kind carried stage code 10
+     in one of its eight samples (in the base the bit reads 0 and ignores writes)
 ===  ==============================================================
+
+Bit 7 is set at edge 2, counting the edge at which the ingress pins sample the beat as edge 1, the same edge at which a dropped beat sets bit 2. A beat dropped with no open frame does not set bit 7.
 
 Addresses from 0x8000 reach the state memories: partition (14:13), memory (12:10) and word (9:0). The word address is {storage cell, beat}. Memory codes 5 to 7 are answered with address error, whether or not the sequencer is idle.
 
@@ -170,6 +176,8 @@ code  memory                      word (sample 0 in 15:0, sample 1 in 31:16)
 3     low variance                variance, ADC units squared with two fraction bits
 4     status                      15 bad flag, 14:8 mismatch count, 7:0 last four stages (newest in 1:0)
 ====  ==========================  =================================================
+
+In a frame of a dark burst, a sample with stage code 10 writes its status half-word with the count at 127 and the bad flag set, at any COUNT_LIMIT, and 10 enters the stages. Its pedestal and variance words are kept. A pixel whose status was zero therefore reads 0xFF02 after one such frame. The beat's output sample carries the flags read before this write-back, and a newly set flag is reported on bad_set and counted once in BAD_COUNT. In the base, code 10 adds one to the count like any other mismatch.
 
 The core side copies a request at the clk edge at which it first sees the synchronized request level (E), and decides it at edge E + 1 from the state at that edge. A memory access is performed only while the sequencer is idle: no burst active, no frame open, no header held or in the ingress header register, and at least 12 cycles since the last accepted beat. Otherwise it is answered busy and has no effect. A memory read returns the word as the last completed write left it. A register access is performed at any time outside a core reset.
 
@@ -186,6 +194,7 @@ register, and any later cycle                                      after it is b
 ring write of BAD_COUNT(c) in a cycle in which c is incremented    the written value is stored and that cycle's increment is lost; increments reach the
                                                                    count three cycles after bad_set
 ring write of ERRORS in a cycle in which an error is set           the new error bit is set, and written ones clear only the other bits
+ring write of 1 to ERRORS bit 7 decided at the edge that sets it   bit 7 stays set, and a write decided at edge 3 or later of the beat clears it
 ring write of K or a limit during a burst                          takes effect from the next frame opened
 second request while one is pending                                busy in place
 header in each sequencer state                                     see the frame rules above

@@ -5,6 +5,8 @@ Sanicle-GSD is the dark-frame gain-switching detector of the imager back-end chi
 
 The ports, registers, ring flits, frame rules and reset outcomes are in the interface manual. This document gives the function, the structure and the derivation of sizes and margins.
 
+This document describes release 1.4. Its one functional change, the treatment of stage code 10, is made as a metal-only ECO on spare cells of the base layouts, which are built from the unchanged RTL (see Release 1.4 ECO). Where the base behaves otherwise, the text says what it does instead.
+
 Structure
 ---------
 
@@ -77,12 +79,19 @@ In every dark frame (high, medium or low), a sample mismatches when its stage s 
 * the upper neighbor's stage, unless the sample is in sensor row 0. The top supplies it on up_stage with the beat: from stream p - 1 in the same beat for partition p > 0, and from stream 3 sixteen accepted beats earlier for partition 0;
 * each of the h most recent recorded stages (bits 2j+1:2j of the status half-word for j < h).
 
-A mismatch increments the count, saturating at 127. The stage s is then shifted into the history (new history = old bits 5:0, then s). The invalid code 10 is compared like any other code and never equals a forced stage.
+A mismatch increments the count, saturating at 127, except that stage code 10 sets it to 127 (see Invalid stage code). The stage s is then shifted into the history (new history = old bits 5:0, then s). The invalid code 10 is compared like any other code and never equals a forced stage.
 
 Bad flag
 ~~~~~~~~
 
 In a dark frame, the bad flag of a pixel is set when the updated count reaches COUNT_LIMIT (count' >= limit), or, in a medium or low frame in which the pixel's variance was updated and w = K (st_settled), when V' exceeds the variance limit of that stage. Earlier frames are too few for a variance estimate, and would flag healthy pixels (design review R1). The flag stays set until the ring writes the status word. A flag that changes from 0 to 1 is reported to the top on bad_set, and the top adds the reports of all eight lanes to BAD_COUNT of the frame's storage cell in one cycle.
+
+Invalid stage code
+~~~~~~~~~~~~~~~~~~
+
+In every dark frame (high, medium or low), a sample with stage code 10 sets its pixel's mismatch count to 127, its saturation value, in place of the increment. The count rule therefore flags the pixel in the status word written back for that beat, at any COUNT_LIMIT. The code still enters the history, and the pedestal and variance words are kept, because code 10 cannot equal the forced stage. The beat's output flags are the values read before the write-back, as for any beat. A flag that changes from 0 to 1 is reported on bad_set at the same edge as any other new flag, and BAD_COUNT counts each pixel once. Data frames are unchanged.
+
+The count is saturated rather than the flag set directly, because the requirements flag a cell only when its count or its variance crosses a threshold (design review S4). In the base a code-10 sample counts as one more mismatch, and with COUNT_LIMIT at 16 a pixel that reports code 10 in the first frame of a burst has a count of 1 and is not flagged.
 
 Output sample
 ~~~~~~~~~~~~~
@@ -140,6 +149,11 @@ Alignment
 ~~~~~~~~~
 
 The egress registers of the four streams and the header are in the east column. out_hdr_valid and out_hdr_data are taken from partition 0's first-beat marker and header. The four markers are compared, and a disagreement sets error bit 6.
+
+Stage code 10 error
+~~~~~~~~~~~~~~~~~~~
+
+ERRORS bit 7 is set when a beat that the block takes into an open frame carries stage code 10 in any of its eight samples. Frames of all kinds count, data frames and frames outside a burst included, while a beat dropped with no open frame sets bit 2 alone. The stage bits are tested at the ingress port registers and qualified by the sequencer's accept (beat_valid and frame_open), and the bit is registered beside bits 0 to 6 of the ERRORS register. Like them it is sticky and cleared by writing 1. A set and a clear in the same cycle leave it set, and a core reset clears it. The base has no bit 7, which reads 0 and ignores writes.
 
 Clocks, resets and modes
 ------------------------
@@ -215,6 +229,80 @@ Top
 
 The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of ten rows (37.8 um) that are blocked for cells, since no net runs along them. Each channel has a window of 60 um at its mid-width (x 1301.76 um to 1361.76 um) that holds only the layout's repeaters for the nets between the west and the east column. The window stays blocked through global placement, so that the logic of those nets is not drawn into it, and detailed placement opens it and fixes the repeaters on its sites. Every other part of a channel stays blocked, so legalization brings no cell into it. A west column of 146.4 um, which puts the partitions two TopMetal1 pitches from the core origin, holds the ingress registers level with each partition, the sequencer at mid height and the bad counts, with the ring node and bridge at its south end near the south pins. An east column of 60 um holds the egress registers level with each partition. No signal net other than a clock joins a cell of the west column to a cell of the east column. Global placement leaves some cells over the partitions. Before scan stitching, each of them goes to the edge of the column that holds most of the cells and ports that it shares a net with, counting nets of up to 16 pins, or to the nearer column where none of these lies in a column yet, and legalization then places it in that column. Left to legalization alone, such a cell went to the nearer column, and which nets then crossed between the columns changed with every change of the partition's views: 2 in one build and 22, with 75 more repeaters, in the next (run 23 record). The die is 2577.12 um by 4853.52 um. The top's TopMetal1 straps have the partitions' pitch and offset, so they lie on the partitions' TopMetal1 pins. TopMetal2 is left to the chip.
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused cells, so that a later functional change can be made in metal alone. A cluster holds the gates below, one scan flip-flop of the kind that the design's registers use, and the tie cells for their inputs.
+
+=========================  =========  ===
+cell                       partition  top
+=========================  =========  ===
+sg13g2_inv_2               2          2
+sg13g2_nand2_1             2          2
+sg13g2_nor2_1              2          2
+sg13g2_or2_1               2          2
+sg13g2_and2_1              1          1
+sg13g2_xor2_1              1          1
+sg13g2_mux2_1              1          1
+sg13g2_a21oi_1             1          1
+sg13g2_o21ai_1             1          1
+sg13g2_buf_8               1          1
+sg13g2_dlygate4sd3_1       1          0
+sg13g2_sdfrbpq_1           1          1
+sg13g2_tielo               5          5
+cells in a cluster         21         20
+clusters                   7          12
+=========================  =========  ===
+
+Every input of a cluster is tied low through tie cells of the cluster, the flip-flop's clock, reset and scan pins included, with at most eight pins on one tie cell (the fanout limit). The top's clusters carry no delay cell. The delay cell leaks 0.40 nW in the typical Liberty, about a tenth of a cluster's leakage, and twelve of them would raise the top's leakage share to 1.51%, over its cap (see Shares).
+
+A spare is named spare_cNN_CELL_K, where NN is the cluster, CELL the cell's name without the library prefix (nand2_1 for sg13g2_nand2_1) and K the index among cells of that kind. The tie cells are spare_cNN_tielo_K and drive the nets spare_cNN_tie_K. The partition's clusters are c00 to c06 from west to east. The top's are c00 to c05 in the west column and c06 to c11 in the east column, each from south to north.
+
+Count and positions
+~~~~~~~~~~~~~~~~~~~
+
+Every standard cell must lie within a reach of the nearest cluster, 300 um in the partition and 450 um at the top. The reach is measured in a straight line from the cell's centre to the centre of the cluster's box. The clusters of an area stand in one line along the middle of its longer side, evenly spaced, with half a spacing at each end. With half the shorter side h and an effective reach r, one cluster covers 2 * sqrt(r^2 - h^2) of that line. The effective reach is the reach less 30 um, which allows for the cluster's extent and for the free sites that its cells find around the cluster's point.
+
+====================  =======================  ========  ======  ======  ========
+area                  size                     h         r       cover   clusters
+====================  =======================  ========  ======  ======  ========
+partition logic band  2351.5 um by 404.8 um    202.4 um  270 um  357 um  7
+top west column       146.4 um by 4846.0 um    73.2 um   420 um  827 um  6
+top east column       60.0 um by 4846.0 um     30.0 um   420 um  838 um  6
+====================  =======================  ========  ======  ======  ========
+
+The partition's band is taken between the outlines of the two memory rows, halos included. Its clusters stand 335.9 um apart on the band's centre line, and the top's stand 807.7 um apart on the centre line of each column, 19 clusters in all. At these points a cell centre in the band lies at most 248.0 um from a cluster, since the cells keep to the 364.84 um between the halos, and one in the west column at most 410.4 um. Both leave the 30 um allowance in hand. The channel windows hold repeaters only and get no spares.
+
+The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 in run 26, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 377.3 um from a cluster.
+
+Shares
+~~~~~~
+
+The spares may take at most 2% of a level's cell area and 1.5% of its cells' leakage, where leakage is the average leakage of the typical Liberty. The leakage share is taken of the standard cells' leakage, not of the memories', which is the stricter reading. The level's totals include the spares. The reach fixes the number of clusters, and the caps then bound what a cluster can hold.
+
+==================================  ====================  ====================
+figure (run 26, final layouts)      gsd_partition         gsd_top
+==================================  ====================  ====================
+spare cells                         147                   240
+spare area                          1,829 um2             2,939 um2
+share of cell area (cap 2%)         1.06% of 172,753 um2  1.55% of 189,951 um2
+spare leakage                       26.06 nW              39.87 nW
+share of cell leakage (cap 1.5%)    1.05% of 2.477 uW     1.35% of 2.951 uW
+farthest cell from a cluster        245.7 um (limit 300)  408.5 um (limit 450)
+==================================  ====================  ====================
+
+Placement
+~~~~~~~~~
+
+The spares are placed at the detailed placement stage, after legalization. Each cell takes the free site nearest its cluster's point, found by a query of the rows, the placed cells and the blockages, and is fixed there. A tie cell stands at the centre of the pins that it drives. The gates and tie cells are held against repair and removal. The flip-flop is left free, because a held flip-flop stops the clock tree builder.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop is neither clocked nor on a scan chain in the base. Its CLK, D, SCD, SCE and RESET_B pins are tied low, so the reset holds Q at 0 and no simulation sees an unknown. A clocked spare would add a clock sink and clock power in every cluster for a flip-flop that most releases do not use, and a chained one would change the chain lengths and the test patterns.
+
+A change that uses a spare flip-flop joins its clock pin to a leaf of the core clock that has room under the fanout limit of eight, and its reset pin to a leaf of the core reset. It stays off the chains with SCE and SCD still tied, and its bit is then tested by function and not by scan. The chain balance rule (see Scan chains) is unchanged, since no spare is on a chain.
+
 Buffering
 ---------
 
@@ -241,7 +329,7 @@ top        core reset  509    87     72                6
 top        test_mode   59     19     8                 6
 =========  ==========  =====  =====  ================  ===============
 
-The counts are those of release 1.3's final netlists (run 25), read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. The longest nets of the final layouts lie well within the wire rule:
+The counts are those of release 1.3's final netlists (run 25), read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. Spare cells and their tie cells are counted apart (see Spare cells) and are in none of these figures. The longest nets of the final layouts lie well within the wire rule:
 
 =========  =============================  ==============================
 kind       partition (rule 1,000 um)      top (rule 1,500 um)
@@ -317,7 +405,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every register is a scan flip-flop. Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains of 212 (even chains) or 213 flops (odd chains). The top has nine clk chains and one ring_clk chain. Chain i (0 to 7) runs from scan_in[i] through u_part0 to u_part3, as the netlist connects them, and then through a segment of the top's own clk registers to scan_out[i]. Chain 8 holds the rest of the top's clk registers and chain 9 its ring_clk registers.
+Every register of the base is a scan flip-flop on a chain. The spare flip-flops are on no chain, the one that holds ERRORS bit 7 after the ECO included, and are counted apart from the flops below (see Spare cells). Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains of 212 (even chains) or 213 flops (odd chains). The top has nine clk chains and one ring_clk chain. Chain i (0 to 7) runs from scan_in[i] through u_part0 to u_part3, as the netlist connects them, and then through a segment of the top's own clk registers to scan_out[i]. Chain 8 holds the rest of the top's clk registers and chain 9 its ring_clk registers.
 
 The longest clk chain sets the shift time, so the layout spreads the top's clk registers over the nine clk chains. Chains 0 to 7 take top registers up to the even share, and a register goes to the chain where it adds the least wire, which is its distance to the chain's last partition pin and its scan_out pin less the distance between them. Each segment is ordered from the partition pin towards the port. A segment stands only after u_part3, because one before a partition would drive that partition's scan_in, which the netlist connects to the port or the partition before, and the equivalence checks compare every partition input with the netlist. The scan_in pins are on the south edge and u_part0 in the north, so each of chains 0 to 7 runs the length of the top once, up to u_part0, and comes back down through the partitions.
 
@@ -385,7 +473,7 @@ longest chain                              213                                  
 test time at 25 MHz                        2.528 ms                               57.462 ms
 =========================================  =============  ==========  ==========  ==========
 
-Test coverage counts detected faults against all faults less the tied, blocked and redundant ones, so the ATPG untestable faults count against it.
+Test coverage counts detected faults against all faults less the tied, blocked and redundant ones, so the ATPG untestable faults count against it. The figures are those of release 1.3's netlists, and spare cells are counted apart from them.
 
 The ATPG untestable faults fall into four causes. A fault that reaches a clock crossing is counted under the crossing, and one that reaches both a clock gate's enable and a memory under the clock gate.
 
@@ -417,6 +505,82 @@ time at 20 MHz                     9.216 ms    184.32 ms
 =================================  ==========  ===============
 
 The test misses faults that need other address orders or data backgrounds, retention and read-disturb faults, and a write that reaches two memories, which the testbench's ring tests cover. The memories' bit and column arrangement is not given in the kit's views, so the logical checkerboard may not be a physical one.
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 is built as a metal-only change of the base layouts. The base is the layout of each level built from the unchanged RTL, spare cells included. The change is one patch of the RTL, the reference model and the testbench, which the build applies to a copy of the sources. The patched copy is synthesized as the reference for equivalence only. The ECO stage reads each level's routed base database and final netlist, takes the new logic on spare cells and routes again only the nets whose pins change. No cell is added, moved, removed or resized, and the fill stays. The top's ECO is built on the changed partition's views, and the hand-off views of release 1.4 are those of the ECO at both levels.
+
+Nets that the change reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage finds the nets of the base netlist that carry the signals the change reads by bit-parallel simulation of the netlist's combinational cells over 4096 samples. Register outputs are free, and some of the samples are biased toward rare conditions such as copy_address = 6 (the address of ERRORS). Each net that is found is checked against its function on every sample, and the equivalence check proves the result. At the top the stage found the write enable of ERRORS (register_write and hit_errors, in inverted form), hit_errors, accept and several copies of copy_data[7]. The partition's change reads registers alone (u_control.sample_2 and u_control.kind_2).
+
+Planning rules
+~~~~~~~~~~~~~~
+
+The gates of the change are planned on the free spares by these rules:
+
+* Each new gate takes the free spare of its kind nearest to its inputs or to its load.
+* An OR is taken from an or2, from a mux2 whose select and A1 both take the second input, or from a nor2 with an inverter, whichever lies nearest. An OR of one cell is preferred unless the nor2 lies more than 60 um nearer.
+* A new connection longer than 400 um from a driver other than a repeater starts at a spare sg13g2_buf_8 within 150 um of its driver, where one is free.
+* A connection still longer than the repeat length takes spare repeaters hop by hop. The repeat length is 800 um in the partition and 1,200 um at the top, a fifth under the wire rule, which leaves the rest to the router's detours.
+* Where a register's input is driven by an OR and another input of that OR has 0.5 ns more setup slack than its worst input and no other load, a new term joins that input instead, off the register's worst path.
+
+Lengths are Manhattan distances between cell centres. At the top only the west column's spares are taken, because all the logic that the change reads and drives lies in that column.
+
+The change at each level
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition, each lane forms code 10 in a mux2 (A0 on sample bit 15, S on bit 14, A1 tied low) and takes broken as the and2 of code 10 and dark. One or2 of kind_2[0] and kind_2[1] gives dark to both lanes. Because 127 is all ones, count_next is count_step OR broken in each bit, and the D pin of each bit b (0 to 6) of the lane's count_3 register takes count_step[b] OR broken.
+
+At the top, each stream forms code 10 of sample 0 in a mux2 and that of sample 1 in an inverter and a nor2, joined by an OR. The four streams are joined in two chains along the west column, from stream 0 south to stream 1 and from stream 3 north to stream 2, which meet beside the ERRORS register. Spare repeaters drive streams 0 and 3 and both chains. broken_pixel is the and2 of accept and the OR of the streams. ERRORS bit 7 is a spare flip-flop. Its D input is (bit 7 AND NOT clear[7]) OR broken_pixel, formed by an a21oi and an inverter, and NOT clear[7] is the nand2 of the write enable and copy_data[7]. The flip-flop took a clock leaf in the ERRORS register's neighbourhood and a leaf of the core reset tree, and is on no chain, so bit 7 is tested by function only (see Spare flip-flops). Its read-back is the nand2 of bit 7 and hit_errors, followed by the nor2 of that and (copy_write OR waiting). It joins response_data[7] at the side input of the last OR ahead of that register, because the read-back path into response_data[7] is the top's worst.
+
+======================================  =============  =======
+item (run 26)                           gsd_partition  gsd_top
+======================================  =============  =======
+spares used                             29             35
+longest new connection                  756 um         826 um
+new nets given antenna jumpers          3              4
+detailed routing violations             0              0
+======================================  =============  =======
+
+The stage writes a map of the used spares beside each level's ECO layout (eco_map.txt), which gives each spare with the RTL register or function that it takes.
+
+Routing
+~~~~~~~
+
+Global routing is opened incrementally and the edits are made. The wires of the touched nets are then removed, incremental global routing is closed, and detailed routing routes those nets again. The router cured the antenna ratios of the new nets by layer jumpers, with no diode.
+
+Timing and equivalence
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==============  =============  ==============  =============
+flow timing (run 26)   gsd_partition   gsd_partition  gsd_top         gsd_top
+                       base            ECO            base            ECO
+=====================  ==============  =============  ==============  =============
+setup slack at slow    +1.956 ns       +1.953 ns      +1.820 ns       +1.637 ns
+hold slack at fast     +0.091 ns       +0.090 ns      +0.050 ns       +0.050 ns
+=====================  ==============  =============  ==============  =============
+
+The top's worst path after the ECO is the base's read-back path into response_data[7], which the router's rerouting around the touched nets slowed by 0.18 ns. Both levels stay above release 1.0's worst slacks and meet the hold margins (see Margins).
+
+The final netlist of each level's ECO, read without scan outputs and with scan_en and test_mode held low, is equivalent to the patched RTL, the top with the partitions as boxes. The base's placed top is equivalent to the base RTL in the same way. The change's two directed testbench runs, code10_pixels and code10_errors, fail on the base's final netlists and pass on the ECO's at gate level (make eco-bench-netlists).
+
+Frozen check
+~~~~~~~~~~~~
+
+The ECO of each level is signed off with the locked limits of its level and a frozen comparison whose start is the base's final layout, read as DEF. The comparison keeps the ports, the pins and their order, the outline and the base layers, which hold the same cells in the same places, fill included. At the top the spare cells are left out of it, because the spare flip-flop of ERRORS bit 7 joins the clock tree as a new sink. The configuration's goals are no cell added, moved or resized, and a bound on the nets rerouted.
+
+The nets that the change touches are routed again in full. The detailed router also reroutes neighbours of these nets to make room for the new wires, as the slower read-back path at the top shows. The bound on nets rerouted at each level is the touched nets plus the neighbours rerouted in the record run.
+
+===================================  =============  ==========
+nets rerouted                        gsd_partition  gsd_top
+===================================  =============  ==========
+touched by the change (run 26)       65             78
+neighbours rerouted by the router    see run 27     see run 27
+bound                                see run 27     see run 27
+===================================  =============  ==========
 
 Budgets
 -------
