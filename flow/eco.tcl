@@ -126,6 +126,60 @@ foreach name $eco_touched {
     }
 }
 global_route -end_incremental
+
+# The detailed router may also move wires of nets that share routing space
+# with the touched nets. Those are the nets with a global-routing guide on
+# the same layer in a routing cell that a touched net's guide covers, and
+# with the touched nets they bound the nets rerouted. A guide spans whole
+# routing cells, so the narrowest side of a guide gives the cell's size.
+set bin 0
+foreach name $eco_touched {
+    foreach guide [[$block findNet $name] getGuides] {
+        set box [$guide getBox]
+        set side [expr {min([$box dx], [$box dy])}]
+        if {$side > 0 && ($bin == 0 || $side < $bin)} {
+            set bin $side
+        }
+    }
+}
+if {$bin == 0} {
+    error "eco: the touched nets have no guides"
+}
+set shared {}
+foreach name $eco_touched {
+    foreach guide [[$block findNet $name] getGuides] {
+        set box [$guide getBox]
+        set layer [[$guide getLayer] getName]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                dict set shared $layer,$x,$y 1
+            }
+        }
+    }
+}
+set neighbours 0
+foreach net [$block getNets] {
+    if {[lsearch -exact $eco_touched [$net getName]] >= 0} {
+        continue
+    }
+    set found 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set layer [[$guide getLayer] getName]
+        for {set x [expr {[$box xMin] / $bin}]} {!$found && $x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {!$found && $y <= [$box yMax] / $bin} {incr y} {
+                set found [dict exists $shared $layer,$x,$y]
+            }
+        }
+        if {$found} {
+            break
+        }
+    }
+    incr neighbours $found
+}
+puts [format "eco: %d nets touched, %d nets share their routing cells of %.2f um, bound on nets rerouted %d" \
+    [llength $eco_touched] $neighbours [expr {double($bin) / [$block getDbUnitsPerMicron]}] [expr {[llength $eco_touched] + $neighbours}]]
+
 detailed_route -output_drc [file join $results 10_final.drc.rpt]
 global_connect
 if {[llength [$block getInsts]] != $cells_before} {

@@ -177,21 +177,27 @@ proc clock_port {iterm} {
     return ""
 }
 
-# A spare flip-flop whose scan pins are both on spare ties is on no chain
-# by design, whether the ECO has used it or not.
-proc spare_off_chain {inst} {
+# A spare is a cell named spare_*. It is unused while every input is on a
+# net that only a spare tie cell drives; an unused spare flip-flop is on no
+# chain by design.
+proc spare_unused {inst} {
     if {![string match spare_* [$inst getName]]} {
         return 0
     }
-    foreach pin {SCD SCE} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            return 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
         }
         set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
         set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
-        if {[llength $drivers] != 1 || ![string match spare_* [[lindex $drivers 0] getName]]
-                || ![string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]} {
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        set driver [lindex $drivers 0]
+        if {![string match spare_* [$driver getName]] || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
             return 0
         }
     }
@@ -524,7 +530,7 @@ proc check {} {
     set chains [expr {$::level eq "partition" ? 8 : 10}]
     set scan_flops {}
     foreach cell $cells {
-        if {[$cell findITerm SCD] ne "NULL" && ![spare_off_chain $cell]} {
+        if {[$cell findITerm SCD] ne "NULL" && ![spare_unused $cell]} {
             dict set scan_flops [$cell getName] 0
         }
     }

@@ -313,13 +313,28 @@ class Plan:
             source = self.where(net)
             ordered = sorted(pins, key=lambda item: distance(source, self.design.point(item[0])))
             moved = ordered[FANOUT - 1:]
-            inst = self.take("buf", centroid([self.design.point(item[0]) for item in moved]))
+            place = centroid([self.design.point(item[0]) for item in moved])
+            inst = self.take("buf", place, required=False)
             output = f"{plain(net)}_split"
-            self.new_nets[output] = inst
-            self.connect(inst, "A", net)
-            self.connect(inst, "X", output)
-            self.used[inst] = output
-            self.map.append((inst, "function", f"repeater of {plain(net)}"))
+            if inst is not None:
+                self.new_nets[output] = inst
+                self.connect(inst, "A", net)
+                self.connect(inst, "X", output)
+                self.used[inst] = output
+                self.map.append((inst, "function", f"repeater of {plain(net)}"))
+            else:
+                # with no repeater left, two inverters in series
+                first = self.take("inv", place)
+                second = self.take("inv", self.design.point(first))
+                self.new_nets[f"{output}_n"] = first
+                self.new_nets[output] = second
+                self.connect(first, "A", net)
+                self.connect(first, "Y", f"{output}_n")
+                self.connect(second, "A", f"{output}_n")
+                self.connect(second, "Y", output)
+                for inst in (first, second):
+                    self.used[inst] = output
+                    self.map.append((inst, "function", f"repeater of {plain(net)} (inverter pair)"))
             for load, pin in moved:
                 if (net, load) in self.new_loads:
                     self.new_loads.remove((net, load))
@@ -373,9 +388,9 @@ def top(design, found, plan):
     plan.or_into(response, "D", "eco_read7", "response_data[7] next")
     read = plan.gate("read7_n", "nand2", {"A": state, "B": hit}, "~(errors[7] & hit_errors)", place=home)
     busy = plan.or_gate("write_or_wait", registers("u_ring_bridge.copy_write"), registers("u_ring_bridge.waiting"),
-                        "copy_write | waiting", design.point(response))
-    plan.gate("read7", "nor2", {"A": read, "B": busy}, "read_value[7] term of errors[7]",
-              place=design.point(response))
+                        "copy_write | waiting", centroid([plan.where(registers("u_ring_bridge.copy_write")),
+                                                          plan.where(registers("u_ring_bridge.waiting"))]))
+    plan.gate("read7", "nor2", {"A": read, "B": busy}, "read_value[7] term of errors[7]")
 
     # per stream, code 10 in sample 0 or sample 1
     streams = []
@@ -412,10 +427,11 @@ def top(design, found, plan):
     # the clock leaf of the register's own bits where one has room, else the
     # nearest leaf that clocks only the core's registers
     core = ("u_ring_bridge.", "u_sequencer.", "u_ingress.")
-    clock = pick_leaf(design, plan, home, lambda net: re.fullmatch(r"clknet_leaf_\d+_clk", net) and any(
+    flops = lambda net: all(design.insts[inst][0].startswith("sg13g2_sdf") for inst, pin in design.loads.get(net, []))
+    clock = pick_leaf(design, plan, home, lambda net: re.fullmatch(r"clknet_leaf_\d+_clk", net) and flops(net) and any(
         plain(inst).startswith("u_ring_bridge.errors") for inst, pin in design.loads.get(net, [])), "CLK", required=False)
     if clock is None:
-        clock = pick_leaf(design, plan, home, lambda net: re.fullmatch(r"clknet_leaf_\d+_clk", net) and all(
+        clock = pick_leaf(design, plan, home, lambda net: re.fullmatch(r"clknet_leaf_\d+_clk", net) and flops(net) and all(
             plain(inst).startswith(core) for inst, pin in design.loads.get(net, [])), "CLK")
     # the reset leaf of registers with an asynchronous reset, as the RTL's
     # errors[6:0] have; registers without one take a tie on RESET_B
@@ -430,6 +446,34 @@ def top(design, found, plan):
     plan.used[flop] = "errors[7]"
     plan.map.append((flop, "register", "u_ring_bridge.errors[7]"))
 
+    # The new register joins a clk chain in metal: it takes the hop from a
+    # flop of the core's registers to the next, nearest the register, whose
+    # source net has room for one more load, and a scan enable leaf with room.
+    hops = []
+    for (inst, pin), net in design.pins.items():
+        if pin != "SCD" or not design.insts[inst][0].startswith("sg13g2_sdf") or inst.startswith("spare_"):
+            continue
+        source = design.drivers.get(net)
+        if source is None or source[1] != "Q" or not design.insts[source[0]][0].startswith("sg13g2_sdf"):
+            continue
+        if not (plain(inst).startswith(core) and plain(source[0]).startswith(core)):
+            continue
+        if any("ring_clk" in design.pins.get((end, "CLK"), "ring_clk") for end in (inst, source[0])):
+            continue
+        if len(design.loads.get(net, [])) >= FANOUT:
+            continue
+        hops.append((distance(design.point(inst), design.point(flop)) + distance(design.point(source[0]), design.point(flop)),
+                     source[0], inst, net))
+    if not hops:
+        sys.exit("eco_plan: no chain hop with room near the new register")
+    gap, previous, following_flop, chain_net = min(hops)
+    # the following flop's scan enable; the fanout rule splits it when full
+    enable = design.pins[(following_flop, "SCE")]
+    plan.connect(flop, "SCD", chain_net)
+    plan.connect(flop, "SCE", enable)
+    plan.connect(following_flop, "SCD", state)
+    print(f"eco_plan: errors[7] joins the chain between {plain(previous)} and {plain(following_flop)}, scan enable {plain(enable)}")
+
 
 def pick_leaf(design, plan, place, wanted, pin, required=True):
     """The nearest net of the wanted kind with fewer than eight loads."""
@@ -439,7 +483,10 @@ def pick_leaf(design, plan, place, wanted, pin, required=True):
             continue
         if not all(load_pin == pin for inst, load_pin in loads):
             continue
-        gap = distance(centroid([design.point(inst) for inst, load_pin in loads]), place)
+        ends = [design.point(inst) for inst, load_pin in loads]
+        if net in design.drivers:
+            ends.append(design.point(design.drivers[net][0]))
+        gap = max(distance(end, place) for end in ends)
         if best is None or gap < best[0]:
             best = (gap, net)
     if best is None:

@@ -10,7 +10,7 @@ gds = "build/gsd_partition_eco/final/final.gds"
 # metal-only change on the routed base
 [frozen]
 start = "build/gsd_partition/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
 # the flow's technology LEF is the kit's own, restricted to the approved cells
 [platform]
@@ -68,7 +68,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# provisional bound until the change's own figure is derived
+# the touched nets and the nets that share their routing cells (ECO stage log)
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 1225

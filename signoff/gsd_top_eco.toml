@@ -10,9 +10,9 @@ gds = "build/gsd_top_eco/final/final.gds"
 # metal-only change on the routed base
 [frozen]
 start = "build/gsd_top/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-except = ["spare_*"]
-reason = "the spare flip-flop that takes ERRORS bit 7 joins the clk tree as a new sink"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+except = ["spare_c02_sdfrbpq_1_0"]
+reason = "the spare flip-flop that takes ERRORS bit 7 joins the clk tree as a new sink, on a leaf that had room under the fanout limit"
 
 # the flow's technology LEF is the kit's own, restricted to the approved cells
 [platform]
@@ -142,7 +142,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# provisional bound until the change's own figure is derived
+# the touched nets and the nets that share their routing cells (ECO stage log)
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 4508
