@@ -117,10 +117,12 @@ test-check-floorplan: $(PNR_DIR)/gsd_partition/6_detail_place.odb
 	tests/cases/check_floorplan_moved_pin.sh
 	tests/cases/check_floorplan_removed_cluster.sh
 
-# the top with every one of its own clk flops on chain 8
+# the top with every one of its own clk flops on chain 8, and without one of
+# its west column's spare clusters
 .PHONY: test-check-floorplan-chains
 test-check-floorplan-chains: $(PNR_DIR)/gsd_top/6_detail_place.odb
 	tests/cases/check_floorplan_unbalanced_chains.sh
+	LEVEL=gsd_top CLUSTER=c02 tests/cases/check_floorplan_removed_cluster.sh
 
 # The clock tree stage stops where the memories' clock does not lead the
 # registers' by the lead it is given.
