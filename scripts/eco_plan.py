@@ -427,12 +427,13 @@ def top(design, found, plan):
     # the clock leaf of the register's own bits where one has room, else the
     # nearest leaf that clocks only the core's registers
     core = ("u_ring_bridge.", "u_sequencer.", "u_ingress.")
+    # The clock leaf is the one with room whose buffer stands nearest the new
+    # register, among leaves that clock only the core's flip-flops, so that
+    # its added wire keeps the clock's slew within the limit.
     flops = lambda net: all(design.insts[inst][0].startswith("sg13g2_sdf") for inst, pin in design.loads.get(net, []))
-    clock = pick_leaf(design, plan, home, lambda net: re.fullmatch(r"clknet_leaf_\d+_clk", net) and flops(net) and any(
-        plain(inst).startswith("u_ring_bridge.errors") for inst, pin in design.loads.get(net, [])), "CLK", required=False)
-    if clock is None:
-        clock = pick_leaf(design, plan, home, lambda net: re.fullmatch(r"clknet_leaf_\d+_clk", net) and flops(net) and all(
-            plain(inst).startswith(core) for inst, pin in design.loads.get(net, [])), "CLK")
+    clock = pick_leaf(design, plan, design.point(flop), lambda net: re.fullmatch(r"clknet_leaf_\d+_clk", net) and flops(net)
+                      and all(plain(inst).startswith(core + ("u_bad_count.",)) for inst, pin in design.loads.get(net, [])),
+                      "CLK", by_driver=True)
     # the reset leaf of registers with an asynchronous reset, as the RTL's
     # errors[6:0] have; registers without one take a tie on RESET_B
     reset = pick_leaf(design, plan, home, lambda net: net in design.drivers
@@ -475,7 +476,7 @@ def top(design, found, plan):
     print(f"eco_plan: errors[7] joins the chain between {plain(previous)} and {plain(following_flop)}, scan enable {plain(enable)}")
 
 
-def pick_leaf(design, plan, place, wanted, pin, required=True):
+def pick_leaf(design, plan, place, wanted, pin, required=True, by_driver=False):
     """The nearest net of the wanted kind with fewer than eight loads."""
     best = None
     for net, loads in design.loads.items():
@@ -483,9 +484,11 @@ def pick_leaf(design, plan, place, wanted, pin, required=True):
             continue
         if not all(load_pin == pin for inst, load_pin in loads):
             continue
-        ends = [design.point(inst) for inst, load_pin in loads]
+        ends = [] if by_driver else [design.point(inst) for inst, load_pin in loads]
         if net in design.drivers:
             ends.append(design.point(design.drivers[net][0]))
+        if not ends:
+            continue
         gap = max(distance(end, place) for end in ends)
         if best is None or gap < best[0]:
             best = (gap, net)
