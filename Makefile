@@ -56,6 +56,13 @@ else
 $(error LAYOUT_SET is $(LAYOUT_SET), not base or eco)
 endif
 
+# The own checks read the spares that the ECO used from its maps. A layout
+# in which none of a map's spares is connected is taken as a base layout.
+ifeq ($(LAYOUT_SET),eco)
+export ECO_MAP_gsd_partition := $(BUILD)/gsd_partition_eco/eco_map.txt
+export ECO_MAP_gsd_top := $(BUILD)/gsd_top_eco/eco_map.txt
+endif
+
 # A level's final files, views and whole sign-off run, and a stage's database
 # without its extension. The ECO's routed and final stages are its own
 # stage, on the base's routed layout.
@@ -90,12 +97,17 @@ check-cells-synth: $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS)
 check-cells: $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS) $(LAYOUT_NETLISTS)
 	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS) $(LAYOUT_NETLISTS)
 
-# the cell check must reject a netlist with a barred buffer
+# the cell check must reject a netlist with a barred buffer, also under a
+# spare's name, and a spare's name on another master
 test-check-cells: $(KIT_DIR)/allowed_cells.txt
 	@mkdir -p $(BUILD)/tests
 	@if tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt tests/cases/bad_cells.v > $(BUILD)/tests/bad_cells.log; then \
 		echo "cell check passed a barred cell"; exit 1; fi
 	grep -q 'sg13g2_buf_1' $(BUILD)/tests/bad_cells.log
+	@if tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt tests/cases/bad_spare_cells.v > $(BUILD)/tests/bad_spare_cells.log; then \
+		echo "cell check passed a barred cell and a misnamed spare"; exit 1; fi
+	grep -q 'spare_c00_buf_1_0 sg13g2_buf_1$$' $(BUILD)/tests/bad_spare_cells.log
+	grep -q "spare_c00_inv_2_0 sg13g2_buf_8: a spare's name on another master" $(BUILD)/tests/bad_spare_cells.log
 
 # patched copy
 # The copy is rebuilt whole when the patch or a source changes, and its design
@@ -242,13 +254,19 @@ $(addprefix scan-enable-timing-,$(SCAN_TIMING_RUNS)): scan-enable-timing-%: $(FL
 	@$(call scan_enable_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $(SCAN_TIMING_DIR)/$*.log 2>&1; status=$$?; \
 		grep -h '^scan_enable_timing' $(SCAN_TIMING_DIR)/$*.log || tail -20 $(SCAN_TIMING_DIR)/$*.log; exit $$status
 
-# the check must reject a scan enable that arrives too late and one held constant
+# the check must reject a scan enable that arrives too late, one held
+# constant, and a scan flop whose SCE pin shares a spare flop's tie net
 test-scan-enable-timing: $(FLAT_INPUTS) $(call flat_spef,gsd_partition,slow) $(call flat_spef,gsd_partition,fast)
 	@mkdir -p $(CASE_DIR) $(SCAN_TIMING_DIR)
 	@sed -e 's/set budget \[expr {0.6 \* $$period}\]/set budget [expr {0.999 * $$period}]/' constraints/gsd_partition.sdc > $(CASE_DIR)/late_scan_enable.sdc
 	@sed -e 's/set_case_analysis 1 \[get_ports test_mode\]/&; set_case_analysis 1 [get_ports scan_en]/' constraints/gsd_partition.sdc > $(CASE_DIR)/held_scan_enable.sdc
 	@$(call expect_failure,$(call scan_enable_run,gsd_partition,slow,$(CASE_DIR)/late_scan_enable.sdc,_case),scan_enable_late,setup -[0-9.]* ns.*FAIL)
 	@$(call expect_failure,$(call scan_enable_run,gsd_partition,fast,$(CASE_DIR)/held_scan_enable.sdc,_case),scan_enable_held,no timed max path starts at scan_en)
+	@python3 tests/cases/spare_tie_sce.py $(call flat_netlist,gsd_partition) $(CASE_DIR)/spare_tie_sce.v
+	@$(call expect_failure,SCAN_DESIGN=gsd_partition SIGNOFF_CORNER=$(FLAT_CORNER_slow) SCAN_LIBS="$(FLAT_LIBS_slow)" \
+		SCAN_NETLISTS=$(CASE_DIR)/spare_tie_sce.v SCAN_SPEF=$(call flat_spef,gsd_partition,slow) \
+		SCAN_PARTITION_SPEF=$(call flat_spef,gsd_partition,slow) SCAN_SDC=constraints/gsd_partition.sdc \
+		SCAN_REPORT=$(SCAN_TIMING_DIR)/spare_tie_sce.rpt $(STA) -no_init -exit scripts/scan_enable_timing.tcl,scan_enable_spare_tie,SCE pins timed from scan_en.*FAIL$$)
 
 # stuck-at patterns
 # The test generator is installed from crates.io into the build folder. It
@@ -303,7 +321,8 @@ atpg-sim: atpg
 	$(MAKE) pattern-sim-partition PARTITION_PATTERNS=$(ATPG_DIR)/gsd_partition/patterns.txt
 	$(MAKE) pattern-sim-top TOP_PATTERNS=$(ATPG_DIR)/gsd_top/patterns.txt PATTERN_JOBS=8
 
-# the coverage check must reject a report under the target and one without its classes
+# the coverage check must reject a report under the target, one without its
+# classes, and one that counts a cell other than a spare in the spare class
 test-check-atpg:
 	@mkdir -p $(BUILD)/tests
 	@if python3 scripts/check_atpg.py --min $(ATPG_MIN_COVERAGE) tests/cases/atpg_low_coverage.json > $(BUILD)/tests/atpg_low.log 2>&1; then \
@@ -312,6 +331,9 @@ test-check-atpg:
 	@if python3 scripts/check_atpg.py --min $(ATPG_MIN_COVERAGE) tests/cases/atpg_no_classes.json > $(BUILD)/tests/atpg_classes.log 2>&1; then \
 		echo "coverage check passed a report without classes"; exit 1; fi
 	grep -q 'gsd_partition: no count of class AU' $(BUILD)/tests/atpg_classes.log
+	@if python3 scripts/check_atpg.py --min $(ATPG_MIN_COVERAGE) tests/cases/atpg_spare_design_cell.json > $(BUILD)/tests/atpg_spare.log 2>&1; then \
+		echo "coverage check passed a design cell in the spare class"; exit 1; fi
+	grep -q 'gsd_partition: _04545_ in class SP is no spare cell' $(BUILD)/tests/atpg_spare.log
 
 # Sampled stuck-at faults are injected into copies of the final netlists. A
 # detected fault must make its first detecting pattern fail (the chain test
@@ -333,11 +355,14 @@ atpg-fault-sample: $(KIT_DIR)/allowed_cells.txt
 	grep -hv '^#' $(FAULT_SAMPLE_DIR)/gsd_partition/summary.txt $(FAULT_SAMPLE_DIR)/gsd_top/summary.txt || status=1; \
 	exit $$status
 
-# with every injection undone, the detected faults of the sample must fail the check
+# With every injection undone, the detected faults of the sample must fail
+# the check, and with a detected fault injected beside the spare faults, the
+# spare run must.
 test-atpg-fault-sample: $(KIT_DIR)/allowed_cells.txt
 	@mkdir -p $(SIM_CASE_DIR)
-	@rm -rf $(SIM_CASE_DIR)/fault_sample_undone
-	@$(call expect_failure,$(call fault_sample,tests/cases/fault_sample_undone.py,gsd_partition,$(SIM_CASE_DIR)/fault_sample_undone,--detected 6 --chain 2 --untestable 0),fault_sample_undone,^fault sample: FAIL. gsd_partition: 8 detected faults without a mismatch. 0 good-netlist runs with one. 0 crashes$$)
+	@rm -rf $(SIM_CASE_DIR)/fault_sample_undone $(SIM_CASE_DIR)/fault_sample_spare_leak
+	@$(call expect_failure,$(call fault_sample,tests/cases/fault_sample_undone.py,gsd_partition,$(SIM_CASE_DIR)/fault_sample_undone,--detected 6 --chain 2 --untestable 0),fault_sample_undone,^fault sample: FAIL. gsd_partition: 8 detected faults without a mismatch. 0 good-netlist runs with one. 0 spare runs with one. 0 crashes$$)
+	@$(call expect_failure,$(call fault_sample,tests/cases/fault_sample_spare_leak.py,gsd_partition,$(SIM_CASE_DIR)/fault_sample_spare_leak,--detected 0 --chain 0 --untestable 0 --spare 4),fault_sample_spare_leak,^fault sample: FAIL. gsd_partition: 0 detected faults without a mismatch. 0 good-netlist runs with one. 1 spare runs with one. 0 crashes$$)
 
 # hand-off views
 # The SDC files come from handoff-sdc into $(HANDOFF)/sdc, so that folder is
@@ -576,6 +601,7 @@ buffer-trees: $(SET_LAYOUTS)
 
 # The check must reject a buffered tie cell and a deep reset chain, a cell
 # that no Liberty file holds, and an explanation of a net that has no tree.
+# Of the spare clusters, only the one tied as the base holds it may pass.
 buffer_trees_case = python3 scripts/buffer_trees.py --level tree_case --netlist $(1) \
 	--synth tests/cases/buffer_trees_synth.v --liberty $(BUFFER_TREES_CELLS) $(2)
 
@@ -592,6 +618,12 @@ test-buffer-trees:
 	@printf 'tree_case one accepted for the test\ntree_case lost_net accepted for the test\n' > $(CASE_DIR)/buffer_trees_stale.explained
 	@$(call expect_failure,$(call buffer_trees_case,tests/cases/buffer_trees_bad.v,--explained $(CASE_DIR)/buffer_trees_stale.explained),buffer_trees_stale,^FAIL  tree_case  net lost_net  explanation:)
 	@grep -q '^explained  tree_case  net one ' $(CASE_DIR)/buffer_trees_stale.log || { echo "buffer_trees_stale: net one not explained"; exit 1; }
+	@$(call expect_failure,$(call buffer_trees_case,tests/cases/buffer_trees_spares.v),buffer_trees_spares,^buffer_trees: FAIL (4 items)$$)
+	@for item in 'net spare_c01_tie_0 .* constant: 2 tree cells' 'net spare_c02_tie_0 .* constant: 1 tree cells' \
+			'net spare_c03_tie_0 .* constant: 1 tree cells' 'net spare_c04_tie_0 .* tie fanout: 9 pins on one tie cell'; do \
+		grep -q "^FAIL  tree_case  $$item" $(CASE_DIR)/buffer_trees_spares.log || { echo "buffer_trees_spares: no line '$$item'"; exit 1; }; done
+	@! grep -q '^FAIL .*spare_c00' $(CASE_DIR)/buffer_trees_spares.log || { echo "buffer_trees_spares: the tied cluster c00 failed"; exit 1; }
+	@echo "buffer_trees_spares: the four faulty clusters, and not the tied one"
 
 # continuous integration
 # The two function runs share the machine's cores, and so do the two on the

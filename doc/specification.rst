@@ -301,7 +301,7 @@ Spare flip-flops
 
 A spare flip-flop is neither clocked nor on a scan chain in the base. Its CLK, D, SCD, SCE and RESET_B pins are tied low, so the reset holds Q at 0 and no simulation sees an unknown. A clocked spare would add a clock sink and clock power in every cluster for a flip-flop that most releases do not use, and a chained one would change the chain lengths and the test patterns.
 
-A change that uses a spare flip-flop joins its clock pin to a leaf of the core clock that has room under the fanout limit of eight, and its reset pin to a leaf of the core reset. It stays off the chains with SCE and SCD still tied, and its bit is then tested by function and not by scan. The chain balance rule (see Scan chains) is unchanged, since no spare is on a chain.
+A change that uses a spare flip-flop joins its clock pin to a leaf of the core clock that has room under the fanout limit of eight, and its reset pin to a leaf of the core reset. It then joins a chain of its clock in metal: its SCD takes the scan output of a register of the core, the next register's SCD takes its output, and its SCE takes that register's scan enable, which a spare repeater splits where it would pass the fanout limit. The chain grows by one flop and stays within the chain balance rule (see Scan chains).
 
 Buffering
 ---------
@@ -405,7 +405,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every register of the base is a scan flip-flop on a chain. The spare flip-flops are on no chain, the one that holds ERRORS bit 7 after the ECO included, and are counted apart from the flops below (see Spare cells). Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains of 212 (even chains) or 213 flops (odd chains). The top has nine clk chains and one ring_clk chain. Chain i (0 to 7) runs from scan_in[i] through u_part0 to u_part3, as the netlist connects them, and then through a segment of the top's own clk registers to scan_out[i]. Chain 8 holds the rest of the top's clk registers and chain 9 its ring_clk registers.
+Every register of the base is a scan flip-flop on a chain. The unused spare flip-flops are on no chain and are counted apart from the flops below (see Spare cells). After the ECO, the spare flip-flop that holds ERRORS bit 7 is on top chain 7, which then holds 927 flops. Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains of 212 (even chains) or 213 flops (odd chains). The top has nine clk chains and one ring_clk chain. Chain i (0 to 7) runs from scan_in[i] through u_part0 to u_part3, as the netlist connects them, and then through a segment of the top's own clk registers to scan_out[i]. Chain 8 holds the rest of the top's clk registers and chain 9 its ring_clk registers.
 
 The longest clk chain sets the shift time, so the layout spreads the top's clk registers over the nine clk chains. Chains 0 to 7 take top registers up to the even share, and a register goes to the chain where it adds the least wire, which is its distance to the chain's last partition pin and its scan_out pin less the distance between them. Each segment is ordered from the partition pin towards the port. A segment stands only after u_part3, because one before a partition would drive that partition's scan_in, which the netlist connects to the port or the partition before, and the equivalence checks compare every partition input with the netlist. The scan_in pins are on the south edge and u_part0 in the north, so each of chains 0 to 7 runs the length of the top once, up to u_part0, and comes back down through the partitions.
 
@@ -473,7 +473,9 @@ longest chain                              213                                  
 test time at 25 MHz                        2.528 ms                               57.462 ms
 =========================================  =============  ==========  ==========  ==========
 
-Test coverage counts detected faults against all faults less the tied, blocked and redundant ones, so the ATPG untestable faults count against it. The figures are those of release 1.3's netlists, and spare cells are counted apart from them.
+Test coverage counts detected faults against all faults less the tied, blocked and redundant ones and those of the unused spare cells, so the ATPG untestable faults count against it. Fault coverage counts them against all faults.
+
+The unused spare cells are left out of the capture model. Every pin of such a cell is stuck-at 0 and 1 in a class of its own (SP, unused spare cell), collapsed within the cell, and the report lists the cells. A cell counts as an unused spare only by its name and state: its name is that of a spare and gives its master, every input is on a spare tie net, and no output drives a load. A spare tie net is driven by a spare tie cell and reaches spares alone. Any other cell with a spare's name is graded as an ordinary cell. After an ECO the map of the spares that it used (instance, register or function, RTL name) is read beside the netlist: a used spare is graded as ordinary logic, and a used spare flip-flop that the ECO joined to a chain is a scan flop like any other (one still on no chain would be a non-scan flop, whose output is unknown in a capture and whose faults are ATPG untestable). The fault sample injects input faults of unused spares in one run of their own, which must pass every pattern.
 
 The ATPG untestable faults fall into four causes. A fault that reaches a clock crossing is counted under the crossing, and one that reaches both a clock gate's enable and a memory under the clock gate.
 
@@ -534,7 +536,7 @@ The change at each level
 
 In the partition, each lane forms code 10 in a mux2 (A0 on sample bit 15, S on bit 14, A1 tied low) and takes broken as the and2 of code 10 and dark. One or2 of kind_2[0] and kind_2[1] gives dark to both lanes. Because 127 is all ones, count_next is count_step OR broken in each bit, and the D pin of each bit b (0 to 6) of the lane's count_3 register takes count_step[b] OR broken.
 
-At the top, each stream forms code 10 of sample 0 in a mux2 and that of sample 1 in an inverter and a nor2, joined by an OR. The four streams are joined in two chains along the west column, from stream 0 south to stream 1 and from stream 3 north to stream 2, which meet beside the ERRORS register. Spare repeaters drive streams 0 and 3 and both chains. broken_pixel is the and2 of accept and the OR of the streams. ERRORS bit 7 is a spare flip-flop. Its D input is (bit 7 AND NOT clear[7]) OR broken_pixel, formed by an a21oi and an inverter, and NOT clear[7] is the nand2 of the write enable and copy_data[7]. The flip-flop took a clock leaf in the ERRORS register's neighbourhood and a leaf of the core reset tree, and is on no chain, so bit 7 is tested by function only (see Spare flip-flops). Its read-back is the nand2 of bit 7 and hit_errors, followed by the nor2 of that and (copy_write OR waiting). It joins response_data[7] at the side input of the last OR ahead of that register, because the read-back path into response_data[7] is the top's worst.
+At the top, each stream forms code 10 of sample 0 in a mux2 and that of sample 1 in an inverter and a nor2, joined by an OR. The four streams are joined in two chains along the west column, from stream 0 south to stream 1 and from stream 3 north to stream 2, which meet beside the ERRORS register. Spare repeaters drive streams 0 and 3 and both chains. broken_pixel is the and2 of accept and the OR of the streams. ERRORS bit 7 is a spare flip-flop. Its D input is (bit 7 AND NOT clear[7]) OR broken_pixel, formed by an a21oi and an inverter, and NOT clear[7] is the nand2 of the write enable and copy_data[7]. The flip-flop took a clock leaf in the ERRORS register's neighbourhood and a leaf of the core reset tree, and joins chain 7 between u_ring_bridge.var_limit_low[8] and u_ring_bridge.var_limit_medium[8], on the latter's scan enable (see Spare flip-flops). Its read-back is the nand2 of bit 7 and hit_errors, followed by the nor2 of that and (copy_write OR waiting). It joins response_data[7] at the side input of the last OR ahead of that register, because the read-back path into response_data[7] is the top's worst.
 
 ======================================  =============  =======
 item (run 26)                           gsd_partition  gsd_top

@@ -63,6 +63,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+        puts $channel "B [$bterm getName] [[$bterm getNet] getName]"
+    }
+}
 if {$level eq "top"} {
     set parts [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
     puts $channel [format "E %.3f %.3f" [expr {[tcl::mathfunc::min {*}[lmap box $parts {$box xMin}]] / 1000.0}] \
@@ -77,7 +82,8 @@ exec python3 [file join $root scripts eco_nets.py] --netlist $base_netlist \
     --targets [file join $root flow $level eco_targets.txt] --out $found >@ stdout
 set edits [file join $results eco.edits.tcl]
 exec python3 [file join $root scripts eco_plan.py] --level $design --dump $dump --found $found \
-    --edits $edits --map [file join $final_dir .. eco_map.txt] >@ stdout
+    --edits $edits --map [file join $final_dir .. eco_map.txt] \
+    --chains [file join $root build pnr $design scan_chains.txt] --chains-out [file join $results scan_chains.txt] >@ stdout
 
 proc eco_connect {inst_name pin net_name} {
     set inst [$::block findInst $inst_name]

@@ -316,6 +316,7 @@ CLASSES = [
     ("UT", "untestable, tied"),
     ("UB", "untestable, blocked"),
     ("UR", "untestable, redundant"),
+    ("SP", "unused spare cell"),
     ("AU", "ATPG untestable in test mode"),
     ("AB", "aborted"),
     ("ND", "not detected"),
@@ -372,7 +373,7 @@ def clock_to_flops(model):
     return reaching
 
 
-def forward_sinks(model, site, sram_nets, masked_next, enable_signals):
+def forward_sinks(model, site, sram_nets, masked_next, enable_signals, nonscan_nets):
     users = model.users
     start = [site[1]] if site[0] == "net" else [model.gates[g][0] for g, _ in site[1]]
     seen = set()
@@ -388,6 +389,8 @@ def forward_sinks(model, site, sram_nets, masked_next, enable_signals):
             sinks.add("observed")
         if signal in sram_nets:
             sinks.add("memory inputs")
+        if signal in nonscan_nets:
+            sinks.add("non-scan flop")
         if signal in masked_next:
             sinks.add(masked_next[signal])
         if signal in enable_signals:
@@ -465,9 +468,14 @@ def main():
     status = {}
     cause = {}
     first = {}
+    # An unused spare's inputs are tied and its outputs drive nothing, so
+    # none of its faults can be detected.
+    for r in representatives:
+        if test.faults[r]["site"] == "spare":
+            status[r] = "SP"
     for r in representatives:
         fault = test.faults[r]
-        if fault["site"] == "clock":
+        if r in status or fault["site"] in ("clock", None):
             continue
         detection = simulator.detects(fault["site"], fault["value"])
         if detection:
@@ -491,7 +499,10 @@ def main():
             continue
         fault = test.faults[r]
         cell, kind, pins, directions = test.cells[fault["path"]]
-        if fault["site"] == "clock":
+        if kind == "nonscan":
+            status[r] = "AU"
+            cause[r] = "non-scan flop"
+        elif fault["site"] == "clock":
             if fault["path"] in clocking or kind == "flop":
                 status[r] = "DI"
                 cause[r] = "clock"
@@ -530,9 +541,12 @@ def main():
         test_values[s] = None
     test_reach, test_sensitive = observable(test, test_values, test.observed)
     sram_nets = set()
+    nonscan_nets = set()
     for path, (cell, kind, pins, directions) in test.cells.items():
         if kind == "sram":
             sram_nets |= {test.index[n] for p, n in pins.items() if directions[p] == "input" and n in test.index}
+        if kind == "nonscan":
+            nonscan_nets |= {test.index[n] for p, n in pins.items() if directions[p] == "input" and n in test.index}
     masked_next = {f["next"]: test.masked[f["path"]] for f in test.flops if f["path"] in test.masked}
     enable_signals = {g[0] for g in test.gates if g[1][0] == "or2"}
     extra = []
@@ -573,11 +587,14 @@ def main():
         status[r] = "AU"
         if held:
             cause[r] = "held by test_mode or scan_en"
-        elif fault["site"][0] == "net" and fault["site"][1] in test.x_cone or \
-                fault["site"][0] == "pins" and any(test.gates[g][2][p] in test.x_cone for g, p in fault["site"][1]):
-            cause[r] = "memory read data"
+        elif fault["site"][0] == "net" and fault["site"][1] in test.x_cone:
+            cause[r] = test.unknown_cause(fault["site"][1])
+        elif fault["site"][0] == "pins" and any(test.gates[g][2][p] in test.x_cone for g, p in fault["site"][1]):
+            cause[r] = min(test.unknown_cause(test.gates[g][2][p]) for g, p in fault["site"][1]
+                           if test.gates[g][2][p] in test.x_cone)
         else:
-            sinks = forward_sinks(test, fault["site"], sram_nets, masked_next, enable_signals) - {"observed"}
+            sinks = forward_sinks(test, fault["site"], sram_nets, masked_next, enable_signals, nonscan_nets) \
+                - {"observed"}
             cause[r] = ", ".join(sorted(sinks)) if sinks else "blocked by test_mode or scan_en"
 
     # patterns found by the exact proofs
@@ -666,20 +683,38 @@ def report(args, test, representatives, members, status, cause, chains, capture,
     lines.append(header)
     for code, text in CLASSES:
         lines.append("%-34s" % ("%s %s" % (code, text)) + "".join("%14d" % table[s][code] for s in scopes))
+    spare_cells = {scope: [] for scope in scopes}
+    for path in sorted(test.spare_cells):
+        spare_cells[scope_of(args.design, path)].append(path)
+    if "block" in spare_cells:
+        spare_cells["block"] = sorted(spare_cells["top logic"] + spare_cells["partitions"])
     for scope in scopes:
         faults = sum(table[scope].values())
         detected = table[scope]["DT"] + table[scope]["DI"]
-        untestable = table[scope]["UT"] + table[scope]["UB"] + table[scope]["UR"]
+        untestable = table[scope]["UT"] + table[scope]["UB"] + table[scope]["UR"] + table[scope]["SP"]
         summary["scopes"][scope] = {
             "faults": faults, "uncollapsed": uncollapsed[scope],
             "classes": {code: table[scope][code] for code, text in CLASSES},
             "au_causes": dict(causes[scope]),
+            "spare_cells": spare_cells[scope],
             "fault_coverage": 100.0 * detected / faults if faults else 0.0,
             "test_coverage": 100.0 * detected / (faults - untestable) if faults > untestable else 0.0}
     lines.append("%-34s" % "collapsed faults" + "".join("%14d" % summary["scopes"][s]["faults"] for s in scopes))
     lines.append("%-34s" % "uncollapsed faults" + "".join("%14d" % summary["scopes"][s]["uncollapsed"] for s in scopes))
     lines.append("%-34s" % "fault coverage %" + "".join("%14.2f" % summary["scopes"][s]["fault_coverage"] for s in scopes))
     lines.append("%-34s" % "test coverage %" + "".join("%14.2f" % summary["scopes"][s]["test_coverage"] for s in scopes))
+    lines.append("%-34s" % "unused spare cells" + "".join("%14d" % len(spare_cells[s]) for s in scopes))
+    lines.append("")
+    lines.append("Test coverage counts DT and DI against all faults less UT, UB, UR and SP; fault coverage "
+                 "counts them against all faults.")
+    lines.append("SP holds every pin of the unused spare cells, whose inputs are tied and whose outputs drive "
+                 "nothing; the cells are listed in spares.txt.")
+    if test.spares.used:
+        lines.append("The %d spares that the ECO used are graded as ordinary cells, and %d registers among them "
+                     "are on the chains." % (len(test.spares.used), len(test.spares.registers()) - len(test.eco_nonscan)))
+        if test.eco_nonscan:
+            lines.append("%d of them are on no chain, and their faults are ATPG untestable (non-scan flop)."
+                         % len(test.eco_nonscan))
     lines.append("")
     lines.append("ATPG untestable faults by cause")
     names = sorted(set().union(*[set(causes[s]) for s in scopes]))
@@ -689,6 +724,14 @@ def report(args, test, representatives, members, status, cause, chains, capture,
         channel.write("\n".join(lines) + "\n")
     with open(os.path.join(args.out, "coverage.json"), "w") as channel:
         json.dump(summary, channel, indent=1)
+    with open(os.path.join(args.out, "spares.txt"), "w") as channel:
+        channel.write("# generated by scripts/atpg_grade.py: unused spare cells of %s, with their collapsed "
+                      "faults (class SP), and the spares that the ECO used\n" % args.design)
+        spare_faults = collections.Counter(test.faults[r]["path"] for r in representatives if status[r] == "SP")
+        for path in sorted(test.spare_cells):
+            channel.write("unused\t%s\t%s\t%d\n" % (path, test.spare_cells[path][0], spare_faults[path]))
+        for path, (kind, rtl) in sorted(test.spares.used.items()):
+            channel.write("used\t%s\t%s\t%s %s\n" % (path, test.cells[path][0], kind, rtl))
     with open(os.path.join(args.out, "faults.txt"), "w") as channel:
         channel.write("# generated by scripts/atpg_grade.py: collapsed faults not detected, with their class\n")
         for r in representatives:

@@ -10,6 +10,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LIBERTY = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -349,6 +352,7 @@ class Model:
         self.output_names = []
         self.constants = {}
         self.x_sources = set()
+        self.nonscan_sources = set()
         self.faults = []
         self.build(flat)
 
@@ -398,6 +402,7 @@ class Model:
                     ports_out.append((bit, net))
         self.drivers = drivers
         self.loads = loads
+        self.set_spares_aside(flat, cells)
 
         # clock network
         clock_nets = {}
@@ -414,7 +419,7 @@ class Model:
                 if path == "port":
                     raise ModelError("clock net %s reaches port %s" % (net, pin))
                 cell, kind, pins, directions = self.cells[path]
-                if kind == "flop" and pin == "CLK" or kind == "sram" and pin.endswith("_CLK"):
+                if kind in ("flop", "nonscan") and pin == "CLK" or kind == "sram" and pin.endswith("_CLK"):
                     continue
                 if kind == "clock_gate" and pin == "CLK":
                     frontier.append((pins["GCLK"], root))
@@ -435,11 +440,14 @@ class Model:
                 if path == "port":
                     return chain
                 cell, kind, pins, directions = self.cells[path]
+                inputs = [p for p, d in directions.items() if d == "input"]
                 if kind == "clock_gate":
                     chain.append(path)
                     net = pins["CLK"]
+                elif inputs:
+                    net = pins[inputs[0]]
                 else:
-                    net = pins[[p for p, d in directions.items() if d == "input"][0]]
+                    raise ModelError("clock path ends at %s of %s" % (cell, path))
             raise ModelError("clock path of %s does not end" % net)
 
         # constants of the mode
@@ -497,7 +505,23 @@ class Model:
                         inputs = [p for p, d in directions.items() if d == "input"]
                         pending.append((self.signal(pins[pin]), ("cell", cell, pin, tree, inputs),
                                         [self.signal(pins[p]) for p in inputs], (path, inputs)))
+            elif kind == "nonscan":
+                # An ECO's register is on no chain: its output is unknown in
+                # a capture, and what it captures is not observed.
+                signal = self.signal(pins["Q"])
+                if self.mode == "struct":
+                    self.inputs.append(signal)
+                    self.input_names.append(path + "/Q")
+                    for pin, direction in directions.items():
+                        if direction == "input" and pin != "CLK":
+                            self.port_outputs.append((path + "/" + pin, self.signal(pins[pin])))
+                else:
+                    self.x_sources.add(signal)
+                    self.nonscan_sources.add(signal)
+                    self.constants[signal] = 0
             elif kind == "flop":
+                if "CLK" not in pins or pins["CLK"] not in clock_nets:
+                    raise ModelError("flop %s has no clock from a clock port" % path)
                 state = self.signal(path + "/state")
                 self.pseudo_inputs.append(state)
                 chain = gates_of(pins["CLK"])
@@ -521,6 +545,44 @@ class Model:
             pending.append((flop["next"], ("capture", len(enables)), inputs,
                             (flop["path"], ["D", "SCD", "SCE", "RESET_B"] + flop["gates"] + ["state"])))
         self.order(pending)
+
+    def set_spares_aside(self, flat, cells):
+        """Unused spare cells leave the model and keep their faults apart.
+        Spare tie cells stay as constants, and a spare flop that the ECO
+        made a register is a scan flop where the ECO joined it to a chain,
+        else a flop off the chains."""
+        instances = {path: (cell, pins) for cell, kind, path, pins, directions in cells}
+        names = {net: [path for path, _ in net_loads] for net, net_loads in self.loads.items()}
+        eco = spares.flat_map(self.design, "/", sorted(flat.blocks))
+        try:
+            self.spares = spares.Spares(instances, names, eco)
+            self.spares.check()
+        except spares.SpareError as error:
+            raise ModelError(str(error))
+        self.spare_cells = {}
+        for path in sorted(self.spares.unused):
+            cell, kind, pins, directions = self.cells[path]
+            if kind == "tie":
+                continue
+            self.spare_cells[path] = self.cells.pop(path)
+            for pin, net in pins.items():
+                if directions[pin] == "output":
+                    del self.drivers[net]
+                else:
+                    self.loads[net] = [load for load in self.loads[net] if load[0] != path]
+        # A register whose scan enable is still on a spare tie is off the
+        # chains; one that the ECO joined to a chain stays a scan flop.
+        self.eco_nonscan = []
+        for path in self.spares.registers():
+            cell, kind, pins, directions = self.cells[path]
+            if "Q" not in pins:
+                raise ModelError("the ECO's register %s drives nothing" % path)
+            driver = self.drivers.get(pins.get("SCE"))
+            if driver is None or self.cells[driver[0]][1] == "tie":
+                self.cells[path] = (cell, "nonscan", pins, directions)
+                self.eco_nonscan.append(path)
+        cells[:] = [(cell, self.cells[path][1], path, pins, directions)
+                    for cell, kind, path, pins, directions in cells if path not in self.spare_cells]
 
     def order(self, pending):
         produced = {}
@@ -567,6 +629,7 @@ class Model:
         those reached from a memory's read data (unknown in test) and, in
         test, captures across the two clocks."""
         x_cone = set(self.x_sources)
+        memory_cone = self.x_sources - self.nonscan_sources
         support = {}
         domain_of = {flop["state"]: flop["domain"] for flop in self.flops}
         for signal in self.pseudo_inputs:
@@ -574,6 +637,8 @@ class Model:
         for gate in self.gates:
             if any(s in x_cone for s in gate[2]):
                 x_cone.add(gate[0])
+            if any(s in memory_cone for s in gate[2]):
+                memory_cone.add(gate[0])
             domains = set()
             for s in gate[2]:
                 domains |= support.get(s, set())
@@ -581,19 +646,20 @@ class Model:
                 domains = {"mixed"} | domains
             support[gate[0]] = domains if len(domains) < 3 else {"mixed"}
         self.x_cone = x_cone
+        self.memory_cone = memory_cone
         self.observed = []
         self.observed_names = []
         self.masked = {}
         for name, signal in self.port_outputs:
             if self.mode != "struct" and signal in x_cone:
-                self.masked[name] = "memory read data"
+                self.masked[name] = self.unknown_cause(signal)
                 continue
             self.observed.append(signal)
             self.observed_names.append(name)
         for flop in self.flops:
             signal = flop["next"]
             if self.mode == "test" and signal in x_cone:
-                self.masked[flop["path"]] = "memory read data"
+                self.masked[flop["path"]] = self.unknown_cause(signal)
                 continue
             foreign = support.get(signal, set()) - {flop["domain"]}
             if self.mode == "test" and foreign:
@@ -601,6 +667,9 @@ class Model:
                 continue
             self.observed.append(signal)
             self.observed_names.append(flop["path"])
+
+    def unknown_cause(self, signal):
+        return "memory read data" if signal in self.memory_cone else "non-scan flop"
 
     # faults
 
@@ -626,11 +695,17 @@ class Model:
                         fault["site"] = ("net", self.signal(pins[pin]))
                     elif (path, pin) in sites:
                         fault["site"] = ("pins", sites[(path, pin)])
-                    elif self.mode == "reset" and kind == "flop":
+                    elif self.mode == "reset" and kind == "flop" or kind == "nonscan":
                         fault["site"] = None
                     else:
                         raise ModelError("pin %s of %s has no place in the model" % (pin, path))
                     faults.append(fault)
+        # every pin of an unused spare, connected or not
+        for path, (cell, kind, pins, directions) in sorted(self.spare_cells.items()):
+            inputs, outputs = spares.PINS[self.spares.cells[path][1]]
+            for pin in sorted(inputs + outputs):
+                for value in (0, 1):
+                    faults.append({"path": path, "cell": cell, "pin": pin, "value": value, "site": "spare"})
         self.faults = faults
         self.collapse()
 
@@ -652,7 +727,10 @@ class Model:
 
         # within a logic cell, faults with the same faulty function
         tables = {}
-        for path, (cell, kind, pins, directions) in self.cells.items():
+        whole = {path: (cell, kind, pins, {pin: direction[0] for pin, direction in self.library[cell].items()})
+                 for path, (cell, kind, pins, directions) in self.spare_cells.items()}
+        whole.update(self.cells)
+        for path, (cell, kind, pins, directions) in whole.items():
             if kind != "logic" or path in self.clock_cells:
                 continue
             outputs = [p for p, d in directions.items() if d == "output"]

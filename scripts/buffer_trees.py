@@ -8,6 +8,9 @@ import sys
 import traceback
 from collections import Counter, defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 FANOUT = 8
 DEPTH_LIMIT = 6
 SIZE_MARGIN = 1.25
@@ -545,6 +548,7 @@ class Design:
         self.loads = defaultdict(list)
         self.outputs = {}
         self.inputs = {}
+        self.pins = {}
         self.link_assigns()
         self.link_ports()
         self.link_instances()
@@ -567,6 +571,11 @@ class Design:
                 self.delay_cells.add(instance.name)
             if cell.kind == "buffer" or (cell.kind == "inverter" and instance.name not in synth_names):
                 self.tree_cells.add(instance.name)
+
+    def find_spares(self, eco):
+        instances = {instance.name: (instance.cell, self.pins[instance.name]) for instance in self.module.instances}
+        loads = {net: [name for name, _ in pins] for net, pins in self.loads.items()}
+        self.spares = spares.Spares(instances, loads, eco)
 
     def find(self, net):
         while net in self.parent:
@@ -608,6 +617,7 @@ class Design:
                 raise CheckError(f"{self.path}:{instance.line}: cell {instance.cell} of {instance.name} is in no Liberty file")
             outputs = {}
             inputs = []
+            pins = {}
             for pin_name, parts in instance.connections.items():
                 pin = cell.pins.get(pin_name)
                 if pin is None:
@@ -623,6 +633,8 @@ class Design:
                     if net is None:
                         continue
                     net = self.find(net)
+                    if pin.width == 1:
+                        pins[pin_name] = net
                     if pin.direction == "output":
                         self.drivers[net].append((instance.name, pin_name))
                         outputs[pin_name] = net
@@ -631,6 +643,7 @@ class Design:
                         inputs.append(net)
             self.outputs[instance.name] = outputs
             self.inputs[instance.name] = inputs
+            self.pins[instance.name] = pins
         self.instances = {instance.name: instance for instance in self.module.instances}
         for net, drivers in self.drivers.items():
             if len(drivers) > 1:
@@ -667,6 +680,8 @@ class Tree:
         self.reset = False
         self.minimum = 0
         self.port = None
+        self.members = []
+        self.spare = False
 
     def ratio(self):
         return self.cells / self.minimum if self.minimum else 0.0
@@ -705,6 +720,7 @@ def walk_trees(design):
                     if load in reached:
                         raise CheckError(f"tree cell {load} is reached twice")
                     reached.add(load)
+                    tree.members.append(load)
                     # hold delay cells and the repeaters of the wire rule
                     # count in series, not in the tree's size
                     if load in design.delay_cells:
@@ -729,6 +745,10 @@ def walk_trees(design):
                 if pin in cell.resets:
                     tree.reset = True
         tree.minimum = fanout_minimum(tree.sinks)
+        # A spare cluster's tie net may reach the cluster's buffers, delay
+        # cell and inverters, as long as each of them is an unused spare.
+        tree.spare = tree.kind == "tie" and net in design.spares.ties and \
+            all(member in design.spares.unused for member in tree.members)
         trees.append(tree)
     stranded = sorted(design.tree_cells - reached)
     if stranded:
@@ -781,10 +801,12 @@ def judge(trees, level, explained, path):
     for tree in trees:
         if tree.clock:
             continue
-        if tree.kind == "tie" and tree.cells:
+        if tree.kind == "tie" and tree.cells and not tree.spare:
             fail("constant", tree.describe(), f"{tree.cells} tree cells on a tie cell's net")
-        if tree.kind == "tie" and tree.sinks > FANOUT:
-            fail("tie fanout", tree.describe(), f"{tree.sinks} pins on one tie cell, over {FANOUT}")
+        # the cells on a spare tie net are its own loads
+        pins = tree.sinks + (len(tree.members) if tree.spare else 0)
+        if tree.kind == "tie" and pins > FANOUT:
+            fail("tie fanout", tree.describe(), f"{pins} pins on one tie cell, over {FANOUT}")
         if depth_ruled(tree) and tree.depth > DEPTH_LIMIT:
             fail("depth", tree.describe(), f"{tree.depth} cells in series, over {DEPTH_LIMIT}")
         if over_size(tree) and tree.net.lstrip("\\") not in explained:
@@ -802,7 +824,9 @@ def judge(trees, level, explained, path):
 
 # cells added in layout
 
-def cause_of(name, cell):
+def cause_of(name, cell, spare_cells):
+    if name in spare_cells:
+        return "spare"
     if cell.kind == "tie":
         # The layout names a tie cell after the instance that it feeds, so the
         # name gives no cause.
@@ -822,7 +846,7 @@ def added_cells(design, synth_names):
         cell = design.cells[instance.cell]
         if instance.name in synth_names or cell.kind not in ADDED_KINDS:
             continue
-        cause = cause_of(instance.name, cell)
+        cause = cause_of(instance.name, cell, design.spares.unused | set(design.spares.used))
         rows[cause][cell.name] += 1
         areas[(cause, cell.name)] += cell.area
     return rows, areas
@@ -862,7 +886,8 @@ def cause_table(level, rows, areas, netlist, synth):
     lines = [
         f".. generated by scripts/buffer_trees.py from {netlist} and {synth}",
         "",
-        f"Buffers, inverters, delay cells, tie cells and antenna diodes that layout added to {level}, by cause.",
+        f"Buffers, inverters, delay cells, tie cells and antenna diodes that layout added to {level}, by cause. "
+        f"The spare clusters' cells of these kinds count under spare.",
         "",
     ]
     lines += rst_table(["Cause", "Cells", "Area (um2)"], totals, ["left", "right", "right"])
@@ -887,6 +912,11 @@ def run(options):
     explained = read_explained(options.explained, options.level) if options.explained else {}
 
     design = Design(module, cells, synth_names, options.netlist)
+    try:
+        design.find_spares(spares.level_map(options.level))
+        design.spares.check()
+    except spares.SpareError as error:
+        raise CheckError(str(error))
     trees = walk_trees(design)
     failures, notes = judge(trees, options.level, explained, options.explained)
 
@@ -894,10 +924,24 @@ def run(options):
     kinds = Counter(design.cell_of(name).kind for name in design.tree_cells)
     lines = [
         f"buffer_trees: {level}, {len(module.instances)} instances, {len(design.tree_cells)} tree cells "
-        f"({kinds['buffer']} buffers, {kinds['inverter']} inverters not in the synthesized netlist), {len(trees)} trees",
+        f"({kinds['buffer']} buffers, {kinds['inverter']} inverters not in the synthesized netlist, "
+        f"{len(design.tree_cells & design.spares.unused)} of them spares), {len(trees)} trees",
     ]
     lines += [line for _, line in failures]
     lines += notes
+
+    spare_trees = [tree for tree in trees if tree.spare]
+    spare_kinds = Counter(design.cell_of(member).kind for tree in spare_trees for member in tree.members)
+    delays = sum(tree.delays for tree in spare_trees)
+    reach = ""
+    if spare_trees:
+        reach = (f"; {len(spare_trees)} spare tie nets reach {spare_kinds['buffer'] - delays} buffers, {delays} delay "
+                 f"cells and {spare_kinds['inverter']} inverters of the clusters, at most "
+                 f"{max(tree.sinks + len(tree.members) for tree in spare_trees)} pins a net")
+    lines.append(f"spares  {level}  {design.spares.summary()}{reach}")
+    for name in design.spares.loose + design.spares.stray:
+        lines.append(f"spares  {level}  {name} ({design.cell_of(name).name}) is out of the spare state, "
+                     f"checked as an ordinary cell")
 
     signal = [tree for tree in trees if not tree.clock]
     clocks = [tree for tree in trees if tree.clock]
@@ -909,13 +953,14 @@ def run(options):
                  f"{sum(tree.cells for tree in clocks)} cells")
 
     ruled = [tree for tree in signal if depth_ruled(tree)]
-    ties = [tree for tree in signal if tree.kind == "tie"]
+    ties = [tree for tree in signal if tree.kind == "tie" and not tree.spare]
     lines.append(
         f"summary  {level}  {len(wide)} trees over {FANOUT} sinks with {sum(tree.cells for tree in wide)} cells "
         f"against a minimum of {sum(tree.minimum for tree in wide)}, largest depth "
         f"{max((tree.depth for tree in ruled), default=0)} on {len(ruled)} depth-rule trees, "
         f"{sum(tree.cells for tree in ties)} tree cells on constant nets, "
-        f"at most {max((tree.sinks for tree in ties), default=0)} sinks on one of {len(ties)} tie cells"
+        f"at most {max((tree.sinks for tree in ties), default=0)} sinks on one of {len(ties)} tie cells "
+        f"besides {len(spare_trees)} spare tie cells"
     )
     counts = Counter(rule for rule, _ in failures)
     lines.append(f"items  {level}  " + ", ".join(f"{rule} {counts[rule]}" for rule in RULES))

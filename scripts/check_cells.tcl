@@ -1,6 +1,8 @@
 #!/usr/bin/env tclsh
 # usage: tclsh scripts/check_cells.tcl ALLOWED_LIST NETLIST.v [NETLIST.v ..]
 
+source [file join [file dirname [info script]] spares.tcl]
+
 set macros {RM_IHPSG13_2P_1024x32_c2_bm_bist gsd_partition}
 set declarations {
     input output inout wire reg tri wand wor supply0 supply1 assign
@@ -130,18 +132,37 @@ foreach path [lrange $argv 1 end] {
 
 if {[llength $instances] == 0} { fail "no instance found in [join [lrange $argv 1 end] {, }]" }
 
+# A spare's name gives its master, and the cell list holds for spares too.
 set outside {}
+set misnamed {}
 set masters {}
+set spares {}
 foreach instance $instances {
     lassign $instance path module name master
     dict incr masters $master
+    set bare [string trimleft $name \\]
+    if {[string match spare_* $bare]} {
+        if {![regexp {^spare_c\d+_(\w+)_\d+$} $bare -> cell] || ![dict exists $spare_pins $cell]} {
+            lappend misnamed "$path: $module/$name $master: a spare's name that names no cell of the clusters"
+        } elseif {$master ne "sg13g2_$cell"} {
+            lappend misnamed "$path: $module/$name $master: a spare's name on another master"
+        } else {
+            dict lappend spares $module [spare_cluster $bare]
+        }
+    }
     if {[dict exists $allowed $master] || $master in $macros || [dict exists $defined $master]} continue
     lappend outside "$path: $module/$name $master"
 }
 
-if {[llength $outside] > 0} {
-    foreach line $outside { puts $line }
-    puts "check_cells: FAIL, [llength $outside] of [llength $instances] instances outside the cell list"
+set spare_counts [lmap {module clusters} $spares {
+    format "%d in %d clusters of %s" [llength $clusters] [llength [lsort -unique $clusters]] $module
+}]
+set spare_text [expr {[llength $spare_counts] ? "spare cells [join $spare_counts {, }]" : "no spare cells"}]
+foreach line $outside { puts $line }
+foreach line $misnamed { puts $line }
+if {[llength $outside] > 0 || [llength $misnamed] > 0} {
+    puts "check_cells: FAIL, [llength $outside] of [llength $instances] instances outside the cell list,\
+        [llength $misnamed] spare names that do not match their master; $spare_text"
     exit 1
 }
-puts "check_cells: PASS, [llength $instances] instances of [dict size $masters] masters in [dict size $defined] modules"
+puts "check_cells: PASS, [llength $instances] instances of [dict size $masters] masters in [dict size $defined] modules; $spare_text"

@@ -4,6 +4,7 @@ set stage [setting STAGE 6_detail_place]
 set def [setting CHECK_DEF [file join $results $stage.def]]
 set limits [file join $root signoff $design.limits.toml]
 source [file join $root flow $level scan.tcl]
+source [file join $root scripts spares.tcl]
 
 set failures 0
 
@@ -177,33 +178,6 @@ proc clock_port {iterm} {
     return ""
 }
 
-# A spare is a cell named spare_*. It is unused while every input is on a
-# net that only a spare tie cell drives; an unused spare flip-flop is on no
-# chain by design.
-proc spare_unused {inst} {
-    if {![string match spare_* [$inst getName]]} {
-        return 0
-    }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
-        set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
-        if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
-            return 0
-        }
-        set driver [lindex $drivers 0]
-        if {![string match spare_* [$driver getName]] || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 # leakage of each cell kind, from the typical Liberty of the cells
 proc cell_leakage {} {
     set file [file join $::kit sg13g2_stdcell_typ_1p20V_25C.lib]
@@ -354,6 +328,10 @@ proc check {} {
     set limits_text [read $channel]
     close $channel
 
+    set spares [spare_state $block [spare_map $::design]]
+    set unused [dict get $spares unused]
+    puts "info  spares: [spare_summary $spares]"
+
     set macros {}
     set cells {}
     foreach inst [$block getInsts] {
@@ -368,16 +346,21 @@ proc check {} {
     set core_width [microns [$core dx]]
     set core_height [microns [$core dy]]
     set area 0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isFiller]} {
-            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[dict exists $unused [$inst getName]]} {
+            set spare_area [expr {$spare_area + $cell_area}]
+        } elseif {![$master isFiller]} {
+            set area [expr {$area + $cell_area}]
         }
     }
     set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
     if {$::level eq "partition"} {
         verdict utilization [expr {abs($utilization - 52.0) <= 6.0}] \
-            [format "%.1f%% of the core, target 52%% within 6 points" $utilization]
+            [format "%.1f%% of the core, target 52%% within 6 points, %.0f um2 of unused spares left out" \
+                $utilization $spare_area]
         set ratio [expr {$core_width / $core_height}]
         verdict aspect [expr {$ratio >= 1.8 && $ratio <= 2.2}] \
             [format "core %.2f by %.2f um, width over height %.2f, target 2" $core_width $core_height $ratio]
@@ -527,11 +510,20 @@ proc check {} {
         "[llength $outside] pins outside the span of their logic [lrange $outside 0 3]"
 
     # scan chains
+    # Unused spare flops are on no chain; a register that the ECO put in a
+    # spare flop is chained like any other.
     set chains [expr {$::level eq "partition" ? 8 : 10}]
     set scan_flops {}
+    set unchained {}
     foreach cell $cells {
-        if {[$cell findITerm SCD] ne "NULL" && ![spare_unused $cell]} {
-            dict set scan_flops [$cell getName] 0
+        if {[$cell findITerm SCD] eq "NULL"} {
+            continue
+        }
+        set name [$cell getName]
+        if {[dict exists $unused $name]} {
+            lappend unchained $name
+        } else {
+            dict set scan_flops $name 0
         }
     }
 
@@ -656,8 +648,10 @@ proc check {} {
         set total_wire [expr {$total_wire + $wire}]
     }
     set loose [dict keys [dict filter $scan_flops value 0]]
-    verdict "chain cover" [expr {[llength $loose] == 0}] \
-        "[llength $loose] of [dict size $scan_flops] scan flops on no chain [lrange $loose 0 2]"
+    verdict "chain cover" [expr {[llength $loose] == 0}] [string cat \
+        "[llength $loose] of [dict size $scan_flops] scan flops on no chain" \
+        [expr {[llength $loose] ? " [lrange $loose 0 2]" : ""}] \
+        ", [llength $unchained] unused spare flops left out"]
     puts [format "info  scan wire: %.0f um from scan inputs and Q pins to SCD pins and scan outputs" [microns $total_wire]]
 
     # every partition chain is passed once, and together the partition
@@ -690,8 +684,11 @@ proc check {} {
         }
         set components [string range $text $start $end]
         set partition_flops 0
+        set partition_spares 0
+        set partition_map [spare_map gsd_partition]
         set scan_masters {}
-        # the partition's own check holds its spare flip-flops unused
+        # The partition's own floorplan check holds its spare flops to the
+        # spare state, so here they are known by name.
         foreach {- name master} [regexp -all -inline {\n\s*-\s+(\S+)\s+(\S+)} $components] {
             if {[string match spare_* $name]} {
                 continue
@@ -700,7 +697,11 @@ proc check {} {
                 set found [[ord::get_db] findMaster $master]
                 dict set scan_masters $master [expr {$found ne "NULL" && [$found findMTerm SCD] ne "NULL"}]
             }
-            incr partition_flops [dict get $scan_masters $master]
+            if {[dict get $scan_masters $master] && ([spare_kind $name $master] ne "" || [dict exists $partition_map $name])} {
+                incr partition_spares
+            } else {
+                incr partition_flops [dict get $scan_masters $master]
+            }
         }
         set threaded 0
         dict for {bit figures} $inside {
@@ -709,7 +710,7 @@ proc check {} {
         set flat [expr {[dict size $scan_flops] + [llength $macros] * $partition_flops}]
         set covered [expr {[dict size $scan_flops] - [llength $loose] + [llength $macros] * $threaded}]
         verdict "flat chain cover" [expr {$covered == $flat && [llength $faults] == 0}] \
-            "$covered of $flat scan flops of the flat block on the chains, [dict size $scan_flops] at the top and [llength $macros] x $partition_flops in the partitions"
+            "$covered of $flat scan flops of the flat block on the chains, [dict size $scan_flops] at the top and [llength $macros] x $partition_flops in the partitions, besides [llength $macros] x $partition_spares spare flops and registers of the ECO in the partitions"
     }
 
     # The longest chain of a clock sets its shift time, so it may be at most

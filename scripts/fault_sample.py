@@ -103,6 +103,8 @@ def spread(items, levels, count, generator):
 
 def draw(detected, undetected, counts, seed):
     generator = random.Random(seed)
+    # An unused spare's outputs drive no net, so only its inputs can take a fault.
+    spare = [f for f in undetected if f.status == "SP" and f.pin not in scan_netlist.OUTPUT_PINS]
     kinds = [
         ("DT", [f for f in detected if f.status == "DT"],
          (lambda f: f.scope, lambda f: f.family, lambda f: f.pin), counts[0]),
@@ -111,6 +113,7 @@ def draw(detected, undetected, counts, seed):
         ("untestable", [f for f in undetected if f.status in ("UT", "UR")
                         or f.status == "AU" and f.cause in UNTESTABLE_CAUSES],
          (lambda f: (f.status, f.cause), lambda f: f.scope, lambda f: f.family, lambda f: f.pin), counts[2]),
+        ("spare", spare, (lambda f: f.scope, lambda f: f.family, lambda f: f.pin), min(counts[3], len(spare))),
     ]
     sample = {}
     for name, candidates, levels, count in kinds:
@@ -479,6 +482,8 @@ def verdict(outcome):
         return "detected" if outcome.known else "detected through unknown values only"
     if outcome.kind == "good":
         return "passed" if outcome.mismatches == 0 else "FAILED on the good netlist"
+    if outcome.kind == "spare":
+        return "no mismatch" if outcome.mismatches == 0 else f"MISMATCH from pattern {outcome.first}, a spare reaches the patterns"
     if outcome.mismatches == 0:
         return "no mismatch"
     if len(outcome.faults) > 1:
@@ -508,10 +513,12 @@ def main(arguments, injector=inject):
     parser.add_argument("--detected", type=int, default=40, help="faults of class DT")
     parser.add_argument("--chain", type=int, default=10, help="faults of class DI")
     parser.add_argument("--untestable", type=int, default=10, help="faults of classes UT, UR and some AU")
+    parser.add_argument("--spare", type=int, default=10,
+                        help="input faults of unused spares (class SP), run together; fewer where fewer are listed")
     parser.add_argument("--jobs", type=int, default=int(pattern_sim.setting("PATTERN_SIM_JOBS", "4")))
     parser.add_argument("--untestable-patterns", type=int, default=0,
-                        help="capture patterns drawn for the untestable faults, beside the chain test and the "
-                             "reset patterns; 0 runs all of them")
+                        help="capture patterns drawn for the untestable and spare faults, beside the chain test "
+                             "and the reset patterns; 0 runs all of them")
     parser.add_argument("--group", action="store_true",
                         help="untestable faults whose forward cones do not meet share a run")
     parser.add_argument("--netlist", action="append", help="netlists, the level's own first")
@@ -533,7 +540,7 @@ def main(arguments, injector=inject):
         pattern_file = os.path.join(args.atpg, "patterns.txt")
         patterns = scan_patterns.read_patterns(pattern_file)
         design = pattern_sim.load_design(args.level, files)
-        sample = draw(detected, undetected, (args.detected, args.chain, args.untestable), args.seed)
+        sample = draw(detected, undetected, (args.detected, args.chain, args.untestable, args.spare), args.seed)
     except (InjectionError, scan_patterns.PatternError, scan_netlist.NetlistError, pattern_sim.SimulationError) as error:
         print(f"fault sample: {error}", file=sys.stderr)
         return 1
@@ -569,6 +576,10 @@ def main(arguments, injector=inject):
     whole = []
     drawn = None
     cleared = {}
+    if args.untestable_patterns:
+        capture = [p.number for p in patterns.patterns if p.capture]
+        drawn = sorted({p.number for p in patterns.patterns if not p.capture}
+                       | set(random.Random(args.seed).sample(capture, min(args.untestable_patterns, len(capture)))))
     if sample["untestable"]:
         try:
             if args.group:
@@ -580,10 +591,6 @@ def main(arguments, injector=inject):
         except (InjectionError, atpg_model.ModelError) as error:
             print(f"fault sample: {error}", file=sys.stderr)
             return 1
-        if args.untestable_patterns:
-            capture = [p.number for p in patterns.patterns if p.capture]
-            drawn = sorted({p.number for p in patterns.patterns if not p.capture}
-                           | set(random.Random(args.seed).sample(capture, min(args.untestable_patterns, len(capture)))))
         whole = [Outcome("untestable", faults, drawn) for faults, _ in sets]
         for index, outcome in enumerate(whole):
             outcome.folder = os.path.join(args.out, f"untestable{index:03d}")
@@ -629,8 +636,25 @@ def main(arguments, injector=inject):
                 again.append(repeat)
         whole += [whole_run(outcome) for outcome in again]
 
+    # Spare faults share one run, since no pattern may see any of them.
+    spare_runs = []
+    if sample["spare"]:
+        outcome = Outcome("spare", sample["spare"], drawn)
+        outcome.folder = os.path.join(args.out, "spare000")
+        try:
+            os.makedirs(outcome.folder, exist_ok=True)
+            path = pattern_file if drawn is None else \
+                subset(patterns, drawn, os.path.join(outcome.folder, "patterns.txt"))
+            simulated = faulty_copy(args.level, files, outcome.faults, outcome.folder, injector)
+        except (InjectionError, OSError) as error:
+            outcome.problem = str(error)
+        else:
+            os.environ["PATTERN_SIM_JOBS"] = str(args.jobs)
+            outcome = simulate(args.level, outcome, path, files, design, simulated, WHOLE_TIMEOUT)
+        spare_runs.append(outcome)
+
     # results
-    outcomes = done + whole
+    outcomes = done + whole + spare_runs
     with open(os.path.join(args.out, "results.txt"), "w") as handle:
         handle.write(f"# {GENERATED}: {args.level}, seed {args.seed}, one line a run\n")
         handle.write("# kind\tfaults\tpatterns\tmismatches\tbits compared\tseconds\tverdict\n")
@@ -652,18 +676,21 @@ def main(arguments, injector=inject):
     flagged = {f.label for o in whole if not o.problem and o.mismatches and len(o.faults) == 1 for f in o.faults}
     clean = {f.label for o in whole if not o.problem and o.mismatches == 0 for f in o.faults} | set(cleared)
     unknown = [o for o in done if o.kind in ("DT", "DI") and not o.problem and o.mismatches and not o.known]
+    leaks = [o for o in spare_runs if not o.problem and o.mismatches]
     against = "all patterns" if drawn is None else f"{len(drawn)} patterns"
     lines = [f"fault sample: {args.level}: {counts['DT'][0]} of {counts['DT'][1]} DT and {counts['DI'][0]} of "
              f"{counts['DI'][1]} DI faults detected ({len(unknown)} through unknown values only), "
              f"{len(controls) - len(bad_controls)} of {len(controls)} good-netlist runs passed, "
              f"{len(clean)} of {len(sample['untestable'])} untestable faults without a mismatch "
              f"({len(flagged)} with one) in {len(whole)} runs of {against}"
-             f"{f' ({len(shared)} shared)' if shared else ''}, {len(crashes)} crashes; "
-             f"{time.time() - started:.0f} s"]
-    failures = len(missed) + len(bad_controls) + len(crashes)
+             f"{f' ({len(shared)} shared)' if shared else ''}, "
+             f"{len(sample['spare'])} spare faults in {len(spare_runs)} runs with {len(leaks)} mismatching, "
+             f"{len(crashes)} crashes; {time.time() - started:.0f} s"]
+    failures = len(missed) + len(bad_controls) + len(crashes) + len(leaks)
     if failures:
         lines.append(f"fault sample: FAIL, {args.level}: {len(missed)} detected faults without a mismatch, "
-                     f"{len(bad_controls)} good-netlist runs with one, {len(crashes)} crashes")
+                     f"{len(bad_controls)} good-netlist runs with one, {len(leaks)} spare runs with one, "
+                     f"{len(crashes)} crashes")
     else:
         lines.append(f"fault sample: {args.level} passed")
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set hold_limit_pct 10.0
 set memory_limit_pct 3.0
@@ -54,7 +55,11 @@ proc hold_buffers {} {
 
     # Hold repair names its cells hold<N>. The delay cell is barred from
     # every other step, so one under another name was also placed by hold
-    # repair (the repair also rebuffers with it).
+    # repair (the repair also rebuffers with it). Unused spares count in
+    # neither the hold cells nor the cell area.
+    set spares [spare_state $block [spare_map $::design]]
+    set unused [dict get $spares unused]
+    set spare_area 0.0
     set cells 0
     set cell_area 0.0
     set hold {}
@@ -62,6 +67,10 @@ proc hold_buffers {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isFiller]} {
+            continue
+        }
+        if {[dict exists $unused [$inst getName]]} {
+            set spare_area [expr {$spare_area + [area $inst]}]
             continue
         }
         incr cells
@@ -123,7 +132,9 @@ proc hold_buffers {} {
     file mkdir [file dirname $report]
     set lines [list \
         "layout $layout" \
-        [format "cells %d, cell area %.0f um2 without fill and macros" $cells $cell_area] \
+        [format "cells %d, cell area %.0f um2 without fill, macros and unused spares" $cells $cell_area] \
+        [format "spares: %s; %.0f um2 and %d delay cells left out" [spare_summary $spares] $spare_area \
+            [llength [lsearch -all [dict values $unused] [string range $::delay_cell 7 end]]]] \
         [format "hold cells %d, area %.0f um2, %.2f%% of cell area, limit %.0f%%" [dict size $hold] $hold_area $hold_pct $::hold_limit_pct] \
         "hold cell masters [lsort -stride 2 -index 0 $masters]"]
     set failures {}

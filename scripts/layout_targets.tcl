@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set failures 0
 
@@ -41,11 +42,16 @@ proc floorplan_targets {} {
     set core [$block getCoreArea]
     set width [microns [$core dx]]
     set height [microns [$core dy]]
+    set spares [spare_state $block [spare_map $::design]]
     set area 0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isFiller]} {
-            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[dict exists $spares unused [$inst getName]]} {
+            set spare_area [expr {$spare_area + $cell_area}]
+        } elseif {![$master isFiller]} {
+            set area [expr {$area + $cell_area}]
         }
     }
     set ratio [expr {$width / $height}]
@@ -53,7 +59,8 @@ proc floorplan_targets {} {
     verdict aspect [expr {$ratio >= 1.9 && $ratio <= 2.1}] \
         [format "core %.2f by %.2f um, width over height %.3f, target 2 within 5%%" $width $height $ratio]
     verdict "starting utilization" [expr {abs($utilization - 52.0) <= 1.0}] \
-        [format "%.2f%% of the core in cells and macros, target 52%% within 1 point" $utilization]
+        [format "%.2f%% of the core in cells and macros, target 52%% within 1 point, %.0f um2 of unused spares left out (%s)" \
+            $utilization $spare_area [spare_summary $spares]]
 }
 
 proc stacking_targets {} {

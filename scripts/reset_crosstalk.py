@@ -11,6 +11,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMetal2']
 REPEATERS = re.compile(r'^sg13g2_(buf|inv|dlygate)')
 INVERTING = re.compile(r'^sg13g2_inv_')
@@ -494,17 +497,30 @@ class Design:
         return [segment for member in self.members[electrical] for segment in self.nets[member]['segments']]
 
 
-# nets ahead of the reset pins and the level each one holds while the
-# resets are released
+# a spare tie net: one spare tie cell drives it and it reaches spares alone
+def spare_tie(design, net):
+    found = [spares.parse(instance, master) if instance != 'PIN' else None
+             for instance, pin, master in design.pins(net)]
+    return all(found) and sum(1 for kind in found if kind[1] == spares.TIE) == 1
+
+
+# Nets ahead of the reset pins and the level each one holds while the
+# resets are released. An unused spare flop's reset pin is tied low, which
+# holds it cleared whatever its neighbours do, so its net is left out.
 def reset_cone(design):
     held = {}
     upstream = {}
     pending = []
+    design.spare_flops = set()
     for instance, (master, _) in design.components.items():
         if REGISTERS.match(master):
             for net in design.nets_of_instance(instance):
                 for other, pin in design.nets[net]['pins']:
-                    if other == instance and pin in RESET_PINS:
+                    if other != instance or pin not in RESET_PINS:
+                        continue
+                    if spares.parse(instance, master) and spare_tie(design, design.electrical[net]):
+                        design.spare_flops.add(instance)
+                    else:
                         pending.append((design.electrical[net], 1))
     while pending:
         net, level = pending.pop()
@@ -858,6 +874,7 @@ def main():
     for row in rows:
         if row[1] in listed:
             print('reset_crosstalk: %s listed net %s %.3f V against %.3f V, ratio %.2f' % (row[0], row[1], row[8], row[9][2], row[9][0]))
+    print('reset_crosstalk: %d unused spare flops with their reset pin on a spare tie net left out' % len(design.spare_flops))
     print('reset_crosstalk: %s, %d of %d readings at or over the margin, report %s' % (
         'FAIL' if failures else 'PASS', failures, len(rows), options.report))
     return 1 if failures else 0

@@ -1,3 +1,24 @@
+source [file join [file dirname [info script]] spares.tcl]
+
+# whether a pin's net is a spare tie net: a spare tie cell drives it and it
+# reaches spares alone
+proc on_spare_tie {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+        return 0
+    }
+    set ties 0
+    foreach other [get_pins -quiet -of_objects $net] {
+        set cell [get_cells -of_objects $other]
+        set kind [spare_kind [get_full_name $cell] [get_property $cell ref_name]]
+        if {$kind eq ""} {
+            return 0
+        }
+        incr ties [expr {$kind eq "tielo"}]
+    }
+    return [expr {$ties == 1}]
+}
+
 proc input {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
@@ -41,10 +62,17 @@ proc scan_enable_timing {} {
     read_sdc [readable [input SCAN_SDC]]
     set_propagated_clock [all_clocks]
 
-    # the scan enable pin of every scan flop; the clock gates' SCE pins take test_mode
+    # the scan enable pin of every scan flop; the clock gates' SCE pins take
+    # test_mode, and a spare flop's is tied low
     set enable_pins {}
+    set spare_pins 0
     foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"] {
-        lappend enable_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == SCE"]
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == SCE"]
+        if {[spare_kind [get_full_name $cell] [get_property $cell ref_name]] ne "" && [on_spare_tie $pin]} {
+            incr spare_pins
+        } else {
+            lappend enable_pins {*}$pin
+        }
     }
     if {[llength $enable_pins] == 0} {
         error "no scan flop with an SCE pin in $design"
@@ -73,8 +101,8 @@ proc scan_enable_timing {} {
 
     set total [llength $enable_pins]
     set verdict [expr {$setup >= 0.0 && $hold >= 0.0 && $reached == $total ? "PASS" : "FAIL"}]
-    set summary [format "scan_enable_timing %s %s: setup %.3f ns, hold %.3f ns, %d of %d SCE pins timed from scan_en: %s" \
-        $design $corner $setup $hold $reached $total $verdict]
+    set summary [format "scan_enable_timing %s %s: setup %.3f ns, hold %.3f ns, %d of %d SCE pins timed from scan_en, %d spare flops' SCE pins on spare tie nets left out: %s" \
+        $design $corner $setup $hold $reached $total $spare_pins $verdict]
     set channel [open $report a]
     puts $channel $summary
     close $channel

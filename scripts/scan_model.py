@@ -4,6 +4,7 @@ import pattern_sim
 import rtl_registers
 import scan_netlist
 import scan_patterns
+import spares
 
 CONTROL_INPUTS = ("clk", "ring_clk", "scan_en", "test_mode", "scan_in")
 RESETS = ("rst_n", "ring_rst_n")
@@ -13,7 +14,11 @@ class ScanModel:
     """The chains of a final netlist with the RTL bit of every flop.
 
     Values are the flops' own states, which is the complement of the RTL's
-    for a bit that resets to 1."""
+    for a bit that resets to 1.
+
+    Unused spare flops are left out of the flops and listed apart. A spare
+    flop that the ECO made a register holds the bit that the ECO map names
+    and is on a chain like any other flop."""
 
     def __init__(self, level, folder, files=None):
         self.level = level
@@ -21,17 +26,48 @@ class ScanModel:
         self.design = pattern_sim.load_design(level, self.files)
         self.chains = self.design.chains()
         self.bits, self.views = rtl_registers.elaborate(level, os.path.join(folder, "rtl"))
-        self.flops = self.design.all_flops()
-        self.register, self.owner, self.unmapped = rtl_registers.map_flops(self.flops, self.bits)
-        on_chains = sum(chain.length for chain in self.chains)
-        if on_chains != len(self.flops):
-            raise scan_netlist.NetlistError(f"{level}: {on_chains} of {len(self.flops)} flops are on the chains")
+        self.find_spares()
+        self.register, self.owner, self.unmapped = rtl_registers.map_flops(self.flops, self.bits, self.eco_bits)
+        chained = [path for chain in self.chains for path in chain.paths]
+        loose = sorted(set(self.flops) - set(chained))
+        if loose or len(chained) != len(self.flops):
+            first = f", such as {scan_netlist.display_path(loose[0])}" if loose else ""
+            raise scan_netlist.NetlistError(f"{level}: {len(chained)} of {len(self.flops)} "
+                                            f"flops are on the chains{first}")
         self.module = self.design.modules[level]
         view = self.views[level]
         self.output_registers = {}
         for port_bit, register_bit in view.output_sources().items():
             if (register_bit,) in self.owner:
                 self.output_registers[port_bit] = self.owner[(register_bit,)]
+
+    def find_spares(self):
+        """Each module's spares, the unused spare flops by path, and the
+        RTL bit of each spare flop that the ECO made a register."""
+        self.spares = {}
+        for name in self.design.modules:
+            if name in pattern_sim.LEVELS:
+                try:
+                    found = self.design.spare_cells(name, spares.level_map(name))
+                    found.check()
+                except spares.SpareError as error:
+                    raise scan_netlist.NetlistError(f"{name}: {error}")
+                self.spares[name] = found
+        self.flops = []
+        self.spare_flops = []
+        self.eco_bits = {}
+        for path in self.design.all_flops():
+            found = self.spares[self.design.module_of(path)]
+            registers = found.registers()
+            if path[-1] in found.unused:
+                self.spare_flops.append(path)
+                continue
+            self.flops.append(path)
+            if path[-1] in registers:
+                self.eco_bits[path] = path[:-1] + (registers[path[-1]],)
+
+    def spare_summary(self):
+        return "; ".join(f"{name}: {found.summary()}" for name, found in sorted(self.spares.items()))
 
     def inputs(self):
         return [bit for bit in self.module.port_bits("input") if bit.split("[")[0] not in CONTROL_INPUTS]
@@ -76,7 +112,7 @@ class ScanModel:
             if name in first:
                 chain = first[name]
                 value = state[chain.paths[-1]] ^ chain.out_parity(chain.length - 1)
-            elif name in self.output_registers:
+            elif name in self.output_registers and state.get(self.output_registers[name]) is not None:
                 path = self.output_registers[name]
                 value = state[path] ^ self.register[path].inverted
             else:
@@ -89,17 +125,20 @@ class ScanModel:
 
         A flop whose clock did not pulse keeps its state. One that did takes
         the value of a plain copy in the RTL (a register bit or an input),
-        and every other is X."""
+        and every other is X. A flop off the chains is X throughout."""
         after = {}
         for path in self.flops:
             bit = self.register[path]
+            if path not in state:
+                after[path] = None
+                continue
             if bit.clock not in clocks:
                 after[path] = state[path]
                 continue
             value = None
             if bit.source is not None:
                 kind, name = bit.source
-                if kind == "register" and name in self.owner:
+                if kind == "register" and name in self.owner and state.get(self.owner[name]) is not None:
                     source = self.owner[name]
                     source_bit = self.register[source]
                     if source_bit.clock == bit.clock or source_bit.clock not in clocks:

@@ -1,5 +1,7 @@
 import re
 
+import spares
+
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 
 
@@ -324,6 +326,25 @@ class Design:
             chains.append(Chain(index, bit, end, parity, flops))
         chains.sort(key=lambda chain: chain.index)
         return chains
+
+    def spare_cells(self, module_name, eco=None):
+        """The spare cells of one module, and the ECO's use of them."""
+        module = self.modules[module_name]
+        instances = {name: (module.instances[name][0], {}) for name in module.order}
+        for (name, pin), net in self.pin_net[module_name].items():
+            if spares.named(name) and not re.match(r"^\d+'", net):
+                instances[name][1][pin] = net
+        loads = {net: [name for name, _ in sinks] for net, sinks in self.sinks[module_name].items()}
+        for net in module.outputs:
+            loads.setdefault(net, []).append("port")
+        return spares.Spares(instances, loads, eco)
+
+    def module_of(self, path):
+        """The module that holds the last instance of a path."""
+        module_name = self.top
+        for name in path[:-1]:
+            module_name = self.modules[module_name].instances[name][0]
+        return module_name
 
     def all_flops(self, module_name=None, prefix=()):
         module_name = module_name or self.top

@@ -4,6 +4,7 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
+source scripts/spares.tcl
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -403,8 +404,59 @@ dict for {port info} $::ports($design) {
 if {![info exists chain_count]} {
     fail "$design has no scan_in port"
 }
+# Unused spare flops of the design stay off the chains; every other scan
+# flop, the ECO's registers included, must be on one.
+proc spare_flops {module map} {
+    upvar #0 sinks_$module sinks
+    upvar #0 outputs_$module outputs
+    set kinds {}
+    foreach name $::instances($module) {
+        set kind [spare_kind $name $::cell($module,$name)]
+        if {$kind ne ""} {
+            dict set kinds $name $kind
+        }
+    }
+    set ties {}
+    dict for {name kind} $kinds {
+        if {$kind ne "tielo" || ![info exists ::bit($module,$name,L_LO)]} {
+            continue
+        }
+        set net $::bit($module,$name,L_LO)
+        set spare [expr {![info exists outputs($net)]}]
+        foreach sink [expr {[info exists sinks($net)] ? $sinks($net) : {}}] {
+            if {![dict exists $kinds [lindex $sink 0]]} {
+                set spare 0
+            }
+        }
+        if {$spare} {
+            dict set ties $net 1
+        }
+    }
+    set unused {}
+    dict for {name kind} $kinds {
+        if {$kind ne "sdfrbpq_1"} {
+            continue
+        }
+        set held 1
+        foreach pin {CLK D SCD SCE RESET_B} {
+            if {![info exists ::bit($module,$name,$pin)] || ![dict exists $ties $::bit($module,$name,$pin)]} {
+                set held 0
+            }
+        }
+        if {[info exists ::bit($module,$name,Q)] && [info exists sinks($::bit($module,$name,Q))]} {
+            set held 0
+        }
+        if {$held && ![dict exists $map $name]} {
+            lappend unused $name
+        }
+    }
+    set registers [dict keys [dict filter $map script {name entry} {expr {[lindex $entry 0] eq "register"}}]]
+    return [list $unused $registers]
+}
+
 set report {}
 set on_chains 0
+set chained {}
 for {set index 0} {$index < $chain_count} {incr index} {
     lassign [trace_chain $design "scan_in\[$index\]"] length parity end flops
     if {$end ne "scan_out\[$index\]"} {
@@ -416,21 +468,45 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set length_of($index) $length
     set parity_of($index) $parity
     incr on_chains [llength $flops]
+    foreach flop $flops {
+        dict set chained $flop 1
+    }
     set ends [expr {[llength $flops] > 0 ? "[lindex $flops 0] to [lindex $flops end]" : "through the partitions"}]
     lappend report [format "chain %d: %d flops%s, %s" $index $length [expr {$parity ? ", inverted" : ""}] $ends]
 }
+if {[catch {spare_map $design} map]} {
+    fail $map
+}
+lassign [spare_flops $design $map] unused registers
 set scan_flops 0
+set off {}
 foreach name $::instances($design) {
-    if {[is_flop $::cell($design,$name)]} {
-        incr scan_flops
+    if {![is_flop $::cell($design,$name)] || $name in $unused} {
+        continue
+    }
+    incr scan_flops
+    if {![dict exists $chained $name]} {
+        lappend off $name
     }
 }
-lappend report "$on_chains of $scan_flops scan flops of $design on its own chains"
+foreach name $registers {
+    if {![info exists ::cell($design,$name)]} {
+        fail "$name of the ECO map is not in the $design netlist"
+    }
+}
+lappend report "$on_chains of $scan_flops scan flops of $design on its own chains\
+    ([llength $registers] registers of the ECO among them), [llength $unused] unused spare flops left out"
 set report [concat $report $::problems]
 foreach line $report {
     puts "scan shift: $line"
 }
 write_text [file join $out chains.txt] [join $report \n]\n
+if {[llength $off] > 0} {
+    fail "$design: [llength $off] scan flops are on no chain, such as [lrange $off 0 2]"
+}
+if {[setting SCAN_SHIFT_CASE ""] ne ""} {
+    exit 0
+}
 
 # the flow's chain reports must agree with the traced lengths
 proc flow_lengths {path} {
@@ -450,7 +526,8 @@ proc flow_lengths {path} {
 }
 # The top's report gives the whole length of each chain, the partitions'
 # flops included.
-set reported [flow_lengths [file join $pnr $design scan_chains.txt]]
+set chains_report [expr {[info exists ::env(CHAINS_REPORT)] ? $::env(CHAINS_REPORT) : [file join $pnr $design scan_chains.txt]}]
+set reported [flow_lengths $chains_report]
 for {set index 0} {$index < $chain_count} {incr index} {
     if {![dict exists $reported $index]} {
         fail "the flow reports no chain $index"
@@ -569,3 +646,30 @@ if {![log_has $bad "^scan shift: chain $broken, "] || [log_has $bad "^scan shift
     fail "$design: the broken copy did not fail on chain $broken"
 }
 puts "scan shift: $design with $damage fails on chain $broken as it should"
+
+# A copy whose first unused spare flop takes test_mode on D is out of the
+# spare state, so that flop must count as a scan flop on no chain.
+if {[llength $unused] == 0} {
+    puts "scan shift: $design has no unused spare flop, the case of a released one is not run"
+    exit 0
+}
+set victim [lindex [lsort $unused] 0]
+set statement $::text($design,$victim)
+if {[regsub {\.D\s*\([^()]*\)} $statement ".D(test_mode)" changed] != 1} {
+    fail "$design: cannot rewire D of $victim"
+}
+set released [file join $out released]
+set released_netlist [file join $released $design.v]
+set start [string first $statement $original]
+write_text $released_netlist [string replace $original $start [expr {$start + [string length $statement] - 1}] $changed]
+set ::env(SCAN_NETLISTS) [lreplace $netlists 0 0 $released_netlist]
+set ::env(SCAN_SHIFT_CASE) released
+set ::env(DFT_DIR) [file join $released dft]
+if {![catch {exec tclsh [info script] $design > [file join $released check.log] 2>@1}]} {
+    fail "$design: the chain check passed $victim on test_mode and on no chain"
+}
+if {![regexp "scan shift: $design: 1 scan flops are on no chain, such as $victim" [read_text [file join $released check.log]]]} {
+    puts [read_text [file join $released check.log]]
+    fail "$design: the copy with $victim released failed for another reason"
+}
+puts "scan shift: $design with $victim on test_mode fails as an unchained scan flop, as it should"

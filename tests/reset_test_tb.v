@@ -4,6 +4,7 @@ module tb;
 
     localparam CORE = 1;
     localparam RING = 2;
+    localparam SPARE = 3;
     localparam REPORT_LIMIT = 200;
 
     reg clk = 1'b0;
@@ -45,12 +46,14 @@ module tb;
 
     // A register of the pulsed domain is held from the edge of its depth
     // after the pin falls until that edge after it rises; every other
-    // register sees its reset pin high.
+    // register sees its reset pin high. An unused spare is held throughout.
     function held(input integer index);
         integer edges;
         begin
             edges = domain[index] == CORE ? core_edges : ring_edges;
-            if (domain[index] == 0 || domain[index] != pulse)
+            if (domain[index] == SPARE)
+                held = 1'b1;
+            else if (domain[index] == 0 || domain[index] != pulse)
                 held = 1'b0;
             else if (low)
                 held = edges >= depth[index];
