@@ -137,6 +137,8 @@ test-hold-buffers:
 	@$(call expect_failure,$(call hold_run,gsd_partition,$(CASE_DIR)/spare_delay_cells.odb,$(CASE_DIR)/spare_delay_cells.rpt),hold_buffers_area,FAIL .hold cells over)
 	@$(call make_case,gsd_partition,$(call check_layout,gsd_partition),memory_delay_cells)
 	@$(call expect_failure,$(call hold_run,gsd_partition,$(CASE_DIR)/memory_delay_cells.odb,$(CASE_DIR)/memory_delay_cells.rpt),hold_buffers_memory,FAIL .*memory input delay cells over)
+	@$(call make_case,gsd_partition,$(call check_layout,gsd_partition),spare_named_delay_cells)
+	@$(call expect_failure,$(call hold_run,gsd_partition,$(CASE_DIR)/spare_named_delay_cells.odb,$(CASE_DIR)/spare_named_delay_cells.rpt),hold_buffers_spare_named,FAIL .hold cells over)
 
 test-layout-targets:
 	@mkdir -p $(CASE_DIR)

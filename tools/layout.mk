@@ -116,6 +116,7 @@ global-place-partition: $(PNR_DIR)/gsd_partition/4_global_place.odb
 test-check-floorplan: $(PNR_DIR)/gsd_partition/6_detail_place.odb
 	tests/cases/check_floorplan_moved_pin.sh
 	tests/cases/check_floorplan_removed_cluster.sh
+	tests/cases/check_floorplan_released_spare.sh
 
 # the top with every one of its own clk flops on chain 8, and without one of
 # its west column's spare clusters
@@ -182,6 +183,9 @@ $(PNR_DIR)/gsd_partition_eco/10_final.odb: $(PNR_DIR)/gsd_partition/10_final.odb
 $(PNR_DIR)/gsd_top_eco/10_final.odb: $(PNR_DIR)/gsd_top/10_final.odb build/gsd_top/final/final.gds \
 		$(PARTITION_ECO_VIEW_FILES) $(ECO_STAGE_INPUTS) $(call content,flow/top/eco_targets.txt)
 	$(call eco_run,gsd_top,PARTITION_VIEWS=$(PARTITION_ECO_VIEWS),eco,eco)
+
+build/gsd_partition_eco/eco_map.txt: $(PNR_DIR)/gsd_partition_eco/10_final.odb
+build/gsd_top_eco/eco_map.txt: $(PNR_DIR)/gsd_top_eco/10_final.odb
 
 build/gsd_partition_eco/final/final.gds: $(PNR_DIR)/gsd_partition_eco/10_final.odb $(call content,flow/gds.py)
 	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=build/gsd_partition_eco/final/final.def -rd layer_map=$(LAYER_MAP) \

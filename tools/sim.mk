@@ -31,7 +31,7 @@ xcheck-top-netlist: $(KIT_DIR)/allowed_cells.txt $(SET_SYN_DIR)/gsd_partition/gs
 # prerequisites, so that a check never starts a layout run. The ECO set reads
 # its final netlists, since the script finds the stitched layout by the
 # level's name.
-scan_netlists = $(if $(SET_SUFFIX), SCAN_NETLISTS="$(call level_netlists,$(1))")
+scan_netlists = $(if $(SET_SUFFIX), SCAN_NETLISTS="$(call level_netlists,$(1))" CHAINS_REPORT=$(PNR_DIR)/$(1)_eco/scan_chains.txt)
 
 .PHONY: scan-shift scan-shift-partition scan-shift-top
 scan-shift: scan-shift-partition scan-shift-top
@@ -118,7 +118,11 @@ reset-test-top: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
 # high: a core reset flop of the partition, and a ring reset flop of the top.
 # It must also fail in functional mode on a partition whose reset register is
 # bypassed there as in test mode, where the reset pins fall before edge 1.
-test-reset-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+# A spare flop with its reset pin tied high is out of the spare state and
+# must fail as a flop without a register, or as a connected spare that the
+# ECO map leaves out, and an ECO map that names a spare flop still tied as a
+# spare must be refused.
+test-reset-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS) build/gsd_partition_eco/eco_map.txt
 	@mkdir -p $(SIM_CASE_DIR)
 	@python3 tests/cases/reset_bypass_stuck.py $(call set_final,gsd_partition)/final.v $(SIM_CASE_DIR)/reset_bypass_stuck.v
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
@@ -135,6 +139,13 @@ test-reset-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
 		$(SIM_CASE_DIR)/reset_tied_high_top.v $(call set_final,gsd_partition)/final.v,reset_tied_high_top,^reset test: test mode. pattern 2: u_ring_node.pending.*seen 1 expected 0)
 	@grep -q '^reset test: functional, ring_rst_n pulse: u_ring_node.pending.* RESET_B seen 1 expected 0' \
 		$(SIM_CASE_DIR)/reset_tied_high_top.log || { echo "reset_tied_high_top: functional mode passed"; exit 1; }
+	@python3 tests/cases/spare_flop_cases.py released build/gsd_partition/final/final.v $(SIM_CASE_DIR)/reset_spare_released.v
+	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
+		$(SIM_CASE_DIR)/reset_spare_released.v,reset_spare_released,^reset test: .*spare_c[0-9]*_sdfrbpq_1_[0-9]* \(holds no register bit of the RTL\|is connected but not in the ECO map\))
+	@ECO_MAP_gsd_partition=build/gsd_partition_eco/eco_map.txt python3 tests/cases/spare_flop_cases.py mapped \
+		build/gsd_partition_eco/final/final.v $(SIM_CASE_DIR)/eco_map_tied_spare.txt
+	@$(call expect_failure,ECO_MAP_gsd_partition=$(SIM_CASE_DIR)/eco_map_tied_spare.txt $(PATTERN_SETTINGS) \
+		python3 scripts/reset_test.py gsd_partition build/gsd_partition_eco/final/final.v,eco_map_tied_spare,^reset test: gsd_partition: spare_c[0-9]*_sdfrbpq_1_[0-9]* is in the ECO map but still tied as a spare)
 
 # Stuck-at patterns on the final netlists: PARTITION_PATTERNS and
 # TOP_PATTERNS name the files. The self-test writes patterns whose unload
