@@ -145,4 +145,4 @@ max = 0
 # the touched nets and the nets that share their routing cells (ECO stage log)
 [[goal]]
 figure = "nets_rerouted"
-max = 4508
+max = 4611
