@@ -674,11 +674,13 @@ correlation_run = python3 scripts/timing_correlation.py $(3) "$(1)$(SET_SUFFIX) 
 	$(call set_stage,$(1),$(2)).endpoints.max $(call set_stage,$(1),$(2)).endpoints.min \
 	$(call set_signoff,$(1))/timing/func/slow_1p08V_125C/sta.tsv $(call set_signoff,$(1))/timing/func/fast_1p32V_m40C/sta.tsv
 .PHONY: timing-correlation test-timing-correlation path-slews test-path-slews
+# The ECO has no global route of its own, and its new registers are not in
+# the base's estimates, so the ECO set compares the final stage alone.
 timing-correlation:
 	@mkdir -p $(CORRELATION_DIR)
 	@status=0; \
 	$(foreach level,gsd_partition gsd_top,\
-		$(call correlation_run,$(level),8_global_route) || status=1; \
+		$(if $(SET_SUFFIX),,$(call correlation_run,$(level),8_global_route) || status=1;) \
 		$(call correlation_run,$(level),10_final,--targets) || status=1;) \
 	exit $$status
 
