@@ -273,7 +273,7 @@ top east column       60.0 um by 4846.0 um     30.0 um   420 um  838 um  6
 
 The partition's band is taken between the outlines of the two memory rows, halos included. Its clusters stand 335.9 um apart on the band's centre line, and the top's stand 807.7 um apart on the centre line of each column, 19 clusters in all. At these points a cell centre in the band lies at most 248.0 um from a cluster, since the cells keep to the 364.84 um between the halos, and one in the west column at most 410.4 um. Both leave the 30 um allowance in hand. The channel windows hold repeaters only and get no spares.
 
-The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 in run 26, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 377.3 um from a cluster.
+The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 in run 27, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 377.3 um from a cluster.
 
 Shares
 ~~~~~~
@@ -281,7 +281,7 @@ Shares
 The spares may take at most 2% of a level's cell area and 1.5% of its cells' leakage, where leakage is the average leakage of the typical Liberty. The leakage share is taken of the standard cells' leakage, not of the memories', which is the stricter reading. The level's totals include the spares. The reach fixes the number of clusters, and the caps then bound what a cluster can hold.
 
 ==================================  ====================  ====================
-figure (run 26, final layouts)      gsd_partition         gsd_top
+figure (run 27, final layouts)      gsd_partition         gsd_top
 ==================================  ====================  ====================
 spare cells                         147                   240
 spare area                          1,829 um2             2,939 um2
@@ -536,15 +536,16 @@ The change at each level
 
 In the partition, each lane forms code 10 in a mux2 (A0 on sample bit 15, S on bit 14, A1 tied low) and takes broken as the and2 of code 10 and dark. One or2 of kind_2[0] and kind_2[1] gives dark to both lanes. Because 127 is all ones, count_next is count_step OR broken in each bit, and the D pin of each bit b (0 to 6) of the lane's count_3 register takes count_step[b] OR broken.
 
-At the top, each stream forms code 10 of sample 0 in a mux2 and that of sample 1 in an inverter and a nor2, joined by an OR. The four streams are joined in two chains along the west column, from stream 0 south to stream 1 and from stream 3 north to stream 2, which meet beside the ERRORS register. Spare repeaters drive streams 0 and 3 and both chains. broken_pixel is the and2 of accept and the OR of the streams. ERRORS bit 7 is a spare flip-flop. Its D input is (bit 7 AND NOT clear[7]) OR broken_pixel, formed by an a21oi and an inverter, and NOT clear[7] is the nand2 of the write enable and copy_data[7]. The flip-flop took a clock leaf in the ERRORS register's neighbourhood and a leaf of the core reset tree, and joins chain 7 between u_ring_bridge.var_limit_low[8] and u_ring_bridge.var_limit_medium[8], on the latter's scan enable (see Spare flip-flops). Its read-back is the nand2 of bit 7 and hit_errors, followed by the nor2 of that and (copy_write OR waiting). It joins response_data[7] at the side input of the last OR ahead of that register, because the read-back path into response_data[7] is the top's worst.
+At the top, each stream forms code 10 of sample 0 in a mux2 and that of sample 1 in an inverter and a nor2, joined by an OR. The four streams are joined in two chains along the west column, from stream 0 south to stream 1 and from stream 3 north to stream 2, which meet beside the ERRORS register. Spare repeaters drive streams 0 and 3 and both chains. broken_pixel is the and2 of accept and the OR of the streams. ERRORS bit 7 is a spare flip-flop. Its D input is (bit 7 AND NOT clear[7]) OR broken_pixel, formed by an a21oi and an inverter, and NOT clear[7] is the nand2 of the write enable and copy_data[7]. The flip-flop takes the clock leaf of core flip-flops whose buffer stands nearest it, and a leaf of the core reset tree that drives registers with an asynchronous reset, and joins chain 7 between u_ring_bridge.var_limit_low[8] and u_ring_bridge.var_limit_medium[8], on the latter's scan enable (see Spare flip-flops). Its read-back is the nand2 of bit 7 and hit_errors, followed by the nor2 of that and (copy_write OR waiting). It joins response_data[7] at the side input of the last OR ahead of that register, because the read-back path into response_data[7] is the top's worst.
 
 ======================================  =============  =======
-item (run 26)                           gsd_partition  gsd_top
+item (run 27)                           gsd_partition  gsd_top
 ======================================  =============  =======
-spares used                             29             35
-longest new connection                  756 um         826 um
-new nets given antenna jumpers          3              4
-detailed routing violations             0              0
+spares used                             29             36
+nets touched                            65             82
+longest new connection                  756 um         820 um
+new nets given antenna jumpers          5              4
+detailed routing violations at the end  0              0
 ======================================  =============  =======
 
 The stage writes a map of the used spares beside each level's ECO layout (eco_map.txt), which gives each spare with the RTL register or function that it takes.
@@ -558,31 +559,34 @@ Timing and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~
 
 =====================  ==============  =============  ==============  =============
-flow timing (run 26)   gsd_partition   gsd_partition  gsd_top         gsd_top
+sign-off (run 27)      gsd_partition   gsd_partition  gsd_top         gsd_top
                        base            ECO            base            ECO
 =====================  ==============  =============  ==============  =============
-setup slack at slow    +1.956 ns       +1.953 ns      +1.820 ns       +1.637 ns
-hold slack at fast     +0.091 ns       +0.090 ns      +0.050 ns       +0.050 ns
+setup slack at slow    +1.953 ns       +1.951 ns      +1.944 ns       +1.816 ns
+hold slack at fast     +0.088 ns       +0.087 ns      +0.050 ns       +0.050 ns
 =====================  ==============  =============  ==============  =============
 
-The top's worst path after the ECO is the base's read-back path into response_data[7], which the router's rerouting around the touched nets slowed by 0.18 ns. Both levels stay above release 1.0's worst slacks and meet the hold margins (see Margins).
+The top's worst path after the ECO is the base's read-back path into response_data[7], which the router's rerouting around the touched nets slowed by 0.13 ns. Both levels stay above release 1.0's worst slacks. The partition's hold slack is 2 and 3 ps under its margin of 0.09 ns (see Margins), at the output port out_data[33], where the flow read +0.091 ns; the README lists it as a miss. The run 27 record gives the changed paths' slack before and after the ECO.
 
 The final netlist of each level's ECO, read without scan outputs and with scan_en and test_mode held low, is equivalent to the patched RTL, the top with the partitions as boxes. The base's placed top is equivalent to the base RTL in the same way. The change's two directed testbench runs, code10_pixels and code10_errors, fail on the base's final netlists and pass on the ECO's at gate level (make eco-bench-netlists).
 
 Frozen check
 ~~~~~~~~~~~~
 
-The ECO of each level is signed off with the locked limits of its level and a frozen comparison whose start is the base's final layout, read as DEF. The comparison keeps the ports, the pins and their order, the outline and the base layers, which hold the same cells in the same places, fill included. At the top the spare cells are left out of it, because the spare flip-flop of ERRORS bit 7 joins the clock tree as a new sink. The configuration's goals are no cell added, moved or resized, and a bound on the nets rerouted.
+The ECO of each level is signed off with the locked limits of its level and a frozen comparison whose start is the base's final layout, read as DEF. The comparison keeps the ports, the pins and their order, the outline and the base layers, which hold the same cells in the same places, fill included. Both levels also keep the clock tree: its cells, places and sinks. At the top the spare flip-flop of ERRORS bit 7, spare_c02_sdfrbpq_1_0, is the one exception, because it joins the clock tree as a new sink. The configuration's goals are no cell added, moved or resized, and a bound on the nets rerouted.
 
-The nets that the change touches are routed again in full. The detailed router also reroutes neighbours of these nets to make room for the new wires, as the slower read-back path at the top shows. The bound on nets rerouted at each level is the touched nets plus the neighbours rerouted in the record run.
+The nets that the change touches are routed again in full: its new nets, and the nets that gain or lose a pin, the spares' tie nets among them. The detailed router may also move other nets to make room for the new wires, but only where they share routing space with a touched net. The bound on nets rerouted is therefore the touched nets plus every net with a global-routing guide on the same layer in a routing cell (7.2 um) that a touched net's guide covers. The ECO stage counts both and prints the bound, and each configuration holds its goal at that figure.
 
 ===================================  =============  ==========
-nets rerouted                        gsd_partition  gsd_top
+nets rerouted (run 27)               gsd_partition  gsd_top
 ===================================  =============  ==========
-touched by the change (run 26)       65             78
-neighbours rerouted by the router    see run 27     see run 27
-bound                                see run 27     see run 27
+touched by the change                65             82
+sharing their routing cells          1,160          4,529
+bound (the goal)                     1,225          4,611
+rerouted, sign-off's frozen check    71             457
 ===================================  =============  ==========
+
+The bound is loose at the top, where the long new nets of the west column share some routing cell with most of the column's nets. The router moved 6 nets of the partition and 375 of the top that the change does not touch, all on Metal1 to Metal5.
 
 Budgets
 -------

@@ -600,6 +600,72 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 186,823
      - r23_leakage
+   * - 26
+     - bbdff8e to 8e3b96e
+     - partition
+     - development build of the spare cells and the ECO stage; trial sign-off runs of the base and the ECO
+     - +1.95
+     - 0
+     - +0.088
+     - 1
+     - 0
+     - 172,753
+     - r26_spares_eco
+   * - 26
+     - bbdff8e to 8e3b96e
+     - top
+     - development build of the spare cells and the ECO stage; trial sign-off runs of the base and the ECO
+     - +1.94
+     - 0
+     - +0.050
+     - 7
+     - 0
+     - 189,951
+     - r26_spares_eco
+   * - 27
+     - 8e3b96e
+     - partition
+     - sign-off (PASS) of the base, clean build, record renewed
+     - +1.95
+     - 0
+     - +0.088
+     - 1
+     - 0
+     - 172,753
+     - r26_spares_eco
+   * - 27
+     - 8e3b96e
+     - partition ECO
+     - sign-off (PASS) of the ECO, 71 nets rerouted, no cell changed
+     - +1.95
+     - 0
+     - +0.087
+     - n/a
+     - 0
+     - 172,753
+     - r26_spares_eco
+   * - 27
+     - 8e3b96e
+     - top
+     - sign-off (PASS) of the base, clean build, record renewed
+     - +1.94
+     - 0
+     - +0.050
+     - 7
+     - 0
+     - 189,951
+     - r26_spares_eco
+   * - 27
+     - 8e3b96e
+     - top ECO
+     - sign-off (PASS) of the ECO, 457 nets rerouted, no cell changed
+     - +1.82
+     - 0
+     - +0.050
+     - n/a
+     - 0
+     - 189,951
+     - r26_spares_eco
 
 RTL freeze
 ----------
@@ -616,7 +682,10 @@ release  signed off at   built from   runs
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
 1.3      8b34b08         dfa0a4d      run 23 (development), run 24 (build, record renewed), run 25 (clean build, ``--release``, hand-off)
+1.4      not yet cut     8e3b96e      run 26 (development), run 27 (clean build of base and ECO, record renewed)
 =======  ==============  ===========  =======================================================
+
+Release 1.4 passed sign-off at all four configurations in run 27, but misses the partition's hold margin by 2 and 3 ps and the top's leakage with its spare cells by 3.5 nW over release 1.0's, and its release bars and hand-off have not been run.
 
 A second cut of release 1.3 at commit f961293, built from 25988f2 (runs 20 to 22), passed sign-off but missed leakage at both levels. It is superseded by the cut above and stays buildable from its commit.
 

@@ -6,56 +6,62 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 ![top layout](doc/top_layout.png)
 
-The pictures (made by `make picture` from run 24's final layouts, which run 25 rebuilt file for file) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers.
+The pictures (made by `make picture` from run 27's base layouts) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers. The spare clusters stand in the partition's band and in both columns, and the ECO's layouts differ from these in metal alone.
 
-Release 1.3 is signed off at commit 8b34b08. A clean checkout of commit dfa0a4d, whose build inputs are the same, was built with `make signoff` and gave SIGNOFF PASS at gsd_partition (30 checks) and at gsd_top (31 checks), with the lock check passed and the figure record compared, and every check of the project's own passed. `signoff run --release` then passed at both levels, with nothing open and nothing pending, and `make handoff` wrote the release views (run 25 in [runs](runs/README.rst)). `signoff run --release` passed again at both levels on commit 8b34b08. Release 1.3 times the layouts after routing on the parasitics that sign-off extracts, so the flow's final slack lies within 0.01 ns of sign-off's, repairs the worst paths on those wires, keeps every net of both levels within the wire rule and every tie cell within 100 um of its loads, joins no cell of the top's west column to one of its east column, and leaves no delay cell on the top's outputs (run 17 record). It also checks every net ahead of a reset pin for crosstalk against the margins of the pins that it reaches, and lists each net that the layout's noise estimate flags with its excursion (run 20 record). This third cut brings leakage under release 1.0's at both levels: the clock gates' tree roots take sg13g2_buf_8, and a power recovery on the extracted wires resizes cells down to the routed setup margin. It also keeps the top's layout steady when the partition changes: cells that global placement leaves over the partitions go to the column of their connections, and each partition's clock pin takes buffers until hold between the partitions and the top's registers is balanced (run 23 record). Every target is met. Two earlier cuts of release 1.3 are superseded and stay buildable. The first, at commit 02ade21 (runs 18 and 19), had two leaf nets of the top's core reset along the east column whose worst-case crosstalk reached the registers' margin. The second, at commit f961293 (runs 21 and 22), missed leakage at both levels. Releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8) stay buildable from their commits. The RTL is frozen at commit 61ded51 and was not changed for release 1.3, nor was the testbench. The figures below are from run 25, which gave the same layouts and sign-off figures as run 24.
+Release 1.4 puts spare cells into the base layouts and makes one functional change, the treatment of stage code 10, as a metal-only ECO at both levels: a code-10 sample in a dark frame saturates its pixel's mismatch count, and ERRORS bit 7 reports a taken beat with code 10 (specification, Spare cells and Release 1.4 ECO; interface manual). The RTL of commit 61ded51 and the testbench are unchanged; the change is one patch in `eco/` that the build applies to a copy. The delivered layouts and views are the ECO's, `build/gsd_partition_eco/` and `build/gsd_top_eco/`; the base layouts in `build/gsd_partition/` and `build/gsd_top/` are their start. In run 27 a clean checkout of commit 8e3b96e was built with the targets of `make signoff`, and every configuration gave SIGNOFF PASS with the lock check passed and the figure record renewed: gsd_partition (29 checks), gsd_partition_eco (30), gsd_top (30) and gsd_top_eco (31). The ECOs added, moved, resized and removed no cell, their final netlists are equivalent to the patched RTL, and the change's directed runs fail on the base's netlists and pass on the ECO's. The project's own checks passed on the base layouts and on the ECO's, the ECO's from the timing correlation on after a correction of that check's ECO set in commit d10992b (run 27 record). Release 1.4 is not cut yet. Two targets are missed by small amounts (the partition's hold margin by 2 and 3 ps, and the top's leakage with its spares by 3.5 nW over release 1.0's), both listed in `signoff/pending`, and `signoff run --release` and `make handoff` with the ECO's views have not been run on this build (run 27 record).
+
+Release 1.3 remains the signed-off release, at commit 8b34b08, built from commit dfa0a4d in run 25 with SIGNOFF PASS at both levels, `signoff run --release` and `make handoff` (its figures are in the run 23 record). Two earlier cuts of release 1.3, at commits 02ade21 and f961293, are superseded and stay buildable, as do releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8). The figures below are from run 27, for the ECO's layouts unless a figure names the base.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +1.925 ns (partition), +1.794 ns (top), +1.546 ns flat | sign-off; own flat timing |
-| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.090 ns (partition), +0.051 ns (top), +0.050 ns flat | sign-off; own flat timing |
+| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +1.951 ns (partition), +1.816 ns (top), +1.816 ns flat; base +1.953, +1.944 and +1.944 ns | sign-off; own flat timing |
+| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.087 ns (partition), +0.050 ns (top), +0.050 ns flat; base +0.088, +0.050 and +0.050 ns | sign-off; own flat timing |
 | ring clock | 50 ns, asynchronous | met in every mode and corner, crossings listed and bounded | sign-off slack, crossings |
-| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.93 ns (partition), +14.97 ns (top), hold as in func | sign-off |
-| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +13.940 ns and hold +0.223 ns (partition, 1,700 pins); +19.438 ns and +0.424 ns flat (8,446 pins) | own scan-enable check |
-| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew at most 0.082 ns and 0.229 ns | sign-off sdc, clocks |
+| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.86 ns (partition), +14.90 ns (top), hold as in func | sign-off |
+| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +13.889 ns and hold +0.198 ns (partition, 1,700 pins); +19.352 ns and +0.486 ns flat (8,447 pins, the ECO's register included); the unused spare flip-flops' SCE pins are on spare ties | own scan-enable check |
+| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew at most 0.109 ns and 0.143 ns | sign-off sdc, clocks |
 | latency, ingress pin to egress pin | constant, at most 9 cycles | 8 cycles on every beat | testbench |
 | throughput | one frame every 64 cycles | 64 cycles per frame | testbench |
 | outline | at most 2,800,000 um2 (partition), 12,520,000 um2 (top) | 2,793,536 um2 (2361.12 by 1183.14 um), 12,508,103 um2 (2577.12 by 4853.52 um) | sign-off goals |
 | partition shape | about 2:1, 52% starting utilization | 2.000, 52.0% (core 2351.52 by 1175.58 um) | own layout targets |
 | top channels | at most 40 um, repeaters only | 37.80 um, repeaters only, in the window at mid-width | own layout targets, floorplan check |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 empty | as required, routed wires included; 0 TopMetal2 shapes in database and GDS | sign-off routing; own layout targets and floorplan check |
-| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.067% and 0.096%, fed at every TopMetal1 pin | sign-off ir |
-| hold buffers | under 10% of cell area at each level | 3.69% (partition), 1.72% (top) | own hold-buffer check |
-| SRAM-input delay cells | at most 3% of cell area | 2.04% | own hold-buffer check |
-| cell list | no instance outside it, at either level | 36,962 instances in six netlists (synthesis, after the tree, final), none outside; both hand-off netlists | own cell check |
+| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.043% and 0.100%, fed at every TopMetal1 pin | sign-off ir |
+| hold buffers | under 10% of cell area at each level | 3.72% (partition), 2.21% (top), unused spares left out | own hold-buffer check |
+| SRAM-input delay cells | at most 3% of cell area | 1.90% | own hold-buffer check |
+| cell list | no instance outside it, at either level | 37,790 instances in six netlists of the ECO set (synthesis of the patched copy, after the tree, final), none outside, spares included | own cell check |
 | DRC, LVS | no marker, no fault | 0 and 0 at both levels | sign-off drc, lvs |
-| size | about 66,000 cells (estimate) | 22,167 logic cells after synthesis; 34,536 placed (4 x 6,640 + 7,976) | sign-off size, placement |
-| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 719 and 739 tree cells against minimums of 637 and 591, 33 nets listed with their reason; at most 6 in series at both levels; no cell on a constant net, at most 8 pins a tie cell | own tree check |
-| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +1.925 and +0.090 ns, +1.794 and +0.051 ns: met | sign-off |
-| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 152 (partition) and 387 (top), against 1,479 and 1,808: met | own tree check |
-| cell area against release 1.0 | below 181,344 and 191,227 um2 | 170,940 um2 (partition) and 186,823 um2 (top): met | sign-off |
-| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.631 uW and 1.806 mW, 2.938 uW and 11.675 mW: met | sign-off power |
-| flow timing against sign-off, final stage | setup WNS within 0.10 ns, each of sign-off's 200 worst setup endpoints within 0.15 ns, hold WNS within 0.03 ns | partition +0.003, at most +0.003 and +0.000 ns; top -0.001, at most -0.032 and +0.000 ns: met | own correlation check (`make timing-correlation`) |
-| margins derived from that agreement | setup at least 1.91 ns (partition) and 1.26 ns (top), hold at least 0.09 and 0.05 ns | +1.925 and +0.090 ns, +1.794 and +0.051 ns: met | sign-off; specification, Margins |
-| slew on the worst paths | no driver on a group's 20 worst setup paths at slow over 1.0 ns | 0.622 ns (partition, 10 paths in sign-off's report) and 0.895 ns (top, 20 paths): met | own path-slew check (`make path-slews`) |
-| routed wire rule | no load over 1.0 mm (partition) or 1.5 mm (top) from its driver, tie loads within 100 um, no net between the top's west and east columns | longest 959 um and 1,381 um, ties 86 and 67 um, no net between the columns: met | own floorplan check of the routed layouts |
+| size | about 66,000 cells (estimate) | 22,354 logic cells after synthesis of the patched copy; 35,518 placed (4 x 6,832 + 8,190), spares included | sign-off size, placement |
+| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 725 and 744 tree cells against minimums of 639 and 591, 34 nets listed with their reason; at most 6 in series at both levels; no cell on a constant net other than the unused spares' own, at most 8 pins a tie cell | own tree check |
+| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +1.951 and +0.087 ns, +1.816 and +0.050 ns: met | sign-off |
+| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 251 (partition) and 339 (top), against 1,479 and 1,808: met | own tree check |
+| cell area against release 1.0 | below 181,344 and 191,227 um2 | 172,753 um2 (partition) and 189,951 um2 (top) with the spares, 170,924 and 187,012 um2 without: met | sign-off; spares by the floorplan check |
+| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.652 uW and 1.766 mW: met; 2.985 uW and 11.576 mW: leakage missed by 3.5 nW with the spares (2.946 uW without them) | sign-off power, its spares by instance |
+| flow timing against sign-off, final stage | setup WNS within 0.10 ns, each of sign-off's 200 worst setup endpoints within 0.15 ns, hold WNS within 0.03 ns | partition +0.005, at most +0.005 and +0.003 ns; top -0.000, at most -0.005 and +0.000 ns: met | own correlation check (`make timing-correlation`) |
+| margins derived from that agreement | setup at least 1.91 ns (partition) and 1.26 ns (top), hold at least 0.09 and 0.05 ns | +1.951 and +0.087 ns, +1.816 and +0.050 ns: the partition's hold missed by 3 ps (base +0.088 ns) | sign-off; specification, Margins |
+| slew on the worst paths | no driver on a group's 20 worst setup paths at slow over 1.0 ns | 0.673 ns (partition, 10 paths in sign-off's report) and 0.881 ns (top, 20 paths): met | own path-slew check (`make path-slews`) |
+| routed wire rule | no load over 1.0 mm (partition) or 1.5 mm (top) from its driver, tie loads within 100 um, no net between the top's west and east columns | longest 959 um and 1,376 um, ties 86 and 88 um, no net between the columns: met | own floorplan check of the routed layouts |
 | noise estimate | no net flagged, or each one listed with its figure and the reason why it cannot upset a register | none in the partition; 5 at the top, each listed below with its figure and its crosstalk excursion, which stays under the margin of every pin that it reaches: met | layout's noise estimate (`make noise-estimate`); own crosstalk check |
-| crosstalk on the reset nets | excursion of every net ahead of a reset pin under the margin of each pin that it reaches, at slow and fast (specification, Crosstalk on the reset nets) | 1,390 nets; worst 0.467 V against 0.578 V (fast) and 0.403 V against 0.476 V (slow), both on repeater_82_net: met | own crosstalk check (`make reset-crosstalk`) |
+| crosstalk on the reset nets | excursion of every net ahead of a reset pin under the margin of each pin that it reaches, at slow and fast (specification, Crosstalk on the reset nets) | 1,384 nets; worst 0.499 V against 0.594 V (fast) and 0.384 V against 0.488 V (slow), both on tree_48_net, the reset leaf that the ECO's register joined (base: 0.453 V and 0.347 V): met | own crosstalk check (`make reset-crosstalk`) |
 | egress delay cells | at most release 1.1's 42 on output ports, hold met at every egress pin | 0, egress hold met: met | own count; sign-off |
-| top hold cells against release 1.1 | at most 2.88% of cell area | 1.72%: met | own hold-buffer check |
-| cell area and total power against release 1.2 | at most 169,374 and 186,526 um2, 1.852 and 11.716 mW, or the reason given | 170,940 and 186,823 um2 (above, reason in the run 17 record), 1.806 and 11.675 mW | sign-off |
-| coverage | 90% of lines and branches | 99.75% and 98.21% (partition), 99.86% and 99.19% (top) | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% and 85.0% (partition), 93.3% and 95.0% (top) | sign-off mutants |
-| scan | full scan, 8 chains a partition | 1,700 flops on 8 chains a partition (212 to 213 each); top chains 0 to 7 hold 926 flops, chain 8 921 and chain 9 117; all 10 shift through | own scan shift simulation, floorplan check |
-| chain balance | longest clk chain at most 2% above an even share of the 8,329 clk flops (925.4 over 9 chains) | 926 against a bound of 944 | own floorplan check |
-| stuck-at test coverage | at least 95% at each level | 96.83% (partition), 97.19% (top logic), 96.88% (whole block); 0 aborted, 0 not detected | own coverage report and check |
-| stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 488,040 bits (partition, 293 patterns) and 12,493,846 bits (top, 1,547 patterns) | own pattern simulation |
-| fault sample | a sampled detected fault fails its pattern on the netlist | 40 of 40 detected and 10 of 10 chain-test faults at each level; 10 of 10 untestable ones without a mismatch | own fault sample |
-| reset in test mode | each reset clears exactly its domain's registers; without test mode only through the synchronizers, at the specified edge | as specified at both levels, in both modes | own reset test |
-| memory test | March C- on all 20 memories through the ring passes, and fails on a stuck bit and on two aliased words | passes in 142 s; both faults found in exactly the corrupted words | own memory test |
-| hand-off constraints | read alone, nothing unmatched or unconstrained | 4 files at slow and fast, slack within 0.001 ns of sign-off's | own hand-off SDC check |
+| top hold cells against release 1.1 | at most 2.88% of cell area | 2.21%: met | own hold-buffer check |
+| cell area and total power against release 1.2 | at most 169,374 and 186,526 um2, 1.852 and 11.716 mW, or the reason given | 172,753 and 189,951 um2 with the spares (170,924 and 187,012 um2 without; above, reason in the run 17 record), 1.766 and 11.576 mW | sign-off |
+| coverage | 90% of lines and branches | 99.75% and 98.25% (partition), 99.86% and 99.19% (top), on the patched copy | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% and 85.0% (partition), 93.3% and 95.0% (top), on the patched copy | sign-off mutants |
+| scan | full scan, 8 chains a partition | 1,700 flops on 8 chains a partition (212 to 213 each); top chains 0 to 6 hold 926 flops, chain 7 927 with the ECO's register, chain 8 921 and chain 9 117; all 10 shift through; the unused spare flip-flops are on no chain | own scan shift simulation, floorplan check |
+| chain balance | longest clk chain at most 2% above an even share of the 8,330 clk flops (925.6 over 9 chains) | 927 against a bound of 944.1 | own floorplan check |
+| spare cells | a cluster within 300 um of every standard cell of the partition's band and 450 um of every one of the top's columns; at most 2% of cell area and 1.5% of cell leakage at each level | 7 clusters, farthest cell 245.7 um, 1.06% and 1.05% (partition); 12 clusters, farthest cell 408.5 um, 1.55% and 1.35% (top): met | own floorplan check (fails without one cluster) |
+| metal-only ECO | no cell added, moved, removed or resized, fill included; nets rerouted within the bound that the change gives | 0, 0, 0, 0 at both levels; 71 nets against 1,225 (partition), 457 against 4,611 (top): met | sign-off frozen and goals of the ECO configurations |
+| ECO equivalence | the final netlist equal to the patched RTL at each level | equivalent at both levels, and the base's to the base RTL | own equivalence (eqcheck) |
+| the change's directed runs | fail on the base's final netlists, pass on the ECO's | code10_pixels and code10_errors fail on the base's and pass on the ECO's | own gate-level runs (`make eco-bench-netlists`); sign-off bench and gatesim of the ECO configurations |
+| stuck-at test coverage | at least 95% at each level | 96.83% (partition), 97.18% (top logic), 96.87% (whole block); 0 aborted, 0 not detected; the unused spares' faults in a class of their own (SP), left out of test coverage | own coverage report and check |
+| stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 493,035 bits (partition, 296 patterns) and 13,157,625 bits (top, 1,629 patterns) | own pattern simulation |
+| fault sample | a sampled detected fault fails its pattern on the netlist | base: 40 of 40 detected and 10 of 10 chain-test faults at each level; 10 of 10 untestable ones and 10 spare faults without a mismatch | own fault sample |
+| reset in test mode | each reset clears exactly its domain's registers; without test mode only through the synchronizers, at the specified edge | as specified at both levels, in both modes; the unused spare flip-flops held in reset throughout | own reset test |
+| memory test | March C- on all 20 memories through the ring passes, and fails on a stuck bit and on two aliased words | passes on the patched copy; both faults found in exactly the corrupted words | own memory test |
+| hand-off constraints | read alone, nothing unmatched or unconstrained | not run for release 1.4 (release 1.3: 4 files at slow and fast, slack within 0.001 ns of sign-off's) | own hand-off SDC check |
 
 The design is about a third of the requirements' size estimate. The variance square needs only nine bits of the pedestal difference, since every larger difference saturates, and the five memories hold all per-pixel state. The partition core was sized from the netlist, so the starting utilization target still holds.
 
@@ -76,22 +82,24 @@ The design is about a third of the requirements' size estimate. The variance squ
   - The equivalence checks, and sign-off's equiv and rtl checks, hold scan_en and test_mode at 0.
   - The top's scan wire grew from 131.8 mm to 147.9 mm, because the top segments can stand only after u_part3 and chains 0 to 7 still run the length of the top from the south scan_in pins to u_part0.
 - Clock tree. The tree's skew bound is 0.8 ns, so that it leaves the memories' clock pins on its upper levels (0.69 ns ahead of the registers' median at slow in run 13). The flow checks that lead (at least 0.5 ns), but nothing in the flow bounds the registers' own spread besides the tree builder's balancing; run 13 read 0.123 ns between the earliest and the latest register at slow in the partition, and 0.153 ns among the top's clk registers.
-- Noise estimate and crosstalk. The layout's noise estimate (`make noise-estimate`, read on the final layouts with the hand-off parasitics) flags no net in the partition and five nets of the top's core reset tree. Its figure adds up along a chain of nets and does not see wire spacing (tools page, Noise estimate), so each flagged net is listed with the excursion that the crosstalk check (`make reset-crosstalk`) reads on it, against the smallest margin of the pins that it reaches:
+- Noise estimate and crosstalk. The layout's noise estimate (`make noise-estimate`, read on the final layouts with the hand-off parasitics) flags no net in the partition and five nets of the top's core reset tree, on the ECO's layouts of run 27 as on the base's. Its figure adds up along a chain of nets and does not see wire spacing (tools page, Noise estimate), so each flagged net is listed with the excursion that the crosstalk check (`make reset-crosstalk`) reads on it, against the smallest margin of the pins that it reaches:
 
   | net | where | estimate | excursion at fast | excursion at slow |
   |---|---|---|---|---|
-  | tree_78_net | crossing from the mid channel's window to the east column, 1,275 um on Metal5 | 0.97 | 0.012 V of 0.653 V | 0.007 V of 0.534 V |
-  | tree_64_net | leaf in the west column (u_bad_count registers and two fanout buffers) | 0.65 | 0.238 V of 0.594 V | 0.192 V of 0.488 V |
-  | tree_67_net | leaf to two u_align registers in the east column | at most 0.97 | 0.124 V of 0.594 V | 0.083 V of 0.488 V |
-  | tree_68_net | leaf to three u_align registers in the east column | at most 0.97 | 0.285 V of 0.594 V | 0.174 V of 0.488 V |
-  | one net not named by the estimate | below tree_78_net | at most 0.97 | at most 0.467 V of 0.578 V | at most 0.403 V of 0.476 V |
+  | tree_78_net | crossing from the mid channel's window to the east column, 1,274 um on Metal5 | 0.99 | 0.051 V of 0.653 V | 0.034 V of 0.534 V |
+  | tree_64_net | leaf in the west column (u_bad_count and u_sequencer registers and two repair cells) | 0.71 | 0.301 V of 0.567 V | 0.217 V of 0.469 V |
+  | tree_63_net | leaf in the west column (u_bad_count and u_sequencer registers) | 0.69 | 0.210 V of 0.594 V | 0.147 V of 0.488 V |
+  | tree_68_net | leaf to three u_align registers in the east column | at most 0.99 | 0.357 V of 0.594 V | 0.208 V of 0.488 V |
+  | one net not named by the estimate | below tree_78_net | at most 0.99 | at most 0.499 V of 0.594 V | at most 0.384 V of 0.488 V |
 
   Every net below tree_78_net stays under its margin, so none of these can upset a register by the check's reading. The check reads high by design: every neighbour switches at once at its fastest transition, all of a net's capacitance sits behind its largest resistance, and half of the open length over cells and memories counts as switching. It uses the kit's nominal extraction values, not a field solution, and sign-off has no noise analysis. In release 1.3's first cut the check failed on the leaf net tree_66_net (0.617 V against 0.594 V at fast), which ran 1.7 mm beside the header bus (run 20 record).
-- Leakage. It is 5.631 uW in the partition and 2.938 uW at the top, under release 1.0's 5.685 and 2.981 uW by 0.9% and 1.4%. Before the top's layout was made steady against changes of the partition, the same flow gave the top between 2.938 and 3.184 uW on trial layouts (run 23 record); a later change of the layout may still move it by more than that margin. The largest share that no recovery reaches is the top's 364 output-port buffers (0.274 uW), since every port has a buffer of its own (specification, Buffering).
+- Leakage and area with the spare cells. In run 27 the partition's leakage is 5.651 uW with its spares and 5.626 uW without them, under releases 1.0 and 1.3. The top's is 2.985 uW with its spares, 3.5 nW over release 1.0's 2.981 uW, and 2.946 uW without them, 7.5 nW over release 1.3's 2.938 uW; its cell area without spares is 187,012 um2, 189 um2 over release 1.3's. The 14 cells that this release restores on the paths from the top's input ports into the partitions take 73 um2 and 2.4 nW of that, and the rest comes from the top's layout, which is built anew around the spares in its columns (run 27 record). The spares' leakage (39 nW at the top, 1.35% of its cells') is set by the plan's cluster; ties to the inputs' state of least leakage would save about 3.6 nW at the top, and are not built. Trial layouts of release 1.3 had spread the top's leakage from 2.938 to 3.184 uW, so any later change of the layout may move it by more than these margins.
 - Routed wire rule. The floorplan check of the routed layouts (`make check-floorplan-routed-gsd_top`, with `CHECK_DEF=FILE` for another layout) passes at both levels and fails on release 1.2's top (35 nets over 1.5 mm, 29 tie cells with a load over 100 um away, 14 nets between the columns). The longest nets of release 1.3 are in the specification's Buffering section.
-- Buffer trees. 33 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits and test_mode into its clock gates, and at the top test_mode and the ring bridge's request word into the four partitions.
-- Flow timing. After routing the flow times each stage on OpenROAD's extraction of its DEF, which is what sign-off extracts, and its final slack lies within 0.01 ns of sign-off's at both levels (run 17 record). The estimates of placement and global routing are calibrated only in the via resistance: at the top they still read single paths up to 1.44 ns, and the 200 worst setup endpoints 0.21 ns on average, faster than the routed wires (run 25), and the repair after routing takes that up. The estimates of placement were not compared.
-- Top timing margin. The top's setup slack (+1.794 ns) rests on the recovery margin of 1.25 ns before routing and the repair and power recovery to 1.26 ns after it (specification, Margins). Its worst path is still the ring bridge's read-back logic along the west column. Flat timing reads +1.546 ns, on the path from the scan_in[7] port into u_part0, whose input budget counts from a register inside the partition when the levels are read flat; its repair cells there include an sg13g2_inv_1 of the power recovery with 1.0 ns of delay.
+- Buffer trees. 34 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits and test_mode into its clock gates, and at the top test_mode, the ring bridge's request word into the four partitions, and the accept net along the west column. The unused spares' tie nets reach their clusters' buffers and inverters, which the tree check accepts only where every cell on such a net is an unused spare.
+- Flow timing. After routing the flow times each stage on OpenROAD's extraction of its DEF, which is what sign-off extracts, and its final slack lies within 0.01 ns of sign-off's at both levels (run 17 record). The estimates of placement and global routing are calibrated only in the via resistance: at the top they still read the worst endpoint 1.12 ns and single paths up to 1.15 ns faster than the routed wires (run 27), and the repair after routing takes that up. The estimates of placement were not compared.
+- Top timing margin. The top's setup slack is +1.944 ns in the base and +1.816 ns after the ECO, whose router moved a neighbour of the new wires on the top's worst path, the ring bridge's read-back logic into response_data[7] (run 27 record). Flat timing now reads the same worst slack as the top alone (+1.944 ns in the base and +1.816 ns after the ECO). In release 1.3 it read the path from scan_in[7] into u_part0 0.25 ns worse, because the port budgets count from the register nearest the mean clock arrival, which lies 0.27 ns later when the partitions' registers are read flat; the power recovery had downsized the path's inverters there, and now gives the cells between the top's input ports and the partitions their former size back.
+- Partition hold margin. The partition's hold slack at sign-off is +0.088 ns in the base and +0.087 ns after the ECO, at the output port out_data[33], where the flow read +0.091 ns: 2 and 3 ps under the derived margin of 0.09 ns, above release 1.0's +0.074 ns. Hold is repaired to the margin itself, which leaves no room for the flow's difference from sign-off at the output ports. It is listed in `signoff/pending`.
+- Spare cells and the ECO. The ECO used 29 of the partition's 147 spare cells and 36 of the top's 240, and all six sg13g2_buf_8 of the top's west column. The bound on nets rerouted counts every net that shares a routing cell with a net that the change touches, so it is loose at the top (4,611 against 457 rerouted), and the router's moves of nets that the change does not touch are not held: 375 such nets at the top, one of them on its worst path. The new register of ERRORS bit 7 joins top chain 7 in metal and took a clock leaf of core flip-flops that had room under the fanout limit; its clock arrival is not balanced against ERRORS bits 0 to 6 beyond that. Spare flip-flops are neither clocked nor chained in the base, so an unused spare is not tested, and its faults are counted in a class of their own (SP).
 - Hold repair at the top's clock tree stage. In release 1.3's first two cuts the paths from the partitions' outputs into the top's registers, most of them u_align's D pins, met hold at about +0.004 ns after the tree, and trial builds took between 50 and 305 hold buffers at that stage as the partition's views changed. Each partition's clock pin now takes buffers after the tree until hold from and into the partitions is balanced, and the stage took 4 hold buffers in runs 24 and 25 (specification, Clock tree). The rule adds the same number of buffers on every partition, and it was tried on two placements of the top only (one and three buffers).
 - Hand-off constraints. A single SDC per level and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners.
 - The IR figures are fed at every TopMetal1 pin of a level. The chip's own drop to those pins is not modelled here.
@@ -108,6 +116,8 @@ The tools the project needs are the sign-off command `signoff`, the synthesis, l
 |---|---|
 | `make ci` | the checks of every landing (the test command of CI): the function checks of sign-off on both levels (lock, design, bench, mutants), synthesis, the cell-list check and its failing case, the partition through detailed placement with its floorplan check and the failing case of the memory clock lead, equivalence of the placed partition with the RTL, the early sign-off of both levels, the memory test of one memory of each kind, and the failing cases of the abstract antenna check, the hand-off listing, the tree check, the memory test and the coverage check; then the release 1.4 change: the failing case of its patch, the patched copy's synthesis and the function checks of sign-off on the patched copy at both levels |
 | `make signoff` | every level from a clean checkout to GDS, the metal-only ECO of both levels, the whole sign-off of the base and the ECO at both levels (four configurations), and the project's own checks on the base layouts and again on the ECO's |
+| `make eco` | the metal-only ECO of both levels on their routed bases, with its GDS, views and map of the spares that it used (`build/gsd_partition_eco/`, `build/gsd_top_eco/`) |
+| `make eco-bench-netlists` | the change's two directed runs on the base's and the ECO's final netlists, which must fail on the first and pass on the second |
 | `make eco-source`, `make eco-synth` | the copy of `rtl/` and `tb/` in `build/eco/source` with the patch `eco/stage_code_10.patch` and design descriptions that name the copy's files, and both levels of the copy synthesized into `build/eco/syn`, the reference of the ECO's equivalence |
 | `make function-eco`, `make signoff-partition-eco`, `make signoff-top-eco` | the function checks of sign-off on the patched copy, and the whole sign-off of the ECO layouts (`signoff/gsd_partition_eco.toml`, `signoff/gsd_top_eco.toml`) |
 | `make own-checks LAYOUT_SET=eco` | the project's own checks on the ECO's layouts, the patched RTL and its netlists, with their results in `build/eco`; `LAYOUT_SET=eco` serves `make handoff` and the single checks too |
@@ -124,7 +134,7 @@ The tools the project needs are the sign-off command `signoff`, the synthesis, l
 
 ## Documents
 
-- [Specification](doc/specification.rst): function, structure, pipeline, clocks and resets, cell list, floorplan, buffering, clock tree, test and budgets.
+- [Specification](doc/specification.rst): function, structure, pipeline, clocks and resets, cell list, floorplan, spare cells, buffering, clock tree, test, the ECO of release 1.4 and budgets.
 - [Interface](doc/interface.rst): ports, registers, ring flits, frame rules and the outcome wherever requests meet.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Integration](doc/integration.rst): what the chip team needs to place and test the block, and the release views.
