@@ -98,7 +98,7 @@ The design is about a third of the requirements' size estimate. The variance squ
 - Buffer trees. 34 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits and test_mode into its clock gates, and at the top test_mode, the ring bridge's request word into the four partitions, and the accept net along the west column. The unused spares' tie nets reach their clusters' buffers and inverters, which the tree check accepts only where every cell on such a net is an unused spare.
 - Flow timing. After routing the flow times each stage on OpenROAD's extraction of its DEF, which is what sign-off extracts, and its final slack lies within 0.01 ns of sign-off's at both levels (run 17 record). The estimates of placement and global routing are calibrated only in the via resistance: at the top they still read the worst endpoint 1.12 ns and single paths up to 1.15 ns faster than the routed wires (run 27), and the repair after routing takes that up. The estimates of placement were not compared.
 - Top timing margin. The top's setup slack is +1.944 ns in the base and +1.816 ns after the ECO, whose router moved a neighbour of the new wires on the top's worst path, the ring bridge's read-back logic into response_data[7] (run 27 record). Flat timing now reads the same worst slack as the top alone (+1.944 ns in the base and +1.816 ns after the ECO). In release 1.3 it read the path from scan_in[7] into u_part0 0.25 ns worse, because the port budgets count from the register nearest the mean clock arrival, which lies 0.27 ns later when the partitions' registers are read flat; the power recovery had downsized the path's inverters there, and now gives the cells between the top's input ports and the partitions their former size back.
-- Partition hold margin. The partition's hold slack at sign-off is +0.088 ns in the base and +0.087 ns after the ECO, at the output port out_data[33], where the flow read +0.091 ns: 2 and 3 ps under the derived margin of 0.09 ns, above release 1.0's +0.074 ns. Hold is repaired to the margin itself, which leaves no room for the flow's difference from sign-off at the output ports. It is listed in `signoff/pending`.
+- Partition hold margin. The partition's hold slack at sign-off is +0.088 ns in the base and +0.087 ns after the ECO, at the output port out_data[33], where the flow read +0.091 ns: 2 and 3 ps under the derived margin of 0.09 ns, above release 1.0's +0.074 ns. Hold is repaired to the margin itself, which leaves no room for the flow's difference from sign-off at the output ports. A trial of the partition alone with hold repaired to 0.095 ns read +0.095 ns hold, +1.965 ns setup and 5.655 uW at sign-off; it is not in the flow, since it changes the partition's views and so the top, which then needs a new record run. It is listed in `signoff/pending`.
 - Spare cells and the ECO. The ECO used 29 of the partition's 147 spare cells and 36 of the top's 240, and all six sg13g2_buf_8 of the top's west column. The bound on nets rerouted counts every net that shares a routing cell with a net that the change touches, so it is loose at the top (4,611 against 457 rerouted), and the router's moves of nets that the change does not touch are not held: 375 such nets at the top, one of them on its worst path. The new register of ERRORS bit 7 joins top chain 7 in metal and took a clock leaf of core flip-flops that had room under the fanout limit; its clock arrival is not balanced against ERRORS bits 0 to 6 beyond that. Spare flip-flops are neither clocked nor chained in the base, so an unused spare is not tested, and its faults are counted in a class of their own (SP).
 - Hold repair at the top's clock tree stage. In release 1.3's first two cuts the paths from the partitions' outputs into the top's registers, most of them u_align's D pins, met hold at about +0.004 ns after the tree, and trial builds took between 50 and 305 hold buffers at that stage as the partition's views changed. Each partition's clock pin now takes buffers after the tree until hold from and into the partitions is balanced, and the stage took 4 hold buffers in runs 24 and 25 (specification, Clock tree). The rule adds the same number of buffers on every partition, and it was tried on two placements of the top only (one and three buffers).
 - Hand-off constraints. A single SDC per level and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners.
