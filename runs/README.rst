@@ -685,7 +685,7 @@ release  signed off at   built from   runs
 1.4      not yet cut     8e3b96e      run 26 (development), run 27 (clean build of base and ECO, record renewed)
 =======  ==============  ===========  =======================================================
 
-Release 1.4 passed sign-off at all four configurations in run 27, but misses the partition's hold margin by 2 and 3 ps and the top's leakage with its spare cells by 3.5 nW over release 1.0's, and its release bars and hand-off have not been run.
+Release 1.4 passed sign-off at all four configurations in run 27, but misses the partition's hold margin by 2 and 3 ps and the top's leakage with its spare cells by 3.5 nW over release 1.0's, and its release bars have not been run; the hand-off of the ECO's views was written and checked on run 27's build.
 
 A second cut of release 1.3 at commit f961293, built from 25988f2 (runs 20 to 22), passed sign-off but missed leakage at both levels. It is superseded by the cut above and stays buildable from its commit.
 
