@@ -682,10 +682,10 @@ release  signed off at   built from   runs
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
 1.3      8b34b08         dfa0a4d      run 23 (development), run 24 (build, record renewed), run 25 (clean build, ``--release``, hand-off)
-1.4      not yet cut     8e3b96e      run 26 (development), run 27 (clean build of base and ECO, record renewed)
+1.4      not yet cut     8e3b96e      run 26 (development), run 27 (clean build of base and ECO, record renewed, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
 
-Release 1.4 passed sign-off at all four configurations in run 27, but misses the partition's hold margin by 2 and 3 ps and the top's leakage with its spare cells by 3.5 nW over release 1.0's, and its release bars have not been run; the hand-off of the ECO's views was written and checked on run 27's build.
+Release 1.4 passed sign-off at all four configurations in run 27, but misses the partition's hold margin by 2 and 3 ps and the top's leakage with its spare cells by 3.5 nW over release 1.0's, and is not cut. On run 27's build the release bars passed at all four configurations, and the hand-off of the ECO's views was written and checked.
 
 A second cut of release 1.3 at commit f961293, built from 25988f2 (runs 20 to 22), passed sign-off but missed leakage at both levels. It is superseded by the cut above and stays buildable from its commit.
 

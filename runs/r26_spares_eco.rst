@@ -86,4 +86,4 @@ Not met or not checked
 * The partition's hold slack is +0.088 ns in the base and +0.087 ns after the ECO, above release 1.0's +0.074 ns and under the derived margin of 0.09 ns by 2 and 3 ps. The worst endpoint is the output port out_data[33], where the flow read +0.091 ns. It is listed as a miss. A trial build of the partition alone (8e3b96e with the partition's hold repaired to 0.095 ns) read +0.095 ns hold, +1.965 ns setup and 5.655 uW of leakage at sign-off (slack, power and electrical checks only); the change is not taken, because it moves the top as well.
 * The top's leakage with its spares is 2.985 uW against release 1.0's 2.981 uW, listed as a miss. Without the spares it is 2.946 uW.
 * The bound on nets rerouted counts every net that shares a routing cell with a touched net, so it is loose at the top (4,611 against 457). The router's moves of other nets are not held.
-* Release 1.4 is not cut: ``signoff run --release`` was not run. ``make handoff check-handoff-sdc LAYOUT_SET=eco`` on run 27's build (commit d10992b) wrote 38 files of the ECO's views and read each SDC file within 0.001 ns of sign-off. Its listing names the base's make targets (gds-partition and the like) for the ECO's files.
+* Release 1.4 is not cut, because of the two misses above. On run 27's build, ``signoff run --release`` passed at all four configurations with the record compared (gsd_partition 30 checks, gsd_partition_eco 31, gsd_top 31, gsd_top_eco 32), and ``make handoff check-handoff-sdc LAYOUT_SET=eco`` on run 27's build (commit d10992b) wrote 38 files of the ECO's views and read each SDC file within 0.001 ns of sign-off. Its listing names the base's make targets (gds-partition and the like) for the ECO's files.

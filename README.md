@@ -8,7 +8,7 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 The pictures (made by `make picture` from run 27's base layouts) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers. The spare clusters stand in the partition's band and in both columns, and the ECO's layouts differ from these in metal alone.
 
-Release 1.4 puts spare cells into the base layouts and makes one functional change, the treatment of stage code 10, as a metal-only ECO at both levels: a code-10 sample in a dark frame saturates its pixel's mismatch count, and ERRORS bit 7 reports a taken beat with code 10 (specification, Spare cells and Release 1.4 ECO; interface manual). The RTL of commit 61ded51 and the testbench are unchanged; the change is one patch in `eco/` that the build applies to a copy. The delivered layouts and views are the ECO's, `build/gsd_partition_eco/` and `build/gsd_top_eco/`; the base layouts in `build/gsd_partition/` and `build/gsd_top/` are their start. In run 27 a clean checkout of commit 8e3b96e was built with the targets of `make signoff`, and every configuration gave SIGNOFF PASS with the lock check passed and the figure record renewed: gsd_partition (29 checks), gsd_partition_eco (30), gsd_top (30) and gsd_top_eco (31). The ECOs added, moved, resized and removed no cell, their final netlists are equivalent to the patched RTL, and the change's directed runs fail on the base's netlists and pass on the ECO's. The project's own checks passed on the base layouts and on the ECO's, the ECO's from the timing correlation on after a correction of that check's ECO set in commit d10992b (run 27 record). Release 1.4 is not cut yet. Two targets are missed by small amounts (the partition's hold margin by 2 and 3 ps, and the top's leakage with its spares by 3.5 nW over release 1.0's), both listed in `signoff/pending`, and `signoff run --release` has not been run. `make handoff check-handoff-sdc LAYOUT_SET=eco` wrote the ECO's views (38 files) from run 27's build and read its SDC files within 0.001 ns of sign-off (run 27 record).
+Release 1.4 puts spare cells into the base layouts and makes one functional change, the treatment of stage code 10, as a metal-only ECO at both levels: a code-10 sample in a dark frame saturates its pixel's mismatch count, and ERRORS bit 7 reports a taken beat with code 10 (specification, Spare cells and Release 1.4 ECO; interface manual). The RTL of commit 61ded51 and the testbench are unchanged; the change is one patch in `eco/` that the build applies to a copy. The delivered layouts and views are the ECO's, `build/gsd_partition_eco/` and `build/gsd_top_eco/`; the base layouts in `build/gsd_partition/` and `build/gsd_top/` are their start. In run 27 a clean checkout of commit 8e3b96e was built with the targets of `make signoff`, and every configuration gave SIGNOFF PASS with the lock check passed and the figure record renewed: gsd_partition (29 checks), gsd_partition_eco (30), gsd_top (30) and gsd_top_eco (31). The ECOs added, moved, resized and removed no cell, their final netlists are equivalent to the patched RTL, and the change's directed runs fail on the base's netlists and pass on the ECO's. The project's own checks passed on the base layouts and on the ECO's, the ECO's from the timing correlation on after a correction of that check's ECO set in commit d10992b (run 27 record). Release 1.4 is not cut yet. Two targets are missed by small amounts (the partition's hold margin by 2 and 3 ps, and the top's leakage with its spares by 3.5 nW over release 1.0's), both listed in `signoff/pending`. On run 27's build, `signoff run --release` passed at all four configurations with the figure record compared, and `make handoff check-handoff-sdc LAYOUT_SET=eco` wrote the ECO's views (38 files) from run 27's build and read its SDC files within 0.001 ns of sign-off (run 27 record).
 
 Release 1.3 remains the signed-off release, at commit 8b34b08, built from commit dfa0a4d in run 25 with SIGNOFF PASS at both levels, `signoff run --release` and `make handoff` (its figures are in the run 23 record). Two earlier cuts of release 1.3, at commits 02ade21 and f961293, are superseded and stay buildable, as do releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8). The figures below are from run 27, for the ECO's layouts unless a figure names the base.
 
