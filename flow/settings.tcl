@@ -203,8 +203,10 @@ proc report_endpoints {stage} {
 # global routing read hold within 0.01 ns of the routed wires at the worst
 # end, and after routing the flow times hold within 0.01 ns of sign-off and
 # repairs again, so no more is kept. The former margin of 0.1 ns at both
-# levels had taken over 300 delay cells at the top.
-set hold_margin [dict get {partition 0.09 top 0.05} $level]
+# levels had taken over 300 delay cells at the top. The partition keeps
+# 0.095 ns: with 0.09 ns sign-off read +0.088 ns at an output port where the
+# flow had read +0.091 ns (run 27), under the derived hold margin of 0.09 ns.
+set hold_margin [dict get {partition 0.095 top 0.05} $level]
 
 # In the partition the worst setup paths start at input ports, whose buffers
 # hold repair would make delay cells for the other branches of the same net.
