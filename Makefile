@@ -416,7 +416,7 @@ handoff: $(SET_LAYOUTS) $(SET_VIEWS) handoff-sdc atpg \
 # each level alone, so that the top's four partition copies count as macros
 	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/gsd_partition.v
 	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/gsd_top.v
-	python3 scripts/handoff_manifest.py $(HANDOFF)
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT_SET)
 
 # the antenna check must reject an input without gate area and an output without diffusion area
 test-check-lef-antenna:

@@ -20,20 +20,27 @@ TEST_FILES = (
 )
 
 
-def expected_files():
+def expected_files(layout_set):
+    """The files of a hand-off and what made each one. The ECO's layouts and
+    views come from their own targets; the rest from the same targets with
+    LAYOUT_SET=eco."""
+    eco = layout_set == "eco"
+    target = "-eco" if eco else ""
+    option = " LAYOUT_SET=eco" if eco else ""
     files = {}
     for level, short in LEVELS.items():
-        files[f"gds/{level}.gds"] = f"make gds-{short}"
-        files[f"lef/{level}.lef"] = f"make views-{short}"
+        files[f"gds/{level}.gds"] = f"make gds-{short}{target}"
+        files[f"lef/{level}.lef"] = f"make views-{short}{target}"
         for corner in CORNERS:
-            files[f"lib/{level}_{corner}.lib"] = f"make views-{short}"
-        files[f"netlist/{level}.v"] = f"make gds-{short} (final stage)"
+            files[f"lib/{level}_{corner}.lib"] = f"make views-{short}{target}"
+        stage = "ECO stage" if eco else "final stage"
+        files[f"netlist/{level}.v"] = f"make gds-{short}{target} ({stage})"
         for corner in SPEF_CORNERS:
-            files[f"spef/{level}_{corner}.spef"] = "make handoff (scripts/extract_spef.tcl on the final DEF, then scripts/spef_corners.py)"
+            files[f"spef/{level}_{corner}.spef"] = f"make handoff{option} (scripts/extract_spef.tcl on the final DEF, then scripts/spef_corners.py)"
         for mode in MODES:
-            files[f"sdc/{level}_{mode}.sdc"] = "make handoff-sdc"
+            files[f"sdc/{level}_{mode}.sdc"] = f"make handoff-sdc{option}"
         for suffix, text in TEST_FILES:
-            files[f"test/{level}{suffix}"] = f"make atpg ({text})"
+            files[f"test/{level}{suffix}"] = f"make atpg{option} ({text})"
     for name in ("make_kit.tcl", "removed_cells.txt"):
         files[f"setup/{name}"] = f"flow/kit/{name} as committed"
     return files
@@ -57,7 +64,10 @@ def table(rows):
     return lines
 
 
-def main(folder):
+def main(folder, layout_set):
+    if layout_set not in ("base", "eco"):
+        print(f"handoff_manifest: FAIL, layout set {layout_set} is not base or eco")
+        return 1
     if not os.path.isdir(folder):
         print(f"handoff_manifest: FAIL, no folder {folder}")
         return 1
@@ -68,7 +78,7 @@ def main(folder):
             if relative != MANIFEST:
                 found.add(relative)
 
-    expected = expected_files()
+    expected = expected_files(layout_set)
     missing = sorted(set(expected) - found)
     unknown = sorted(found - set(expected))
     for name in missing:
@@ -96,7 +106,8 @@ def main(folder):
         "Hand-off of gsd_top",
         "===================",
         "",
-        "The hand-off holds gsd_top with its four gsd_partition copies and gsd_partition alone.",
+        "The hand-off holds gsd_top with its four gsd_partition copies and gsd_partition alone,",
+        "from the " + ("layouts of the metal-only ECO on the base layouts." if layout_set == "eco" else "base layouts."),
         "Every file is listed below with its size in bytes, its SHA-256 and the make target or script that made it.",
         "",
     ]
@@ -110,7 +121,7 @@ def main(folder):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        print("usage: python3 scripts/handoff_manifest.py HANDOFF_DIR", file=sys.stderr)
+    if len(sys.argv) not in (2, 3):
+        print("usage: python3 scripts/handoff_manifest.py HANDOFF_DIR [base|eco]", file=sys.stderr)
         sys.exit(1)
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(sys.argv[1], sys.argv[2] if len(sys.argv) == 3 else "base"))
