@@ -142,7 +142,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the touched nets and the nets that share their routing cells (ECO stage log)
+# the touched nets and the nets that share their routing cells (ECO stage log
+# of the base that run 28 built)
 [[goal]]
 figure = "nets_rerouted"
-max = 4611
+max = 3869
