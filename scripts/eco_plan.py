@@ -379,9 +379,7 @@ def top(design, found, plan):
     home = centroid([design.point(flop) for flop in errors])
     nearest = lambda target, polarity: min(net_of(target, polarity), key=lambda net: distance(plan.where(net), home))
     accept = nearest("accept", "+")
-    write_n = nearest("write_errors", "-")
     hit = nearest("hit_errors", "+")
-    data7 = nearest("copy_data7", "+")
     flop = plan.take("flop", home)
     state = "eco_errors7"
     plan.new_nets[state] = flop
@@ -423,7 +421,19 @@ def top(design, found, plan):
     broken = plan.gate("broken_pixel", "and2", {"A": accept, "B": any_code}, "broken_pixel = accept & |code_ten", place=home)
 
     # ERRORS bit 7 in a spare flip-flop
-    write = plan.gate("write_errors", "inv", {"A": write_n}, "register_write & hit_errors", place=plan.where(write_n))
+    # The clear term's nand2 is the spare nearest the register's bits; its
+    # write input comes from the copy of the write strobe whose driver lies
+    # nearest that spare, through an inverter between the two, so that no
+    # spare drives a long wire back (a spare inverter beside the strobe's far
+    # copy had driven 800 um to the nand2 and cost the bit's D pin 1.3 ns).
+    found_keep = plan.nearest("nand2", home)
+    if found_keep is None:
+        sys.exit("eco_plan: no free spare of kind nand2 left")
+    keep_at = design.point(found_keep[1])
+    write_n = min(net_of("write_errors", "-"), key=lambda net: distance(plan.where(net), keep_at))
+    data7 = min(net_of("copy_data7", "+"), key=lambda net: distance(plan.where(net), keep_at))
+    write = plan.gate("write_errors", "inv", {"A": write_n}, "register_write & hit_errors",
+                      place=centroid([plan.where(write_n), keep_at]))
     keep = plan.gate("clear7_n", "nand2", {"A": write, "B": data7}, "~clear[7]", place=home)
     next_n = plan.gate("errors7_next_n", "a21oi", {"A1": state, "A2": keep, "B1": broken},
                        "~((errors[7] & ~clear[7]) | error[7])", place=home)

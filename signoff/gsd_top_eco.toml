@@ -146,4 +146,4 @@ max = 0
 # of the base that run 28 built)
 [[goal]]
 figure = "nets_rerouted"
-max = 3869
+max = 3884
