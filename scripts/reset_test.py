@@ -69,8 +69,8 @@ def test_mode(model, folder):
         print(f"reset test: test mode, pattern {number}: {' and '.join(pulsed)} low must clear {cleared} "
               f"of {len(chained)} flops on the chains")
     if model.eco_bits:
-        print(f"reset test: test mode, {len(model.eco_bits)} flops of the ECO's map are on no chain and are "
-              f"checked in functional mode alone: "
+        print(f"reset test: test mode, {len(model.eco_bits)} flops of the ECO's map are on the chains and are "
+              f"checked as the RTL registers that the map names: "
               + ", ".join(f"{scan_netlist.display_path(path)} ({scan_netlist.display_path(bit)})"
                           for path, bit in sorted(model.eco_bits.items())))
     result = pattern_sim.run(model.level, path, os.path.join(folder, "test_mode"), model.files)
