@@ -269,7 +269,7 @@ The plan of release 1.4 (spare cells and the stage-code-10 change as a metal-onl
      - The project's tree check failed every tie net that reaches a buffer, delay cell or added inverter, so each cluster's tied sg13g2_inv_2, sg13g2_buf_8 and delay cell failed the base. The reset test matched every flip-flop to an RTL register bit by name and stopped at a spare flip-flop; the test generator's model stopped on a spare flip-flop whose clock a tie cell drives; after the ECO, ERRORS bit 7 sits in a flip-flop with a spare's name.
      - serious
      - Spares are named spare_*. The own checks that count cells, trees, tie nets or flip-flops leave out a spare whose every input is on a spare tie (the tree check, the hold-cell count, the cell counts, the scan model of the reset test and the pattern checks, and the test generator's fault lists, which put unused spares' faults in a class of their own). A used spare is read as the register or function that the ECO stage's map gives it. Each changed check keeps its failing cases, and the tree check gets one with a buffer that is not a spare on a tie net.
-     - ``make own-checks`` for the base and the ECO layout sets in run 27, each changed check with its failing cases
+     - ``make own-checks`` for the base and the ECO layout sets in runs 27 and 29, each changed check with its failing cases
    * - S2
      - Cells of the top's channel windows lie over 1,150 um from either column, so a 300 um reach cannot hold at the top without spares in a channel; the columns alone need 17 clusters at 300 um, 2.23% of the top's cell area against the 2% cap.
      - serious
@@ -279,7 +279,7 @@ The plan of release 1.4 (spare cells and the stage-code-10 change as a metal-onl
      - 17 clusters at about 3.55 nW each add 60 nW to the top's 2.938 uW, over release 1.0's 2.981 uW; the 2% area cap does not bound leakage.
      - serious
      - Spares take at most 1.5% of each level's leakage as well, and the top's clusters carry no delay cell. The README gives the comparisons with releases 1.0 and 1.3 without and with the spares.
-     - floorplan check (leakage share); sign-off power in run 27: 1.05% and 1.35% of the cells' leakage; the top's 2.985 uW with its spares is 3.5 nW over release 1.0's and listed as a miss
+     - floorplan check (leakage share): 1.05% and 1.36% of the cells' leakage in run 29; sign-off power in run 29: the top's 2.958 uW with its spares is under release 1.0's 2.981 uW (run 27 had read 2.985 uW, 3.5 nW over it, with 109 hold cells at the top against 39 in run 29)
    * - S4
      - With COUNT_LIMIT at 16, a pixel that reports code 10 in the first frame of a burst has a count of 1 and no variance update, yet a direct flag would set it, outside the requirements' rule that a cell is flagged when a count or the variance crosses its threshold.
      - minor
@@ -289,29 +289,29 @@ The plan of release 1.4 (spare cells and the stage-code-10 change as a metal-onl
      - ERRORS bit 7 was held in a spare flip-flop whose scan pins stayed on spare ties, so a register of the delivered design was on no chain, against the requirements' full scan.
      - serious
      - The ECO stage joins the new register to a clk chain in metal: between two ring-bridge registers, on the following register's scan enable, which a spare repeater splits at the fanout limit. The floorplan check exempts only unused spares from the chain cover.
-     - floorplan check of the ECO top in run 27: 1,647 of 1,647 top flops on chains, longest clk chain 927 against 944.1; scan shift simulation and pattern simulation of the ECO set
+     - floorplan check of the ECO top in runs 27 and 29: 1,647 of 1,647 top flops on chains, longest clk chain 927 against 944.1; scan shift simulation and pattern simulation of the ECO set
    * - R2
      - The top's frozen check failed on its exception spare_*, which matched no change because the kept items held no clock tree; the pattern would also have passed a move or resize of any of the top's 240 spares, and neither level kept its clock tree.
      - serious
      - Both ECO configurations keep clock_tree, and the top's excepts only spare_c02_sdfrbpq_1_0, the new sink of ERRORS bit 7.
-     - sign-off frozen of both ECO configurations in run 27 (0 cells added, moved, resized and removed)
+     - sign-off frozen of both ECO configurations in runs 27 and 29 (0 cells added, moved, resized and removed)
    * - R3
      - At the top the detailed router rerouted 388 nets that the change does not touch, against a provisional goal of 250 nets rerouted; one of them, on the top's worst path into response_data[7], took its slack from +1.946 to +1.637 ns.
      - serious
      - The bound on nets rerouted is derived from the change: the touched nets and the nets that share a routing cell with them on the same layer, which the ECO stage counts (specification, Release 1.4 ECO). The bound is loose, since most nets share some routing cell with the long new nets of the top's west column, and the router's moves of neighbours are not held; both are listed in the README.
-     - sign-off goals of both ECO configurations in run 27: 71 nets against 1,225 and 457 against 4,611
+     - sign-off goals of both ECO configurations: 71 nets against 1,225 and 457 against 4,611 in run 27, 72 against 1,221 and 300 against 3,884 in run 29
    * - R4
      - The new flip-flop took a clock leaf whose other load was a clock gate, so its clock arrived 0.57 ns before those of ERRORS bits 0 to 6.
      - minor
      - The stage takes only clock leaves whose loads are all flip-flops, those of ERRORS bits 0 to 6 first.
-     - sign-off slack and clocks of gsd_top_eco in run 27; a trial sign-off had failed the clock slew at typical (169 ps against 150 ps) on a farther leaf
+     - sign-off slack and clocks of gsd_top_eco in runs 27 and 29; a trial sign-off had failed the clock slew at typical (169 ps against 150 ps) on a farther leaf
    * - R5
      - The read-back of bit 7 ran from one cluster to the next and back, leaving 1.92 ns of slew on a path into response_data[7].
      - minor
      - Each gate of the read-back takes the spare nearest the centre of its inputs.
-     - run 26: worst slew of a used spare 0.997 ns at the top, on a path with 5.7 ns of setup slack
+     - run 26: worst slew of a used spare 0.997 ns at the top, on a path with 5.7 ns of setup slack. Run 29: 1.258 ns at the or2 of copy_write and waiting, which stands beside its inputs 800 um from the read-back's nor2, on a path into response_data[7] with +1.812 ns, outside the 20 worst (listed in the README)
    * - R6
      - The tree check failed the top base on the accept net _00642_, whose tree of 3 cells and 1 repeater is over its bound; the ECO adds a 13th load to it.
      - serious
      - The net is listed again among the accepted trees with its reason (the net's loads lie at both ends of the west column's ring-bridge and sequencer logic, and the ECO's and2 joins it beside the ERRORS register).
-     - ``make buffer-trees`` on both layout sets in run 27
+     - ``make buffer-trees`` on both layout sets in runs 27 and 29

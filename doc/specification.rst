@@ -273,7 +273,7 @@ top east column       60.0 um by 4846.0 um     30.0 um   420 um  838 um  6
 
 The partition's band is taken between the outlines of the two memory rows, halos included. Its clusters stand 335.9 um apart on the band's centre line, and the top's stand 807.7 um apart on the centre line of each column, 19 clusters in all. At these points a cell centre in the band lies at most 248.0 um from a cluster, since the cells keep to the 364.84 um between the halos, and one in the west column at most 410.4 um. Both leave the 30 um allowance in hand. The channel windows hold repeaters only and get no spares.
 
-The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 in run 27, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 377.3 um from a cluster.
+The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 in run 29, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 377.3 um from a cluster.
 
 Shares
 ~~~~~~
@@ -281,14 +281,14 @@ Shares
 The spares may take at most 2% of a level's cell area and 1.5% of its cells' leakage, where leakage is the average leakage of the typical Liberty. The leakage share is taken of the standard cells' leakage, not of the memories', which is the stricter reading. The level's totals include the spares. The reach fixes the number of clusters, and the caps then bound what a cluster can hold.
 
 ==================================  ====================  ====================
-figure (run 27, final layouts)      gsd_partition         gsd_top
+figure (run 29, final layouts)      gsd_partition         gsd_top
 ==================================  ====================  ====================
 spare cells                         147                   240
 spare area                          1,829 um2             2,939 um2
-share of cell area (cap 2%)         1.06% of 172,753 um2  1.55% of 189,951 um2
+share of cell area (cap 2%)         1.06% of 173,092 um2  1.55% of 189,287 um2
 spare leakage                       26.06 nW              39.87 nW
-share of cell leakage (cap 1.5%)    1.05% of 2.477 uW     1.35% of 2.951 uW
-farthest cell from a cluster        245.7 um (limit 300)  408.5 um (limit 450)
+share of cell leakage (cap 1.5%)    1.05% of 2.482 uW     1.36% of 2.925 uW
+farthest cell from a cluster        245.7 um (limit 300)  409.1 um (limit 450)
 ==================================  ====================  ====================
 
 Placement
@@ -375,7 +375,10 @@ margin                        partition  top        reason
 setup, recovery of area       1.90 ns    1.25 ns    0.05 ns above release 1.0's worst setup slack
 setup, repair after routing   1.91 ns    1.26 ns    the same, with 0.01 ns for the flow's agreement with sign-off;
                                                     the power recovery after routing stops there too
-hold, every repair            0.09 ns    0.05 ns    about 0.015 ns above release 1.0's worst hold slack
+hold, derived                 0.09 ns    0.05 ns    about 0.015 ns above release 1.0's worst hold slack
+hold, every repair            0.095 ns   0.05 ns    the derived margin; in the partition 0.005 ns more, since
+                                                    sign-off read the output port out_data[33] 0.003 ns under
+                                                    the flow's final timing in run 27
 ============================  =========  =========  ==============================================================
 
 Release 1.0's worst slacks, which later releases must not fall below, are 1.851 ns and 0.074 ns in the partition and 1.203 ns and 0.037 ns at the top. Area and power are recovered before routing down to the setup margin, and the repair after routing takes every path that the estimates read too fast back to it on the extracted wires. The top's earlier recovery margin of 2.2 ns covered only the optimism of the flow's old routed timing, and hold margins of 0.1 ns covered a difference of up to 0.04 ns against sign-off, so both are gone.
@@ -397,7 +400,7 @@ Until run 12 the early clock was asked for as a latency of -0.5 ns on the memori
 
 The builder gives the branch behind each clock gate the root buffer of the clock itself, sg13g2_buf_16. That root drives only a few buffers of the gate's own registers: 0.04 to 0.16 pF at an output slew under 0.1 ns in the partition's tree, where the tree's own sg13g2_buf_8 drive up to 0.23 pF at up to 0.19 ns. A gate's root with a load under 0.2 pF therefore takes sg13g2_buf_8, which leaks half as much, and the repair and hold repair of the stage time the tree as it stands. In run 25 that applied to all 46 gated roots of the partition and all 51 of the top.
 
-At the top the builder leaves each partition's clock pin on an upper level of the tree, about 0.55 ns at fast against 1.2 ns for the east column's u_align registers, which take the partitions' out_data. After the tree the paths from the partitions' outputs into the top's registers met hold only just (311 endpoints at a median of +0.004 ns at fast in a trial, against setup slack of 3.1 ns and more), so a shift of about 0.013 ns in the partition's views moved the top's hold repair between about 50 and 300 delay cells (run 23 record). After the tree, each partition's clock pin therefore takes sg13g2_buf_8 in series, one at a time and the same number on every partition, until the worst hold slack from the partitions' outputs reaches the hold margin with 0.05 ns to spare. A buffer is not added where, by the step before, it would leave the worst hold slack into the partitions' inputs under the hold margin or under the slack from their outputs, since the two move in opposite directions. In run 25 each partition's clock pin took one buffer, which moved the worst hold slack from the partitions from -0.007 to +0.045 ns and that into them from 0.160 to 0.102 ns at fast, and the stage's hold repair then took 4 delay cells.
+At the top the builder leaves each partition's clock pin on an upper level of the tree, about 0.55 ns at fast against 1.2 ns for the east column's u_align registers, which take the partitions' out_data. After the tree the paths from the partitions' outputs into the top's registers met hold only just (311 endpoints at a median of +0.004 ns at fast in a trial, against setup slack of 3.1 ns and more), so a shift of about 0.013 ns in the partition's views moved the top's hold repair between about 50 and 300 delay cells (run 23 record). After the tree, each partition's clock pin therefore takes sg13g2_buf_8 in series, one at a time and the same number on every partition, until the worst hold slack from the partitions' outputs reaches the hold margin with 0.05 ns to spare. A buffer is not added where, by the step before, it would leave the worst hold slack into the partitions' inputs under the hold margin or under the slack from their outputs, since the two move in opposite directions. In run 25 each partition's clock pin took one buffer, which moved the worst hold slack from the partitions from -0.007 to +0.045 ns and that into them from 0.160 to 0.102 ns at fast, and the stage's hold repair then took 4 delay cells. The count still moves with the partition's views: in run 27 each pin took two buffers (from the partitions +0.075 ns, into them +0.126 ns), and the estimates of global routing then read 94 endpoints under the margin, so the top ended with 109 hold cells; in run 28, with the partition's hold repaired to 0.095 ns, each pin took two buffers (from the partitions -0.052 to +0.026 ns, into them 0.158 to 0.070 ns), the stage's hold repair took 20 delay cells and global routing 2, and the top ended with 39.
 
 Test
 ----
@@ -536,15 +539,15 @@ The change at each level
 
 In the partition, each lane forms code 10 in a mux2 (A0 on sample bit 15, S on bit 14, A1 tied low) and takes broken as the and2 of code 10 and dark. One or2 of kind_2[0] and kind_2[1] gives dark to both lanes. Because 127 is all ones, count_next is count_step OR broken in each bit, and the D pin of each bit b (0 to 6) of the lane's count_3 register takes count_step[b] OR broken.
 
-At the top, each stream forms code 10 of sample 0 in a mux2 and that of sample 1 in an inverter and a nor2, joined by an OR. The four streams are joined in two chains along the west column, from stream 0 south to stream 1 and from stream 3 north to stream 2, which meet beside the ERRORS register. Spare repeaters drive streams 0 and 3 and both chains. broken_pixel is the and2 of accept and the OR of the streams. ERRORS bit 7 is a spare flip-flop. Its D input is (bit 7 AND NOT clear[7]) OR broken_pixel, formed by an a21oi and an inverter, and NOT clear[7] is the nand2 of the write enable and copy_data[7]. The flip-flop takes the clock leaf of core flip-flops whose buffer stands nearest it, and a leaf of the core reset tree that drives registers with an asynchronous reset, and joins chain 7 between u_ring_bridge.var_limit_low[8] and u_ring_bridge.var_limit_medium[8], on the latter's scan enable (see Spare flip-flops). Its read-back is the nand2 of bit 7 and hit_errors, followed by the nor2 of that and (copy_write OR waiting). It joins response_data[7] at the side input of the last OR ahead of that register, because the read-back path into response_data[7] is the top's worst.
+At the top, each stream forms code 10 of sample 0 in a mux2 and that of sample 1 in an inverter and a nor2, joined by an OR. The four streams are joined in two chains along the west column, from stream 0 south to stream 1 and from stream 3 north to stream 2, which meet beside the ERRORS register. Spare repeaters drive streams 0 and 3 and both chains. broken_pixel is the and2 of accept and the OR of the streams. ERRORS bit 7 is a spare flip-flop. Its D input is (bit 7 AND NOT clear[7]) OR broken_pixel, formed by an a21oi and an inverter, and NOT clear[7] is the nand2 of the write enable and copy_data[7]. The nand2 is the spare nearest the register's bits 0 to 6, and the write enable comes from the copy of the inverted write strobe whose driver lies nearest that nand2, through a spare inverter between the two, so that no spare drives a long wire back to the cluster. The flip-flop takes the clock leaf of core flip-flops whose buffer stands nearest it, and a leaf of the core reset tree that drives registers with an asynchronous reset, and joins chain 7 between u_ring_bridge.var_limit_low[8] and u_ring_bridge.var_limit_medium[8], on the latter's scan enable (see Spare flip-flops). Its read-back is the nand2 of bit 7 and hit_errors, followed by the nor2 of that and (copy_write OR waiting). It joins response_data[7] at the side input of the last OR ahead of that register, because the read-back path into response_data[7] is the top's worst.
 
 ======================================  =============  =======
-item (run 27)                           gsd_partition  gsd_top
+item (run 29)                           gsd_partition  gsd_top
 ======================================  =============  =======
 spares used                             29             36
 nets touched                            65             82
-longest new connection                  756 um         820 um
-new nets given antenna jumpers          5              4
+longest new connection                  756 um         812 um
+new nets given antenna jumpers          4              1
 detailed routing violations at the end  0              0
 ======================================  =============  =======
 
@@ -559,14 +562,14 @@ Timing and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~
 
 =====================  ==============  =============  ==============  =============
-sign-off (run 27)      gsd_partition   gsd_partition  gsd_top         gsd_top
+sign-off (run 29)      gsd_partition   gsd_partition  gsd_top         gsd_top
                        base            ECO            base            ECO
 =====================  ==============  =============  ==============  =============
-setup slack at slow    +1.953 ns       +1.951 ns      +1.944 ns       +1.816 ns
-hold slack at fast     +0.088 ns       +0.087 ns      +0.050 ns       +0.050 ns
+setup slack at slow    +1.965 ns       +1.964 ns      +1.697 ns       +1.647 ns
+hold slack at fast     +0.095 ns       +0.094 ns      +0.050 ns       +0.050 ns
 =====================  ==============  =============  ==============  =============
 
-The top's worst path after the ECO is the base's read-back path into response_data[7], which the router's rerouting around the touched nets slowed by 0.13 ns. Both levels stay above release 1.0's worst slacks. The partition's hold slack is 2 and 3 ps under its margin of 0.09 ns (see Margins), at the output port out_data[33], where the flow read +0.091 ns; the README lists it as a miss. The run 27 record gives the changed paths' slack before and after the ECO.
+The top's worst path is the ring bridge's read-back into response_data[0], in the base and after the ECO, which the router's rerouting around the touched nets slowed by 0.05 ns. Both levels stay above release 1.0's worst slacks and the derived margins (see Margins). The record of runs 28 and 29 gives the changed paths' slack before and after the ECO, and run 28's first top ECO, whose inverter for the clear term stood 800 um from its load and left ERRORS bit 7's D pin at +1.042 ns.
 
 The final netlist of each level's ECO, read without scan outputs and with scan_en and test_mode held low, is equivalent to the patched RTL, the top with the partitions as boxes. The base's placed top is equivalent to the base RTL in the same way. The change's two directed testbench runs, code10_pixels and code10_errors, fail on the base's final netlists and pass on the ECO's at gate level (make eco-bench-netlists).
 
@@ -578,15 +581,15 @@ The ECO of each level is signed off with the locked limits of its level and a fr
 The nets that the change touches are routed again in full: its new nets, and the nets that gain or lose a pin, the spares' tie nets among them. The detailed router may also move other nets to make room for the new wires, but only where they share routing space with a touched net. The bound on nets rerouted is therefore the touched nets plus every net with a global-routing guide on the same layer in a routing cell (7.2 um) that a touched net's guide covers. The ECO stage counts both and prints the bound, and each configuration holds its goal at that figure.
 
 ===================================  =============  ==========
-nets rerouted (run 27)               gsd_partition  gsd_top
+nets rerouted (run 29)               gsd_partition  gsd_top
 ===================================  =============  ==========
 touched by the change                65             82
-sharing their routing cells          1,160          4,529
-bound (the goal)                     1,225          4,611
-rerouted, sign-off's frozen check    71             457
+sharing their routing cells          1,156          3,802
+bound (the goal)                     1,221          3,884
+rerouted, sign-off's frozen check    72             300
 ===================================  =============  ==========
 
-The bound is loose at the top, where the long new nets of the west column share some routing cell with most of the column's nets. The router moved 6 nets of the partition and 375 of the top that the change does not touch, all on Metal1 to Metal5.
+The bound is loose at the top, where the long new nets of the west column share some routing cell with most of the column's nets. The router moved 7 nets of the partition and about 218 of the top that the change does not touch, all on Metal1 to Metal5. The goal is the bound that the stage prints for the base of the release; a new base needs a new goal.
 
 Budgets
 -------

@@ -666,6 +666,83 @@ Each row is one build of both levels from the commit named. From run 4 on, slack
      - 0
      - 189,951
      - r26_spares_eco
+   * - 28
+     - 4dad42e
+     - partition
+     - sign-off (PASS) of the base, clean build, record renewed; own checks stopped
+     - +1.97
+     - 0
+     - +0.095
+     - 1
+     - 0
+     - 173,092
+     - r28_release
+   * - 28
+     - 4dad42e
+     - top
+     - sign-off (PASS) of the base, clean build, record renewed
+     - +1.70
+     - 0
+     - +0.050
+     - 1
+     - 0
+     - 189,287
+     - r28_release
+   * - 28
+     - 4dad42e
+     - top ECO
+     - sign-off (PASS) of the ECO, but ERRORS bit 7's D pin at +1.042 ns, under release 1.0's floor
+     - +1.04
+     - 0
+     - +0.050
+     - n/a
+     - 0
+     - 189,287
+     - r28_release
+   * - 29
+     - 15bacc7
+     - partition
+     - sign-off (PASS, release) of the base, clean build, record renewed
+     - +1.97
+     - 0
+     - +0.095
+     - 1
+     - 0
+     - 173,092
+     - r28_release
+   * - 29
+     - 15bacc7
+     - partition ECO
+     - sign-off (PASS, release) of the ECO, 72 nets rerouted, no cell changed
+     - +1.96
+     - 0
+     - +0.094
+     - n/a
+     - 0
+     - 173,092
+     - r28_release
+   * - 29
+     - 15bacc7
+     - top
+     - sign-off (PASS, release) of the base, clean build, record renewed
+     - +1.70
+     - 0
+     - +0.050
+     - 1
+     - 0
+     - 189,287
+     - r28_release
+   * - 29
+     - 15bacc7
+     - top ECO
+     - sign-off (PASS, release) of the ECO, 300 nets rerouted, no cell changed
+     - +1.65
+     - 0
+     - +0.050
+     - n/a
+     - 0
+     - 189,287
+     - r28_release
 
 RTL freeze
 ----------
@@ -682,10 +759,10 @@ release  signed off at   built from   runs
 1.1      302d989         7b29a01      run 10 (baseline), run 12 (build, record renewed), run 13 (clean build, ``--release``, hand-off)
 1.2      076d2f0         a5a11e9      run 14 (failed), run 15 (build, record renewed), run 16 (clean build, ``--release``, hand-off)
 1.3      8b34b08         dfa0a4d      run 23 (development), run 24 (build, record renewed), run 25 (clean build, ``--release``, hand-off)
-1.4      not yet cut     8e3b96e      run 26 (development), run 27 (clean build of base and ECO, record renewed, ``--release``, hand-off)
+1.4      this commit     15bacc7      run 26 (development), run 27 (missed two targets), run 28 (ECO short of its floor), run 29 (clean build of base and ECO, record renewed, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
 
-Release 1.4 passed sign-off at all four configurations in run 27, but misses the partition's hold margin by 2 and 3 ps and the top's leakage with its spare cells by 3.5 nW over release 1.0's, and is not cut. On run 27's build the release bars passed at all four configurations, and the hand-off of the ECO's views was written and checked.
+A first build of release 1.4 from commit 8e3b96e (runs 26 and 27) passed sign-off at all four configurations, but missed the partition's hold margin by 2 and 3 ps and the top's leakage with its spare cells by 3.5 nW over release 1.0's, and was not cut. Run 28 (commit 4dad42e) met both, but its top ECO left the new register's D pin under release 1.0's setup floor; run 29 built the corrected plan.
 
 A second cut of release 1.3 at commit f961293, built from 25988f2 (runs 20 to 22), passed sign-off but missed leakage at both levels. It is superseded by the cut above and stays buildable from its commit.
 

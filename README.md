@@ -6,58 +6,60 @@ Sanicle-GSD is the dark-frame gain-switching detector of an adaptive-gain X-ray 
 
 ![top layout](doc/top_layout.png)
 
-The pictures (made by `make picture` from run 27's base layouts) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers. The spare clusters stand in the partition's band and in both columns, and the ECO's layouts differ from these in metal alone.
+The pictures (made by `make picture` from run 29's base layouts) show the routed partition, with the three south SRAMs (status, medium and low pedestal) and the two north SRAMs (medium and low variance) centred on the core and facing the logic band, and the top, with u_part0 to u_part3 stacked north to south between the west column of ingress, sequencer and ring logic and the east column of egress registers. The spare clusters stand in the partition's band and in both columns, and the ECO's layouts differ from these in metal alone.
 
-Release 1.4 puts spare cells into the base layouts and makes one functional change, the treatment of stage code 10, as a metal-only ECO at both levels: a code-10 sample in a dark frame saturates its pixel's mismatch count, and ERRORS bit 7 reports a taken beat with code 10 (specification, Spare cells and Release 1.4 ECO; interface manual). The RTL of commit 61ded51 and the testbench are unchanged; the change is one patch in `eco/` that the build applies to a copy. The delivered layouts and views are the ECO's, `build/gsd_partition_eco/` and `build/gsd_top_eco/`; the base layouts in `build/gsd_partition/` and `build/gsd_top/` are their start. In run 27 a clean checkout of commit 8e3b96e was built with the targets of `make signoff`, and every configuration gave SIGNOFF PASS with the lock check passed and the figure record renewed: gsd_partition (29 checks), gsd_partition_eco (30), gsd_top (30) and gsd_top_eco (31). The ECOs added, moved, resized and removed no cell, their final netlists are equivalent to the patched RTL, and the change's directed runs fail on the base's netlists and pass on the ECO's. The project's own checks passed on the base layouts and on the ECO's, the ECO's from the timing correlation on after a correction of that check's ECO set in commit d10992b (run 27 record). Release 1.4 is not cut yet. Two targets are missed by small amounts (the partition's hold margin by 2 and 3 ps, and the top's leakage with its spares by 3.5 nW over release 1.0's), both listed in `signoff/pending`. On run 27's build, `signoff run --release` passed at all four configurations with the figure record compared, and `make handoff check-handoff-sdc LAYOUT_SET=eco` wrote the ECO's views (38 files) from run 27's build and read its SDC files within 0.001 ns of sign-off (run 27 record).
+Release 1.4 puts spare cells into the base layouts and makes one functional change, the treatment of stage code 10, as a metal-only ECO at both levels: a code-10 sample in a dark frame saturates its pixel's mismatch count, and ERRORS bit 7 reports a taken beat with code 10 (specification, Spare cells and Release 1.4 ECO; interface manual). The RTL of commit 61ded51 and the testbench are unchanged; the change is one patch in `eco/` that the build applies to a copy. The delivered layouts and views are the ECO's, `build/gsd_partition_eco/` and `build/gsd_top_eco/`; the base layouts in `build/gsd_partition/` and `build/gsd_top/` are their start, and the hand-off of release 1.4 is `make handoff LAYOUT_SET=eco`.
 
-Release 1.3 remains the signed-off release, at commit 8b34b08, built from commit dfa0a4d in run 25 with SIGNOFF PASS at both levels, `signoff run --release` and `make handoff` (its figures are in the run 23 record). Two earlier cuts of release 1.3, at commits 02ade21 and f961293, are superseded and stay buildable, as do releases 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8). The figures below are from run 27, for the ECO's layouts unless a figure names the base.
+Release 1.4 is cut at this commit, built from commit 15bacc7 in run 29: a clean checkout built with the targets of `make signoff` gave SIGNOFF PASS at every configuration with the lock check passed and the figure record renewed, gsd_partition (29 checks), gsd_partition_eco (30), gsd_top (30) and gsd_top_eco (31). The ECOs added, moved, resized and removed no cell, their final netlists are equivalent to the patched RTL, and the change's directed runs fail on the base's netlists and pass on the ECO's. The project's own checks passed on the base layouts and on the ECO's, each set on its own copy of run 29's build. On run 29's build, `signoff run --release` passed at all four configurations with the figure record compared, and `make handoff check-handoff-sdc LAYOUT_SET=eco` wrote the ECO's views (38 files) and read each SDC file within 0.001 ns of sign-off. Runs 28 and 29 are recorded in [runs 28 and 29](runs/r28_release.rst); run 27, which missed the partition's hold margin and the top's leakage with its spares, in [runs 26 and 27](runs/r26_spares_eco.rst).
+
+Releases 1.3 (commit 8b34b08), 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8), and the superseded cuts of release 1.3 at commits 02ade21 and f961293, keep every build input in their commits. Beside run 29, clean checkouts of the build commits of releases 1.3 (dfa0a4d) and 1.2 (a5a11e9) were built to GDS again: release 1.3's final DEF files equal run 25's byte for byte, and release 1.2's layouts read the setup and hold slack of its figure record at sign-off's slack check (+1.923 and +0.081 ns, +2.008 and +0.066 ns). The older releases were not rebuilt. The figures below are from run 29, for the ECO's layouts unless a figure names the base.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +1.951 ns (partition), +1.816 ns (top), +1.816 ns flat; base +1.953, +1.944 and +1.944 ns | sign-off; own flat timing |
-| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.087 ns (partition), +0.050 ns (top), +0.050 ns flat; base +0.088, +0.050 and +0.050 ns | sign-off; own flat timing |
+| core clock, func, slow corner (1.08 V, 125 C) | 10 ns, 0.3 ns uncertainty, 5% OCV | setup slack +1.964 ns (partition), +1.647 ns (top), +1.647 ns flat; base +1.965, +1.697 and +1.697 ns | sign-off; own flat timing |
+| hold, fast corner | 50 ps uncertainty, slack >= 0 | +0.094 ns (partition), +0.050 ns (top), +0.050 ns flat; base +0.095, +0.050 and +0.050 ns | sign-off; own flat timing |
 | ring clock | 50 ns, asynchronous | met in every mode and corner, crossings listed and bounded | sign-off slack, crossings |
-| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.86 ns (partition), +14.90 ns (top), hold as in func | sign-off |
-| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +13.889 ns and hold +0.198 ns (partition, 1,700 pins); +19.352 ns and +0.486 ns flat (8,447 pins, the ECO's register included); the unused spare flip-flops' SCE pins are on spare ties | own scan-enable check |
-| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew at most 0.109 ns and 0.143 ns | sign-off sdc, clocks |
+| scan shift and capture | 40 ns (25 MHz), scan_en timed | setup slack +12.88 ns (partition), +14.80 ns (top), hold as in func | sign-off |
+| scan_en to every SCE pin | 40% of 40 ns outside the top | setup +13.832 ns and hold +0.197 ns (partition, 1,700 pins); +18.880 ns and +0.372 ns flat (8,447 pins, the ECO's register included); the unused spare flip-flops' SCE pins are on spare ties | own scan-enable check |
+| ingress, egress, ring port budgets | 4.0 ns in, 5.0 ns out, 20 ns ring | held by the constraints, port skew at most 0.114 ns and 0.193 ns | sign-off sdc, clocks |
 | latency, ingress pin to egress pin | constant, at most 9 cycles | 8 cycles on every beat | testbench |
 | throughput | one frame every 64 cycles | 64 cycles per frame | testbench |
 | outline | at most 2,800,000 um2 (partition), 12,520,000 um2 (top) | 2,793,536 um2 (2361.12 by 1183.14 um), 12,508,103 um2 (2577.12 by 4853.52 um) | sign-off goals |
 | partition shape | about 2:1, 52% starting utilization | 2.000, 52.0% (core 2351.52 by 1175.58 um) | own layout targets |
 | top channels | at most 40 um, repeaters only | 37.80 um, repeaters only, in the window at mid-width | own layout targets, floorplan check |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 empty | as required, routed wires included; 0 TopMetal2 shapes in database and GDS | sign-off routing; own layout targets and floorplan check |
-| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.043% and 0.100%, fed at every TopMetal1 pin | sign-off ir |
-| hold buffers | under 10% of cell area at each level | 3.72% (partition), 2.21% (top), unused spares left out | own hold-buffer check |
-| SRAM-input delay cells | at most 3% of cell area | 1.90% | own hold-buffer check |
-| cell list | no instance outside it, at either level | 37,790 instances in six netlists of the ECO set (synthesis of the patched copy, after the tree, final), none outside, spares included | own cell check |
+| static IR drop | 3% per rail: 2.0% partition, 1.0% top | 0.043% and 0.114%, fed at every TopMetal1 pin | sign-off ir |
+| hold buffers | under 10% of cell area at each level | 4.30% (partition), 1.62% (top), unused spares left out | own hold-buffer check |
+| SRAM-input delay cells | at most 3% of cell area | 1.96% | own hold-buffer check |
+| cell list | no instance outside it, at either level | 37,922 instances in six netlists of the ECO set (synthesis of the patched copy, after the tree, final), none outside, spares included | own cell check |
 | DRC, LVS | no marker, no fault | 0 and 0 at both levels | sign-off drc, lvs |
-| size | about 66,000 cells (estimate) | 22,354 logic cells after synthesis of the patched copy; 35,518 placed (4 x 6,832 + 8,190), spares included | sign-off size, placement |
-| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 725 and 744 tree cells against minimums of 639 and 591, 34 nets listed with their reason; at most 6 in series at both levels; no cell on a constant net other than the unused spares' own, at most 8 pins a tie cell | own tree check |
-| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +1.951 and +0.087 ns, +1.816 and +0.050 ns: met | sign-off |
-| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 251 (partition) and 339 (top), against 1,479 and 1,808: met | own tree check |
-| cell area against release 1.0 | below 181,344 and 191,227 um2 | 172,753 um2 (partition) and 189,951 um2 (top) with the spares, 170,924 and 187,012 um2 without: met | sign-off; spares by the floorplan check |
-| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.652 uW and 1.766 mW: met; 2.985 uW and 11.576 mW: leakage missed by 3.5 nW with the spares (2.946 uW without them) | sign-off power, its spares by instance |
-| flow timing against sign-off, final stage | setup WNS within 0.10 ns, each of sign-off's 200 worst setup endpoints within 0.15 ns, hold WNS within 0.03 ns | partition +0.005, at most +0.005 and +0.003 ns; top -0.000, at most -0.005 and +0.000 ns: met | own correlation check (`make timing-correlation`) |
-| margins derived from that agreement | setup at least 1.91 ns (partition) and 1.26 ns (top), hold at least 0.09 and 0.05 ns | +1.951 and +0.087 ns, +1.816 and +0.050 ns: the partition's hold missed by 3 ps (base +0.088 ns) | sign-off; specification, Margins |
-| slew on the worst paths | no driver on a group's 20 worst setup paths at slow over 1.0 ns | 0.673 ns (partition, 10 paths in sign-off's report) and 0.881 ns (top, 20 paths): met | own path-slew check (`make path-slews`) |
-| routed wire rule | no load over 1.0 mm (partition) or 1.5 mm (top) from its driver, tie loads within 100 um, no net between the top's west and east columns | longest 959 um and 1,376 um, ties 86 and 88 um, no net between the columns: met | own floorplan check of the routed layouts |
+| size | about 66,000 cells (estimate) | 22,354 logic cells after synthesis of the patched copy; 35,670 placed (4 x 6,863 + 8,218), spares included | sign-off size, placement |
+| buffer trees | nets over 8 loads: at most 1.25 times the fanout-8 minimum or a listed reason; resets, test controls and nets over 64 loads at most 6 cells in series; no cell on a constant net | 722 and 742 tree cells against minimums of 639 and 591, 34 nets listed with their reason; at most 6 in series at both levels; no cell on a constant net other than the unused spares' own, at most 8 pins a tie cell | own tree check |
+| slack against release 1.0 (same Liberty) | setup and hold at least +1.851 and +0.074 ns (partition), +1.203 and +0.037 ns (top) | +1.964 and +0.094 ns, +1.647 and +0.050 ns: met | sign-off |
+| repair cells against release 1.0 (same Liberty) | below release 1.0 | rebuffer cells 250 (partition) and 417 (top), against 1,479 and 1,808: met | own tree check |
+| cell area against release 1.0 | below 181,344 and 191,227 um2 | 173,092 um2 (partition) and 189,287 um2 (top) with the spares, 171,263 and 186,348 um2 without: met | sign-off; spares by the floorplan check |
+| leakage and total power against release 1.0 | below 5.685 uW and 1.915 mW (partition), 2.981 uW and 12.007 mW (top) | 5.656 uW and 1.768 mW; 2.959 uW and 11.791 mW: met (without the spares 5.630 and 2.919 uW) | sign-off power, its spares by instance |
+| flow timing against sign-off, final stage | setup WNS within 0.10 ns, each of sign-off's 200 worst setup endpoints within 0.15 ns, hold WNS within 0.03 ns | partition +0.001, at most +0.002 and +0.002 ns; top -0.002, at most -0.005 and -0.000 ns: met | own correlation check (`make timing-correlation`) |
+| margins derived from that agreement | setup at least 1.91 ns (partition) and 1.26 ns (top), hold at least 0.09 and 0.05 ns | +1.964 and +0.094 ns, +1.647 and +0.050 ns: met (base +1.965 and +0.095 ns, +1.697 and +0.050 ns) | sign-off; specification, Margins |
+| slew on the worst paths | no driver on a group's 20 worst setup paths at slow over 1.0 ns | 0.668 ns (partition, 10 paths in sign-off's report) and 0.898 ns (top, 20 paths): met | own path-slew check (`make path-slews`) |
+| routed wire rule | no load over 1.0 mm (partition) or 1.5 mm (top) from its driver, tie loads within 100 um, no net between the top's west and east columns | longest 959 um and 1,377 um, ties 86 and 61 um, no net between the columns: met | own floorplan check of the routed layouts |
 | noise estimate | no net flagged, or each one listed with its figure and the reason why it cannot upset a register | none in the partition; 5 at the top, each listed below with its figure and its crosstalk excursion, which stays under the margin of every pin that it reaches: met | layout's noise estimate (`make noise-estimate`); own crosstalk check |
-| crosstalk on the reset nets | excursion of every net ahead of a reset pin under the margin of each pin that it reaches, at slow and fast (specification, Crosstalk on the reset nets) | 1,384 nets; worst 0.499 V against 0.594 V (fast) and 0.384 V against 0.488 V (slow), both on tree_48_net, the reset leaf that the ECO's register joined (base: 0.453 V and 0.347 V): met | own crosstalk check (`make reset-crosstalk`) |
+| crosstalk on the reset nets | excursion of every net ahead of a reset pin under the margin of each pin that it reaches, at slow and fast (specification, Crosstalk on the reset nets) | 1,396 nets; worst 0.509 V against 0.594 V at fast on tree_48_net, the reset leaf that the ECO's register joined, and 0.411 V against 0.476 V at slow on tree_81_net (base: 0.483 V against 0.578 V and 0.407 V against 0.476 V, both on tree_81_net): met | own crosstalk check (`make reset-crosstalk`) |
 | egress delay cells | at most release 1.1's 42 on output ports, hold met at every egress pin | 0, egress hold met: met | own count; sign-off |
-| top hold cells against release 1.1 | at most 2.88% of cell area | 2.21%: met | own hold-buffer check |
-| cell area and total power against release 1.2 | at most 169,374 and 186,526 um2, 1.852 and 11.716 mW, or the reason given | 172,753 and 189,951 um2 with the spares (170,924 and 187,012 um2 without; above, reason in the run 17 record), 1.766 and 11.576 mW | sign-off |
+| top hold cells against release 1.1 | at most 2.88% of cell area | 1.62%: met | own hold-buffer check |
+| cell area and total power against release 1.2 | at most 169,374 and 186,526 um2, 1.852 and 11.716 mW, or the reason given | 173,092 and 189,287 um2 with the spares (171,263 and 186,348 um2 without; the partition above, reason in the run 17 record and that of runs 28 and 29), 1.768 and 11.791 mW (the top 0.075 mW above, for its clock tree: record of runs 28 and 29) | sign-off |
 | coverage | 90% of lines and branches | 99.75% and 98.25% (partition), 99.86% and 99.19% (top), on the patched copy | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% and 85.0% (partition), 93.3% and 95.0% (top), on the patched copy | sign-off mutants |
 | scan | full scan, 8 chains a partition | 1,700 flops on 8 chains a partition (212 to 213 each); top chains 0 to 6 hold 926 flops, chain 7 927 with the ECO's register, chain 8 921 and chain 9 117; all 10 shift through; the unused spare flip-flops are on no chain | own scan shift simulation, floorplan check |
 | chain balance | longest clk chain at most 2% above an even share of the 8,330 clk flops (925.6 over 9 chains) | 927 against a bound of 944.1 | own floorplan check |
-| spare cells | a cluster within 300 um of every standard cell of the partition's band and 450 um of every one of the top's columns; at most 2% of cell area and 1.5% of cell leakage at each level | 7 clusters, farthest cell 245.7 um, 1.06% and 1.05% (partition); 12 clusters, farthest cell 408.5 um, 1.55% and 1.35% (top): met | own floorplan check (fails without one cluster) |
-| metal-only ECO | no cell added, moved, removed or resized, fill included; nets rerouted within the bound that the change gives | 0, 0, 0, 0 at both levels; 71 nets against 1,225 (partition), 457 against 4,611 (top): met | sign-off frozen and goals of the ECO configurations |
+| spare cells | a cluster within 300 um of every standard cell of the partition's band and 450 um of every one of the top's columns; at most 2% of cell area and 1.5% of cell leakage at each level | 7 clusters, farthest cell 245.7 um, 1.06% and 1.05% (partition); 12 clusters, farthest cell 409.1 um, 1.55% and 1.36% (top): met | own floorplan check (fails without one cluster) |
+| metal-only ECO | no cell added, moved, removed or resized, fill included; nets rerouted within the bound that the change gives | 0, 0, 0, 0 at both levels; 72 nets against 1,221 (partition), 300 against 3,884 (top): met | sign-off frozen and goals of the ECO configurations |
 | ECO equivalence | the final netlist equal to the patched RTL at each level | equivalent at both levels, and the base's to the base RTL | own equivalence (eqcheck) |
 | the change's directed runs | fail on the base's final netlists, pass on the ECO's | code10_pixels and code10_errors fail on the base's and pass on the ECO's | own gate-level runs (`make eco-bench-netlists`); sign-off bench and gatesim of the ECO configurations |
-| stuck-at test coverage | at least 95% at each level | 96.83% (partition), 97.18% (top logic), 96.87% (whole block); 0 aborted, 0 not detected; the unused spares' faults in a class of their own (SP), left out of test coverage | own coverage report and check |
-| stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 493,035 bits (partition, 296 patterns) and 13,157,625 bits (top, 1,629 patterns) | own pattern simulation |
+| stuck-at test coverage | at least 95% at each level | 96.82% (partition), 97.20% (top logic), 96.87% (whole block); 0 aborted, 0 not detected; the unused spares' faults in a class of their own (SP), left out of test coverage | own coverage report and check |
+| stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 493,035 bits (partition, 296 patterns) and 12,947,649 bits (top, 1,603 patterns) | own pattern simulation |
 | fault sample | a sampled detected fault fails its pattern on the netlist | base: 40 of 40 detected and 10 of 10 chain-test faults at each level; 10 of 10 untestable ones and 10 spare faults without a mismatch | own fault sample |
 | reset in test mode | each reset clears exactly its domain's registers; without test mode only through the synchronizers, at the specified edge | as specified at both levels, in both modes; the unused spare flip-flops held in reset throughout | own reset test |
 | memory test | March C- on all 20 memories through the ring passes, and fails on a stuck bit and on two aliased words | passes on the patched copy; both faults found in exactly the corrupted words | own memory test |
@@ -82,25 +84,24 @@ The design is about a third of the requirements' size estimate. The variance squ
   - The equivalence checks, and sign-off's equiv and rtl checks, hold scan_en and test_mode at 0.
   - The top's scan wire grew from 131.8 mm to 147.9 mm, because the top segments can stand only after u_part3 and chains 0 to 7 still run the length of the top from the south scan_in pins to u_part0.
 - Clock tree. The tree's skew bound is 0.8 ns, so that it leaves the memories' clock pins on its upper levels (0.69 ns ahead of the registers' median at slow in run 13). The flow checks that lead (at least 0.5 ns), but nothing in the flow bounds the registers' own spread besides the tree builder's balancing; run 13 read 0.123 ns between the earliest and the latest register at slow in the partition, and 0.153 ns among the top's clk registers.
-- Noise estimate and crosstalk. The layout's noise estimate (`make noise-estimate`, read on the final layouts with the hand-off parasitics) flags no net in the partition and five nets of the top's core reset tree, on the ECO's layouts of run 27 as on the base's. Its figure adds up along a chain of nets and does not see wire spacing (tools page, Noise estimate), so each flagged net is listed with the excursion that the crosstalk check (`make reset-crosstalk`) reads on it, against the smallest margin of the pins that it reaches:
+- Noise estimate and crosstalk. The layout's noise estimate (`make noise-estimate`, read on the final layouts with the hand-off parasitics) flags no net in the partition, four nets of the top's core reset tree on the base layout of run 29 and five on the ECO's, the fifth being the reset leaf that the ECO's register joined. Its figure adds up along a chain of nets and does not see wire spacing (tools page, Noise estimate), so each flagged net is listed with the excursion that the crosstalk check (`make reset-crosstalk`) reads on it, against the smallest margin of the pins that it reaches (ECO layouts of run 29):
 
   | net | where | estimate | excursion at fast | excursion at slow |
   |---|---|---|---|---|
-  | tree_78_net | crossing from the mid channel's window to the east column, 1,274 um on Metal5 | 0.99 | 0.051 V of 0.653 V | 0.034 V of 0.534 V |
-  | tree_64_net | leaf in the west column (u_bad_count and u_sequencer registers and two repair cells) | 0.71 | 0.301 V of 0.567 V | 0.217 V of 0.469 V |
-  | tree_63_net | leaf in the west column (u_bad_count and u_sequencer registers) | 0.69 | 0.210 V of 0.594 V | 0.147 V of 0.488 V |
-  | tree_68_net | leaf to three u_align registers in the east column | at most 0.99 | 0.357 V of 0.594 V | 0.208 V of 0.488 V |
-  | one net not named by the estimate | below tree_78_net | at most 0.99 | at most 0.499 V of 0.594 V | at most 0.384 V of 0.488 V |
+  | tree_78_net | crossing from the mid channel's window to the east column, 1,275 um on Metal5 | 1.00 | 0.056 V of 0.653 V | 0.035 V of 0.534 V |
+  | tree_64_net | leaf in the west column (u_bad_count and u_sequencer registers and two repair cells) | 0.73 | 0.264 V of 0.594 V | 0.108 V of 0.488 V |
+  | tree_48_net | leaf in the west column, 888 um, which the ECO's register of ERRORS bit 7 joined (ECO only) | 0.70 | 0.509 V of 0.594 V | 0.396 V of 0.488 V |
+  | tree_68_net | leaf to three u_align registers in the east column | at most 1.00 | 0.206 V of 0.594 V | 0.139 V of 0.488 V |
+  | one net not named by the estimate | below tree_78_net | at most 1.00 | at most 0.509 V of 0.594 V | at most 0.411 V of 0.476 V |
 
   Every net below tree_78_net stays under its margin, so none of these can upset a register by the check's reading. The check reads high by design: every neighbour switches at once at its fastest transition, all of a net's capacitance sits behind its largest resistance, and half of the open length over cells and memories counts as switching. It uses the kit's nominal extraction values, not a field solution, and sign-off has no noise analysis. In release 1.3's first cut the check failed on the leaf net tree_66_net (0.617 V against 0.594 V at fast), which ran 1.7 mm beside the header bus (run 20 record).
-- Leakage and area with the spare cells. In run 27 the partition's leakage is 5.651 uW with its spares and 5.626 uW without them, under releases 1.0 and 1.3. The top's is 2.985 uW with its spares, 3.5 nW over release 1.0's 2.981 uW, and 2.946 uW without them, 7.5 nW over release 1.3's 2.938 uW; its cell area without spares is 187,012 um2, 189 um2 over release 1.3's. The 14 cells that this release restores on the paths from the top's input ports into the partitions take 73 um2 and 2.4 nW of that, and the rest comes from the top's layout, which is built anew around the spares in its columns (run 27 record). The spares' leakage (39 nW at the top, 1.35% of its cells') is set by the plan's cluster; ties to the inputs' state of least leakage would save about 3.6 nW at the top, and are not built. Trial layouts of release 1.3 had spread the top's leakage from 2.938 to 3.184 uW, so any later change of the layout may move it by more than these margins.
+- Leakage, area and power with the spare cells. In run 29 the partition's leakage is 5.655 uW with its spares and 5.630 uW without them, and the top's 2.958 uW and 2.919 uW, all under releases 1.0 and 1.3. The top's cell area without spares, 186,348 um2, is under release 1.3's; the partition's, 171,263 um2, is 323 um2 over it, because its hold repair to 0.095 ns took 62 more delay cells than run 27. The top's total power, 11.779 mW in the base and 11.791 mW after the ECO, is under release 1.0's and 0.063 and 0.075 mW over release 1.2's 11.716 mW: the top's clock tree, built anew on the new placement, draws 2.421 mW against 2.143 mW in run 27 and 2.150 mW in run 25, with 74.1 mm of clock wire against 65.4 mm in run 27 (record of runs 28 and 29). The spares' leakage (39 nW at the top, 1.36% of its cells') is set by the plan's cluster; ties to the inputs' state of least leakage would save about 3.6 nW at the top, and are not built. Trial layouts of release 1.3 had spread the top's leakage from 2.938 to 3.184 uW, and run 27's top took 109 hold cells where run 29's took 39 (2.985 against 2.958 uW), so a later change of the layout may move these figures by more than their margins.
 - Routed wire rule. The floorplan check of the routed layouts (`make check-floorplan-routed-gsd_top`, with `CHECK_DEF=FILE` for another layout) passes at both levels and fails on release 1.2's top (35 nets over 1.5 mm, 29 tie cells with a load over 100 um away, 14 nets between the columns). The longest nets of release 1.3 are in the specification's Buffering section.
 - Buffer trees. 34 nets exceed 1.25 times their fanout-8 minimum and are listed with their reason: the partition's ten read address bits and test_mode into its clock gates, and at the top test_mode, the ring bridge's request word into the four partitions, and the accept net along the west column. The unused spares' tie nets reach their clusters' buffers and inverters, which the tree check accepts only where every cell on such a net is an unused spare.
-- Flow timing. After routing the flow times each stage on OpenROAD's extraction of its DEF, which is what sign-off extracts, and its final slack lies within 0.01 ns of sign-off's at both levels (run 17 record). The estimates of placement and global routing are calibrated only in the via resistance: at the top they still read the worst endpoint 1.12 ns and single paths up to 1.15 ns faster than the routed wires (run 27), and the repair after routing takes that up. The estimates of placement were not compared.
-- Top timing margin. The top's setup slack is +1.944 ns in the base and +1.816 ns after the ECO, whose router moved a neighbour of the new wires on the top's worst path, the ring bridge's read-back logic into response_data[7] (run 27 record). Flat timing now reads the same worst slack as the top alone (+1.944 ns in the base and +1.816 ns after the ECO). In release 1.3 it read the path from scan_in[7] into u_part0 0.25 ns worse, because the port budgets count from the register nearest the mean clock arrival, which lies 0.27 ns later when the partitions' registers are read flat; the power recovery had downsized the path's inverters there, and now gives the cells between the top's input ports and the partitions their former size back.
-- Partition hold margin. The partition's hold slack at sign-off is +0.088 ns in the base and +0.087 ns after the ECO, at the output port out_data[33], where the flow read +0.091 ns: 2 and 3 ps under the derived margin of 0.09 ns, above release 1.0's +0.074 ns. Hold is repaired to the margin itself, which leaves no room for the flow's difference from sign-off at the output ports. A trial of the partition alone with hold repaired to 0.095 ns read +0.095 ns hold, +1.965 ns setup and 5.655 uW at sign-off; it is not in the flow, since it changes the partition's views and so the top, which then needs a new record run. It is listed in `signoff/pending`.
-- Spare cells and the ECO. The ECO used 29 of the partition's 147 spare cells and 36 of the top's 240, and all six sg13g2_buf_8 of the top's west column. The bound on nets rerouted counts every net that shares a routing cell with a net that the change touches, so it is loose at the top (4,611 against 457 rerouted), and the router's moves of nets that the change does not touch are not held: 375 such nets at the top, one of them on its worst path. The new register of ERRORS bit 7 joins top chain 7 in metal and took a clock leaf of core flip-flops that had room under the fanout limit; its clock arrival is not balanced against ERRORS bits 0 to 6 beyond that. Spare flip-flops are neither clocked nor chained in the base, so an unused spare is not tested, and its faults are counted in a class of their own (SP).
-- Hold repair at the top's clock tree stage. In release 1.3's first two cuts the paths from the partitions' outputs into the top's registers, most of them u_align's D pins, met hold at about +0.004 ns after the tree, and trial builds took between 50 and 305 hold buffers at that stage as the partition's views changed. Each partition's clock pin now takes buffers after the tree until hold from and into the partitions is balanced, and the stage took 4 hold buffers in runs 24 and 25 (specification, Clock tree). The rule adds the same number of buffers on every partition, and it was tried on two placements of the top only (one and three buffers).
+- Flow timing. After routing the flow times each stage on OpenROAD's extraction of its DEF, which is what sign-off extracts, and its final slack lies within 0.01 ns of sign-off's at both levels (runs 17 and 29). The estimates of placement and global routing are calibrated only in the via resistance: in run 29 global routing read the top's worst endpoint 0.33 ns slower than sign-off and single endpoints up to 2.81 ns faster (u_part0/mem_wdata[27]), and the repair after routing takes that up. The estimates of placement were not compared.
+- Top timing margin. The top's setup slack is +1.697 ns in the base and +1.647 ns after the ECO, on the ring bridge's read-back into response_data[0] (run 29), above the derived margin of 1.26 ns; flat timing reads the same. In run 28 the first plan of the top ECO left the D pin of ERRORS bit 7 at +1.042 ns, because a spare inverter of the clear term stood 800 um from its load; the plan now puts that inverter between the write strobe's nearest copy and the nand2 (+2.531 ns). Flat timing reads the same worst slack as the top alone since the power recovery gives the cells between the top's input ports and the partitions their former size back (run 27 record).
+- Spare cells and the ECO. The ECO used 29 of the partition's 147 spare cells and 36 of the top's 240, and all six sg13g2_buf_8 of the top's west column. Its clusters stand about 800 um apart in the column, so some new nets are long and driven by small gates: the worst output slew of a used spare is 1.258 ns at the top, at the or2 of copy_write and waiting, on a path into response_data[7] with +1.812 ns of setup slack that is not among the 20 worst (0.639 ns in the partition). The bound on nets rerouted counts every net that shares a routing cell with a net that the change touches, so it is loose at the top (3,884 against 300 rerouted), and the router's moves of nets that the change does not touch are not held (about 218 at the top in run 29). The goal is the bound that the stage prints on the release's base; another base needs its own goal. The new register of ERRORS bit 7 joins top chain 7 in metal and took a clock leaf of core flip-flops that had room under the fanout limit; its clock arrival is not balanced against ERRORS bits 0 to 6 beyond that. Spare flip-flops are neither clocked nor chained in the base, so an unused spare is not tested, and its faults are counted in a class of their own (SP).
+- Hold repair at the top's clock tree stage. In release 1.3's first two cuts the paths from the partitions' outputs into the top's registers, most of them u_align's D pins, met hold at about +0.004 ns after the tree, and trial builds took between 50 and 305 hold buffers at that stage as the partition's views changed. Each partition's clock pin now takes buffers after the tree until hold from and into the partitions is balanced (specification, Clock tree). The count still moves with the partition's views: the top ended with 52 hold cells in run 25, 109 in run 27 and 39 in run 29. The rule adds the same number of buffers on every partition.
 - Hand-off constraints. A single SDC per level and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners.
 - The IR figures are fed at every TopMetal1 pin of a level. The chip's own drop to those pins is not modelled here.
 - The block's GDS carries no fill, and the kit's density rules were not run. The stricter antenna deck of the sign-off notes (the kit's antenna deck with the diode credit taken out where a diode joins only through a higher metal) found no marker in run 13's GDS of either level. On a copy of the top's GDS with its 1,087 diodes taken out it marks 106 nets (428 markers), so the deck sees what the diodes cure. It is run by hand, not by `make signoff`.
