@@ -134,6 +134,20 @@ Hand-off and older releases
 
 Clean checkouts of release 1.3's build commit dfa0a4d and release 1.2's a5a11e9 were built to GDS with ``make gds-partition gds-top`` beside run 29. Release 1.3's final DEF files equal run 25's byte for byte. For release 1.2, whose build is no longer kept, sign-off's slack check alone (``--only slack``) read +1.923 and +0.081 ns in the partition and +2.008 and +0.066 ns at the top, the figures of its record at commit 076d2f0.
 
+Release commit
+--------------
+
+Release 1.4 is cut at commit 8a9e619, whose changes since 15bacc7 are the reset test's corrected message (commit 890ae44), the figure record of run 29 and documents. With run 29's clone moved on to it, ``signoff run --release`` passed again at all four configurations on run 29's build:
+
+.. code-block:: text
+
+   SIGNOFF PASS gsd_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gsd_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS gsd_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS gsd_top_eco: 32 passed; not applicable: rebuilt, faults
+
+CI (``.ci/run`` with an empty HOME, on a clean clone of 8a9e619) passed: "ci: 20 passed, 0 failed".
+
 Not met or not checked
 ----------------------
 

@@ -10,7 +10,7 @@ The pictures (made by `make picture` from run 29's base layouts) show the routed
 
 Release 1.4 puts spare cells into the base layouts and makes one functional change, the treatment of stage code 10, as a metal-only ECO at both levels: a code-10 sample in a dark frame saturates its pixel's mismatch count, and ERRORS bit 7 reports a taken beat with code 10 (specification, Spare cells and Release 1.4 ECO; interface manual). The RTL of commit 61ded51 and the testbench are unchanged; the change is one patch in `eco/` that the build applies to a copy. The delivered layouts and views are the ECO's, `build/gsd_partition_eco/` and `build/gsd_top_eco/`; the base layouts in `build/gsd_partition/` and `build/gsd_top/` are their start, and the hand-off of release 1.4 is `make handoff LAYOUT_SET=eco`.
 
-Release 1.4 is cut at this commit, built from commit 15bacc7 in run 29: a clean checkout built with the targets of `make signoff` gave SIGNOFF PASS at every configuration with the lock check passed and the figure record renewed, gsd_partition (29 checks), gsd_partition_eco (30), gsd_top (30) and gsd_top_eco (31). The ECOs added, moved, resized and removed no cell, their final netlists are equivalent to the patched RTL, and the change's directed runs fail on the base's netlists and pass on the ECO's. The project's own checks passed on the base layouts and on the ECO's, each set on its own copy of run 29's build. On run 29's build, `signoff run --release` passed at all four configurations with the figure record compared, and `make handoff check-handoff-sdc LAYOUT_SET=eco` wrote the ECO's views (38 files) and read each SDC file within 0.001 ns of sign-off. Runs 28 and 29 are recorded in [runs 28 and 29](runs/r28_release.rst); run 27, which missed the partition's hold margin and the top's leakage with its spares, in [runs 26 and 27](runs/r26_spares_eco.rst).
+Release 1.4 is signed off at commit 8a9e619, built from commit 15bacc7 in run 29: a clean checkout built with the targets of `make signoff` gave SIGNOFF PASS at every configuration with the lock check passed and the figure record renewed, gsd_partition (29 checks), gsd_partition_eco (30), gsd_top (30) and gsd_top_eco (31). The ECOs added, moved, resized and removed no cell, their final netlists are equivalent to the patched RTL, and the change's directed runs fail on the base's netlists and pass on the ECO's. The project's own checks passed on the base layouts and on the ECO's, each set on its own copy of run 29's build. On run 29's build, `signoff run --release` passed at all four configurations with the figure record compared, and `make handoff check-handoff-sdc LAYOUT_SET=eco` wrote the ECO's views (38 files) and read each SDC file within 0.001 ns of sign-off. With the tree moved on to the release commit 8a9e619, whose changes since 15bacc7 are the reset test's corrected message, the renewed figure record and documents, `signoff run --release` passed again at all four configurations on run 29's build (30, 31, 31 and 32 checks), and CI passed on a clean clone of it with an empty HOME (20 of 20 steps). Runs 28 and 29 are recorded in [runs 28 and 29](runs/r28_release.rst); run 27, which missed the partition's hold margin and the top's leakage with its spares, in [runs 26 and 27](runs/r26_spares_eco.rst).
 
 Releases 1.3 (commit 8b34b08), 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8), and the superseded cuts of release 1.3 at commits 02ade21 and f961293, keep every build input in their commits. Beside run 29, clean checkouts of the build commits of releases 1.3 (dfa0a4d) and 1.2 (a5a11e9) were built to GDS again: release 1.3's final DEF files equal run 25's byte for byte, and release 1.2's layouts read the setup and hold slack of its figure record at sign-off's slack check (+1.923 and +0.081 ns, +2.008 and +0.066 ns). The older releases were not rebuilt. The figures below are from run 29, for the ECO's layouts unless a figure names the base.
 
