@@ -85,7 +85,7 @@ top ERRORS bit 7 (spare_c02_sdfrbpq_1_0) D           none                  +2.53
 top frame_var_limit[8] SCD (chain hop), func         +8.915 ns, +0.116 ns  +8.843 ns, +0.138 ns
 ===================================================  ====================  ====================
 
-The top's worst setup path is the ring bridge's read-back into response_data[0], at +1.697 ns in the base and +1.647 ns after the ECO. The output slew of the used spares, read at slow on sign-off's parasitics, is at most 0.639 ns in the partition (the lane 1 flag's and2) and 1.258 ns at the top, at the or2 of copy_write and waiting, which stands in cluster c01 beside its inputs and drives 800 um to the read-back's nor2 in cluster c02. That path ends at response_data[7] with +1.812 ns and is not among the clock group's 20 worst; the path-slew check passed. On the 20 worst setup paths of each group the worst driver slew is the same in the base and after the ECO, 0.668 ns in the partition and 0.898 ns at the top (path-slew check of both sets), so the ECO changed no driver on those paths.
+The top's worst setup path is the ring bridge's read-back into response_data[0], at +1.697 ns in the base and +1.647 ns after the ECO. The output slew of the used spares, read at slow on sign-off's parasitics, is at most 0.639 ns in the partition (the lane 1 flag's and2) and 1.258 ns at the top, at the or2 of copy_write and waiting, which stands in cluster c01 beside its inputs and drives 800 um to the read-back's nor2 in cluster c02. That path ends at response_data[7] with +1.812 ns and is not among the clock group's 20 worst; the path-slew check passed. On the 20 worst setup paths of each group the worst driver slew is the same in the base and after the ECO, 0.668 ns in the partition and 0.898 ns at the top (path-slew check of both sets).
 
 What failed on the way
 ----------------------
