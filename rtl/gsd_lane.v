@@ -89,8 +89,12 @@ module gsd_lane #(
     wire mismatch = (stage != forced) | left_differs | upper_differs | (|history_differs);
 
     // count and history
+    // a pixel that reports stage code 10 in a dark frame has a broken comparator, so its
+    // count goes to its saturation value and the count rule flags it in this write-back
+    wire       broken = dark & (stage == 2'b10);
     wire [6:0] count = status[14:8];
-    wire [6:0] count_next = (mismatch & ~&count) ? count + 7'd1 : count;
+    wire [6:0] count_step = (mismatch & ~&count) ? count + 7'd1 : count;
+    wire [6:0] count_next = broken ? 7'd127 : count_step;
     wire [7:0] history_next = {status[5:0], stage};
 
     // difference to the forced stage's pedestal

@@ -15,7 +15,7 @@ module gsd_ring_bridge (
     input  wire         frame_open,
     input  wire         held_valid,
     input  wire [127:0] frame_counts,
-    input  wire [6:0]   error,
+    input  wire [7:0]   error,
     output reg  [2:0]   k,
     output reg  [6:0]   count_limit,
     output reg  [15:0]  var_limit_medium,
@@ -98,7 +98,7 @@ module gsd_ring_bridge (
     wire register_write = deciding & copy_write & ~memory & hit_register;
 
     // register read
-    reg [6:0] errors;
+    reg [7:0] errors;
 
     wire [3:0] index = copy_address[3:0];
     wire [5:0] status = {held_valid, frame_open, burst_kind, burst_active, idle};
@@ -120,7 +120,7 @@ module gsd_ring_bridge (
         if (hit_status)
             read_value[5:0] = status;
         if (hit_errors)
-            read_value[6:0] = errors;
+            read_value[7:0] = errors;
         if (hit_bad)
             read_value[15:0] = bad_counts[16 * index +: 16];
         if (hit_frame)
@@ -240,11 +240,11 @@ module gsd_ring_bridge (
             var_limit_low <= copy_data[15:0];
 
     // sticky errors; a bit set in the cycle of its clearing write stays set
-    wire [6:0] clear = (register_write & hit_errors) ? copy_data[6:0] : 7'd0;
+    wire [7:0] clear = (register_write & hit_errors) ? copy_data[7:0] : 8'd0;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            errors <= 7'd0;
+            errors <= 8'd0;
         else
             errors <= (errors & ~clear) | error;
 

@@ -353,6 +353,18 @@ module gsd_top #(
     wire [31:0] response_data;
     wire        align_error;
 
+    // a taken beat with stage code 10 in any of its eight samples
+    wire [7:0] code_ten;
+
+    genvar sample;
+    generate
+        for (sample = 0; sample < 8; sample = sample + 1) begin : g_code_ten
+            assign code_ten[sample] = beat_data[16 * sample + 15] & ~beat_data[16 * sample + 14];
+        end
+    endgenerate
+
+    wire broken_pixel = accept & (|code_ten);
+
     gsd_ring_node #(
         .NODE (NODE)
     ) u_ring_node (
@@ -390,7 +402,7 @@ module gsd_top #(
         .frame_open       (frame_open),
         .held_valid       (held_valid),
         .frame_counts     (frame_counts),
-        .error            ({align_error, valid_error, sequence_error}),
+        .error            ({broken_pixel, align_error, valid_error, sequence_error}),
         .k                (k),
         .count_limit      (count_limit),
         .var_limit_medium (var_limit_medium),
