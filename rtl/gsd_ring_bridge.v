@@ -68,26 +68,48 @@ module gsd_ring_bridge (
         .gated_clk (copy_clk)
     );
 
+    // register hits, decoded from the request address and copied with it, so
+    // that the read-back from the copy to the response takes a few levels;
+    // like the copy, they sample the held request word of the ring side
+    reg copy_hit_ident;
+    reg copy_hit_control;
+    reg copy_hit_count_limit;
+    reg copy_hit_var_medium;
+    reg copy_hit_var_low;
+    reg copy_hit_status;
+    reg copy_hit_errors;
+    reg copy_hit_bad;
+    reg copy_hit_frame;
+
     always @(posedge copy_clk) begin
         copy_write <= request_write;
         copy_address <= request_address;
         copy_data <= request_data;
+        copy_hit_ident <= (request_address == 16'h0000);
+        copy_hit_control <= (request_address == 16'h0001);
+        copy_hit_count_limit <= (request_address == 16'h0002);
+        copy_hit_var_medium <= (request_address == 16'h0003);
+        copy_hit_var_low <= (request_address == 16'h0004);
+        copy_hit_status <= (request_address == 16'h0005);
+        copy_hit_errors <= (request_address == 16'h0006);
+        copy_hit_bad <= (request_address[15:4] == 12'h001);
+        copy_hit_frame <= (request_address[15:4] == 12'h002);
     end
+
+    wire hit_ident = copy_hit_ident;
+    wire hit_control = copy_hit_control;
+    wire hit_count_limit = copy_hit_count_limit;
+    wire hit_var_medium = copy_hit_var_medium;
+    wire hit_var_low = copy_hit_var_low;
+    wire hit_status = copy_hit_status;
+    wire hit_errors = copy_hit_errors;
+    wire hit_bad = copy_hit_bad;
+    wire hit_frame = copy_hit_frame;
 
     // address decode
     wire memory = copy_address[15];
     wire memory_unused = copy_address[12] & (copy_address[11] | copy_address[10]);
     wire [1:0] partition = copy_address[14:13];
-
-    wire hit_ident = (copy_address == 16'h0000);
-    wire hit_control = (copy_address == 16'h0001);
-    wire hit_count_limit = (copy_address == 16'h0002);
-    wire hit_var_medium = (copy_address == 16'h0003);
-    wire hit_var_low = (copy_address == 16'h0004);
-    wire hit_status = (copy_address == 16'h0005);
-    wire hit_errors = (copy_address == 16'h0006);
-    wire hit_bad = (copy_address[15:4] == 12'h001);
-    wire hit_frame = (copy_address[15:4] == 12'h002);
 
     wire hit_register = hit_ident | hit_control | hit_count_limit | hit_var_medium | hit_var_low
                       | hit_status | hit_errors | hit_bad | hit_frame;
@@ -103,29 +125,20 @@ module gsd_ring_bridge (
     wire [3:0] index = copy_address[3:0];
     wire [5:0] status = {held_valid, frame_open, burst_kind, burst_active, idle};
 
-    reg [31:0] read_value;
+    // read value: an AND-OR of the registered hits, each hit selecting its
+    // register's bits; at most one hit is set
+    wire [15:0] bad_value = bad_counts[16 * index +: 16];
+    wire [7:0] frame_value = frame_counts[8 * index +: 8];
 
-    always @(*) begin
-        read_value = 32'd0;
-        if (hit_ident)
-            read_value = 32'h47534401;
-        if (hit_control)
-            read_value[2:0] = k;
-        if (hit_count_limit)
-            read_value[6:0] = count_limit;
-        if (hit_var_medium)
-            read_value[15:0] = var_limit_medium;
-        if (hit_var_low)
-            read_value[15:0] = var_limit_low;
-        if (hit_status)
-            read_value[5:0] = status;
-        if (hit_errors)
-            read_value[7:0] = errors;
-        if (hit_bad)
-            read_value[15:0] = bad_counts[16 * index +: 16];
-        if (hit_frame)
-            read_value[7:0] = frame_counts[8 * index +: 8];
-    end
+    wire [31:0] read_value = ({32{hit_ident}} & 32'h47534401)
+                           | ({32{hit_control}} & {29'd0, k})
+                           | ({32{hit_count_limit}} & {25'd0, count_limit})
+                           | ({32{hit_var_medium}} & {16'd0, var_limit_medium})
+                           | ({32{hit_var_low}} & {16'd0, var_limit_low})
+                           | ({32{hit_status}} & {26'd0, status})
+                           | ({32{hit_errors}} & {24'd0, errors})
+                           | ({32{hit_bad}} & {16'd0, bad_value})
+                           | ({32{hit_frame}} & {24'd0, frame_value});
 
     // memory access to the selected partition
     wire memory_done = mem_done[partition];
