@@ -11,7 +11,20 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift flow}} {
     error "gsd_partition.sdc: unknown mode $mode"
 }
-set period [dict get {func 10.0 shift 40.0 flow 10.0} $mode]
+# PERIOD (Tcl or environment variable) is the grade's clk period in ns: 10
+# for the 100 MHz grade, the default, and 8 for the 125 MHz grade. It is the
+# one parameter of the grades; shift keeps the 40 ns of the tester's clock.
+if {[info exists ::PERIOD]} {
+    set grade_period $::PERIOD
+} elseif {[info exists ::env(PERIOD)]} {
+    set grade_period $::env(PERIOD)
+} else {
+    set grade_period 10.0
+}
+if {![string is double -strict $grade_period] || $grade_period <= 0} {
+    error "gsd_partition.sdc: PERIOD $grade_period is no period in ns"
+}
+set period [dict get [list func $grade_period shift 40.0 flow $grade_period] $mode]
 
 # clk
 create_clock -name clk -period $period [get_ports clk]
@@ -56,6 +69,15 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.6 * $period}]
+# Layout closes both grades at once at the 125 MHz grade's period. A port
+# path of the 100 MHz grade gets 0.4 * 2 ns = 0.8 ns more than at 8 ns, but
+# must keep release 1.0's floor of 1.851 ns, where the flow's margin at
+# 10 ns was 1.90 ns against 0.10 ns at 8 ns. The flow therefore gives the
+# outside 1.90 - 0.10 - 0.8 = 1.0 ns more than 60% of its period, so that a
+# port path that it closes at 8 ns also closes at 10 ns.
+if {$mode eq "flow"} {
+    set budget [expr {0.6 * $period + 1.0}]
+}
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]

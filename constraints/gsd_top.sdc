@@ -11,7 +11,21 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift flow}} {
     error "gsd_top.sdc: unknown mode $mode"
 }
-set period [dict get {func 10.0 shift 40.0 flow 10.0} $mode]
+# PERIOD (Tcl or environment variable) is the grade's clk period in ns: 10
+# for the 100 MHz grade, the default, and 8 for the 125 MHz grade. It is the
+# one parameter of the grades; shift keeps the 40 ns of the tester's clock,
+# and ring_clk and the ports' budgets in ns are the same in both grades.
+if {[info exists ::PERIOD]} {
+    set grade_period $::PERIOD
+} elseif {[info exists ::env(PERIOD)]} {
+    set grade_period $::env(PERIOD)
+} else {
+    set grade_period 10.0
+}
+if {![string is double -strict $grade_period] || $grade_period <= 0} {
+    error "gsd_top.sdc: PERIOD $grade_period is no period in ns"
+}
+set period [dict get [list func $grade_period shift 40.0 flow $grade_period] $mode]
 set ring_period [dict get {func 50.0 shift 40.0 flow 50.0} $mode]
 
 # clk

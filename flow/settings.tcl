@@ -14,8 +14,13 @@ set sdc [setting SDC [file join $root constraints $design.sdc]]
 set threads [setting THREADS 4]
 file mkdir $results
 
-# the layout reads the functional clock with scan_en and test_mode left free
+# the layout reads the functional clock with scan_en and test_mode left free,
+# at the 125 MHz grade's period: the 100 MHz grade signs the same layouts
 set ::env(SIGNOFF_MODE) flow
+set layout_period [setting LAYOUT_PERIOD 8]
+set ::env(PERIOD) $layout_period
+# the grades whose functional endpoints each routed stage reports
+set grades {125mhz 8 100mhz 10}
 
 # views
 set kit [setting KIT_DIR [file join $root build kit]]
@@ -183,17 +188,22 @@ proc read_routed_parasitics {stage} {
     set_propagated_clock [all_clocks]
 }
 
-# endpoint slacks in the functional mode, for the comparison with sign-off
+# endpoint slacks in the functional mode of each grade, for the comparison
+# with sign-off: STAGE.GRADE.endpoints.max and .min
 proc report_endpoints {stage} {
     set ::env(SIGNOFF_MODE) func
-    read_sdc $::sdc
-    set_propagated_clock [all_clocks]
     set prefix [file join $::results $stage]
-    report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-        -format end -digits 4 > $prefix.endpoints.max
-    report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
-        -format end -digits 4 > $prefix.endpoints.min
+    foreach {grade period} $::grades {
+        set ::env(PERIOD) $period
+        read_sdc $::sdc
+        set_propagated_clock [all_clocks]
+        report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+            -format end -digits 4 > $prefix.$grade.endpoints.max
+        report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+            -format end -digits 4 > $prefix.$grade.endpoints.min
+    }
     set ::env(SIGNOFF_MODE) flow
+    set ::env(PERIOD) $::layout_period
     read_sdc $::sdc
     set_propagated_clock [all_clocks]
 }
@@ -210,18 +220,23 @@ set hold_margin [dict get {partition 0.095 top 0.05} $level]
 
 # In the partition the worst setup paths start at input ports, whose buffers
 # hold repair would make delay cells for the other branches of the same net.
-# There it keeps 1.95 ns of setup slack where it can, so that a delay cell
-# goes on the branch that needs it.
-set hold_setup_margin [dict get {partition 1.95 top 0} $level]
+# There it keeps setup slack where it can, so that a delay cell goes on the
+# branch that needs it: 1.95 ns at 10 ns in release 1.4, which is 0.15 ns in
+# the flow's timing of the ports at 8 ns (the partition's constraints).
+set hold_setup_margin [dict get {partition 0.15 top 0} $level]
 
-# Recovery before routing gives area and power back down to a setup slack
-# 0.05 ns above release 1.0's worst setup slack at each level (1.851 ns in the
-# partition, 1.203 ns at the top). The estimates of global routing read single
-# paths of the top up to 1.6 ns faster than the routed wires, so repair after
-# routing takes every path back to that slack on the extracted wires, with
-# 0.01 ns more for the difference between the flow's routed timing and
-# sign-off's.
-set setup_margin [dict get {partition 1.90 top 1.25} $level]
+# The flow closes at 8 ns. Recovery before routing gives area and power back
+# down to a setup slack of 0.10 ns at each level, 0.05 ns above the grade's
+# floor of +0.05 ns at sign-off. Every register-to-register path of the
+# 100 MHz grade then has 2 ns more, over release 1.0's floors of 1.851 ns
+# (partition) and 1.203 ns (top); the partition's ports keep that floor by
+# their flow budget (constraints), and the top's ports have budgets in ns
+# that do not move with the period. The estimates of global routing read
+# single paths of the top up to 1.6 ns faster than the routed wires, so
+# repair after routing takes every path back to that slack on the extracted
+# wires, with 0.01 ns more for the difference between the flow's routed
+# timing and sign-off's.
+set setup_margin [dict get {partition 0.10 top 0.10} $level]
 set routed_setup_margin [expr {$setup_margin + 0.01}]
 
 proc repair_hold {margin} {

@@ -1,4 +1,6 @@
 include = "signoff/gsd_partition.limits.toml"
+
+# the 100 MHz grade; signoff/gsd_partition_125mhz.toml signs the same layouts at 125 MHz
 design = "designs/gsd_partition.json"
 
 [files]
@@ -28,10 +30,12 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 [[mode]]
 name = "func"
 sdc = ["constraints/gsd_partition.sdc"]
+vars = { PERIOD = "10" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gsd_partition.sdc"]
+vars = { PERIOD = "10" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -1,4 +1,6 @@
 include = "signoff/gsd_top.limits.toml"
+
+# the 100 MHz grade; signoff/gsd_top_125mhz.toml signs the same layouts at 125 MHz
 design = "design.json"
 
 [files]
@@ -28,10 +30,12 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 [[mode]]
 name = "func"
 sdc = ["constraints/gsd_top.sdc"]
+vars = { PERIOD = "10" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gsd_top.sdc"]
+vars = { PERIOD = "10" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -72,9 +76,12 @@ reason = "request and acknowledge levels of the four-phase handshake between rin
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
-to = ["u_ring_bridge.copy_write", "u_ring_bridge.copy_address", "u_ring_bridge.copy_data"]
+to = ["u_ring_bridge.copy_write", "u_ring_bridge.copy_address", "u_ring_bridge.copy_data",
+      "u_ring_bridge.copy_hit_ident", "u_ring_bridge.copy_hit_control", "u_ring_bridge.copy_hit_count_limit",
+      "u_ring_bridge.copy_hit_var_medium", "u_ring_bridge.copy_hit_var_low", "u_ring_bridge.copy_hit_status",
+      "u_ring_bridge.copy_hit_errors", "u_ring_bridge.copy_hit_bad", "u_ring_bridge.copy_hit_frame"]
 gated_by = ["u_ring_bridge.u_request_sync.second"]
-reason = "the held request word is stable from before the request level rises until the acknowledge has been seen, and is copied when the synchronized level is first seen"
+reason = "the held request word is stable from before the request level rises until the acknowledge has been seen, and is copied, with the register hits decoded from its address, when the synchronized level is first seen"
 
 [[crossing]]
 scheme = "qualified"
