@@ -158,3 +158,10 @@ if {$mode eq "flow"} {
     set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks clk]
 }
+# scan_en also reaches the ring_clk registers. At 8 ns the nearest clk edge
+# falls 2 ns ahead of a ring_clk edge, where in test both clocks run at the
+# shift clock in phase, so layout gives these paths four clk cycles as well.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup -start 4 -from [get_ports scan_en] -to [get_clocks ring_clk]
+    set_multicycle_path -hold -start 3 -from [get_ports scan_en] -to [get_clocks ring_clk]
+}

@@ -54,8 +54,6 @@
       "+test=bursts +seed=2",
       "+test=ring +seed=3",
       "+test=resets +seed=4",
-      "+test=reset_ring +seed=5",
-      "+test=outside +seed=6",
       "+test=code10_pixels",
       "+test=code10_errors"
     ]

@@ -37,6 +37,14 @@ name = "shift"
 sdc = ["constraints/gsd_partition.sdc"]
 vars = { PERIOD = "10" }
 
+# Sign-off's bench takes twelve runs, so the two seed repeats that the
+# change's directed runs displaced from the design's list run here
+[[extra_bench]]
+top = "gsd_tb"
+files = ["rtl/gsd_ingress.v", "rtl/gsd_sequencer.v", "rtl/gsd_bad_count.v", "rtl/gsd_ring_node.v",
+         "rtl/gsd_ring_bridge.v", "rtl/gsd_align.v", "rtl/gsd_top.v", "tb/gsd_model.sv", "tb/gsd_tb.sv"]
+plusargs = ["+test=reset_ring +seed=5", "+test=outside +seed=6"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 

@@ -37,6 +37,13 @@ name = "shift"
 sdc = ["constraints/gsd_top.sdc"]
 vars = { PERIOD = "8" }
 
+# Sign-off's bench takes twelve runs, so the two seed repeats that the
+# change's directed runs displaced from the design's list run here
+[[extra_bench]]
+top = "gsd_tb"
+files = ["tb/gsd_model.sv", "tb/gsd_tb.sv"]
+plusargs = ["+test=reset_ring +seed=5", "+test=outside +seed=6"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
