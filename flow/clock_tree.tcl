@@ -2,13 +2,15 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 6_detail_place {slow fast}
 
-# The memories' read paths need their clock well ahead of the registers'
-# (specification, Budgets). The tree leaves their clock pins on its upper
-# levels, since the skew bound of the tree options lets it leave them
-# unbalanced, and this stage ends on a check that they are early enough.
-set memory_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram"] \
-    -filter "name == A_CLK || name == B_CLK"]
-set memory_lead [setting MEMORY_CLOCK_LEAD 0.5]
+# The memories' read paths need their clock well ahead of the registers
+# that capture the read data (specification, Memory clock lead). The tree
+# leaves the memories' clock pins on its upper levels, since the skew bound
+# of the tree options lets it leave them unbalanced, the capture registers'
+# own clock gates take a buffer more below, and this stage ends on a check
+# of the lead at the capture registers.
+set memories [get_cells -quiet -filter "ref_name == $sram"]
+set memory_clocks [get_pins -quiet -of_objects $memories -filter "name == A_CLK || name == B_CLK"]
+set memory_lead [setting MEMORY_CLOCK_LEAD 0.65]
 
 # The Liberty fanout limit of 8 holds on the clock too, so leaf clusters
 # keep to 8 sinks.
@@ -49,6 +51,27 @@ foreach inst [get_cells -quiet clkbuf_0_*] {
     }
 }
 puts "clock gates' roots: $gated_roots take $gated_root_cell"
+estimate_parasitics -placement
+
+# later clock on the read data's capture registers
+# Each memory's read_word registers sit behind their own clock gate and take
+# nothing but the read data, so a buffer ahead of that gate's clock pin adds
+# to the memory's lead at a handful of cells, where a later clock on every
+# other branch cost about 0.4 mW a partition. Their own paths into the lanes
+# keep over 1.5 ns at 8 ns.
+set capture_clock_cell sg13g2_buf_8
+set capture_clock_buffers [setting CAPTURE_CLOCK_BUFFERS 1]
+set capture_gates [get_cells -quiet *u_read_gate.u_cell]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+for {set added 0} {$added < $capture_clock_buffers} {incr added} {
+    foreach gate $capture_gates {
+        lassign [[[ord::get_db_block] findInst [get_full_name $gate]] getLocation] x y
+        insert_buffer -buffer_cell $capture_clock_cell -load_pins [get_pins [get_full_name $gate]/CLK] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name capture_clock -net_name capture_clock_net
+    }
+}
+puts "capture clock: [llength $capture_gates] read gates with $capture_clock_buffers $capture_clock_cell each"
 estimate_parasitics -placement
 
 # Hold between the top and its partitions. The tree builder leaves each
@@ -136,17 +159,27 @@ check_placement
 
 estimate_parasitics -placement
 if {[llength $memory_clocks] > 0} {
-    set registers [get_cells -filter "is_sequential == 1 && ref_name != $sram && ref_name !~ *lgcp*"]
-    set arrivals [lsort -real [lmap pin [get_pins -of_objects $registers -filter "name == CLK"] {
-        get_property $pin arrival_max_rise
-    }]]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    set latest [tcl::mathfunc::max {*}[lmap pin $memory_clocks {get_property $pin arrival_max_rise}]]
-    set lead [expr {$median - $latest}]
-    puts [format "memory clock: latest memory clock pin %.3f ns, median register %.3f ns, lead %.3f ns (at least %.3f)" \
-        $latest $median $lead $memory_lead]
-    if {$lead < $memory_lead} {
-        error [format "memory clock lead %.3f ns is under %.3f ns" $lead $memory_lead]
+    set worst_lead 1e9
+    foreach memory $memories {
+        set name [get_full_name $memory]
+        set clocks [get_pins -of_objects $memory -filter "name == A_CLK || name == B_CLK"]
+        set latest [tcl::mathfunc::max {*}[lmap pin $clocks {get_property $pin arrival_max_rise}]]
+        set outputs [get_pins -of_objects $memory -filter "direction == output"]
+        set captures [get_pins -quiet -of_objects [get_nets -of_objects $outputs] -filter "direction == input && name == D"]
+        if {[llength $captures] == 0} {
+            error "no capture register on the read data of $name"
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap pin $captures {
+            get_property [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK] arrival_max_rise
+        }]]
+        set lead [expr {$earliest - $latest}]
+        puts [format "memory clock: %s clock pin %.3f ns, earliest of %d capture registers %.3f ns, lead %.3f ns" \
+            $name $latest [llength $captures] $earliest $lead]
+        set worst_lead [expr {min($worst_lead, $lead)}]
+    }
+    puts [format "memory clock: lead %.3f ns at the capture registers (at least %.3f)" $worst_lead $memory_lead]
+    if {$worst_lead < $memory_lead} {
+        error [format "memory clock lead %.3f ns is under %.3f ns" $worst_lead $memory_lead]
     }
 }
 report_clock_skew -corner slow > [file join $results 7_clock_tree.skew.rpt]
