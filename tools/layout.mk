@@ -125,16 +125,18 @@ test-check-floorplan-chains: $(PNR_DIR)/gsd_top/6_detail_place.odb
 	tests/cases/check_floorplan_unbalanced_chains.sh
 	LEVEL=gsd_top CLUSTER=c02 tests/cases/check_floorplan_removed_cluster.sh
 
-# The clock tree stage stops where the memories' clock does not lead the
-# registers' by the lead it is given.
+# The clock tree stage stops where the memories' clock does not lead their
+# capture registers by the lead it is given. A tree built without the lead,
+# with the memories balanced against the registers under a skew bound of
+# 0.15 ns and no later clock on the capture registers, must stop it.
 MEMORY_LEAD_CASE = $(PNR_DIR)/cases/memory_clock_lead
 .PHONY: test-memory-clock-lead
 test-memory-clock-lead: $(PNR_DIR)/gsd_partition/6_detail_place.odb
 	@rm -rf $(MEMORY_LEAD_CASE) && mkdir -p $(MEMORY_LEAD_CASE) && cp $< $(MEMORY_LEAD_CASE)/
 	@if DESIGN=gsd_partition THREADS=$(PNR_THREADS) LAYOUT_OPTIONS=tools/layout_options.tcl RESULTS_DIR=$(MEMORY_LEAD_CASE) \
-		MEMORY_CLOCK_LEAD=2 $(LAYPNR) -exit flow/clock_tree.tcl > $(MEMORY_LEAD_CASE)/clock_tree.log 2>&1; then \
-		echo "memory_clock_lead: the clock tree stage passed a lead of 2 ns"; exit 1; fi
-	@grep -q 'memory clock lead [0-9.]* ns is under 2.000 ns' $(MEMORY_LEAD_CASE)/clock_tree.log || \
+		TREE_MAX_SKEW=0.15 CAPTURE_CLOCK_BUFFERS=0 $(LAYPNR) -exit flow/clock_tree.tcl > $(MEMORY_LEAD_CASE)/clock_tree.log 2>&1; then \
+		echo "memory_clock_lead: the clock tree stage passed a tree without the lead"; exit 1; fi
+	@grep -q 'memory clock lead -*[0-9.]* ns is under [0-9.]* ns' $(MEMORY_LEAD_CASE)/clock_tree.log || \
 		{ tail -20 $(MEMORY_LEAD_CASE)/clock_tree.log; echo "memory_clock_lead: no lead line"; exit 1; }
 	@echo "memory_clock_lead: rejected, $$(grep -m1 'memory clock lead' $(MEMORY_LEAD_CASE)/clock_tree.log)"
 

@@ -12,7 +12,9 @@ set placement_options {-virtual_cts}
 # asked for as a latency of -0.5 ns on the memories' pins (-latency_as_skew)
 # and a bound of 0.15 ns, the partition's ungated clock took 74 such buffers
 # in release 1.1, against 35 now.
-set tree_options {-max_skew 0.8}
+# TREE_MAX_SKEW overrides the bound for the lead check's failing case, whose
+# tree at 0.15 ns balances the memories against the registers.
+set tree_options [list -max_skew [expr {[info exists ::env(TREE_MAX_SKEW)] ? $::env(TREE_MAX_SKEW) : 0.8}]]
 
 # Estimates follow the extraction rules. Repair keeps the netlist's logic and
 # inverters, because the buffer trees are planned for the nets as synthesis
