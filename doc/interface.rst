@@ -3,7 +3,7 @@ Interface
 
 This manual gives what is seen at the ports and registers of gsd_top and gsd_partition, fully enough to verify the block from. The function behind it is in the specification (chapters Per-pixel function and Pipeline).
 
-It describes release 1.4, which changes the treatment of stage code 10. Where the base, built from the unchanged RTL, behaves otherwise, the text gives its behaviour.
+It describes release 2.0, which is signed off at two speed grades of the core clock, 100 MHz and 125 MHz, with the same ports, registers and cycle behaviour at both.
 
 Clocks and timing conventions
 -----------------------------
@@ -18,7 +18,7 @@ gsd_top ports
 =========================  =====  ======  ==========  ===============================================
 port                       dir    width   clock       function
 =========================  =====  ======  ==========  ===============================================
-clk                        in     1                   core clock, 100 MHz
+clk                        in     1                   core clock, 100 MHz or 125 MHz by speed grade
 ring_clk                   in     1                   register ring clock, 20 MHz, asynchronous to clk
 rst_n                      in     1       async       core reset, active low, at least 200 ns
 ring_rst_n                 in     1       async       ring reset, active low, at least 200 ns
@@ -160,7 +160,7 @@ bit  error (ERRORS register)
 5    valid bits of the four ingress streams disagreed
 6    first-beat markers of the four partitions disagreed at the egress
 7    a beat taken into an open frame of any kind carried stage code 10
-     in one of its eight samples (in the base the bit reads 0 and ignores writes)
+     in one of its eight samples
 ===  ==============================================================
 
 Bit 7 is set at edge 2, counting the edge at which the ingress pins sample the beat as edge 1, the same edge at which a dropped beat sets bit 2. A beat dropped with no open frame does not set bit 7.
@@ -177,7 +177,7 @@ code  memory                      word (sample 0 in 15:0, sample 1 in 31:16)
 4     status                      15 bad flag, 14:8 mismatch count, 7:0 last four stages (newest in 1:0)
 ====  ==========================  =================================================
 
-In a frame of a dark burst, a sample with stage code 10 writes its status half-word with the count at 127 and the bad flag set, at any COUNT_LIMIT, and 10 enters the stages. Its pedestal and variance words are kept. A pixel whose status was zero therefore reads 0xFF02 after one such frame. The beat's output sample carries the flags read before this write-back, and a newly set flag is reported on bad_set and counted once in BAD_COUNT. In the base, code 10 adds one to the count like any other mismatch.
+In a frame of a dark burst, a sample with stage code 10 writes its status half-word with the count at 127 and the bad flag set, at any COUNT_LIMIT, and 10 enters the stages. Its pedestal and variance words are kept. A pixel whose status was zero therefore reads 0xFF02 after one such frame. The beat's output sample carries the flags read before this write-back, and a newly set flag is reported on bad_set and counted once in BAD_COUNT.
 
 The core side copies a request at the clk edge at which it first sees the synchronized request level (E), and decides it at edge E + 1 from the state at that edge. A memory access is performed only while the sequencer is idle: no burst active, no frame open, no header held or in the ingress header register, and at least 12 cycles since the last accepted beat. Otherwise it is answered busy and has no effect. A memory read returns the word as the last completed write left it. A register access is performed at any time outside a core reset.
 

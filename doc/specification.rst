@@ -1,11 +1,13 @@
 Sanicle-GSD specification
 =========================
 
-Sanicle-GSD is the dark-frame gain-switching detector of the imager back-end chip. It receives the 512-pixel frames of the adaptive-gain sensor (32 columns by 16 rows, 16 storage cells per pixel) on four ingress streams, keeps a running pedestal and variance per pixel and storage cell during dark bursts, checks the reported gain stage of every pixel in every dark burst, and forwards every sample with the pedestal of its reported stage and two flags. It takes one frame every 64 cycles of the 100 MHz core clock, which is 1.56 MHz against the 750 kHz that the sensor needs. The process is IHP SG13G2 with the yield-approved cell list.
+Sanicle-GSD is the dark-frame gain-switching detector of the imager back-end chip. It receives the 512-pixel frames of the adaptive-gain sensor (32 columns by 16 rows, 16 storage cells per pixel) on four ingress streams, keeps a running pedestal and variance per pixel and storage cell during dark bursts, checks the reported gain stage of every pixel in every dark burst, and forwards every sample with the pedestal of its reported stage and two flags. It takes one frame every 64 cycles of the core clock, which at the mission's 100 MHz is 1.56 MHz against the 750 kHz that the sensor needs, and the same layouts are also signed off at 125 MHz (see Speed grades). The process is IHP SG13G2 with the yield-approved cell list.
 
 The ports, registers, ring flits, frame rules and reset outcomes are in the interface manual. This document gives the function, the structure and the derivation of sizes and margins.
 
-This document describes release 1.4. Its one functional change, the treatment of stage code 10, is made as a metal-only ECO on spare cells of the base layouts, which are built from the unchanged RTL (see Release 1.4 ECO). Where the base behaves otherwise, the text says what it does instead.
+This document describes release 2.0.
+
+Release 1.4 introduced the treatment of stage code 10 (see Invalid stage code and Stage code 10 error) as a metal-only ECO on spare cells of unchanged base layouts. Release 2.0 has the change in the RTL, as a block takes such a change at its next base mask set, so its spare cells are all unused. Release 1.4 stays buildable from its own commit.
 
 Structure
 ---------
@@ -91,7 +93,7 @@ Invalid stage code
 
 In every dark frame (high, medium or low), a sample with stage code 10 sets its pixel's mismatch count to 127, its saturation value, in place of the increment. The count rule therefore flags the pixel in the status word written back for that beat, at any COUNT_LIMIT. The code still enters the history, and the pedestal and variance words are kept, because code 10 cannot equal the forced stage. The beat's output flags are the values read before the write-back, as for any beat. A flag that changes from 0 to 1 is reported on bad_set at the same edge as any other new flag, and BAD_COUNT counts each pixel once. Data frames are unchanged.
 
-The count is saturated rather than the flag set directly, because the requirements flag a cell only when its count or its variance crosses a threshold (design review S4). In the base a code-10 sample counts as one more mismatch, and with COUNT_LIMIT at 16 a pixel that reports code 10 in the first frame of a burst has a count of 1 and is not flagged.
+The count is saturated rather than the flag set directly, because the requirements flag a cell only when its count or its variance crosses a threshold (design review S4). Counted as one more mismatch, a code-10 sample would leave a pixel that reports it in the first frame of a burst at a count of 1, unflagged with COUNT_LIMIT at 16.
 
 Output sample
 ~~~~~~~~~~~~~
@@ -145,6 +147,24 @@ The ring side's view of the core reset is the core reset pin passed through a tw
 
 Memory accesses go from the bridge to one partition's ``mem_`` ports and complete in a fixed number of cycles. The bridge decides an access from the idle state at the current edge, which includes the ingress header register, so an access decided after a header has been registered is busy.
 
+The core side copies a request at the clk edge at which it first sees the synchronized request level (E) and decides it at edge E + 1 from the state at that edge. At edge E the bridge registers, beside copy_write, copy_address and copy_data, one hit for each register or register group of the map, decoded from the ring side's request address:
+
+====================  ==============================
+register hit          address
+====================  ==============================
+copy_hit_ident        0x0000 (IDENT)
+copy_hit_control      0x0001 (CONTROL)
+copy_hit_count_limit  0x0002 (COUNT_LIMIT)
+copy_hit_var_medium   0x0003 (VAR_LIMIT_MEDIUM)
+copy_hit_var_low      0x0004 (VAR_LIMIT_LOW)
+copy_hit_status       0x0005 (STATUS)
+copy_hit_errors       0x0006 (ERRORS)
+copy_hit_bad          0x0010 to 0x001F (BAD_COUNT)
+copy_hit_frame        0x0020 to 0x002F (FRAME_COUNT)
+====================  ==============================
+
+At most one hit is set. The read value is an AND-OR of the registered hits, in which each hit selects its register's bits, and the low four address bits select the storage cell of BAD_COUNT and FRAME_COUNT. The path from the copy registers to response_data then takes a few logic levels, against the 22 that it took with the hits decoded from copy_address behind the copy registers. The write strobes and the address error take the same hits. Because the hits sample the held request word of the ring side, they are receiving registers of the request word's crossing like the copy registers. Sign-off's crossing list names them with copy_write, copy_address and copy_data, and the constraints bound their paths from ring_clk by one clk period (see Speed grades).
+
 Alignment
 ~~~~~~~~~
 
@@ -153,17 +173,17 @@ The egress registers of the four streams and the header are in the east column. 
 Stage code 10 error
 ~~~~~~~~~~~~~~~~~~~
 
-ERRORS bit 7 is set when a beat that the block takes into an open frame carries stage code 10 in any of its eight samples. Frames of all kinds count, data frames and frames outside a burst included, while a beat dropped with no open frame sets bit 2 alone. The stage bits are tested at the ingress port registers and qualified by the sequencer's accept (beat_valid and frame_open), and the bit is registered beside bits 0 to 6 of the ERRORS register. Like them it is sticky and cleared by writing 1. A set and a clear in the same cycle leave it set, and a core reset clears it. The base has no bit 7, which reads 0 and ignores writes.
+ERRORS bit 7 is set when a beat that the block takes into an open frame carries stage code 10 in any of its eight samples. Frames of all kinds count, data frames and frames outside a burst included, while a beat dropped with no open frame sets bit 2 alone. The stage bits are tested at the ingress port registers and qualified by the sequencer's accept (beat_valid and frame_open), and the bit is registered beside bits 0 to 6 of the ERRORS register. Like them it is sticky and cleared by writing 1. A set and a clear in the same cycle leave it set, and a core reset clears it. Bit 7 is an ordinary register of the ring bridge and lies on a scan chain like bits 0 to 6.
 
 Clocks, resets and modes
 ------------------------
 
-========  =================================  ======================  =====================
-clock     domain                             func                    shift
-========  =================================  ======================  =====================
-clk       partitions and the core side       10 ns                   40 ns
-ring_clk  ring node and ring side of bridge  50 ns                   40 ns
-========  =================================  ======================  =====================
+========  =================================  ==========================  =====================
+clock     domain                             func                        shift
+========  =================================  ==========================  =====================
+clk       partitions and the core side       10 ns or 8 ns, by grade     40 ns
+ring_clk  ring node and ring side of bridge  50 ns                       40 ns
+========  =================================  ==========================  =====================
 
 ====== ==================== ================================================
 mode   scan_en, test_mode   use
@@ -175,6 +195,35 @@ shift  switching, 1         scan shift and capture at 25 MHz on both clocks
 Each reset is synchronized on both edges by two flip-flops of its own domain. A reset that asserted asynchronously would clear the pipeline registers at slightly different times just before an edge, and the SRAM pin registers could sample a mix of old and cleared bits and write a corrupt word (second plan review, case 1). With both edges synchronized, the reset net is launched by a register and timed for recovery and removal in both directions. At the edge where the reset takes effect the SRAM pin registers take a complete old value, and at the next edge they take the cleared pipeline's disabled write. The partition registers the top's synchronized reset once more at its west edge before distributing it. In test mode every reset synchronizer is bypassed, so that a shifting reset register cannot clear the chains.
 
 The minimum reset length is 200 ns for both resets. That covers four ring_clk periods (the ring side's synchronizer and one sampled edge to spare) and the core side's longest access of 15 clk cycles, so an access that a ring reset interrupts has finished before the ring node can take a new request.
+
+Speed grades
+------------
+
+The block is signed off at two speed grades on the same layouts. The 100 MHz grade is the mission's. The 125 MHz grade is the fastest that the memories allow without a second read cycle (see Budgets).
+
+=======  ==========  =====================================  ======================================
+grade    clk period  partition sign-off configuration       top sign-off configuration
+=======  ==========  =====================================  ======================================
+100 MHz  10 ns       gsd_partition                          gsd_top
+125 MHz  8 ns        gsd_partition_125mhz                   gsd_top_125mhz
+=======  ==========  =====================================  ======================================
+
+Each level has one constraint file for both grades. It takes the clk period as its one parameter, PERIOD, given as a Tcl or environment variable and 10 ns when unset. The 100 MHz configurations set it to 10 and the 125 MHz configurations to 8, in both modes. Shift mode keeps the tester's 40 ns on both clocks at either grade, so the grades differ only in the functional clk period and in what derives from it. The grades share ring_clk, the shift clock, the clock uncertainty of 0.3 ns for setup and 0.05 ns for hold, the 5% on-chip variation, the outlines, the IR-drop shares, the routing layers and the cell-count ceilings.
+
+=================================================  ==========  ==========  =======================================================
+port group                                         100 MHz     125 MHz     rule
+=================================================  ==========  ==========  =======================================================
+top ingress (``in0_`` to ``in3_``, ``in_hdr_``)    4.0 ns in   4.0 ns in   the deserializers' own delay, fixed in ns
+top egress (``out0_`` to ``out3_``, ``out_hdr_``)  5.0 ns out  5.0 ns out  the output framer's delay across a channel, fixed in ns
+top ring ports                                     20 ns       20 ns       ring_clk is the same at both grades
+top clk scan ports in func mode                    4.0 ns      3.2 ns      40% of the clk period
+partition ports                                    6.0 ns      4.8 ns      60% of the clk period, both sides registered
+reset ports, ring bridge crossings                 10 ns       8 ns        delay bound of one clk period
+=================================================  ==========  ==========  =======================================================
+
+The top's ingress and egress budgets are the neighbours' own delays, those of the deserializers alongside the block and of the output framer across a channel, and these do not shrink with the block's clock. They are therefore absolute in the constraint source. Budgets scaled with the period (3.2 ns in and 4.0 ns out at 8 ns) would let a top signed off at 125 MHz miss on the chip by 0.8 ns at its inputs and 1.0 ns at its outputs (design review, Release 2.0 review, V1). The partition's ports face the top's own registers on the other side, so they keep their share of the period at both grades.
+
+Layout closes both grades at once at 8 ns. The constraints' own mode for layout (flow) takes the 125 MHz period, and each routed stage reports the functional endpoints of both grades for the comparison with sign-off. A register-to-register path closed at 8 ns has 2 ns more at 10 ns, and so does a path to or from a top port, whose budget is in ns. A partition port path gains only 0.8 ns, because 60% of the longer period goes to the outside. In the flow mode the partition's ports therefore give the outside 1.0 ns more than 60% of 8 ns (5.8 ns), so that a port path that layout closes at its setup margin at 8 ns also keeps release 1.0's worst setup slack of the partition at 10 ns (see Margins). Sign-off times the partition's ports with the budgets of the table.
 
 SRAM use
 --------
@@ -232,7 +281,7 @@ The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of t
 Spare cells
 -----------
 
-Both levels carry clusters of unused cells, so that a later functional change can be made in metal alone. A cluster holds the gates below, one scan flip-flop of the kind that the design's registers use, and the tie cells for their inputs.
+Both levels carry clusters of unused cells, so that a later functional change can be made in metal alone. In release 2.0 every spare of both levels is unused. A cluster holds the gates below, one scan flip-flop of the kind that the design's registers use, and the tie cells for their inputs.
 
 =========================  =========  ===
 cell                       partition  top
@@ -299,7 +348,7 @@ The spares are placed at the detailed placement stage, after legalization. Each 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-A spare flip-flop is neither clocked nor on a scan chain in the base. Its CLK, D, SCD, SCE and RESET_B pins are tied low, so the reset holds Q at 0 and no simulation sees an unknown. A clocked spare would add a clock sink and clock power in every cluster for a flip-flop that most releases do not use, and a chained one would change the chain lengths and the test patterns.
+A spare flip-flop is neither clocked nor on a scan chain. Its CLK, D, SCD, SCE and RESET_B pins are tied low, so the reset holds Q at 0 and no simulation sees an unknown. A clocked spare would add a clock sink and clock power in every cluster for a flip-flop that most releases do not use, and a chained one would change the chain lengths and the test patterns.
 
 A change that uses a spare flip-flop joins its clock pin to a leaf of the core clock that has room under the fanout limit of eight, and its reset pin to a leaf of the core reset. It then joins a chain of its clock in metal: its SCD takes the scan output of a register of the core, the next register's SCD takes its output, and its SCE takes that register's scan enable, which a spare repeater splits where it would pass the fanout limit. The chain grows by one flop and stays within the chain balance rule (see Scan chains).
 
@@ -408,7 +457,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every register of the base is a scan flip-flop on a chain. The unused spare flip-flops are on no chain and are counted apart from the flops below (see Spare cells). After the ECO, the spare flip-flop that holds ERRORS bit 7 is on top chain 7, which then holds 927 flops. Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains of 212 (even chains) or 213 flops (odd chains). The top has nine clk chains and one ring_clk chain. Chain i (0 to 7) runs from scan_in[i] through u_part0 to u_part3, as the netlist connects them, and then through a segment of the top's own clk registers to scan_out[i]. Chain 8 holds the rest of the top's clk registers and chain 9 its ring_clk registers.
+Every register is a scan flip-flop on a chain, ERRORS bit 7 and the ring bridge's register hits included. The spare flip-flops are on no chain and are counted apart from the flops below (see Spare cells). Clock gates are the scan clock gate cell behind gsd_clock_gate, opened by test_mode. Each partition has eight chains of 212 (even chains) or 213 flops (odd chains). The top has nine clk chains and one ring_clk chain. Chain i (0 to 7) runs from scan_in[i] through u_part0 to u_part3, as the netlist connects them, and then through a segment of the top's own clk registers to scan_out[i]. Chain 8 holds the rest of the top's clk registers and chain 9 its ring_clk registers.
 
 The longest clk chain sets the shift time, so the layout spreads the top's clk registers over the nine clk chains. Chains 0 to 7 take top registers up to the even share, and a register goes to the chain where it adds the least wire, which is its distance to the chain's last partition pin and its scan_out pin less the distance between them. Each segment is ordered from the partition pin towards the port. A segment stands only after u_part3, because one before a partition would drive that partition's scan_in, which the netlist connects to the port or the partition before, and the equivalence checks compare every partition input with the netlist. The scan_in pins are on the south edge and u_part0 in the north, so each of chains 0 to 7 runs the length of the top once, up to u_part0, and comes back down through the partitions.
 
@@ -449,7 +498,7 @@ Stuck-at patterns
 
 The patterns are generated for each level's final netlist from a full-scan capture model. Each scan flip-flop's output is a pseudo input and the value that it captures is a pseudo output, through its scan multiplexer and, behind a clock gate, the gate's enable (GATE or SCE), so that a closed gate holds its registers. In a reset pattern, a reset pin held low holds its register at zero. In a capture test_mode is 1, scan_en is 0 and both resets are 1. The top is taken flat with the four partition netlists. This is exact, and it also covers the logic between a partition's port registers and the top's, which a model with the partitions as black boxes would leave out: the ports' delay cells, the reset and test-mode paths and the chains between the partitions.
 
-The SRAMs are black boxes. Their read data are unknown in test, so every capture that their read data can reach is masked (the 160 read data registers of each partition), and their inputs are not observed. Captures across clk and ring_clk are masked too, because both clocks pulse in a capture and the crossings between them have no hold check: 85 registers at the top, the receiving registers of the ring bridge's request and response words and of its two synchronizers.
+The SRAMs are black boxes. Their read data are unknown in test, so every capture that their read data can reach is masked (the 160 read data registers of each partition), and their inputs are not observed. Captures across clk and ring_clk are masked too, because both clocks pulse in a capture and the crossings between them have no hold check: 85 registers at the top, the receiving registers of the ring bridge's request word (the register hits among them), of its response word and of its two synchronizers.
 
 The fault list is stuck-at 0 and 1 on every pin of every standard cell, less tie and antenna cells (the netlists hold no fill or tap cells), collapsed by equivalence within each cell and along each net with a single load. The capture patterns come from an open test generator, quaigh (crates.io, version 0.0.5), on a bench file of the capture model from which constant logic and logic that reaches no observed capture are left out. Its responses are compared with the project's own fault simulator, which then grades the capture patterns, the reset patterns and the chain test. The chain test is credited with the faults that stop a chain from shifting: the flops' scan inputs and outputs, every cell on a chain's path between two flops, the clock tree, and the scan enable tree stuck at the opposite of its value in shift, so that the flops behind it take their functional inputs instead. These are detected by implication, not fault by fault. Every fault left over is proved on its cone with the test generator's equivalence check: it either gives a pattern, which is added to the set, or the fault is untestable under the test constants. An untestable fault is then proved again without the test constants, so that a fault that no input can detect is counted as redundant and a fault that only test mode hides as ATPG untestable. Tied and blocked faults are found by constant propagation from the tie cells.
 
@@ -478,7 +527,7 @@ test time at 25 MHz                        2.528 ms                             
 
 Test coverage counts detected faults against all faults less the tied, blocked and redundant ones and those of the unused spare cells, so the ATPG untestable faults count against it. Fault coverage counts them against all faults.
 
-The unused spare cells are left out of the capture model. Every pin of such a cell is stuck-at 0 and 1 in a class of its own (SP, unused spare cell), collapsed within the cell, and the report lists the cells. A cell counts as an unused spare only by its name and state: its name is that of a spare and gives its master, every input is on a spare tie net, and no output drives a load. A spare tie net is driven by a spare tie cell and reaches spares alone. Any other cell with a spare's name is graded as an ordinary cell. After an ECO the map of the spares that it used (instance, register or function, RTL name) is read beside the netlist: a used spare is graded as ordinary logic, and a used spare flip-flop that the ECO joined to a chain is a scan flop like any other (one still on no chain would be a non-scan flop, whose output is unknown in a capture and whose faults are ATPG untestable). The fault sample injects input faults of unused spares in one run of their own, which must pass every pattern.
+The unused spare cells are left out of the capture model. Every pin of such a cell is stuck-at 0 and 1 in a class of its own (SP, unused spare cell), collapsed within the cell, and the report lists the cells. A cell counts as an unused spare only by its name and state: its name is that of a spare and gives its master, every input is on a spare tie net, and no output drives a load. A spare tie net is driven by a spare tie cell and reaches spares alone. Any other cell with a spare's name is graded as an ordinary cell. The fault sample injects input faults of unused spares in one run of their own, which must pass every pattern.
 
 The ATPG untestable faults fall into four causes. A fault that reaches a clock crossing is counted under the crossing, and one that reaches both a clock gate's enable and a memory under the clock gate.
 
@@ -510,86 +559,6 @@ time at 20 MHz                     9.216 ms    184.32 ms
 =================================  ==========  ===============
 
 The test misses faults that need other address orders or data backgrounds, retention and read-disturb faults, and a write that reaches two memories, which the testbench's ring tests cover. The memories' bit and column arrangement is not given in the kit's views, so the logical checkerboard may not be a physical one.
-
-Release 1.4 ECO
----------------
-
-Release 1.4 is built as a metal-only change of the base layouts. The base is the layout of each level built from the unchanged RTL, spare cells included. The change is one patch of the RTL, the reference model and the testbench, which the build applies to a copy of the sources. The patched copy is synthesized as the reference for equivalence only. The ECO stage reads each level's routed base database and final netlist, takes the new logic on spare cells and routes again only the nets whose pins change. No cell is added, moved, removed or resized, and the fill stays. The top's ECO is built on the changed partition's views, and the hand-off views of release 1.4 are those of the ECO at both levels.
-
-Nets that the change reads
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The stage finds the nets of the base netlist that carry the signals the change reads by bit-parallel simulation of the netlist's combinational cells over 4096 samples. Register outputs are free, and some of the samples are biased toward rare conditions such as copy_address = 6 (the address of ERRORS). Each net that is found is checked against its function on every sample, and the equivalence check proves the result. At the top the stage found the write enable of ERRORS (register_write and hit_errors, in inverted form), hit_errors, accept and several copies of copy_data[7]. The partition's change reads registers alone (u_control.sample_2 and u_control.kind_2).
-
-Planning rules
-~~~~~~~~~~~~~~
-
-The gates of the change are planned on the free spares by these rules:
-
-* Each new gate takes the free spare of its kind nearest to its inputs or to its load.
-* An OR is taken from an or2, from a mux2 whose select and A1 both take the second input, or from a nor2 with an inverter, whichever lies nearest. An OR of one cell is preferred unless the nor2 lies more than 60 um nearer.
-* A new connection longer than 400 um from a driver other than a repeater starts at a spare sg13g2_buf_8 within 150 um of its driver, where one is free.
-* A connection still longer than the repeat length takes spare repeaters hop by hop. The repeat length is 800 um in the partition and 1,200 um at the top, a fifth under the wire rule, which leaves the rest to the router's detours.
-* Where a register's input is driven by an OR and another input of that OR has 0.5 ns more setup slack than its worst input and no other load, a new term joins that input instead, off the register's worst path.
-
-Lengths are Manhattan distances between cell centres. At the top only the west column's spares are taken, because all the logic that the change reads and drives lies in that column.
-
-The change at each level
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-In the partition, each lane forms code 10 in a mux2 (A0 on sample bit 15, S on bit 14, A1 tied low) and takes broken as the and2 of code 10 and dark. One or2 of kind_2[0] and kind_2[1] gives dark to both lanes. Because 127 is all ones, count_next is count_step OR broken in each bit, and the D pin of each bit b (0 to 6) of the lane's count_3 register takes count_step[b] OR broken.
-
-At the top, each stream forms code 10 of sample 0 in a mux2 and that of sample 1 in an inverter and a nor2, joined by an OR. The four streams are joined in two chains along the west column, from stream 0 south to stream 1 and from stream 3 north to stream 2, which meet beside the ERRORS register. Spare repeaters drive streams 0 and 3 and both chains. broken_pixel is the and2 of accept and the OR of the streams. ERRORS bit 7 is a spare flip-flop. Its D input is (bit 7 AND NOT clear[7]) OR broken_pixel, formed by an a21oi and an inverter, and NOT clear[7] is the nand2 of the write enable and copy_data[7]. The nand2 is the spare nearest the register's bits 0 to 6, and the write enable comes from the copy of the inverted write strobe whose driver lies nearest that nand2, through a spare inverter between the two, so that no spare drives a long wire back to the cluster. The flip-flop takes the clock leaf of core flip-flops whose buffer stands nearest it, and a leaf of the core reset tree that drives registers with an asynchronous reset, and joins chain 7 between u_ring_bridge.var_limit_low[8] and u_ring_bridge.var_limit_medium[8], on the latter's scan enable (see Spare flip-flops). Its read-back is the nand2 of bit 7 and hit_errors, followed by the nor2 of that and (copy_write OR waiting). It joins response_data[7] at the side input of the last OR ahead of that register, because the read-back path into response_data[7] is the top's worst.
-
-======================================  =============  =======
-item (run 29)                           gsd_partition  gsd_top
-======================================  =============  =======
-spares used                             29             36
-nets touched                            65             82
-longest new connection                  756 um         812 um
-new nets given antenna jumpers          4              1
-detailed routing violations at the end  0              0
-======================================  =============  =======
-
-The stage writes a map of the used spares beside each level's ECO layout (eco_map.txt), which gives each spare with the RTL register or function that it takes.
-
-Routing
-~~~~~~~
-
-Global routing is opened incrementally and the edits are made. The wires of the touched nets are then removed, incremental global routing is closed, and detailed routing routes those nets again. The router cured the antenna ratios of the new nets by layer jumpers, with no diode.
-
-Timing and equivalence
-~~~~~~~~~~~~~~~~~~~~~~
-
-=====================  ==============  =============  ==============  =============
-sign-off (run 29)      gsd_partition   gsd_partition  gsd_top         gsd_top
-                       base            ECO            base            ECO
-=====================  ==============  =============  ==============  =============
-setup slack at slow    +1.965 ns       +1.964 ns      +1.697 ns       +1.647 ns
-hold slack at fast     +0.095 ns       +0.094 ns      +0.050 ns       +0.050 ns
-=====================  ==============  =============  ==============  =============
-
-The top's worst path is the ring bridge's read-back into response_data[0], in the base and after the ECO, which the router's rerouting around the touched nets slowed by 0.05 ns. Both levels stay above release 1.0's worst slacks and the derived margins (see Margins). The record of runs 28 and 29 gives the changed paths' slack before and after the ECO, and run 28's first top ECO, whose inverter for the clear term stood 800 um from its load and left ERRORS bit 7's D pin at +1.042 ns.
-
-The final netlist of each level's ECO, read without scan outputs and with scan_en and test_mode held low, is equivalent to the patched RTL, the top with the partitions as boxes. The base's placed top is equivalent to the base RTL in the same way. The change's two directed testbench runs, code10_pixels and code10_errors, fail on the base's final netlists and pass on the ECO's at gate level (make eco-bench-netlists).
-
-Frozen check
-~~~~~~~~~~~~
-
-The ECO of each level is signed off with the locked limits of its level and a frozen comparison whose start is the base's final layout, read as DEF. The comparison keeps the ports, the pins and their order, the outline and the base layers, which hold the same cells in the same places, fill included. Both levels also keep the clock tree: its cells, places and sinks. At the top the spare flip-flop of ERRORS bit 7, spare_c02_sdfrbpq_1_0, is the one exception, because it joins the clock tree as a new sink. The configuration's goals are no cell added, moved or resized, and a bound on the nets rerouted.
-
-The nets that the change touches are routed again in full: its new nets, and the nets that gain or lose a pin, the spares' tie nets among them. The detailed router may also move other nets to make room for the new wires, but only where they share routing space with a touched net. The bound on nets rerouted is therefore the touched nets plus every net with a global-routing guide on the same layer in a routing cell (7.2 um) that a touched net's guide covers. The ECO stage counts both and prints the bound, and each configuration holds its goal at that figure.
-
-===================================  =============  ==========
-nets rerouted (run 29)               gsd_partition  gsd_top
-===================================  =============  ==========
-touched by the change                65             82
-sharing their routing cells          1,156          3,802
-bound (the goal)                     1,221          3,884
-rerouted, sign-off's frozen check    72             300
-===================================  =============  ==========
-
-The bound is loose at the top, where the long new nets of the west column share some routing cell with most of the column's nets. The router moved 7 nets of the partition and about 218 of the top that the change does not touch, all on Metal1 to Metal5. The goal is the bound that the stage prints for the base of the release; a new base needs a new goal.
 
 Budgets
 -------
