@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by readers who had no part in it. Each finding below was shown with a failing case and led to the stated change in the specification. No requirement was eased. The last column names the testbench run or the flow check that covers the finding.
+The plan was reviewed twice by readers who had no part in it. Each finding below was shown with a failing case and led to the stated change in the specification. No requirement was eased. The last column names the testbench run or the flow check that covers the finding. The findings run from the first plan to the plan of release 2.0.
 
 First review
 ------------
@@ -254,7 +254,7 @@ A reading of release 1.2's build against its sign-off found that the flow timed 
 Release 1.4 review
 ------------------
 
-The plan of release 1.4 (spare cells and the stage-code-10 change as a metal-only ECO) was reviewed before its implementation, with findings S1 to S4. The implementation was then read by one reader who had no part in it, who rechecked S1 to S4 on the built layouts and found R1 to R6 (their ids belong to this table).
+The plan of release 1.4 (spare cells and the stage-code-10 change as a metal-only ECO) was reviewed before its implementation, with findings S1 to S4. The implementation was then read by one reader who had no part in it, who rechecked S1 to S4 on the built layouts and found R1 to R6 (their ids belong to this table). R1 to R6 concern the ECO stage, which release 2.0, with the change in its RTL, does not have, and their covering runs are those of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ The plan of release 1.4 (spare cells and the stage-code-10 change as a metal-onl
      - With COUNT_LIMIT at 16, a pixel that reports code 10 in the first frame of a burst has a count of 1 and no variance update, yet a direct flag would set it, outside the requirements' rule that a cell is flagged when a count or the variance crosses its threshold.
      - minor
      - A code-10 sample in a dark frame sets the count to its saturation value 127, so the count rule flags it.
-     - bench runs code10_pixels and code10_errors of the patched copy; both fail on the base's final netlists and pass on the ECO's (``make eco-bench-netlists``)
+     - bench runs code10_pixels and code10_errors, which in release 1.4 failed on the base's final netlists and passed on the ECO's, and in release 2.0 are in each level's design list
    * - R1
      - ERRORS bit 7 was held in a spare flip-flop whose scan pins stayed on spare ties, so a register of the delivered design was on no chain, against the requirements' full scan.
      - serious
@@ -298,7 +298,7 @@ The plan of release 1.4 (spare cells and the stage-code-10 change as a metal-onl
    * - R3
      - At the top the detailed router rerouted 388 nets that the change does not touch, against a provisional goal of 250 nets rerouted; one of them, on the top's worst path into response_data[7], took its slack from +1.946 to +1.637 ns.
      - serious
-     - The bound on nets rerouted is derived from the change: the touched nets and the nets that share a routing cell with them on the same layer, which the ECO stage counts (specification, Release 1.4 ECO). The bound is loose, since most nets share some routing cell with the long new nets of the top's west column, and the router's moves of neighbours are not held; both are listed in the README.
+     - The bound on nets rerouted is derived from the change: the touched nets and the nets that share a routing cell with them on the same layer, which the ECO stage counts (release 1.4's specification, Release 1.4 ECO). The bound is loose, since most nets share some routing cell with the long new nets of the top's west column, and the router's moves of neighbours are not held; both are listed in the README.
      - sign-off goals of both ECO configurations: 71 nets against 1,225 and 457 against 4,611 in run 27, 72 against 1,221 and 300 against 3,884 in run 29
    * - R4
      - The new flip-flop took a clock leaf whose other load was a clock gate, so its clock arrived 0.57 ns before those of ERRORS bits 0 to 6.
@@ -315,3 +315,43 @@ The plan of release 1.4 (spare cells and the stage-code-10 change as a metal-onl
      - serious
      - The net is listed again among the accepted trees with its reason (the net's loads lie at both ends of the west column's ring-bridge and sequencer logic, and the ECO's and2 joins it beside the ERRORS register).
      - ``make buffer-trees`` on both layout sets in runs 27 and 29
+
+Release 2.0 review
+------------------
+
+The design review of the plan of release 2.0 (the stage-code-10 change in the RTL, two speed grades on one layout set and the ring bridge's read-back) found V1 to V5 (their ids belong to this table). Each was fixed before the limits of the release were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The drafted budgets of the top's ports at 125 MHz were shares of the period, 3.2 ns in and 4.0 ns out. The neighbours' delays, those of the deserializers alongside and of the output framer across a channel, do not shrink with the clock, so a top signed off at 8 ns could miss on the chip by 0.8 ns at its inputs and 1.0 ns at its outputs.
+     - serious
+     - The top keeps 4.0 ns in and 5.0 ns out at both grades, written in ns in the constraint source (specification, Speed grades).
+     - sign-off sdc and slack of gsd_top_125mhz; the hand-off SDC check at both grades
+   * - V2
+     - With release 1.4's base testbench kept, the random stages put stage code 10 into dark frames, and the RTL with the change would fail the bench at RTL and on every netlist.
+     - serious
+     - The testbench and the reference model are release 1.4's patched ones, which follow the change.
+     - CI's function checks; sign-off bench and gatesim of all four configurations
+   * - V3
+     - A cap of 2.2 ns on the top's clock insertion could not keep the balance with the partitions, whose registers sit 1.3 to 1.45 ns behind their clk pins, with u_part0's pins about 4.2 mm from the clock pin. Capped, hold into the partitions would fail on about 145 input pins of each, and every path out of them would lose about 0.6 ns.
+     - serious
+     - No cap on insertion and no rule against clock buffers with a single load. The top's tree keeps the balance, and the specification gives its levels, insertion and unshared depth with their reasons (specification, Clock tree).
+     - top sign-off hold and setup at both grades; flat timing; the specification's clock tree figures of the release run
+   * - V4
+     - Raising the memories' clock lead by delaying every other ungated branch cost about 0.4 mW a partition in run 11, and the plan gave no budget for it.
+     - serious
+     - The specification derives the lead that the grade needs. A trial finds its cost, and a later clock on the capture registers' own clock gates is tried (specification, Clock tree).
+     - the clock tree stage's lead check with its failing case; sign-off power at both grades
+   * - V5
+     - Ceilings 5% above release 1.4's figures would allow more cell area, leakage and power than release 1.0's.
+     - serious
+     - Cell area, leakage and total power at the 100 MHz workload stay below release 1.0's, spares included: 181,344 and 191,227 um2, 5.685 and 2.981 uW, 1.915 and 12.007 mW (partition and top). A miss stands in sign-off's pending list with its figure and cause.
+     - sign-off power and area of the 100 MHz configurations; the README's targets
