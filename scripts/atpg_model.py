@@ -352,7 +352,6 @@ class Model:
         self.output_names = []
         self.constants = {}
         self.x_sources = set()
-        self.nonscan_sources = set()
         self.faults = []
         self.build(flat)
 
@@ -419,7 +418,7 @@ class Model:
                 if path == "port":
                     raise ModelError("clock net %s reaches port %s" % (net, pin))
                 cell, kind, pins, directions = self.cells[path]
-                if kind in ("flop", "nonscan") and pin == "CLK" or kind == "sram" and pin.endswith("_CLK"):
+                if kind == "flop" and pin == "CLK" or kind == "sram" and pin.endswith("_CLK"):
                     continue
                 if kind == "clock_gate" and pin == "CLK":
                     frontier.append((pins["GCLK"], root))
@@ -505,20 +504,6 @@ class Model:
                         inputs = [p for p, d in directions.items() if d == "input"]
                         pending.append((self.signal(pins[pin]), ("cell", cell, pin, tree, inputs),
                                         [self.signal(pins[p]) for p in inputs], (path, inputs)))
-            elif kind == "nonscan":
-                # An ECO's register is on no chain: its output is unknown in
-                # a capture, and what it captures is not observed.
-                signal = self.signal(pins["Q"])
-                if self.mode == "struct":
-                    self.inputs.append(signal)
-                    self.input_names.append(path + "/Q")
-                    for pin, direction in directions.items():
-                        if direction == "input" and pin != "CLK":
-                            self.port_outputs.append((path + "/" + pin, self.signal(pins[pin])))
-                else:
-                    self.x_sources.add(signal)
-                    self.nonscan_sources.add(signal)
-                    self.constants[signal] = 0
             elif kind == "flop":
                 if "CLK" not in pins or pins["CLK"] not in clock_nets:
                     raise ModelError("flop %s has no clock from a clock port" % path)
@@ -548,17 +533,10 @@ class Model:
 
     def set_spares_aside(self, flat, cells):
         """Unused spare cells leave the model and keep their faults apart.
-        Spare tie cells stay as constants, and a spare flop that the ECO
-        made a register is a scan flop where the ECO joined it to a chain,
-        else a flop off the chains."""
+        Spare tie cells stay as constants."""
         instances = {path: (cell, pins) for cell, kind, path, pins, directions in cells}
         names = {net: [path for path, _ in net_loads] for net, net_loads in self.loads.items()}
-        eco = spares.flat_map(self.design, "/", sorted(flat.blocks))
-        try:
-            self.spares = spares.Spares(instances, names, eco)
-            self.spares.check()
-        except spares.SpareError as error:
-            raise ModelError(str(error))
+        self.spares = spares.Spares(instances, names)
         self.spare_cells = {}
         for path in sorted(self.spares.unused):
             cell, kind, pins, directions = self.cells[path]
@@ -570,19 +548,7 @@ class Model:
                     del self.drivers[net]
                 else:
                     self.loads[net] = [load for load in self.loads[net] if load[0] != path]
-        # A register whose scan enable is still on a spare tie is off the
-        # chains; one that the ECO joined to a chain stays a scan flop.
-        self.eco_nonscan = []
-        for path in self.spares.registers():
-            cell, kind, pins, directions = self.cells[path]
-            if "Q" not in pins:
-                raise ModelError("the ECO's register %s drives nothing" % path)
-            driver = self.drivers.get(pins.get("SCE"))
-            if driver is None or self.cells[driver[0]][1] == "tie":
-                self.cells[path] = (cell, "nonscan", pins, directions)
-                self.eco_nonscan.append(path)
-        cells[:] = [(cell, self.cells[path][1], path, pins, directions)
-                    for cell, kind, path, pins, directions in cells if path not in self.spare_cells]
+        cells[:] = [entry for entry in cells if entry[2] not in self.spare_cells]
 
     def order(self, pending):
         produced = {}
@@ -629,7 +595,7 @@ class Model:
         those reached from a memory's read data (unknown in test) and, in
         test, captures across the two clocks."""
         x_cone = set(self.x_sources)
-        memory_cone = self.x_sources - self.nonscan_sources
+        memory_cone = set(self.x_sources)
         support = {}
         domain_of = {flop["state"]: flop["domain"] for flop in self.flops}
         for signal in self.pseudo_inputs:
@@ -695,7 +661,7 @@ class Model:
                         fault["site"] = ("net", self.signal(pins[pin]))
                     elif (path, pin) in sites:
                         fault["site"] = ("pins", sites[(path, pin)])
-                    elif self.mode == "reset" and kind == "flop" or kind == "nonscan":
+                    elif self.mode == "reset" and kind == "flop":
                         fault["site"] = None
                     else:
                         raise ModelError("pin %s of %s has no place in the model" % (pin, path))

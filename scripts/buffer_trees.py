@@ -572,10 +572,10 @@ class Design:
             if cell.kind == "buffer" or (cell.kind == "inverter" and instance.name not in synth_names):
                 self.tree_cells.add(instance.name)
 
-    def find_spares(self, eco):
+    def find_spares(self):
         instances = {instance.name: (instance.cell, self.pins[instance.name]) for instance in self.module.instances}
         loads = {net: [name for name, _ in pins] for net, pins in self.loads.items()}
-        self.spares = spares.Spares(instances, loads, eco)
+        self.spares = spares.Spares(instances, loads)
 
     def find(self, net):
         while net in self.parent:
@@ -846,7 +846,7 @@ def added_cells(design, synth_names):
         cell = design.cells[instance.cell]
         if instance.name in synth_names or cell.kind not in ADDED_KINDS:
             continue
-        cause = cause_of(instance.name, cell, design.spares.unused | set(design.spares.used))
+        cause = cause_of(instance.name, cell, design.spares.unused)
         rows[cause][cell.name] += 1
         areas[(cause, cell.name)] += cell.area
     return rows, areas
@@ -912,11 +912,7 @@ def run(options):
     explained = read_explained(options.explained, options.level) if options.explained else {}
 
     design = Design(module, cells, synth_names, options.netlist)
-    try:
-        design.find_spares(spares.level_map(options.level))
-        design.spares.check()
-    except spares.SpareError as error:
-        raise CheckError(str(error))
+    design.find_spares()
     trees = walk_trees(design)
     failures, notes = judge(trees, options.level, explained, options.explained)
 

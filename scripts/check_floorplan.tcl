@@ -328,7 +328,7 @@ proc check {} {
     set limits_text [read $channel]
     close $channel
 
-    set spares [spare_state $block [spare_map $::design]]
+    set spares [spare_state $block]
     set unused [dict get $spares unused]
     puts "info  spares: [spare_summary $spares]"
 
@@ -510,8 +510,7 @@ proc check {} {
         "[llength $outside] pins outside the span of their logic [lrange $outside 0 3]"
 
     # scan chains
-    # Unused spare flops are on no chain; a register that the ECO put in a
-    # spare flop is chained like any other.
+    # unused spare flops are on no chain
     set chains [expr {$::level eq "partition" ? 8 : 10}]
     set scan_flops {}
     set unchained {}
@@ -685,7 +684,6 @@ proc check {} {
         set components [string range $text $start $end]
         set partition_flops 0
         set partition_spares 0
-        set partition_map [spare_map gsd_partition]
         set scan_masters {}
         # The partition's own floorplan check holds its spare flops to the
         # spare state, so here they are known by name.
@@ -697,7 +695,7 @@ proc check {} {
                 set found [[ord::get_db] findMaster $master]
                 dict set scan_masters $master [expr {$found ne "NULL" && [$found findMTerm SCD] ne "NULL"}]
             }
-            if {[dict get $scan_masters $master] && ([spare_kind $name $master] ne "" || [dict exists $partition_map $name])} {
+            if {[dict get $scan_masters $master] && [spare_kind $name $master] ne ""} {
                 incr partition_spares
             } else {
                 incr partition_flops [dict get $scan_masters $master]
@@ -710,7 +708,7 @@ proc check {} {
         set flat [expr {[dict size $scan_flops] + [llength $macros] * $partition_flops}]
         set covered [expr {[dict size $scan_flops] - [llength $loose] + [llength $macros] * $threaded}]
         verdict "flat chain cover" [expr {$covered == $flat && [llength $faults] == 0}] \
-            "$covered of $flat scan flops of the flat block on the chains, [dict size $scan_flops] at the top and [llength $macros] x $partition_flops in the partitions, besides [llength $macros] x $partition_spares spare flops and registers of the ECO in the partitions"
+            "$covered of $flat scan flops of the flat block on the chains, [dict size $scan_flops] at the top and [llength $macros] x $partition_flops in the partitions, besides [llength $macros] x $partition_spares spare flops in the partitions"
     }
 
     # The longest chain of a clock sets its shift time, so it may be at most

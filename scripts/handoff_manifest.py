@@ -7,6 +7,7 @@ import sys
 LEVELS = {"gsd_partition": "partition", "gsd_top": "top"}
 CORNERS = ("slow", "typ", "fast")
 SPEF_CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+GRADES = {"100mhz": "", "125mhz": " GRADE=125mhz"}
 MODES = ("func", "shift")
 MANIFEST = "MANIFEST.rst"
 TEST_FILES = (
@@ -20,27 +21,22 @@ TEST_FILES = (
 )
 
 
-def expected_files(layout_set):
-    """The files of a hand-off and what made each one. The ECO's layouts and
-    views come from their own targets; the rest from the same targets with
-    LAYOUT_SET=eco."""
-    eco = layout_set == "eco"
-    target = "-eco" if eco else ""
-    option = " LAYOUT_SET=eco" if eco else ""
+def expected_files():
+    """The files of a hand-off and what made each one."""
     files = {}
     for level, short in LEVELS.items():
-        files[f"gds/{level}.gds"] = f"make gds-{short}{target}"
-        files[f"lef/{level}.lef"] = f"make views-{short}{target}"
+        files[f"gds/{level}.gds"] = f"make gds-{short}"
+        files[f"lef/{level}.lef"] = f"make views-{short}"
         for corner in CORNERS:
-            files[f"lib/{level}_{corner}.lib"] = f"make views-{short}{target}"
-        stage = "ECO stage" if eco else "final stage"
-        files[f"netlist/{level}.v"] = f"make gds-{short}{target} ({stage})"
+            files[f"lib/{level}_{corner}.lib"] = f"make views-{short}"
+        files[f"netlist/{level}.v"] = f"make gds-{short} (final stage)"
         for corner in SPEF_CORNERS:
-            files[f"spef/{level}_{corner}.spef"] = f"make handoff{option} (scripts/extract_spef.tcl on the final DEF, then scripts/spef_corners.py)"
-        for mode in MODES:
-            files[f"sdc/{level}_{mode}.sdc"] = f"make handoff-sdc{option}"
+            files[f"spef/{level}_{corner}.spef"] = "make handoff (scripts/extract_spef.tcl on the final DEF, then scripts/spef_corners.py)"
+        for grade, option in GRADES.items():
+            for mode in MODES:
+                files[f"sdc/{level}_{grade}_{mode}.sdc"] = f"make handoff-sdc{option}"
         for suffix, text in TEST_FILES:
-            files[f"test/{level}{suffix}"] = f"make atpg{option} ({text})"
+            files[f"test/{level}{suffix}"] = f"make atpg ({text})"
     for name in ("make_kit.tcl", "removed_cells.txt"):
         files[f"setup/{name}"] = f"flow/kit/{name} as committed"
     return files
@@ -64,10 +60,7 @@ def table(rows):
     return lines
 
 
-def main(folder, layout_set):
-    if layout_set not in ("base", "eco"):
-        print(f"handoff_manifest: FAIL, layout set {layout_set} is not base or eco")
-        return 1
+def main(folder):
     if not os.path.isdir(folder):
         print(f"handoff_manifest: FAIL, no folder {folder}")
         return 1
@@ -78,7 +71,7 @@ def main(folder, layout_set):
             if relative != MANIFEST:
                 found.add(relative)
 
-    expected = expected_files(layout_set)
+    expected = expected_files()
     missing = sorted(set(expected) - found)
     unknown = sorted(found - set(expected))
     for name in missing:
@@ -107,7 +100,9 @@ def main(folder, layout_set):
         "===================",
         "",
         "The hand-off holds gsd_top with its four gsd_partition copies and gsd_partition alone,",
-        "from the " + ("layouts of the metal-only ECO on the base layouts." if layout_set == "eco" else "base layouts."),
+        "from one layout set that serves both speed grades, 100 MHz (clk 10 ns) and 125 MHz (clk 8 ns).",
+        "The LEF and Liberty views hold no clock period and serve both grades; each grade has an SDC file",
+        "for each mode, measured on the final layout at its own period.",
         "Every file is listed below with its size in bytes, its SHA-256 and the make target or script that made it.",
         "",
     ]
@@ -121,7 +116,7 @@ def main(folder, layout_set):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (2, 3):
-        print("usage: python3 scripts/handoff_manifest.py HANDOFF_DIR [base|eco]", file=sys.stderr)
+    if len(sys.argv) != 2:
+        print("usage: python3 scripts/handoff_manifest.py HANDOFF_DIR", file=sys.stderr)
         sys.exit(1)
-    sys.exit(main(sys.argv[1], sys.argv[2] if len(sys.argv) == 3 else "base"))
+    sys.exit(main(sys.argv[1]))

@@ -57,7 +57,7 @@ proc hold_buffers {} {
     # every other step, so one under another name was also placed by hold
     # repair (the repair also rebuffers with it). Unused spares count in
     # neither the hold cells nor the cell area.
-    set spares [spare_state $block [spare_map $::design]]
+    set spares [spare_state $block]
     set unused [dict get $spares unused]
     set spare_area 0.0
     set cells 0

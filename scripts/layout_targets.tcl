@@ -42,7 +42,7 @@ proc floorplan_targets {} {
     set core [$block getCoreArea]
     set width [microns [$core dx]]
     set height [microns [$core dy]]
-    set spares [spare_state $block [spare_map $::design]]
+    set spares [spare_state $block]
     set area 0.0
     set spare_area 0.0
     foreach inst [$block getInsts] {

@@ -69,8 +69,7 @@ def main(arguments):
     except (pattern_sim.SimulationError, rtl_registers.RtlError, scan_netlist.NetlistError) as error:
         print(f"pattern selftest: {error}", file=sys.stderr)
         return 1
-    print(f"pattern selftest: {level}: {len(model.flops) - len(model.eco_bits)} flops on {len(model.chains)} chains, "
-          f"{len(model.eco_bits)} of the ECO's map off them, "
+    print(f"pattern selftest: {level}: {len(model.flops)} flops on {len(model.chains)} chains, "
           f"{len(model.unmapped)} bits of the RTL without a flop ({', '.join(model.unmapped) or 'none'})")
     print(f"pattern selftest: {level}: {model.spare_summary()}")
 

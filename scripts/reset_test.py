@@ -68,11 +68,6 @@ def test_mode(model, folder):
         cleared = sum(1 for path in chained if model.register[path].reset in pulsed)
         print(f"reset test: test mode, pattern {number}: {' and '.join(pulsed)} low must clear {cleared} "
               f"of {len(chained)} flops on the chains")
-    if model.eco_bits:
-        print(f"reset test: test mode, {len(model.eco_bits)} flops of the ECO's map are on the chains and are "
-              f"checked as the RTL registers that the map names: "
-              + ", ".join(f"{scan_netlist.display_path(path)} ({scan_netlist.display_path(bit)})"
-                          for path, bit in sorted(model.eco_bits.items())))
     result = pattern_sim.run(model.level, path, os.path.join(folder, "test_mode"), model.files)
     chains = {chain.index: chain for chain in model.chains}
     for pattern, chain_index, step, seen, expected in result.mismatches[:40]:

@@ -401,16 +401,14 @@ def flop_bit(path):
     return path[:-1] + ((name[:cut] if cut > 0 else name),)
 
 
-def map_flops(flops, bits, named=None):
-    """Each netlist flop with its RTL bit; every flop must have one. named
-    gives the bit of a flop whose name does not, such as an ECO's spare."""
+def map_flops(flops, bits):
+    """Each netlist flop with its RTL bit; every flop must have one."""
     mapped = {}
     owners = {}
     for path in flops:
-        key = (named or {}).get(path) or flop_bit(path)
+        key = flop_bit(path)
         if key not in bits:
-            raise RtlError(f"flop {'/'.join(path)} holds no register bit of the RTL"
-                           + (f" ({'/'.join(key)} of the ECO map)" if path in (named or {}) else ""))
+            raise RtlError(f"flop {'/'.join(path)} holds no register bit of the RTL")
         if key in owners:
             raise RtlError(f"flops {'/'.join(owners[key])} and {'/'.join(path)} both hold {'/'.join(key)}")
         owners[key] = path

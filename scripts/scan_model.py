@@ -4,7 +4,6 @@ import pattern_sim
 import rtl_registers
 import scan_netlist
 import scan_patterns
-import spares
 
 CONTROL_INPUTS = ("clk", "ring_clk", "scan_en", "test_mode", "scan_in")
 RESETS = ("rst_n", "ring_rst_n")
@@ -16,9 +15,7 @@ class ScanModel:
     Values are the flops' own states, which is the complement of the RTL's
     for a bit that resets to 1.
 
-    Unused spare flops are left out of the flops and listed apart. A spare
-    flop that the ECO made a register holds the bit that the ECO map names
-    and is on a chain like any other flop."""
+    Unused spare flops are left out of the flops and listed apart."""
 
     def __init__(self, level, folder, files=None):
         self.level = level
@@ -27,7 +24,7 @@ class ScanModel:
         self.chains = self.design.chains()
         self.bits, self.views = rtl_registers.elaborate(level, os.path.join(folder, "rtl"))
         self.find_spares()
-        self.register, self.owner, self.unmapped = rtl_registers.map_flops(self.flops, self.bits, self.eco_bits)
+        self.register, self.owner, self.unmapped = rtl_registers.map_flops(self.flops, self.bits)
         chained = [path for chain in self.chains for path in chain.paths]
         loose = sorted(set(self.flops) - set(chained))
         if loose or len(chained) != len(self.flops):
@@ -42,29 +39,15 @@ class ScanModel:
                 self.output_registers[port_bit] = self.owner[(register_bit,)]
 
     def find_spares(self):
-        """Each module's spares, the unused spare flops by path, and the
-        RTL bit of each spare flop that the ECO made a register."""
-        self.spares = {}
-        for name in self.design.modules:
-            if name in pattern_sim.LEVELS:
-                try:
-                    found = self.design.spare_cells(name, spares.level_map(name))
-                    found.check()
-                except spares.SpareError as error:
-                    raise scan_netlist.NetlistError(f"{name}: {error}")
-                self.spares[name] = found
+        """Each module's spares, and the unused spare flops by path."""
+        self.spares = {name: self.design.spare_cells(name) for name in self.design.modules if name in pattern_sim.LEVELS}
         self.flops = []
         self.spare_flops = []
-        self.eco_bits = {}
         for path in self.design.all_flops():
-            found = self.spares[self.design.module_of(path)]
-            registers = found.registers()
-            if path[-1] in found.unused:
+            if path[-1] in self.spares[self.design.module_of(path)].unused:
                 self.spare_flops.append(path)
-                continue
-            self.flops.append(path)
-            if path[-1] in registers:
-                self.eco_bits[path] = path[:-1] + (registers[path[-1]],)
+            else:
+                self.flops.append(path)
 
     def spare_summary(self):
         return "; ".join(f"{name}: {found.summary()}" for name, found in sorted(self.spares.items()))

@@ -327,8 +327,8 @@ class Design:
         chains.sort(key=lambda chain: chain.index)
         return chains
 
-    def spare_cells(self, module_name, eco=None):
-        """The spare cells of one module, and the ECO's use of them."""
+    def spare_cells(self, module_name):
+        """The spare cells of one module."""
         module = self.modules[module_name]
         instances = {name: (module.instances[name][0], {}) for name in module.order}
         for (name, pin), net in self.pin_net[module_name].items():
@@ -337,7 +337,7 @@ class Design:
         loads = {net: [name for name, _ in sinks] for net, sinks in self.sinks[module_name].items()}
         for net in module.outputs:
             loads.setdefault(net, []).append("port")
-        return spares.Spares(instances, loads, eco)
+        return spares.Spares(instances, loads)
 
     def module_of(self, path):
         """The module that holds the last instance of a path."""

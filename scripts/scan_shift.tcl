@@ -405,8 +405,8 @@ if {![info exists chain_count]} {
     fail "$design has no scan_in port"
 }
 # Unused spare flops of the design stay off the chains; every other scan
-# flop, the ECO's registers included, must be on one.
-proc spare_flops {module map} {
+# flop must be on one.
+proc spare_flops {module} {
     upvar #0 sinks_$module sinks
     upvar #0 outputs_$module outputs
     set kinds {}
@@ -446,12 +446,11 @@ proc spare_flops {module map} {
         if {[info exists ::bit($module,$name,Q)] && [info exists sinks($::bit($module,$name,Q))]} {
             set held 0
         }
-        if {$held && ![dict exists $map $name]} {
+        if {$held} {
             lappend unused $name
         }
     }
-    set registers [dict keys [dict filter $map script {name entry} {expr {[lindex $entry 0] eq "register"}}]]
-    return [list $unused $registers]
+    return $unused
 }
 
 set report {}
@@ -474,10 +473,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set ends [expr {[llength $flops] > 0 ? "[lindex $flops 0] to [lindex $flops end]" : "through the partitions"}]
     lappend report [format "chain %d: %d flops%s, %s" $index $length [expr {$parity ? ", inverted" : ""}] $ends]
 }
-if {[catch {spare_map $design} map]} {
-    fail $map
-}
-lassign [spare_flops $design $map] unused registers
+set unused [spare_flops $design]
 set scan_flops 0
 set off {}
 foreach name $::instances($design) {
@@ -489,13 +485,8 @@ foreach name $::instances($design) {
         lappend off $name
     }
 }
-foreach name $registers {
-    if {![info exists ::cell($design,$name)]} {
-        fail "$name of the ECO map is not in the $design netlist"
-    }
-}
-lappend report "$on_chains of $scan_flops scan flops of $design on its own chains\
-    ([llength $registers] registers of the ECO among them), [llength $unused] unused spare flops left out"
+lappend report "$on_chains of $scan_flops scan flops of $design on its own chains,\
+    [llength $unused] unused spare flops left out"
 set report [concat $report $::problems]
 foreach line $report {
     puts "scan shift: $line"

@@ -1,4 +1,4 @@
-# Spare cells of the base layouts, as scripts/spares.py reads them. A cell
+# Spare cells of the layouts, as scripts/spares.py reads them. A cell
 # is an unused spare when its name is spare_cNN_<cell>_<k>, its master is
 # sg13g2_<cell>, every input is on a spare tie net and no output drives a
 # load. A spare tie net is driven by a spare sg13g2_tielo and loads spares
@@ -37,45 +37,11 @@ proc spare_cluster {name} {
     return $cluster
 }
 
-# The ECO's map of a level from ECO_MAP_<level>: instance -> {kind rtl}.
-# A base layout has none.
-proc spare_map {level} {
-    set map {}
-    if {![info exists ::env(ECO_MAP_$level)] || $::env(ECO_MAP_$level) eq ""} {
-        return $map
-    }
-    set path $::env(ECO_MAP_$level)
-    if {![file readable $path]} {
-        error "cannot read the ECO map $path"
-    }
-    set channel [open $path]
-    set number 0
-    foreach line [split [read $channel] \n] {
-        incr number
-        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
-            continue
-        }
-        set fields [split $line \t]
-        lassign $fields instance kind rtl
-        if {[llength $fields] != 3 || $kind ni {register function} || $rtl eq ""
-                || ![regexp {^spare_c\d+_(\w+)_\d+$} $instance -> cell] || $cell eq "tielo"
-                || ![dict exists $::spare_pins $cell] || ($kind eq "register") != ($cell eq "sdfrbpq_1")} {
-            close $channel
-            error "$path:$number: unparsed line: [string range $line 0 80]"
-        }
-        dict set map $instance [list $kind $rtl]
-    }
-    close $channel
-    return $map
-}
-
 # Spares of a layout database: a dict with the unused spares, the spare tie
-# nets, the spares that the ECO map names, and the cells with a spare's
-# name outside the spare state (loose), each a dict keyed by name. A loose
-# cell counts as an ordinary cell here; the netlist checks hold the map to
-# every connected spare.
-proc spare_state {block map} {
-    set state [dict create unused {} ties {} used {} loose {} problems {}]
+# nets and the cells with a spare's name outside the spare state (loose),
+# each a dict keyed by name. A loose cell counts as an ordinary cell.
+proc spare_state {block} {
+    set state [dict create unused {} ties {} loose {}]
     set kinds {}
     foreach inst [$block getInsts] {
         set kind [spare_kind [$inst getName] [[$inst getMaster] getName]]
@@ -126,34 +92,12 @@ proc spare_state {block map} {
         dict set held_of $name $held
     }
 
-    # A layout in which the ECO connected none of the spares that its map
-    # names is a base layout, and the map does not apply to it.
-    set applies 0
-    dict for {name entry} $map {
-        if {[dict exists $held_of $name] && ![dict get $held_of $name]} {
-            set applies 1
-        }
-    }
     dict for {name kind} $kinds {
-        set held [dict get $held_of $name]
-        if {$applies && [dict exists $map $name]} {
-            if {$held} {
-                dict lappend state problems "$name is in the ECO map but still tied as a spare"
-            }
-            dict set state used $name [dict get $map $name]
-        } elseif {$held} {
+        if {[dict get $held_of $name]} {
             dict set state unused $name $kind
         } else {
             dict set state loose $name 1
         }
-    }
-    dict for {name entry} $map {
-        if {$applies && ![dict exists $kinds $name]} {
-            dict lappend state problems "$name of the ECO map is not a spare cell of the layout"
-        }
-    }
-    if {[llength [dict get $state problems]] > 0} {
-        error [join [lrange [dict get $state problems] 0 4] "; "]
     }
     return $state
 }
@@ -161,16 +105,13 @@ proc spare_state {block map} {
 # one line on the spares of a layout
 proc spare_summary {state} {
     set unused [dict get $state unused]
-    if {[dict size $unused] == 0 && [dict size [dict get $state used]] == 0 && [dict size [dict get $state loose]] == 0} {
+    if {[dict size $unused] == 0 && [dict size [dict get $state loose]] == 0} {
         return "no spare cells"
     }
     set ties [llength [lsearch -all [dict values $unused] tielo]]
     set flops [llength [lsearch -all [dict values $unused] sdfrbpq_1]]
     set clusters [lsort -unique [lmap name [dict keys $unused] {spare_cluster $name}]]
     set text "[expr {[dict size $unused] - $ties}] spare cells and $ties spare tie cells in [llength $clusters] clusters, $flops of them flops"
-    if {[dict size [dict get $state used]] > 0} {
-        append text ", [dict size [dict get $state used]] spares used by the ECO"
-    }
     if {[dict size [dict get $state loose]] > 0} {
         append text ", [dict size [dict get $state loose]] cells with a spare's name outside the spare state, taken as ordinary cells [lrange [dict keys [dict get $state loose]] 0 2]"
     }

@@ -6,14 +6,12 @@ foreach lef $lefs {
 }
 read_def [file join $results [setting STAGE 6_detail_place].def]
 
-# the first spare flop that the ECO map does not name takes the partition's
-# test_mode on its D pin, so it leaves the spare state while it stays on no
-# chain
+# the first spare flop takes the partition's test_mode on its D pin, so it
+# leaves the spare state while it stays on no chain
 set block [ord::get_db_block]
-set map [spare_map $design]
 set flops [lsort [lmap inst [$block getInsts] {
     set name [$inst getName]
-    expr {[regexp {^spare_c\d+_sdfrbpq_1_\d+$} $name] && ![dict exists $map $name] ? $name : [continue]}
+    expr {[regexp {^spare_c\d+_sdfrbpq_1_\d+$} $name] ? $name : [continue]}
 }]]
 if {[llength $flops] == 0} {
     error "no spare flop in the layout"
