@@ -86,9 +86,10 @@ proc check_handoff_sdc {} {
     set problems [messages [list link_design -no_black_boxes $level]]
     lappend problems {*}[messages [list read_spef [readable [input SPEF]]]]
 
-    # The file must read in a plain session, without the project's mode
-    # variable or helper, so it is read only when it holds nothing but SDC.
-    unset -nocomplain ::env(SIGNOFF_MODE) ::SIGNOFF_MODE
+    # The file must read in a plain session, without the project's mode and
+    # period variables or helper, so it is read only when it holds nothing
+    # but SDC.
+    unset -nocomplain ::env(SIGNOFF_MODE) ::SIGNOFF_MODE ::env(PERIOD) ::PERIOD
     set foreign [foreign_commands $sdc]
     if {[llength $foreign]} {
         foreach problem $foreign {
