@@ -1,33 +1,36 @@
 # Included by the top Makefile after tools.mk and layout.mk (BUILD, KIT_DIR,
-# PNR_DIR, LAYPNR, SIGNOFF_OUT, and the layout set's SET_WORK and set_*
-# paths). The side checks of sign-off run their scripts in laypnr, which
-# reads the layout databases, and in sta.
+# PNR_DIR, LAYPNR, SIGNOFF_OUT, the grade's GRADE and PERIOD, and the
+# level_final and stage_db paths). The side checks of sign-off run their
+# scripts in laypnr, which reads the layout databases, and in sta.
 
-CHECK_DIR := $(SET_WORK)/checks
-CHECK_SESSION = $(if $(SET_SUFFIX),PARTITION_VIEWS=$(call set_views,gsd_partition) )$(LAYPNR) -exit
+CHECK_DIR := $(BUILD)/checks
+CHECK_SESSION = $(LAYPNR) -exit
 STA ?= sta
 KLAYOUT_PYTHON ?= python3
 
 # CHECK_LAYOUT picks the layout that the checks read: final, routed, or auto
 # for the final one where it exists.
 CHECK_LAYOUT ?= auto
-FINAL_LAYOUT_gsd_partition ?= $(call set_final,gsd_partition)/final.odb
-FINAL_LAYOUT_gsd_top ?= $(call set_final,gsd_top)/final.odb
-FINAL_GDS_gsd_partition ?= $(call set_final,gsd_partition)/final.gds
-FINAL_GDS_gsd_top ?= $(call set_final,gsd_top)/final.gds
+FINAL_LAYOUT_gsd_partition ?= $(call level_final,gsd_partition)/final.odb
+FINAL_LAYOUT_gsd_top ?= $(call level_final,gsd_top)/final.odb
+FINAL_GDS_gsd_partition ?= $(call level_final,gsd_partition)/final.gds
+FINAL_GDS_gsd_top ?= $(call level_final,gsd_top)/final.gds
 
 check_source = $(strip $(if $(filter final routed,$(CHECK_LAYOUT)),$(CHECK_LAYOUT),\
 	$(if $(filter auto,$(CHECK_LAYOUT)),$(if $(wildcard $(FINAL_LAYOUT_$(1))),final,routed),\
 	$(error CHECK_LAYOUT is $(CHECK_LAYOUT), not final, routed or auto))))
-check_layout = $(if $(filter final,$(call check_source,$(1))),$(FINAL_LAYOUT_$(1)),$(call set_stage,$(1),9_detail_route).odb)
+check_layout = $(if $(filter final,$(call check_source,$(1))),$(FINAL_LAYOUT_$(1)),$(call stage_db,$(1),9_detail_route).odb)
 
 # flat timing inputs
 # Once a whole sign-off run has written a level's netlist and parasitics,
 # those are read. Until then the netlist is written from the layout, and the
 # parasitics are those that the flow wrote beside it, or are extracted here.
 # The flow extracts one set of parasitics, which then serves both corners.
-SIGNOFF_FULL = $(call set_signoff,$(1))
+# Both grades' runs read the same layouts, so the 100 MHz run's netlist and
+# parasitics serve the checks of either grade.
+SIGNOFF_FULL = $(SIGNOFF_OUT)/$(1).full
 FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_GRADE_DIR = $(FLAT_DIR)/$(GRADE)
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLAT_LIBS_slow = $(wildcard $(KIT_DIR)/*slow*.lib) $(wildcard $(SRAM_LIB_DIR)/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow*.lib)
 FLAT_LIBS_fast = $(wildcard $(KIT_DIR)/*fast*.lib) $(wildcard $(SRAM_LIB_DIR)/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast*.lib)
@@ -52,11 +55,11 @@ $(FLAT_DIR)/%.spef: FORCE
 		{ rm -f $@; tail -20 $(FLAT_DIR)/$*.extract.log; exit 1; }
 
 FLAT_INPUTS = $(call flat_netlist,gsd_partition) $(call flat_netlist,gsd_top)
-flat_run = mkdir -p $(FLAT_DIR) && \
-	SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(FLAT_CORNER_$(2)) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+flat_run = mkdir -p $(FLAT_GRADE_DIR) && \
+	SIGNOFF_MODE=$(1) PERIOD=$(PERIOD) SIGNOFF_CORNER=$(FLAT_CORNER_$(2)) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
 	FLAT_PARTITION_NETLIST=$(call flat_netlist,gsd_partition) FLAT_TOP_NETLIST=$(call flat_netlist,gsd_top) \
 	FLAT_PARTITION_SPEF=$(call flat_spef,gsd_partition,$(2)) FLAT_TOP_SPEF=$(call flat_spef,gsd_top,$(2)) \
-	FLAT_SDC=$(or $(3),constraints/gsd_top.sdc) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2)$(4).rpt $(5) \
+	FLAT_SDC=$(or $(3),constraints/gsd_top.sdc) FLAT_REPORT=$(FLAT_GRADE_DIR)/$(1)_$(2)$(4).rpt $(5) \
 	$(STA) -no_init -exit scripts/flat_timing.tcl
 
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
@@ -66,8 +69,8 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_INPUTS) \
 		$(call flat_spef,gsd_partition,slow) $(call flat_spef,gsd_top,slow) \
 		$(call flat_spef,gsd_partition,fast) $(call flat_spef,gsd_top,fast)
-	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $(FLAT_DIR)/$(subst -,_,$*).log 2>&1; status=$$?; \
-		grep -h '^flat_timing' $(FLAT_DIR)/$(subst -,_,$*).log || tail -20 $(FLAT_DIR)/$(subst -,_,$*).log; exit $$status
+	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $(FLAT_GRADE_DIR)/$(subst -,_,$*).log 2>&1; status=$$?; \
+		grep -h '^flat_timing' $(FLAT_GRADE_DIR)/$(subst -,_,$*).log || tail -20 $(FLAT_GRADE_DIR)/$(subst -,_,$*).log; exit $$status
 
 # hold buffers and layout targets
 .PHONY: hold-buffers layout-targets
@@ -108,8 +111,10 @@ layout-targets:
 # own checks on bad inputs
 # Each case builds a faulty copy of a real input under build/checks/cases,
 # runs the check on it, and passes only where the check fails with the
-# expected line.
+# expected line. The cases of a check that runs at each grade keep their
+# logs in the grade's folder.
 CASE_DIR := $(CHECK_DIR)/cases
+GRADE_CASE_DIR = $(CASE_DIR)/$(GRADE)
 expect_failure = if $(1) > $(CASE_DIR)/$(2).log 2>&1; then \
 		cat $(CASE_DIR)/$(2).log; echo "$(2): the check passed a bad input"; exit 1; fi; \
 	grep -q -- '$(3)' $(CASE_DIR)/$(2).log || { cat $(CASE_DIR)/$(2).log; echo "$(2): no line '$(3)'"; exit 1; }; \
@@ -118,18 +123,22 @@ make_case = DESIGN=$(1) LAYOUT=$(2) BAD=$(CASE_DIR)/$(3).odb $(CHECK_SESSION) te
 	{ tail -20 $(CASE_DIR)/$(3).make.log; exit 1; }
 
 .PHONY: test-own-checks test-flat-timing test-hold-buffers test-layout-targets
-test-own-checks: test-flat-timing test-hold-buffers test-layout-targets
+test-own-checks: test-hold-buffers test-layout-targets
 
+# A clk of 3 ns, a hold uncertainty of 1 ns, outputs without delays and a
+# missing parasitics file must each fail. An edited copy that equals the
+# project SDC stops the case, since it would test the SDC unchanged.
 test-flat-timing: $(FLAT_INPUTS) $(call flat_spef,gsd_partition,slow) $(call flat_spef,gsd_top,slow) \
 		$(call flat_spef,gsd_partition,fast) $(call flat_spef,gsd_top,fast)
-	@mkdir -p $(CASE_DIR)
-	@sed -e 's/func 10.0 shift 40.0 flow 10.0/func 3.0 shift 40.0 flow 10.0/' constraints/gsd_top.sdc > $(CASE_DIR)/fast_clock.sdc
-	@sed -e 's/set_clock_uncertainty -hold 0.05 \[get_clocks clk\]/set_clock_uncertainty -hold 1.0 [get_clocks clk]/' constraints/gsd_top.sdc > $(CASE_DIR)/hold_uncertainty.sdc
-	@grep -v 'set_output_delay .*get_ports out\*' constraints/gsd_top.sdc > $(CASE_DIR)/no_output_delay.sdc
-	@$(call expect_failure,$(call flat_run,func,slow,$(CASE_DIR)/fast_clock.sdc,_case),flat_timing_setup,setup -[0-9.]* ns.*FAIL)
-	@$(call expect_failure,$(call flat_run,func,fast,$(CASE_DIR)/hold_uncertainty.sdc,_case),flat_timing_hold,hold -[0-9.]* ns.*FAIL)
-	@$(call expect_failure,$(call flat_run,func,slow,$(CASE_DIR)/no_output_delay.sdc,_case),flat_timing_unconstrained,[1-9][0-9]* unconstrained.*FAIL)
-	@$(call expect_failure,$(call flat_run,func,slow,,_case,FLAT_PARTITION_SPEF=$(CASE_DIR)/missing.spef),flat_timing_missing,cannot read $(CASE_DIR)/missing.spef)
+	@mkdir -p $(GRADE_CASE_DIR)
+	@sed -e 's/set_clock_uncertainty -hold 0.05 \[get_clocks clk\]/set_clock_uncertainty -hold 1.0 [get_clocks clk]/' constraints/gsd_top.sdc > $(GRADE_CASE_DIR)/hold_uncertainty.sdc
+	@grep -v 'set_output_delay .*get_ports out\*' constraints/gsd_top.sdc > $(GRADE_CASE_DIR)/no_output_delay.sdc
+	@for copy in hold_uncertainty no_output_delay; do \
+		! cmp -s constraints/gsd_top.sdc $(GRADE_CASE_DIR)/$$copy.sdc || { echo "flat_timing_$$copy: the SDC has no line to change"; exit 1; }; done
+	@$(call expect_failure,$(call flat_run,func,slow,,_case,PERIOD=3),$(GRADE)/flat_timing_setup,setup -[0-9.]* ns.*FAIL)
+	@$(call expect_failure,$(call flat_run,func,fast,$(GRADE_CASE_DIR)/hold_uncertainty.sdc,_case),$(GRADE)/flat_timing_hold,hold -[0-9.]* ns.*FAIL)
+	@$(call expect_failure,$(call flat_run,func,slow,$(GRADE_CASE_DIR)/no_output_delay.sdc,_case),$(GRADE)/flat_timing_unconstrained,[1-9][0-9]* unconstrained.*FAIL)
+	@$(call expect_failure,$(call flat_run,func,slow,,_case,FLAT_PARTITION_SPEF=$(GRADE_CASE_DIR)/missing.spef),$(GRADE)/flat_timing_missing,cannot read $(GRADE_CASE_DIR)/missing.spef)
 
 test-hold-buffers:
 	@mkdir -p $(CASE_DIR)
@@ -158,14 +167,13 @@ test-layout-targets:
 # corners, and the repair's estimate of nets that neighbours could flip is
 # read net by net in trials that are taken back (tools/noise_estimate.tcl).
 NOISE_DIR := $(CHECK_DIR)/noise
-NOISE_SPEF_DIR ?= $(SET_WORK)/handoff_spef
-noise_layout = $(if $(SET_SUFFIX), RESULTS_DIR=$(call set_final,$(1)) NOISE_STAGE=final)
-noise_run = DESIGN=$(1)$(call noise_layout,$(1)) THREADS=$(PNR_THREADS) LAYOUT_OPTIONS=tools/layout_options.tcl \
+NOISE_SPEF_DIR ?= $(BUILD)/handoff_spef
+noise_run = DESIGN=$(1) THREADS=$(PNR_THREADS) LAYOUT_OPTIONS=tools/layout_options.tcl \
 	NOISE_SPEF_SLOW=$(2)/$(1)_slow_1p08V_125C.spef NOISE_SPEF_FAST=$(2)/$(1)_fast_1p32V_m40C.spef \
 	NOISE_REPORT=$(3) $(CHECK_SESSION) tools/noise_estimate.tcl
 
 define noise_rules
-noise-estimate-$(1): $(call set_stage,$(1),10_final).odb $(call content,tools/noise_estimate.tcl) \
+noise-estimate-$(1): $(call stage_db,$(1),10_final).odb $(call content,tools/noise_estimate.tcl) \
 		$(NOISE_SPEF_DIR)/$(1)_slow_1p08V_125C.spef $(NOISE_SPEF_DIR)/$(1)_fast_1p32V_m40C.spef
 	@mkdir -p $(NOISE_DIR)
 	@$$(call noise_run,$(1),$(NOISE_SPEF_DIR),$(NOISE_DIR)/$(1).rpt) > $(NOISE_DIR)/$(1).log 2>&1 || \
@@ -179,6 +187,6 @@ $(eval $(call noise_rules,gsd_top))
 noise-estimate: noise-estimate-gsd_partition noise-estimate-gsd_top
 
 # the estimate must stop where sign-off's parasitics are missing
-test-noise-estimate: $(call set_stage,gsd_partition,10_final).odb
+test-noise-estimate: $(call stage_db,gsd_partition,10_final).odb
 	@mkdir -p $(CASE_DIR)
 	@$(call expect_failure,$(call noise_run,gsd_partition,$(CASE_DIR)/no_parasitics,$(CASE_DIR)/noise_missing.rpt),noise_estimate_missing,cannot read the slow parasitics)

@@ -1,8 +1,7 @@
 # Included by the top Makefile after tools.mk and layout.mk, and run from the
-# repository root. The layout set (SET_WORK, SET_SYN_DIR, SET_RTL_FILES,
-# set_stage) comes from the Makefile.
+# repository root, with BUILD and stage_db from the Makefile.
 
-EQUIV_DIR ?= $(SET_WORK)/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_BUDGET ?= 300
 PNR_DIR ?= build/pnr
 PLACED_STAGE ?= 9_detail_route
@@ -12,8 +11,8 @@ EQUIV_LIBS = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
 EQUIV_RUN = LIBS="$(EQUIV_LIBS)" BUDGET=$(EQUIV_BUDGET) EQCHECK=$(EQCHECK) tools/equiv_run.sh
 EQUIV_SCRIPTS = $(call content,tools/equiv.mk) $(call content,tools/equiv_run.sh)
 
-PARTITION_SYN = $(SET_SYN_DIR)/gsd_partition
-TOP_SYN = $(SET_SYN_DIR)/gsd_top
+PARTITION_SYN = $(SYN_DIR)/gsd_partition
+TOP_SYN = $(SYN_DIR)/gsd_top
 PLACED = $(EQUIV_DIR)/placed
 PLACED_NETLIST = $(PLACED)/$(PLACED_STAGE)/gsd_partition_without_scan.v
 
@@ -42,15 +41,15 @@ equiv-top-synth: $(TOP_SYN)/gsd_top.v $(EQUIV_SCRIPTS)
 		"clock: ['clk', 'ring_clk']" "control_rule: off"
 
 # placed partition, after scan swap and stitching
-$(PLACED_NETLIST): $(call set_stage,gsd_partition,$(PLACED_STAGE)).odb $(call content,tools/write_netlist.tcl)
+$(PLACED_NETLIST): $(call stage_db,gsd_partition,$(PLACED_STAGE)).odb $(call content,tools/write_netlist.tcl)
 	mkdir -p $(@D)
 	ODB=$< NETLIST=$(@D)/gsd_partition.v NETLIST_WITHOUT_SCAN=$@ $(PNR) tools/write_netlist.tcl \
 		> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-$(PLACED)/reference.v: $(SET_RTL_INPUTS) $(EQUIV_LIBS)
+$(PLACED)/reference.v: $(RTL_FILES) $(EQUIV_LIBS)
 	mkdir -p $(@D)
 	$(GATESYN) -e "read_liberty $(EQUIV_LIBS)" \
-		"read_rtl -top gsd_partition -parameter LANES=$(LANES) $(SET_RTL_FILES)" \
+		"read_rtl -top gsd_partition -parameter LANES=$(LANES) $(RTL_FILES)" \
 		"remove_ports scan_out" \
 		"write_reference -findings $(@D)/reference.findings $@" > $(@D)/reference.log 2>&1 \
 		|| { tail -20 $(@D)/reference.log; exit 1; }
@@ -66,15 +65,15 @@ equiv-partition-placed: $(PLACED_NETLIST) $(PLACED)/reference.v $(PARTITION_SYN)
 TOP_PLACED = $(EQUIV_DIR)/top_placed
 TOP_PLACED_NETLIST = $(TOP_PLACED)/$(PLACED_STAGE)/gsd_top_without_scan.v
 
-$(TOP_PLACED_NETLIST): $(call set_stage,gsd_top,$(PLACED_STAGE)).odb $(call content,tools/write_netlist.tcl)
+$(TOP_PLACED_NETLIST): $(call stage_db,gsd_top,$(PLACED_STAGE)).odb $(call content,tools/write_netlist.tcl)
 	mkdir -p $(@D)
 	ODB=$< NETLIST=$(@D)/gsd_top.v NETLIST_WITHOUT_SCAN=$@ $(PNR) tools/write_netlist.tcl \
 		> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-$(TOP_PLACED)/reference.v: $(SET_RTL_INPUTS) $(EQUIV_LIBS)
+$(TOP_PLACED)/reference.v: $(RTL_FILES) $(EQUIV_LIBS)
 	mkdir -p $(@D)
 	$(GATESYN) -e "read_liberty $(EQUIV_LIBS)" \
-		"read_rtl -top gsd_top -blackbox gsd_partition $(SET_RTL_FILES)" \
+		"read_rtl -top gsd_top -blackbox gsd_partition $(RTL_FILES)" \
 		"remove_ports scan_out" \
 		"write_reference -findings $(@D)/reference.findings $@" > $(@D)/reference.log 2>&1 \
 		|| { tail -20 $(@D)/reference.log; exit 1; }

@@ -83,8 +83,8 @@ check-floorplan-$(1): $(PNR_DIR)/$(1)/6_detail_place.odb $(call content,scripts/
 	DESIGN=$(1) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # CHECK_DEF=FILE checks that layout in place of the build's own
-check-floorplan-routed-$(1): $(or $(CHECK_DEF),$(call set_stage,$(1),10_final).odb) $(call content,scripts/check_floorplan.tcl)
-	CHECK_DEF=$(or $(CHECK_DEF),$(call set_stage,$(1),10_final).def) DESIGN=$(1) STAGE=10_final $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+check-floorplan-routed-$(1): $(or $(CHECK_DEF),$(call stage_db,$(1),10_final).odb) $(call content,scripts/check_floorplan.tcl)
+	CHECK_DEF=$(or $(CHECK_DEF),$(call stage_db,$(1),10_final).def) DESIGN=$(1) STAGE=10_final $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 endef
 
 $(eval $(call layout_rules,gsd_partition,partition,,,))
@@ -163,68 +163,3 @@ views-top: $(TOP_VIEWS)/gsd_top.lef $(TOP_VIEWS)/gsd_top_slow.lib $(TOP_VIEWS)/g
 # netlist after the clock tree and hold repair, for the cell-list check
 $(PNR_DIR)/%/7_clock_tree.v: $(PNR_DIR)/%/7_clock_tree.odb $(call content,tools/write_netlist.tcl)
 	ODB=$< NETLIST=$@ $(PNR) tools/write_netlist.tcl > $(@D)/write_netlist_7.log 2>&1 || { tail -20 $(@D)/write_netlist_7.log; exit 1; }
-
-# ECO of release 1.4 on each level's routed base, in metal alone
-# The stage reads the base's final database and netlist and writes its own
-# stage folder, final files, views and map of the spares that it used. The
-# top's change runs with the changed partition's views and GDS.
-ECO_STAGE_INPUTS = $(call content,flow/eco.tcl scripts/eco_nets.py scripts/eco_plan.py) $(LAYOUT_COMMON)
-eco_run = mkdir -p $(PNR_DIR)/$(1)_eco && DESIGN=$(1) RESULTS_DIR=$(PNR_DIR)/$(1)_eco THREADS=$(PNR_THREADS) \
-	LAYOUT_OPTIONS=tools/layout_options.tcl $(2) $(LAYPNR) -exit flow/$(3).tcl > $(PNR_DIR)/$(1)_eco/$(4).log 2>&1 || \
-	{ rm -f $@; tail -30 $(PNR_DIR)/$(1)_eco/$(4).log; exit 1; }
-PARTITION_ECO_VIEWS = build/gsd_partition_eco/views
-PARTITION_ECO_VIEW_FILES = $(PARTITION_ECO_VIEWS)/gsd_partition.lef \
-	$(foreach corner,slow typ fast,$(PARTITION_ECO_VIEWS)/gsd_partition_$(corner).lib)
-PARTITION_ECO_GDS = build/gsd_partition_eco/final/final.gds
-TOP_ECO_VIEWS = build/gsd_top_eco/views
-
-$(PNR_DIR)/gsd_partition_eco/10_final.odb: $(PNR_DIR)/gsd_partition/10_final.odb build/gsd_partition/final/final.gds \
-		$(ECO_STAGE_INPUTS) $(call content,flow/partition/eco_targets.txt)
-	$(call eco_run,gsd_partition,,eco,eco)
-
-$(PNR_DIR)/gsd_top_eco/10_final.odb: $(PNR_DIR)/gsd_top/10_final.odb build/gsd_top/final/final.gds \
-		$(PARTITION_ECO_VIEW_FILES) $(ECO_STAGE_INPUTS) $(call content,flow/top/eco_targets.txt)
-	$(call eco_run,gsd_top,PARTITION_VIEWS=$(PARTITION_ECO_VIEWS),eco,eco)
-
-build/gsd_partition_eco/eco_map.txt: $(PNR_DIR)/gsd_partition_eco/10_final.odb
-build/gsd_top_eco/eco_map.txt: $(PNR_DIR)/gsd_top_eco/10_final.odb
-
-build/gsd_partition_eco/final/final.gds: $(PNR_DIR)/gsd_partition_eco/10_final.odb $(call content,flow/gds.py)
-	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=build/gsd_partition_eco/final/final.def -rd layer_map=$(LAYER_MAP) \
-		-rd lefs="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" -rd out=$@ \
-		> $(PNR_DIR)/gsd_partition_eco/gds.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/gsd_partition_eco/gds.log; exit 1; }
-	tail -1 $(PNR_DIR)/gsd_partition_eco/gds.log
-
-build/gsd_top_eco/final/final.gds: $(PNR_DIR)/gsd_top_eco/10_final.odb $(PARTITION_ECO_GDS) $(call content,flow/gds.py)
-	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=build/gsd_top_eco/final/final.def -rd layer_map=$(LAYER_MAP) \
-		-rd lefs="$(KIT_LEFS) $(PARTITION_ECO_VIEWS)/gsd_partition.lef" -rd cell_gds="$(KIT_GDS) $(PARTITION_ECO_GDS)" -rd out=$@ \
-		> $(PNR_DIR)/gsd_top_eco/gds.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/gsd_top_eco/gds.log; exit 1; }
-	tail -1 $(PNR_DIR)/gsd_top_eco/gds.log
-
-ECO_VIEW_INPUTS = $(call content,flow/abstract.tcl)
-$(PARTITION_ECO_VIEWS)/gsd_partition_fast.lib: $(PNR_DIR)/gsd_partition_eco/10_final.odb $(ECO_VIEW_INPUTS)
-	$(call eco_run,gsd_partition,CORNER=fast VIEWS_DIR=$(PARTITION_ECO_VIEWS),abstract,abstract_fast)
-
-$(PARTITION_ECO_VIEWS)/gsd_partition_typ.lib: $(PNR_DIR)/gsd_partition_eco/10_final.odb $(ECO_VIEW_INPUTS)
-	$(call eco_run,gsd_partition,CORNER=typ VIEWS_DIR=$(PARTITION_ECO_VIEWS),abstract,abstract_typ)
-
-$(PARTITION_ECO_VIEWS)/gsd_partition.lef $(PARTITION_ECO_VIEWS)/gsd_partition_slow.lib &: $(PNR_DIR)/gsd_partition_eco/10_final.odb $(ECO_VIEW_INPUTS)
-	$(call eco_run,gsd_partition,CORNER=slow VIEWS_DIR=$(PARTITION_ECO_VIEWS),abstract,abstract_slow)
-
-$(TOP_ECO_VIEWS)/gsd_top_fast.lib: $(PNR_DIR)/gsd_top_eco/10_final.odb $(ECO_VIEW_INPUTS)
-	$(call eco_run,gsd_top,CORNER=fast VIEWS_DIR=$(TOP_ECO_VIEWS) PARTITION_VIEWS=$(PARTITION_ECO_VIEWS),abstract,abstract_fast)
-
-$(TOP_ECO_VIEWS)/gsd_top_typ.lib: $(PNR_DIR)/gsd_top_eco/10_final.odb $(ECO_VIEW_INPUTS)
-	$(call eco_run,gsd_top,CORNER=typ VIEWS_DIR=$(TOP_ECO_VIEWS) PARTITION_VIEWS=$(PARTITION_ECO_VIEWS),abstract,abstract_typ)
-
-$(TOP_ECO_VIEWS)/gsd_top.lef $(TOP_ECO_VIEWS)/gsd_top_slow.lib &: $(PNR_DIR)/gsd_top_eco/10_final.odb $(ECO_VIEW_INPUTS)
-	$(call eco_run,gsd_top,CORNER=slow VIEWS_DIR=$(TOP_ECO_VIEWS) PARTITION_VIEWS=$(PARTITION_ECO_VIEWS),abstract,abstract_slow)
-
-.PHONY: eco eco-partition eco-top gds-partition-eco gds-top-eco views-partition-eco views-top-eco
-eco-partition: gds-partition-eco views-partition-eco
-eco-top: gds-top-eco views-top-eco
-eco: eco-partition eco-top
-gds-partition-eco: $(PARTITION_ECO_GDS)
-gds-top-eco: build/gsd_top_eco/final/final.gds
-views-partition-eco: $(PARTITION_ECO_VIEW_FILES)
-views-top-eco: $(TOP_ECO_VIEWS)/gsd_top.lef $(TOP_ECO_VIEWS)/gsd_top_slow.lib $(TOP_ECO_VIEWS)/gsd_top_typ.lib $(TOP_ECO_VIEWS)/gsd_top_fast.lib

@@ -1,58 +1,55 @@
 # Included by the top Makefile, which runs from the repository root, after
-# tools.mk (POPPY, KIT_DIR, SYN_DIR) and layout.mk (PNR_DIR). The layout set
-# (SET_WORK, SET_SYN_DIR, SET_RTL_FILES, set_final) comes from the Makefile.
+# tools.mk (POPPY, KIT_DIR, SYN_DIR, RTL_FILES) and layout.mk (PNR_DIR), with
+# BUILD and level_final from the Makefile.
 
-DFT_DIR ?= $(SET_WORK)/dft
+DFT_DIR ?= $(BUILD)/dft
 SCAN_STAGE ?= 9_detail_route
 
 # Every run is four-state from an all-X start. Netlists use the kit's cell
 # models with specify blocks off, so they run with zero delays.
 SIMULATE_TB = $(POPPY) sim -nospecify --threads 4 --seed 1 --top tb -f
-SIM_SETTINGS = SIMULATE="$(SIMULATE_TB)" DFT_DIR=$(DFT_DIR) KIT_DIR=$(KIT_DIR) SYN_DIR=$(SET_SYN_DIR) \
-	PNR_DIR=$(PNR_DIR) SCAN_STAGE=$(SCAN_STAGE)$(if $(SET_SUFFIX), RTL_DIR=$(ECO_SOURCE)/rtl)
+SIM_SETTINGS = SIMULATE="$(SIMULATE_TB)" DFT_DIR=$(DFT_DIR) KIT_DIR=$(KIT_DIR) SYN_DIR=$(SYN_DIR) \
+	PNR_DIR=$(PNR_DIR) SCAN_STAGE=$(SCAN_STAGE)
 
 # a level's final netlists, its own first
-level_netlists = $(strip $(call set_final,$(1))/final.v $(if $(filter gsd_top,$(1)),$(call set_final,gsd_partition)/final.v))
+level_netlists = $(strip $(call level_final,$(1))/final.v $(if $(filter gsd_top,$(1)),$(call level_final,gsd_partition)/final.v))
 
 # unknown control outputs after both resets
 .PHONY: xcheck xcheck-rtl xcheck-partition-netlist xcheck-top-netlist
 xcheck: xcheck-rtl xcheck-partition-netlist xcheck-top-netlist
 
-xcheck-rtl: $(KIT_DIR)/allowed_cells.txt $(if $(SET_SUFFIX),$(ECO_DESIGNS))
-	$(SIM_SETTINGS)$(if $(SET_SUFFIX), DESIGN_JSON=$(ECO_SOURCE)/design.json) scripts/xcheck.sh rtl
+xcheck-rtl: $(KIT_DIR)/allowed_cells.txt
+	$(SIM_SETTINGS) scripts/xcheck.sh rtl
 
-xcheck-partition-netlist: $(KIT_DIR)/allowed_cells.txt $(SET_SYN_DIR)/gsd_partition/gsd_partition.v
+xcheck-partition-netlist: $(KIT_DIR)/allowed_cells.txt $(SYN_DIR)/gsd_partition/gsd_partition.v
 	$(SIM_SETTINGS) scripts/xcheck.sh partition-netlist
 
-xcheck-top-netlist: $(KIT_DIR)/allowed_cells.txt $(SET_SYN_DIR)/gsd_partition/gsd_partition.v $(SET_SYN_DIR)/gsd_top/gsd_top.v
+xcheck-top-netlist: $(KIT_DIR)/allowed_cells.txt $(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v
 	$(SIM_SETTINGS) scripts/xcheck.sh top-netlist
 
 # Shift through every chain of the stitched layouts; the layouts are not
-# prerequisites, so that a check never starts a layout run. The ECO set reads
-# its final netlists, since the script finds the stitched layout by the
-# level's name.
-scan_netlists = $(if $(SET_SUFFIX), SCAN_NETLISTS="$(call level_netlists,$(1))" CHAINS_REPORT=$(PNR_DIR)/$(1)_eco/scan_chains.txt)
+# prerequisites, so that a check never starts a layout run.
 
 .PHONY: scan-shift scan-shift-partition scan-shift-top
 scan-shift: scan-shift-partition scan-shift-top
 
 scan-shift-partition: $(KIT_DIR)/allowed_cells.txt
-	$(SIM_SETTINGS)$(call scan_netlists,gsd_partition) tclsh scripts/scan_shift.tcl gsd_partition
+	$(SIM_SETTINGS) tclsh scripts/scan_shift.tcl gsd_partition
 
 scan-shift-top: $(KIT_DIR)/allowed_cells.txt
-	$(SIM_SETTINGS)$(call scan_netlists,gsd_top) tclsh scripts/scan_shift.tcl gsd_top
+	$(SIM_SETTINGS) tclsh scripts/scan_shift.tcl gsd_top
 
 # March C- of the state memories through the register ring, at RTL with the
 # kit's SRAM model. MEMORIES is kinds (one memory of each code), all, or
 # PARTITION.CODE, and MEMORY_TEST_FLAGS takes more plusargs (+words=N,
 # +ring_delay=N, +ring_phase_ns=T).
-MEMORY_TEST_DIR ?= $(SET_WORK)/memory_test
+MEMORY_TEST_DIR ?= $(BUILD)/memory_test
 MEMORIES ?= kinds
 MEMORY_TEST_FLAGS ?=
 MEMORY_TEST_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 MEMORY_TEST_MODELS = $(KIT_DIR)/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell.v \
 	$(MEMORY_TEST_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(MEMORY_TEST_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
-MEMORY_TEST_SOURCES = +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $(SET_RTL_FILES) tests/memory_test_tb.sv
+MEMORY_TEST_SOURCES = +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $(RTL_FILES) tests/memory_test_tb.sv
 
 # $(1) run name, $(2) more arguments; the run's own exit code is kept in its log folder
 memory_test_run = mkdir -p $(MEMORY_TEST_DIR)/$(1) && started=$$(date +%s) && status=0 && \
@@ -62,7 +59,7 @@ memory_test_run = mkdir -p $(MEMORY_TEST_DIR)/$(1) && started=$$(date +%s) && st
 	echo $$status > $(MEMORY_TEST_DIR)/$(1)/status
 
 .PHONY: memory-test memory-test-all test-memory-test
-memory-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+memory-test: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
 	@$(call memory_test_run,clean_$(MEMORIES),+memories=$(MEMORIES) $(MEMORY_TEST_FLAGS))
 	@grep -h '^memory_test: \|^ERROR' $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/sim.log || true
 	@test "$$(cat $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/status)" = 0 || { tail -20 $(MEMORY_TEST_DIR)/clean_$(MEMORIES)/sim.log; exit 1; }
@@ -85,7 +82,7 @@ memory_test_case = $(call memory_test_run,$(1),-f tests/cases/$(1).f +memories=$
 	[ "$$found" = "$$wanted" ] || { printf 'found:\n%s\nwanted:\n%s\n' "$$found" "$$wanted"; echo "$(1): other failed words"; exit 1; }; \
 	echo "$(1): failed as it should:"; echo "$$found"
 
-test-memory-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+test-memory-test: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
 	@$(call memory_test_case,memory_stuck_bit,2.2,memory_test: failed word partition 2 memory 2 (medium variance) word 0x2a7$(memory_test_comma) bits 00002000)
 	@$(call memory_test_case,memory_alias,3.3,memory_test: failed word partition 3 memory 3 (low variance) word 0x0c3$(memory_test_comma) bits ffffffff\nmemory_test: failed word partition 3 memory 3 (low variance) word 0x1c3$(memory_test_comma) bits ffffffff)
 
@@ -108,10 +105,10 @@ level_settings = $(PATTERN_SETTINGS) PATTERN_NETLISTS="$(call level_netlists,$(1
 .PHONY: reset-test reset-test-partition reset-test-top test-reset-test
 reset-test: reset-test-partition reset-test-top
 
-reset-test-partition: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+reset-test-partition: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
 	$(call level_settings,gsd_partition) python3 scripts/reset_test.py gsd_partition
 
-reset-test-top: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+reset-test-top: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
 	$(call level_settings,gsd_top) python3 scripts/reset_test.py gsd_top
 
 # The test must fail in both modes on a copy with one flop's reset pin tied
@@ -119,33 +116,27 @@ reset-test-top: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
 # It must also fail in functional mode on a partition whose reset register is
 # bypassed there as in test mode, where the reset pins fall before edge 1.
 # A spare flop with its reset pin tied high is out of the spare state and
-# must fail as a flop without a register, or as a connected spare that the
-# ECO map leaves out, and an ECO map that names a spare flop still tied as a
-# spare must be refused.
-test-reset-test: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS) build/gsd_partition_eco/eco_map.txt
+# must fail as a flop without a register.
+test-reset-test: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
 	@mkdir -p $(SIM_CASE_DIR)
-	@python3 tests/cases/reset_bypass_stuck.py $(call set_final,gsd_partition)/final.v $(SIM_CASE_DIR)/reset_bypass_stuck.v
+	@python3 tests/cases/reset_bypass_stuck.py $(call level_final,gsd_partition)/final.v $(SIM_CASE_DIR)/reset_bypass_stuck.v
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
 		$(SIM_CASE_DIR)/reset_bypass_stuck.v,reset_bypass_stuck,^reset test: functional. rst_n pulse: .* RESET_B seen 0 expected 1 .*after clk edge 0)
-	@python3 tests/cases/reset_tied_high.py $(call set_final,gsd_partition)/final.v $(SIM_CASE_DIR)/reset_tied_high_partition.v \
+	@python3 tests/cases/reset_tied_high.py $(call level_final,gsd_partition)/final.v $(SIM_CASE_DIR)/reset_tied_high_partition.v \
 		'u_egress.out_valid$$_DFF_PP0_'
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
 		$(SIM_CASE_DIR)/reset_tied_high_partition.v,reset_tied_high_partition,^reset test: test mode.*u_egress.out_valid.*seen 1 expected 0)
 	@grep -q '^reset test: functional, rst_n pulse: u_egress.out_valid.* RESET_B seen 1 expected 0' \
 		$(SIM_CASE_DIR)/reset_tied_high_partition.log || { echo "reset_tied_high_partition: functional mode passed"; exit 1; }
-	@python3 tests/cases/reset_tied_high.py $(call set_final,gsd_top)/final.v $(SIM_CASE_DIR)/reset_tied_high_top.v \
+	@python3 tests/cases/reset_tied_high.py $(call level_final,gsd_top)/final.v $(SIM_CASE_DIR)/reset_tied_high_top.v \
 		'u_ring_node.pending$$_DFFE_PP0P_'
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_top \
-		$(SIM_CASE_DIR)/reset_tied_high_top.v $(call set_final,gsd_partition)/final.v,reset_tied_high_top,^reset test: test mode. pattern 2: u_ring_node.pending.*seen 1 expected 0)
+		$(SIM_CASE_DIR)/reset_tied_high_top.v $(call level_final,gsd_partition)/final.v,reset_tied_high_top,^reset test: test mode. pattern 2: u_ring_node.pending.*seen 1 expected 0)
 	@grep -q '^reset test: functional, ring_rst_n pulse: u_ring_node.pending.* RESET_B seen 1 expected 0' \
 		$(SIM_CASE_DIR)/reset_tied_high_top.log || { echo "reset_tied_high_top: functional mode passed"; exit 1; }
-	@python3 tests/cases/spare_flop_cases.py released build/gsd_partition/final/final.v $(SIM_CASE_DIR)/reset_spare_released.v
+	@python3 tests/cases/spare_flop_cases.py released $(call level_final,gsd_partition)/final.v $(SIM_CASE_DIR)/reset_spare_released.v
 	@$(call expect_failure,$(PATTERN_SETTINGS) python3 scripts/reset_test.py gsd_partition \
-		$(SIM_CASE_DIR)/reset_spare_released.v,reset_spare_released,^reset test: .*spare_c[0-9]*_sdfrbpq_1_[0-9]* \(holds no register bit of the RTL\|is connected but not in the ECO map\))
-	@ECO_MAP_gsd_partition=build/gsd_partition_eco/eco_map.txt python3 tests/cases/spare_flop_cases.py mapped \
-		build/gsd_partition_eco/final/final.v $(SIM_CASE_DIR)/eco_map_tied_spare.txt
-	@$(call expect_failure,ECO_MAP_gsd_partition=$(SIM_CASE_DIR)/eco_map_tied_spare.txt $(PATTERN_SETTINGS) \
-		python3 scripts/reset_test.py gsd_partition build/gsd_partition_eco/final/final.v,eco_map_tied_spare,^reset test: gsd_partition: spare_c[0-9]*_sdfrbpq_1_[0-9]* is in the ECO map but still tied as a spare)
+		$(SIM_CASE_DIR)/reset_spare_released.v,reset_spare_released,^reset test: .*spare_c[0-9]*_sdfrbpq_1_[0-9]* holds no register bit of the RTL)
 
 # Stuck-at patterns on the final netlists: PARTITION_PATTERNS and
 # TOP_PATTERNS name the files. The self-test writes patterns whose unload
@@ -161,10 +152,10 @@ pattern-sim-top: $(KIT_DIR)/allowed_cells.txt
 
 pattern-selftest: pattern-selftest-partition pattern-selftest-top
 
-pattern-selftest-partition: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+pattern-selftest-partition: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
 	$(call level_settings,gsd_partition) python3 scripts/pattern_selftest.py gsd_partition
 
-pattern-selftest-top: $(KIT_DIR)/allowed_cells.txt $(SET_RTL_INPUTS)
+pattern-selftest-top: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
 	$(call level_settings,gsd_top) python3 scripts/pattern_selftest.py gsd_top
 
 # a copy of the partition's shift patterns with one unload bit flipped must fail on that bit alone
@@ -180,29 +171,50 @@ test-pattern-sim: pattern-selftest-partition
 		{ cat $(SIM_CASE_DIR)/flipped_bit.log; echo "pattern_sim_flipped_bit: not the one flipped bit"; exit 1; }
 	@echo "pattern_sim_flipped_bit: rejected, $$(cat $(SIM_CASE_DIR)/flipped_bit.expected)"
 
-# The change's directed runs of the patched bench on the final netlists, which
-# must fail on the base's and pass on the ECO's. The simulator exits 0
-# whatever the verdict, so a run passes on its last line alone.
-ECO_BENCH_DIR = $(ECO_DIR)/netlist_bench
-ECO_BENCH_TESTS = code10_pixels code10_errors
-eco_bench_netlists = $(if $(filter eco,$(1)),build/gsd_top_eco/final/final.v build/gsd_partition_eco/final/final.v,\
-	build/gsd_top/final/final.v build/gsd_partition/final/final.v)
+# extra bench
+# Sign-off's bench takes twelve runs, so each configuration lists two seed
+# repeats under [[extra_bench]], which sign-off counts for coverage and
+# mutants but runs in neither its bench nor its gate-level checks. They run
+# here on the RTL and on each level's synthesized and final netlists; a
+# partition netlist takes the place of rtl/gsd_partition.v under the RTL of
+# the top, whose reset synchronizers and clock gates share files with the
+# partition's modules. The simulator exits 0 whatever the verdict, so a run passes on its
+# last line alone.
+EXTRA_BENCH_DIR = $(BUILD)/extra_bench
+# the two repeats as the configurations list them, test:seed
+EXTRA_BENCH_RUNS := reset_ring:5 outside:6
+EXTRA_BENCH_TB := tb/gsd_model.sv tb/gsd_tb.sv
+EXTRA_BENCH_OUTER_RTL := $(filter-out rtl/gsd_partition.v,$(RTL_FILES))
+EXTRA_BENCH_VIEWS := rtl partition_synth partition_final top_synth top_final
+extra_bench_files_rtl = $(RTL_FILES)
+extra_bench_files_partition_synth = $(EXTRA_BENCH_OUTER_RTL) $(SYN_DIR)/gsd_partition/gsd_partition.v
+extra_bench_files_partition_final = $(EXTRA_BENCH_OUTER_RTL) $(call level_final,gsd_partition)/final.v
+extra_bench_files_top_synth = $(SYN_DIR)/gsd_top/gsd_top.v $(SYN_DIR)/gsd_partition/gsd_partition.v
+extra_bench_files_top_final = $(call level_netlists,gsd_top)
 
-.PHONY: eco-bench-netlists
-eco-bench-netlists: $(KIT_DIR)/allowed_cells.txt $(ECO_DESIGNS)
-	@mkdir -p $(ECO_BENCH_DIR)
-	@status=0; for set in base eco; do \
-		netlists="$$([ $$set = eco ] && echo "$(call eco_bench_netlists,eco)" || echo "$(call eco_bench_netlists,base)")"; \
-		printf '%s\n' +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $$netlists $(ECO_SOURCE)/tb/gsd_model.sv $(ECO_SOURCE)/tb/gsd_tb.sv \
-			> $(ECO_BENCH_DIR)/$$set.f; \
-		for test in $(ECO_BENCH_TESTS); do \
-			log=$(ECO_BENCH_DIR)/$$set-$$test.log; \
-			$(POPPY) sim -nospecify --threads 4 --seed 1 --top gsd_tb -f $(ECO_BENCH_DIR)/$$set.f +test=$$test +period_ns=10 \
-				> $$log 2>&1; \
-			last=$$(tail -1 $$log); \
-			if [ $$set = eco ] && [ "$$last" = "BENCH PASS" ]; then echo "eco bench: $$test passes on the ECO's netlists"; \
-			elif [ $$set = base ] && [ "$$last" != "BENCH PASS" ] && grep -q '^ERROR\|BENCH FAIL' $$log; then \
-				echo "eco bench: $$test fails on the base's netlists, as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
-			else echo "eco bench: FAIL $$test on the $$set netlists ends with '$$last'"; status=1; fi; \
-		done; \
-	done; exit $$status
+# $(1) view, $(2) netlists and RTL, $(3) run folder
+extra_bench_run = mkdir -p $(3) && \
+	printf '%s\n' +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $(2) $(EXTRA_BENCH_TB) > $(3)/$(1).f && \
+	status=0 && for run in $(EXTRA_BENCH_RUNS); do \
+		test=$${run%%:*}; seed=$${run\#*:}; log=$(3)/$(1)-$$test-$$seed.log; \
+		$(POPPY) sim -nospecify --threads 4 --seed 1 --top gsd_tb -f $(3)/$(1).f +test=$$test +seed=$$seed > $$log 2>&1; \
+		last=$$(tail -1 $$log); \
+		if [ "$$last" = "BENCH PASS" ]; then echo "extra bench: $(1) +test=$$test +seed=$$seed: BENCH PASS"; \
+		else echo "extra bench: FAIL $(1) +test=$$test +seed=$$seed ends with '$$last'"; status=1; fi; \
+	done && [ $$status = 0 ]
+
+.PHONY: extra-bench test-extra-bench
+extra-bench: $(KIT_DIR)/allowed_cells.txt $(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v \
+		$(call level_netlists,gsd_top)
+	@failed=0; \
+	$(foreach view,$(EXTRA_BENCH_VIEWS),($(call extra_bench_run,$(view),$(extra_bench_files_$(view)),$(EXTRA_BENCH_DIR))) || failed=1; ) \
+	exit $$failed
+
+# a final top netlist with ring_out_valid tied low must fail both runs
+test-extra-bench: $(KIT_DIR)/allowed_cells.txt $(call level_netlists,gsd_top)
+	@mkdir -p $(SIM_CASE_DIR)
+	@python3 tests/cases/tied_output.py $(call level_final,gsd_top)/final.v ring_out_valid $(SIM_CASE_DIR)/tied_ring_out_valid.v
+	@$(call expect_failure,($(call extra_bench_run,tied_ring_out_valid,$(SIM_CASE_DIR)/tied_ring_out_valid.v \
+		$(call level_final,gsd_partition)/final.v,$(SIM_CASE_DIR)/extra_bench)),extra_bench_tied_output,^extra bench: FAIL tied_ring_out_valid +test=reset_ring +seed=5)
+	@grep -q '^extra bench: FAIL tied_ring_out_valid +test=outside +seed=6' $(CASE_DIR)/extra_bench_tied_output.log || \
+		{ echo "extra_bench_tied_output: +test=outside +seed=6 passed"; exit 1; }
