@@ -3,6 +3,9 @@ SHELL := /bin/bash
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
+# The checks' rules name files of the sign-off runs, so this comes before
+# the includes.
+SIGNOFF_OUT := $(BUILD)/signoff-runs
 
 # content stamps
 # A stage depends on the stamps of its source files, and a stamp is rewritten
@@ -18,58 +21,28 @@ $(STAMPS)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
-# release 1.4 change
-# The change is one patch of rtl/ and tb/, applied to a copy in build/eco.
-ECO_PATCH = eco/stage_code_10.patch
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_SYN_DIR := $(ECO_DIR)/syn
-ECO_DESIGNS = $(ECO_SOURCE)/design.json $(ECO_SOURCE)/designs/gsd_partition.json
-# Sign-off's bench takes twelve runs. In the copy, the change's two directed
-# runs take the places of the last two repeats with other seeds, which the
-# base's runs keep.
-ECO_BENCH_RUNS = -e 's,"+test=reset_ring +seed=5","+test=code10_pixels",' -e 's,"+test=outside +seed=6","+test=code10_errors",'
-
-# layout set
-# The own checks read the base layouts, or with LAYOUT_SET=eco the layouts of
-# the metal-only change with the patched RTL, its netlists and its sign-off
-# runs. The change keeps the base's placement, so stages before detailed
-# routing are the base's in both sets. Results of the ECO set go to build/eco.
-LAYOUT_SET ?= base
-ifeq ($(LAYOUT_SET),base)
-SET_SUFFIX :=
-SET_WORK := $(BUILD)
-SET_SYN_DIR = $(SYN_DIR)
-SET_RTL_INPUTS = $(RTL_FILES)
-SET_RTL_FILES = $(RTL_FILES)
-SET_LAYOUTS = gds-partition gds-top
-SET_VIEWS = views-partition views-top
-else ifeq ($(LAYOUT_SET),eco)
-SET_SUFFIX := _eco
-SET_WORK := $(ECO_DIR)
-SET_SYN_DIR = $(ECO_SYN_DIR)
-SET_RTL_INPUTS = $(ECO_DESIGNS)
-SET_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
-SET_LAYOUTS = gds-partition-eco gds-top-eco
-SET_VIEWS = views-partition-eco views-top-eco
-else
-$(error LAYOUT_SET is $(LAYOUT_SET), not base or eco)
+# speed grade
+# Both grades sign off the one layout set. GRADE picks the configurations and
+# the clk period (PERIOD, in ns) of the checks that read functional timing,
+# whose results go to folders and files named after the grade.
+GRADES := 100mhz 125mhz
+GRADE ?= 100mhz
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not 100mhz or 125mhz)
 endif
+GRADE_SUFFIX_100mhz :=
+GRADE_SUFFIX_125mhz := _125mhz
+GRADE_PERIOD_100mhz := 10
+GRADE_PERIOD_125mhz := 8
+GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+PERIOD := $(GRADE_PERIOD_$(GRADE))
 
-# The own checks read the spares that the ECO used from its maps. A layout
-# in which none of a map's spares is connected is taken as a base layout.
-ifeq ($(LAYOUT_SET),eco)
-export ECO_MAP_gsd_partition := $(BUILD)/gsd_partition_eco/eco_map.txt
-export ECO_MAP_gsd_top := $(BUILD)/gsd_top_eco/eco_map.txt
-endif
-
-# A level's final files, views and whole sign-off run, and a stage's database
-# without its extension. The ECO's routed and final stages are its own
-# stage, on the base's routed layout.
-set_final = $(BUILD)/$(1)$(SET_SUFFIX)/final
-set_views = $(BUILD)/$(1)$(SET_SUFFIX)/views
-set_signoff = $(SIGNOFF_OUT)/$(1)$(SET_SUFFIX).full
-set_stage = $(if $(and $(SET_SUFFIX),$(filter 9_detail_route 10_final,$(2))),$(PNR_DIR)/$(1)_eco/10_final,$(PNR_DIR)/$(1)/$(2))
+# A level's final files and views, a stage's database without its
+# extension, and a level's whole sign-off run at the grade.
+level_final = $(BUILD)/$(1)/final
+level_views = $(BUILD)/$(1)/views
+stage_db = $(PNR_DIR)/$(1)/$(2)
+grade_signoff = $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX).full
 
 include tools/tools.mk
 include tools/layout.mk
@@ -86,9 +59,9 @@ kit: $(KIT_DIR)/allowed_cells.txt
 
 # approved cells in every netlist: after synthesis, after the clock tree and
 # hold repair, and final
-SYNTH_NETLISTS = $(SET_SYN_DIR)/gsd_partition/gsd_partition.v $(SET_SYN_DIR)/gsd_top/gsd_top.v
+SYNTH_NETLISTS = $(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v
 LAYOUT_NETLISTS = $(PNR_DIR)/gsd_partition/7_clock_tree.v $(PNR_DIR)/gsd_top/7_clock_tree.v \
-	$(call set_final,gsd_partition)/final.v $(call set_final,gsd_top)/final.v
+	$(call level_final,gsd_partition)/final.v $(call level_final,gsd_top)/final.v
 
 .PHONY: check-cells-synth
 check-cells-synth: $(KIT_DIR)/allowed_cells.txt $(SYNTH_NETLISTS)
@@ -109,56 +82,7 @@ test-check-cells: $(KIT_DIR)/allowed_cells.txt
 	grep -q 'spare_c00_buf_1_0 sg13g2_buf_1$$' $(BUILD)/tests/bad_spare_cells.log
 	grep -q "spare_c00_inv_2_0 sg13g2_buf_8: a spare's name on another master" $(BUILD)/tests/bad_spare_cells.log
 
-# patched copy
-# The copy is rebuilt whole when the patch or a source changes, and its design
-# descriptions name its own files. A hunk that needs fuzz, or a patch that the
-# sources already hold, stops the build.
-ECO_INPUTS = $(ECO_PATCH) $(sort $(wildcard rtl/* tb/*)) design.json designs/gsd_partition.json
-
-$(ECO_DESIGNS) &: $(call content,$(ECO_INPUTS))
-	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
-	mkdir -p $(ECO_SOURCE).new/designs
-	cp -R rtl tb $(ECO_SOURCE).new/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE).new < $(ECO_PATCH) > $(ECO_SOURCE).log 2>&1 || \
-		{ cat $(ECO_SOURCE).log; echo "eco-source: $(ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
-	for description in design.json designs/gsd_partition.json; do \
-		sed -e 's#"\(rtl\|tb\)/#"$(ECO_SOURCE)/\1/#g' $(ECO_BENCH_RUNS) $$description > $(ECO_SOURCE).new/$$description || exit 1; \
-		grep -q '"+test=code10_pixels"' $(ECO_SOURCE).new/$$description && grep -q '"+test=code10_errors"' $(ECO_SOURCE).new/$$description || \
-			{ echo "eco-source: the change's runs did not replace two runs of $$description"; exit 1; }; \
-	done
-	mv $(ECO_SOURCE).new $(ECO_SOURCE)
-	cat $(ECO_SOURCE).log
-
-# the copy synthesized as the base is, the reference of the ECO's equivalence
-$(eval $(call synth_rules,$(ECO_SYN_DIR),$(ECO_DESIGNS)))
-$(ECO_SYN_DIR)/gsd_partition/gsd_partition.v $(ECO_SYN_DIR)/gsd_top/gsd_top.v: \
-	private export SYNTH_SOURCES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
-
-.PHONY: eco-source eco-synth test-eco-source
-eco-source: $(ECO_DESIGNS)
-
-eco-synth: $(ECO_SYN_DIR)/gsd_partition/gsd_partition.v $(ECO_SYN_DIR)/gsd_top/gsd_top.v \
-		$(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v
-	@for level in gsd_partition gsd_top; do \
-		echo "$$level base: $$(tr '\n' ' ' < $(SYN_DIR)/$$level/summary.txt)"; \
-		echo "$$level eco:  $$(tr '\n' ' ' < $(ECO_SYN_DIR)/$$level/summary.txt)"; \
-	done
-
-# A patch whose context no longer matches the sources must stop the copy.
-# The case's make is named through a variable, so that a dry run prints it
-# and does not run it.
-ECO_CASES = $(ECO_DIR)/cases
-ECO_CASE_MAKE = $(MAKE) --no-print-directory
-test-eco-source:
-	@mkdir -p $(ECO_CASES) $(CASE_DIR)
-	@sed -e 's#^     wire mismatch = #     wire mismatched = #' $(ECO_PATCH) > $(ECO_CASES)/stale_context.patch
-	@! cmp -s $(ECO_PATCH) $(ECO_CASES)/stale_context.patch || { echo "eco_stale_context: no context line to change"; exit 1; }
-	@$(call expect_failure,$(ECO_CASE_MAKE) eco-source ECO_PATCH=$(ECO_CASES)/stale_context.patch \
-		ECO_SOURCE=$(ECO_CASES)/stale_context,eco_stale_context,^eco-source: .* does not apply to rtl/ and tb/$$)
-	@grep -q '^Hunk #1 FAILED' $(CASE_DIR)/eco_stale_context.log || { echo "eco_stale_context: no failed hunk"; exit 1; }
-
 # sign-off, function group
-SIGNOFF_OUT := $(BUILD)/signoff-runs
 SIGNOFF_CORES ?= 8
 
 .PHONY: function function-partition function-top
@@ -168,21 +92,17 @@ function-partition:
 function-top:
 	signoff run signoff/gsd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_top.function
 
-# the same on the patched copy
-.PHONY: function-eco function-partition-eco function-top-eco
-function-eco: function-partition-eco function-top-eco
-function-partition-eco: $(ECO_DESIGNS)
-	signoff run signoff/gsd_partition_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_partition_eco.function
-function-top-eco: $(ECO_DESIGNS)
-	signoff run signoff/gsd_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gsd_top_eco.function
-
 # sign-off, constraints before routing
-.PHONY: early early-partition early-top
-early: early-partition early-top
+.PHONY: early early-partition early-top early-partition-125mhz early-top-125mhz
+early: early-partition early-top early-partition-125mhz early-top-125mhz
 early-partition: $(PNR_DIR)/gsd_partition/6_detail_place.def
 	signoff run signoff/gsd_partition.toml --early $< --out $(SIGNOFF_OUT)/gsd_partition.early
 early-top: $(SYN_DIR)/gsd_top/gsd_top.v
 	signoff run signoff/gsd_top.toml --early $< --out $(SIGNOFF_OUT)/gsd_top.early
+early-partition-125mhz: $(PNR_DIR)/gsd_partition/6_detail_place.def
+	signoff run signoff/gsd_partition_125mhz.toml --early $< --out $(SIGNOFF_OUT)/gsd_partition_125mhz.early
+early-top-125mhz: $(SYN_DIR)/gsd_top/gsd_top.v
+	signoff run signoff/gsd_top_125mhz.toml --early $< --out $(SIGNOFF_OUT)/gsd_top_125mhz.early
 
 # the routed top with a tie cell moved from its loads and a net across the columns
 .PHONY: test-check-floorplan-crossings
@@ -191,26 +111,33 @@ test-check-floorplan-crossings: $(PNR_DIR)/gsd_top/10_final.odb
 
 # sign-off, whole runs
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
-# The top's run reads the partition's report, so the partition runs first.
-# An ECO run compares its layout with the base's final one.
-.PHONY: signoff signoff-partition signoff-top signoff-partition-eco signoff-top-eco own-checks
+# The top's run reads the partition's report of its grade, so the partition
+# runs first.
+.PHONY: signoff signoff-partition signoff-top signoff-partition-125mhz signoff-top-125mhz
 signoff-partition: gds-partition views-partition
 	signoff run signoff/gsd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_partition.full
 
 signoff-top: gds-top signoff-partition
 	signoff run signoff/gsd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_top.full
 
-signoff-partition-eco: gds-partition-eco views-partition-eco eco-synth $(PNR_DIR)/gsd_partition/10_final.odb
-	signoff run signoff/gsd_partition_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_partition_eco.full
+signoff-partition-125mhz: gds-partition views-partition
+	signoff run signoff/gsd_partition_125mhz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_partition_125mhz.full
 
-signoff-top-eco: gds-top-eco signoff-partition-eco eco-synth $(PNR_DIR)/gsd_top/10_final.odb
-	signoff run signoff/gsd_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_top_eco.full
+signoff-top-125mhz: gds-top signoff-partition-125mhz
+	signoff run signoff/gsd_top_125mhz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gsd_top_125mhz.full
 
 # The project's own checks of what sign-off does not measure, each seen to
-# fail on a bad input. LAYOUT_SET picks the layouts that they read.
-own-checks: $(SET_LAYOUTS) $(if $(SET_SUFFIX),eco-synth)
+# fail on a bad input. The checks that read functional timing run at both
+# grades, the others once at the default grade.
+.PHONY: own-checks own-checks-once own-checks-timing
+own-checks: gds-partition gds-top
+	$(MAKE) own-checks-once GRADE=100mhz
+	$(MAKE) own-checks-timing GRADE=100mhz
+	$(MAKE) own-checks-timing GRADE=125mhz
+
+own-checks-once:
 	$(MAKE) check-cells test-check-cells
-	$(MAKE) flat-timing hold-buffers layout-targets test-own-checks
+	$(MAKE) hold-buffers layout-targets test-own-checks
 	$(MAKE) scan-shift xcheck
 	$(MAKE) check-floorplan-gsd_partition check-floorplan-gsd_top test-check-floorplan test-check-floorplan-chains test-memory-clock-lead
 	$(MAKE) check-floorplan-routed-gsd_partition check-floorplan-routed-gsd_top test-check-floorplan-routed test-check-floorplan-crossings
@@ -219,26 +146,30 @@ own-checks: $(SET_LAYOUTS) $(if $(SET_SUFFIX),eco-synth)
 	$(MAKE) equiv test-equiv-altered
 	$(MAKE) scan-enable-timing test-scan-enable-timing
 	$(MAKE) buffer-trees test-buffer-trees
-	$(MAKE) timing-correlation test-timing-correlation path-slews test-path-slews
 	$(MAKE) memory-test-all test-memory-test
-	$(if $(SET_SUFFIX),$(MAKE) eco-bench-netlists)
+	$(MAKE) extra-bench test-extra-bench
 	$(MAKE) check-atpg test-check-atpg atpg-sim test-pattern-sim
 	$(MAKE) atpg-fault-sample test-atpg-fault-sample
 	$(MAKE) reset-test test-reset-test
 
-# one whole sign-off run at a time
+own-checks-timing:
+	$(MAKE) flat-timing test-flat-timing
+	$(MAKE) timing-correlation test-timing-correlation path-slews test-path-slews
+	$(MAKE) check-handoff-sdc test-check-handoff-sdc
+
+# The layouts are built first, and then the two grades of each level share
+# the machine's cores.
 signoff:
-	$(MAKE) signoff-top
-	$(MAKE) signoff-top-eco
-	$(MAKE) own-checks LAYOUT_SET=base
-	$(MAKE) own-checks LAYOUT_SET=eco
+	$(MAKE) gds-partition views-partition gds-top
+	$(MAKE) -j2 signoff-top signoff-top-125mhz SIGNOFF_CORES=7
+	$(MAKE) own-checks
 
 # scan enable in shift
 # Each level is read with sign-off's netlist and parasitics; the top is read
 # flat, with the partition netlist under each copy.
 SCAN_TIMING_DIR := $(CHECK_DIR)/scan_enable
 scan_enable_run = mkdir -p $(SCAN_TIMING_DIR) && \
-	SCAN_DESIGN=$(1) SIGNOFF_CORNER=$(FLAT_CORNER_$(2)) SCAN_LIBS="$(FLAT_LIBS_$(2))" \
+	SCAN_DESIGN=$(1) PERIOD=$(PERIOD) SIGNOFF_CORNER=$(FLAT_CORNER_$(2)) SCAN_LIBS="$(FLAT_LIBS_$(2))" \
 	SCAN_NETLISTS="$(call flat_netlist,gsd_partition) $(if $(filter gsd_top,$(1)),$(call flat_netlist,gsd_top))" \
 	SCAN_SPEF=$(call flat_spef,$(1),$(2)) SCAN_PARTITION_SPEF=$(call flat_spef,gsd_partition,$(2)) \
 	SCAN_SDC=$(or $(3),constraints/$(1).sdc) SCAN_REPORT=$(SCAN_TIMING_DIR)/$(1)_$(2)$(4).rpt \
@@ -260,10 +191,12 @@ test-scan-enable-timing: $(FLAT_INPUTS) $(call flat_spef,gsd_partition,slow) $(c
 	@mkdir -p $(CASE_DIR) $(SCAN_TIMING_DIR)
 	@sed -e 's/set budget \[expr {0.6 \* $$period}\]/set budget [expr {0.999 * $$period}]/' constraints/gsd_partition.sdc > $(CASE_DIR)/late_scan_enable.sdc
 	@sed -e 's/set_case_analysis 1 \[get_ports test_mode\]/&; set_case_analysis 1 [get_ports scan_en]/' constraints/gsd_partition.sdc > $(CASE_DIR)/held_scan_enable.sdc
+	@for copy in late_scan_enable held_scan_enable; do \
+		! cmp -s constraints/gsd_partition.sdc $(CASE_DIR)/$$copy.sdc || { echo "scan_enable_$$copy: the SDC has no line to change"; exit 1; }; done
 	@$(call expect_failure,$(call scan_enable_run,gsd_partition,slow,$(CASE_DIR)/late_scan_enable.sdc,_case),scan_enable_late,setup -[0-9.]* ns.*FAIL)
 	@$(call expect_failure,$(call scan_enable_run,gsd_partition,fast,$(CASE_DIR)/held_scan_enable.sdc,_case),scan_enable_held,no timed max path starts at scan_en)
 	@python3 tests/cases/spare_tie_sce.py $(call flat_netlist,gsd_partition) $(CASE_DIR)/spare_tie_sce.v
-	@$(call expect_failure,SCAN_DESIGN=gsd_partition SIGNOFF_CORNER=$(FLAT_CORNER_slow) SCAN_LIBS="$(FLAT_LIBS_slow)" \
+	@$(call expect_failure,SCAN_DESIGN=gsd_partition PERIOD=$(PERIOD) SIGNOFF_CORNER=$(FLAT_CORNER_slow) SCAN_LIBS="$(FLAT_LIBS_slow)" \
 		SCAN_NETLISTS=$(CASE_DIR)/spare_tie_sce.v SCAN_SPEF=$(call flat_spef,gsd_partition,slow) \
 		SCAN_PARTITION_SPEF=$(call flat_spef,gsd_partition,slow) SCAN_SDC=constraints/gsd_partition.sdc \
 		SCAN_REPORT=$(SCAN_TIMING_DIR)/spare_tie_sce.rpt $(STA) -no_init -exit scripts/scan_enable_timing.tcl,scan_enable_spare_tie,SCE pins timed from scan_en.*FAIL$$)
@@ -274,7 +207,7 @@ test-scan-enable-timing: $(FLAT_INPUTS) $(call flat_spef,gsd_partition,slow) $(c
 # budget, and atpg_grade.py then fault-simulates them with the reset and
 # chain test patterns, proves the faults left over and writes the report,
 # the patterns and the scan DEF. The top is taken flat with its partitions.
-ATPG_DIR := $(SET_WORK)/atpg
+ATPG_DIR := $(BUILD)/atpg
 ATPG_TOOL_DIR := $(BUILD)/atpg/tool
 ATPG_TOOL := $(ATPG_TOOL_DIR)/bin/quaigh
 ATPG_TOOL_VERSION := 0.0.5
@@ -282,8 +215,8 @@ ATPG_BUDGET ?= 2400
 ATPG_PROOF_BUDGET ?= 1800
 ATPG_MIN_COVERAGE := 95
 ATPG_SCRIPTS := $(call content,scripts/atpg_model.py scripts/atpg_grade.py)
-atpg_netlists_gsd_partition = $(call set_final,gsd_partition)/final.v
-atpg_netlists_gsd_top = $(call set_final,gsd_top)/final.v $(call set_final,gsd_partition)/final.v
+atpg_netlists_gsd_partition = $(call level_final,gsd_partition)/final.v
+atpg_netlists_gsd_top = $(call level_final,gsd_top)/final.v $(call level_final,gsd_partition)/final.v
 
 # cargo needs a Rust toolchain of its own user; with rustup and an empty
 # HOME there is none, and the install stops here with that reason.
@@ -365,19 +298,21 @@ test-atpg-fault-sample: $(KIT_DIR)/allowed_cells.txt
 	@$(call expect_failure,$(call fault_sample,tests/cases/fault_sample_spare_leak.py,gsd_partition,$(SIM_CASE_DIR)/fault_sample_spare_leak,--detected 0 --chain 0 --untestable 0 --spare 4),fault_sample_spare_leak,^fault sample: FAIL. gsd_partition: 0 detected faults without a mismatch. 0 good-netlist runs with one. 1 spare runs with one. 0 crashes$$)
 
 # hand-off views
-# The SDC files come from handoff-sdc into $(HANDOFF)/sdc, so that folder is
-# left alone here and the listing fails on any file in it that is not a view.
-HANDOFF := $(SET_WORK)/handoff
+# The SDC files of both grades come from handoff-sdc into $(HANDOFF)/sdc, so
+# that folder is left alone here and the listing fails on any file in it
+# that is not a view. The LEF and Liberty views hold no clock period and
+# serve both grades.
+HANDOFF := $(BUILD)/handoff
 HANDOFF_SOURCE ?= build
 HANDOFF_FOLDERS = gds lef lib netlist spef setup test
-handoff_level = $(HANDOFF_SOURCE)/$(1)$(SET_SUFFIX)
-HANDOFF_ATPG = $(HANDOFF_SOURCE)$(if $(SET_SUFFIX),/eco)/atpg
+handoff_level = $(HANDOFF_SOURCE)/$(1)
+HANDOFF_ATPG = $(HANDOFF_SOURCE)/atpg
 
 # The hand-off parasitics are extracted from the final DEF in OpenROAD with
 # the kit's rules, as sign-off extracts them, and then written once for each
 # corner. The router's own extraction gives these nets about a quarter of the
 # resistance.
-HANDOFF_SPEF_WORK := $(SET_WORK)/handoff_spef
+HANDOFF_SPEF_WORK := $(BUILD)/handoff_spef
 HANDOFF_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_spef_files = $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_SPEF_WORK)/$(1)_$(corner).spef)
 
@@ -393,7 +328,7 @@ $(eval $(call handoff_spef_rules,gsd_partition))
 $(eval $(call handoff_spef_rules,gsd_top))
 
 .PHONY: handoff test-check-lef-antenna test-handoff-manifest
-handoff: $(SET_LAYOUTS) $(SET_VIEWS) handoff-sdc atpg \
+handoff: gds-partition gds-top views-partition views-top handoff-sdc-all atpg \
 		$(call handoff_spef_files,gsd_partition) $(call handoff_spef_files,gsd_top)
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS) MANIFEST.rst)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS))
@@ -416,7 +351,7 @@ handoff: $(SET_LAYOUTS) $(SET_VIEWS) handoff-sdc atpg \
 # each level alone, so that the top's four partition copies count as macros
 	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/gsd_partition.v
 	tclsh scripts/check_cells.tcl $(KIT_DIR)/allowed_cells.txt $(HANDOFF)/netlist/gsd_top.v
-	python3 scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT_SET)
+	python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # the antenna check must reject an input without gate area and an output without diffusion area
 test-check-lef-antenna:
@@ -431,20 +366,26 @@ test-handoff-manifest:
 	tests/cases/handoff_stray_sdc.sh
 
 # hand-off constraints
-# Each level and mode gets one SDC file that reads without the project's
-# helper or mode variable. The generator measures the clock latency of the
-# final layout in one session at each corner, as sign-off does.
+# Each level, grade and mode gets one SDC file that reads without the
+# project's helper, mode or period variable. The generator reads the project
+# SDC at the grade's period and measures the clock latency of the final
+# layout in one session at each corner, as sign-off does. handoff-sdc and
+# the read check take the files of GRADE; the hand-off takes both grades'.
 # HANDOFF_SDC_SOURCE names another folder that holds the layouts, views, kit
 # and sign-off runs in the layout of build/. HANDOFF_SDC_PARASITICS=signoff
 # makes the read check take sign-off's netlist and parasitics instead of the
 # hand-off ones.
 HANDOFF_SDC_SOURCE ?= build
-HANDOFF_SDC_WORK ?= $(SET_WORK)/handoff_sdc
+HANDOFF_SDC_WORK ?= $(BUILD)/handoff_sdc
 HANDOFF_SDC_PARASITICS ?= final
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 HANDOFF_SDC_LEVELS := gsd_partition gsd_top
 HANDOFF_SDC_MODES := func shift
-HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
+handoff_sdc_file = $(HANDOFF)/sdc/$(1)_$(3)_$(2).sdc
+handoff_sdc_files = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(call handoff_sdc_file,$(level),$(mode),$(1))))
+HANDOFF_SDC_FILES = $(call handoff_sdc_files,$(GRADE))
+HANDOFF_SDC_ALL = $(foreach grade,$(GRADES),$(call handoff_sdc_files,$(grade)))
+HANDOFF_SDC_GRADE_WORK = $(HANDOFF_SDC_WORK)/$(GRADE)
 HANDOFF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HANDOFF_CORNER_slow := slow_1p08V_125C
 HANDOFF_CORNER_fast := fast_1p32V_m40C
@@ -454,53 +395,56 @@ STA ?= sta
 
 handoff_lefs = $(HANDOFF_SDC_SOURCE)/kit/sg13g2_tech.lef $(HANDOFF_SDC_SOURCE)/kit/sg13g2_stdcell.lef \
 	$(HANDOFF_SRAM)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
-	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition$(SET_SUFFIX)/views/gsd_partition.lef)
+	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition/views/gsd_partition.lef)
 handoff_libs = $(HANDOFF_SDC_SOURCE)/kit/sg13g2_stdcell_$(HANDOFF_CORNER_$(2)).lib \
 	$(HANDOFF_SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_$(HANDOFF_SRAM_CORNER_$(2)).lib \
-	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition$(SET_SUFFIX)/views/gsd_partition_$(2).lib)
-handoff_final = $(HANDOFF_SDC_SOURCE)/$(1)$(SET_SUFFIX)/final/final.$(2)
+	$(if $(filter gsd_top,$(1)),$(HANDOFF_SDC_SOURCE)/gsd_partition/views/gsd_partition_$(2).lib)
+handoff_final = $(HANDOFF_SDC_SOURCE)/$(1)/final/final.$(2)
 # the final layout stage writes final.def, .spef and .v beside its database
-handoff_built = $(if $(filter build,$(HANDOFF_SDC_SOURCE)),$(KIT_DIR)/allowed_cells.txt $(call set_stage,$(1),10_final).odb)
-handoff_signoff = $(HANDOFF_SDC_SOURCE)/signoff-runs/$(1)$(SET_SUFFIX).full
+handoff_built = $(if $(filter build,$(HANDOFF_SDC_SOURCE)),$(KIT_DIR)/allowed_cells.txt $(call stage_db,$(1),10_final).odb)
+handoff_signoff = $(HANDOFF_SDC_SOURCE)/signoff-runs/$(1)$(GRADE_SUFFIX_$(2)).full
 
-handoff_measure = STEP=measure LEVEL=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) SDC=constraints/$(1).sdc \
+# $(1) level, $(2) mode, $(3) corner, $(4) grade
+handoff_measure = STEP=measure LEVEL=$(1) MODE=$(2) PERIOD=$(GRADE_PERIOD_$(4)) CORNER=$(HANDOFF_CORNER_$(3)) SDC=constraints/$(1).sdc \
 	SIGNOFF_HELPER=$(HANDOFF_SDC_HELPER) LEFS="$(call handoff_lefs,$(1))" LIBS="$(call handoff_libs,$(1),$(3))" \
-	DEF=$(call handoff_final,$(1),def) SPEF=$(HANDOFF_SPEF_WORK)/$(1)_$(HANDOFF_CORNER_$(3)).spef WORK=$(HANDOFF_SDC_WORK) \
-	RECORD=$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).record \
-	$(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).log 2>&1 || \
-	{ tail -20 $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).log; exit 1; }; \
-	grep -h '^$(1) $(2) ' $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).log
+	DEF=$(call handoff_final,$(1),def) SPEF=$(HANDOFF_SPEF_WORK)/$(1)_$(HANDOFF_CORNER_$(3)).spef WORK=$(HANDOFF_SDC_WORK)/$(4) \
+	RECORD=$(HANDOFF_SDC_WORK)/$(4)/$(1)_$(2)_$(3).record \
+	$(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$(4)/$(1)_$(2)_$(3).log 2>&1 || \
+	{ tail -20 $(HANDOFF_SDC_WORK)/$(4)/$(1)_$(2)_$(3).log; exit 1; }; \
+	grep -h '^$(1) $(2) ' $(HANDOFF_SDC_WORK)/$(4)/$(1)_$(2)_$(3).log
 
 define handoff_sdc_rules
-$(HANDOFF)/sdc/$(1)_$(2).sdc: $(call content,scripts/handoff_sdc.tcl constraints/$(1).sdc) $(HANDOFF_SDC_HELPER) \
+$(call handoff_sdc_file,$(1),$(2),$(3)): $(call content,scripts/handoff_sdc.tcl constraints/$(1).sdc) $(HANDOFF_SDC_HELPER) \
 		$(call handoff_lefs,$(1)) $(call handoff_libs,$(1),slow) $(call handoff_libs,$(1),fast) \
 		$(call handoff_built,$(1)) $(call handoff_final,$(1),def) $(call handoff_spef_files,$(1))
-	@mkdir -p $(HANDOFF_SDC_WORK) $$(@D)
-	@$$(call handoff_measure,$(1),$(2),slow)
-	@$$(call handoff_measure,$(1),$(2),fast)
-	STEP=write SLOW_RECORD=$(HANDOFF_SDC_WORK)/$(1)_$(2)_slow.record FAST_RECORD=$(HANDOFF_SDC_WORK)/$(1)_$(2)_fast.record \
+	@mkdir -p $(HANDOFF_SDC_WORK)/$(3) $$(@D)
+	@$$(call handoff_measure,$(1),$(2),slow,$(3))
+	@$$(call handoff_measure,$(1),$(2),fast,$(3))
+	STEP=write SLOW_RECORD=$(HANDOFF_SDC_WORK)/$(3)/$(1)_$(2)_slow.record FAST_RECORD=$(HANDOFF_SDC_WORK)/$(3)/$(1)_$(2)_fast.record \
 		OUT=$$@ tclsh scripts/handoff_sdc.tcl
 endef
-$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+$(foreach grade,$(GRADES),$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
+	$(eval $(call handoff_sdc_rules,$(level),$(mode),$(grade))))))
 
 # read check: one session for each file and corner, on the final netlist and
-# the hand-off parasitics of its level
-handoff_netlist = $(if $(filter signoff,$(HANDOFF_SDC_PARASITICS)),$(call handoff_signoff,$(1))/layout/final.v,$(call handoff_final,$(1),v))
-handoff_spef = $(if $(filter signoff,$(HANDOFF_SDC_PARASITICS)),$(call handoff_signoff,$(1))/parasitics/$(HANDOFF_CORNER_$(2)).spef,$(HANDOFF_SPEF_WORK)/$(1)_$(HANDOFF_CORNER_$(2)).spef)
+# the hand-off parasitics of its level, against the grade's sign-off run
+handoff_netlist = $(if $(filter signoff,$(HANDOFF_SDC_PARASITICS)),$(call handoff_signoff,$(1),$(GRADE))/layout/final.v,$(call handoff_final,$(1),v))
+handoff_spef = $(if $(filter signoff,$(HANDOFF_SDC_PARASITICS)),$(call handoff_signoff,$(1),$(GRADE))/parasitics/$(HANDOFF_CORNER_$(2)).spef,$(HANDOFF_SPEF_WORK)/$(1)_$(HANDOFF_CORNER_$(2)).spef)
 handoff_check = LEVEL=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) SDC=$(4) LIBS="$(call handoff_libs,$(1),$(3))" \
 	NETLIST=$(call handoff_netlist,$(1)) SPEF=$(call handoff_spef,$(1),$(3)) \
-	SIGNOFF_REPORT=$(or $(6),$(call handoff_signoff,$(1))/report.json) REPORT=$(HANDOFF_SDC_WORK)/check_$(1)_$(2)_$(3)$(5).rpt \
+	SIGNOFF_REPORT=$(or $(6),$(call handoff_signoff,$(1),$(GRADE))/report.json) REPORT=$(HANDOFF_SDC_GRADE_WORK)/check_$(1)_$(2)_$(3)$(5).rpt \
 	$(STA) -no_init -exit scripts/check_handoff_sdc.tcl
-handoff_check_log = $(HANDOFF_SDC_WORK)/check_$(1)_$(2)_$(3)_$(HANDOFF_SDC_PARASITICS).log
-handoff_check_run = $(call handoff_check,$(1),$(2),$(3),$(HANDOFF)/sdc/$(1)_$(2).sdc,_$(HANDOFF_SDC_PARASITICS)) \
+handoff_check_log = $(HANDOFF_SDC_GRADE_WORK)/check_$(1)_$(2)_$(3)_$(HANDOFF_SDC_PARASITICS).log
+handoff_check_run = $(call handoff_check,$(1),$(2),$(3),$(call handoff_sdc_file,$(1),$(2),$(GRADE)),_$(HANDOFF_SDC_PARASITICS)) \
 		> $(call handoff_check_log,$(1),$(2),$(3)) 2>&1 || status=1; \
 	grep -h '^handoff_sdc\|^  ' $(call handoff_check_log,$(1),$(2),$(3)) || tail -20 $(call handoff_check_log,$(1),$(2),$(3));
 
-.PHONY: handoff-sdc check-handoff-sdc test-check-handoff-sdc
+.PHONY: handoff-sdc handoff-sdc-all check-handoff-sdc test-check-handoff-sdc
 handoff-sdc: $(HANDOFF_SDC_FILES)
+handoff-sdc-all: $(HANDOFF_SDC_ALL)
 
 check-handoff-sdc: $(HANDOFF_SDC_FILES)
-	@mkdir -p $(HANDOFF_SDC_WORK)
+	@mkdir -p $(HANDOFF_SDC_GRADE_WORK)
 	@status=0; \
 	$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,slow fast,\
 		$(call handoff_check_run,$(level),$(mode),$(corner))))) \
@@ -508,13 +452,13 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 
 # The read check must reject a misspelled port, outputs without delays, the
 # project SDC itself and a sign-off report without the figure.
-HANDOFF_SDC_CASES := $(HANDOFF_SDC_WORK)/cases
+HANDOFF_SDC_CASES = $(HANDOFF_SDC_GRADE_WORK)/cases
 handoff_expect_failure = if $(1) > $(HANDOFF_SDC_CASES)/$(2).log 2>&1; then \
 		cat $(HANDOFF_SDC_CASES)/$(2).log; echo "$(2): the check passed a bad input"; exit 1; fi; \
 	grep -q -- '$(3)' $(HANDOFF_SDC_CASES)/$(2).log || { cat $(HANDOFF_SDC_CASES)/$(2).log; echo "$(2): no line '$(3)'"; exit 1; }; \
 	echo "$(2): rejected, $$(grep -m1 -- '$(3)' $(HANDOFF_SDC_CASES)/$(2).log)"
 
-test-check-handoff-sdc: $(HANDOFF)/sdc/gsd_partition_func.sdc
+test-check-handoff-sdc: $(call handoff_sdc_file,gsd_partition,func,$(GRADE))
 	@mkdir -p $(HANDOFF_SDC_CASES)
 	@cat $< tests/cases/handoff_sdc_misspelled_port.sdc > $(HANDOFF_SDC_CASES)/misspelled_port.sdc
 	@awk '/^set_output_delay/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $< > $(HANDOFF_SDC_CASES)/no_output_delay.sdc
@@ -537,7 +481,7 @@ CROSSTALK_KIT = --lef $(KIT_DIR)/sg13g2_tech.lef --macro-lef $(KIT_REF)/sg13g2_s
 CROSSTALK_JOBS ?= 8
 crosstalk_spef = $(HANDOFF_SPEF_WORK)/$(1)_$(FLAT_CORNER_$(2)).spef
 net_loads_run = mkdir -p $(CROSSTALK_DIR) && \
-	SIGNOFF_MODE=func SIGNOFF_CORNER=$(FLAT_CORNER_$(1)) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+	SIGNOFF_MODE=func PERIOD=$(PERIOD) SIGNOFF_CORNER=$(FLAT_CORNER_$(1)) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
 	FLAT_PARTITION_NETLIST=$(call flat_netlist,gsd_partition) FLAT_TOP_NETLIST=$(call flat_netlist,gsd_top) \
 	FLAT_PARTITION_SPEF=$(call crosstalk_spef,gsd_partition,$(1)) FLAT_TOP_SPEF=$(call crosstalk_spef,gsd_top,$(1)) \
 	FLAT_SDC=constraints/gsd_top.sdc NET_LOADS=$(CROSSTALK_DIR)/loads_$(1).txt \
@@ -585,14 +529,14 @@ BUFFER_TREES_DIR := $(CHECK_DIR)/buffer_trees
 BUFFER_TREES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BUFFER_TREES_LIBS := $(BUFFER_TREES_CELLS) \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-buffer_trees_run = python3 scripts/buffer_trees.py --level $(1) --netlist $(call set_final,$(1))/final.v \
+buffer_trees_run = python3 scripts/buffer_trees.py --level $(1) --netlist $(call level_final,$(1))/final.v \
 	--synth $(SYN_DIR)/$(1)/$(1).v --explained signoff/buffer_trees.explained \
-	--liberty $(BUFFER_TREES_LIBS) $(if $(filter gsd_top,$(1)),$(call set_views,gsd_partition)/gsd_partition_slow.lib) \
+	--liberty $(BUFFER_TREES_LIBS) $(if $(filter gsd_top,$(1)),$(call level_views,gsd_partition)/gsd_partition_slow.lib) \
 	--table $(BUFFER_TREES_DIR)/$(1)_added_cells.rst --report $(BUFFER_TREES_DIR)/$(1).rpt \
 	> $(BUFFER_TREES_DIR)/$(1).log 2>&1 || status=1; cat $(BUFFER_TREES_DIR)/$(1).log;
 
 .PHONY: buffer-trees test-buffer-trees
-buffer-trees: $(SET_LAYOUTS)
+buffer-trees: gds-partition gds-top
 	@mkdir -p $(BUFFER_TREES_DIR)
 	@status=0; \
 	$(call buffer_trees_run,gsd_partition) \
@@ -626,18 +570,15 @@ test-buffer-trees:
 	@echo "buffer_trees_spares: the four faulty clusters, and not the tied one"
 
 # continuous integration
-# The two function runs share the machine's cores, and so do the two on the
-# patched copy, which run last.
+# The two function runs share the machine's cores. Early sign-off covers the
+# configurations of both grades.
 CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
 	test-memory-clock-lead equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees \
-	memory-test test-memory-test test-check-atpg test-path-slews test-eco-source eco-synth function-eco-both
+	memory-test test-memory-test test-check-atpg test-path-slews
 
-.PHONY: ci function-both function-eco-both place-partition-strict equiv-partition-placed-ci
+.PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
 function-both:
 	$(MAKE) -j2 function SIGNOFF_CORES=7
-
-function-eco-both:
-	$(MAKE) -j2 function-eco SIGNOFF_CORES=7
 
 # Each stage stops on a constraint that matches nothing, an unconstrained
 # end point, an illegal macro or an unconnected supply pin.
@@ -653,50 +594,60 @@ ci: $(CI_STEPS)
 
 .PHONY: help
 help:
-	@echo "make ci          checks of every landing (function with coverage and mutants, synthesis, partition placement, equivalence, early sign-off, the patched copy)"
+	@echo "make ci          checks of every landing (function with coverage and mutants, synthesis, partition placement, equivalence, early sign-off of both grades)"
 	@echo "make synth       synthesis of both levels"
 	@echo "make place-partition, place-top, route-partition"
-	@echo "make function    bench and mutants of both levels (function-eco: of the patched copy)"
-	@echo "make eco-source  the copy of rtl/ and tb/ with the release 1.4 patch (eco-synth: its netlists)"
-	@echo "make early       constraint checks before routing"
-	@echo "make signoff     every level to GDS with the ECO, whole sign-off of all four configurations and the own checks of both layout sets"
-	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC and the set-up script in build/handoff, with their listing"
-	@echo "                 (own-checks, handoff and the single checks take LAYOUT_SET=eco for the ECO's layouts, results in build/eco)"
+	@echo "make function    bench and mutants of both levels"
+	@echo "make early       constraint checks before routing, both grades"
+	@echo "make signoff     every level to GDS, whole sign-off of all four configurations (100 and 125 MHz) and the own checks"
+	@echo "make own-checks  the project's own checks, those of functional timing at both grades"
+	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC of both grades and the set-up script in build/handoff, with their listing"
 	@echo "make atpg        stuck-at patterns and coverage of both levels (check-atpg holds the coverage target)"
 	@echo "make atpg-fault-sample  sampled stuck-at faults injected into the final netlists and run against the patterns"
 	@echo "make memory-test March C- of one memory of each kind through the ring (memory-test-all: all 20)"
+	@echo "make extra-bench the configurations' two extra seed runs on the RTL and on the synthesized and final netlists"
 	@echo "make check-handoff-sdc  the hand-off SDC files read against the hand-off views, beside sign-off's slack"
+	@echo "                 GRADE=100mhz (default, clk 10 ns) or GRADE=125mhz (clk 8 ns) picks the grade of handoff-sdc,"
+	@echo "                 check-handoff-sdc, flat-timing, timing-correlation and path-slews; results in folders of the grade"
 
 # routed timing of the flow against sign-off's, and the slews on sign-off's
-# worst setup paths
-CORRELATION_DIR := $(CHECK_DIR)/correlation
-correlation_run = python3 scripts/timing_correlation.py $(3) "$(1)$(SET_SUFFIX) $(2)" \
-	$(call set_stage,$(1),$(2)).endpoints.max $(call set_stage,$(1),$(2)).endpoints.min \
-	$(call set_signoff,$(1))/timing/func/slow_1p08V_125C/sta.tsv $(call set_signoff,$(1))/timing/func/fast_1p32V_m40C/sta.tsv
+# worst setup paths, at the grade
+# The routed stages report the functional endpoints of each grade beside
+# their databases, and each is compared with that grade's sign-off run.
+CORRELATION_DIR = $(CHECK_DIR)/correlation/$(GRADE)
+correlation_run = python3 scripts/timing_correlation.py $(3) "$(1)$(GRADE_SUFFIX) $(2)" \
+	$(call stage_db,$(1),$(2)).$(GRADE).endpoints.max $(call stage_db,$(1),$(2)).$(GRADE).endpoints.min \
+	$(call grade_signoff,$(1))/timing/func/slow_1p08V_125C/sta.tsv $(call grade_signoff,$(1))/timing/func/fast_1p32V_m40C/sta.tsv \
+	> $(CORRELATION_DIR)/$(1)_$(2).txt 2>&1 || status=1; cat $(CORRELATION_DIR)/$(1)_$(2).txt;
+
 .PHONY: timing-correlation test-timing-correlation path-slews test-path-slews
-# The ECO has no global route of its own, and its new registers are not in
-# the base's estimates, so the ECO set compares the final stage alone.
 timing-correlation:
 	@mkdir -p $(CORRELATION_DIR)
 	@status=0; \
 	$(foreach level,gsd_partition gsd_top,\
-		$(if $(SET_SUFFIX),,$(call correlation_run,$(level),8_global_route) || status=1;) \
-		$(call correlation_run,$(level),10_final,--targets) || status=1;) \
+		$(call correlation_run,$(level),8_global_route) \
+		$(call correlation_run,$(level),10_final,--targets)) \
 	exit $$status
 
 # the final stage's worst endpoint read 0.5 ns lower must fail
 test-timing-correlation:
-	@mkdir -p $(CASE_DIR)
-	@python3 tests/cases/shift_worst_endpoint.py $(call set_stage,gsd_partition,10_final).endpoints.max -0.5 > $(CASE_DIR)/shifted.endpoints.max
-	@$(call expect_failure,python3 scripts/timing_correlation.py --targets shifted $(CASE_DIR)/shifted.endpoints.max \
-		$(call set_stage,gsd_partition,10_final).endpoints.min $(call set_signoff,gsd_partition)/timing/func/slow_1p08V_125C/sta.tsv \
-		$(call set_signoff,gsd_partition)/timing/func/fast_1p32V_m40C/sta.tsv,timing_correlation_shifted,FAIL  shifted: setup WNS differs)
+	@mkdir -p $(GRADE_CASE_DIR)
+	@python3 tests/cases/shift_worst_endpoint.py $(call stage_db,gsd_partition,10_final).$(GRADE).endpoints.max -0.5 > $(GRADE_CASE_DIR)/shifted.endpoints.max
+	@$(call expect_failure,python3 scripts/timing_correlation.py --targets shifted $(GRADE_CASE_DIR)/shifted.endpoints.max \
+		$(call stage_db,gsd_partition,10_final).$(GRADE).endpoints.min $(call grade_signoff,gsd_partition)/timing/func/slow_1p08V_125C/sta.tsv \
+		$(call grade_signoff,gsd_partition)/timing/func/fast_1p32V_m40C/sta.tsv,$(GRADE)/timing_correlation_shifted,FAIL  shifted: setup WNS differs)
+
+PATH_SLEWS_DIR = $(CHECK_DIR)/path_slews/$(GRADE)
+path_slews_run = python3 scripts/check_path_slews.py 1.0 $(1)$(GRADE_SUFFIX) $(call grade_signoff,$(1))/timing/func/slow_1p08V_125C/setup.rpt \
+	> $(PATH_SLEWS_DIR)/$(1).txt 2>&1 || status=1; cat $(PATH_SLEWS_DIR)/$(1).txt;
 
 path-slews:
-	@python3 scripts/check_path_slews.py 1.0 gsd_partition $(call set_signoff,gsd_partition)/timing/func/slow_1p08V_125C/setup.rpt; \
-		first=$$?; python3 scripts/check_path_slews.py 1.0 gsd_top $(call set_signoff,gsd_top)/timing/func/slow_1p08V_125C/setup.rpt; \
-		second=$$?; test $$first -eq 0 -a $$second -eq 0
+	@mkdir -p $(PATH_SLEWS_DIR)
+	@status=0; \
+	$(call path_slews_run,gsd_partition) \
+	$(call path_slews_run,gsd_top) \
+	exit $$status
 
 test-path-slews:
-	@mkdir -p $(CASE_DIR)
-	@$(call expect_failure,python3 scripts/check_path_slews.py 1.0 release_1_2 tests/cases/path_slews_release_1_2.rpt,path_slews_release_1_2,_04545_/Y (sg13g2_nor2_1) 1.173 ns)
+	@mkdir -p $(GRADE_CASE_DIR)
+	@$(call expect_failure,python3 scripts/check_path_slews.py 1.0 release_1_2 tests/cases/path_slews_release_1_2.rpt,$(GRADE)/path_slews_release_1_2,_04545_/Y (sg13g2_nor2_1) 1.173 ns)

@@ -1,75 +1,0 @@
-include = "signoff/gsd_partition.limits.toml"
-design = "build/eco/source/designs/gsd_partition.json"
-
-# the patched copy's netlist is the equivalence reference
-[files]
-synth = "build/eco/syn/gsd_partition/gsd_partition.v"
-def = "build/gsd_partition_eco/final/final.def"
-gds = "build/gsd_partition_eco/final/final.gds"
-
-# metal-only change on the routed base
-[frozen]
-start = "build/gsd_partition/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-
-# the flow's technology LEF is the kit's own, restricted to the approved cells
-[platform]
-lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
-
-# Timing, power and the other Liberty readers take the standard cells from the
-# installed kit at all three corners, the revision that the layout, the
-# timing views and the hand-off use; the memory's Liberty is the kit's already.
-[[corner]]
-name = "slow_1p08V_125C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gsd_partition.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gsd_partition.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan, the test enables of the clock gates that synthesis inferred are joined to test_mode, which opens them, and the chains are stitched after global placement"
-
-# every port is registered on both sides, so the top keeps 60% of the period
-[[timing.port]]
-name = "*"
-input_pct = [0, 60]
-output_pct = [0, 60]
-driver = "sg13g2_buf_8"
-load_ff = 10
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the touched nets and the nets that share their routing cells (ECO stage log
-# of the base that run 28 built)
-[[goal]]
-figure = "nets_rerouted"
-max = 1221

@@ -1,149 +1,0 @@
-include = "signoff/gsd_top.limits.toml"
-design = "build/eco/source/design.json"
-
-# the patched copy's netlist is the equivalence reference
-[files]
-synth = "build/eco/syn/gsd_top/gsd_top.v"
-def = "build/gsd_top_eco/final/final.def"
-gds = "build/gsd_top_eco/final/final.gds"
-
-# metal-only change on the routed base
-[frozen]
-start = "build/gsd_top/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_c02_sdfrbpq_1_0"]
-reason = "the spare flip-flop that takes ERRORS bit 7 joins the clk tree as a new sink, on a leaf that had room under the fanout limit"
-
-# the flow's technology LEF is the kit's own, restricted to the approved cells
-[platform]
-lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
-
-# Timing, power and the other Liberty readers take the standard cells from the
-# installed kit at all three corners, the revision that the layout, the
-# timing views and the hand-off use; the memory's Liberty is the kit's already.
-[[corner]]
-name = "slow_1p08V_125C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gsd_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gsd_top.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "gsd_partition"
-lef = "build/gsd_partition_eco/views/gsd_partition.lef"
-gds = "build/gsd_partition_eco/final/final.gds"
-lib = { slow = "build/gsd_partition_eco/views/gsd_partition_slow.lib", typical = "build/gsd_partition_eco/views/gsd_partition_typ.lib", fast = "build/gsd_partition_eco/views/gsd_partition_fast.lib" }
-report = "build/signoff-runs/gsd_partition_eco.full/report.json"
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage", "u_ring_node.u_core_reset_sync.first"]
-modes = ["func"]
-reason = "the core reset pin is asynchronous and enters only the two-flop reset synchronizers of the core and ring domains"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.stage"]
-modes = ["func"]
-reason = "the ring reset pin is asynchronous and enters only the two-flop reset synchronizer of the ring domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so each reset pin reaches the reset pins of its domain's registers directly; the tester holds both resets high through shift and capture, and a pattern never changes them while a clock runs"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_bridge.acknowledge"]
-reason = "request and acknowledge levels of the four-phase handshake between ring_clk and clk, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
-to = ["u_ring_bridge.copy_write", "u_ring_bridge.copy_address", "u_ring_bridge.copy_data"]
-gated_by = ["u_ring_bridge.u_request_sync.second"]
-reason = "the held request word is stable from before the request level rises until the acknowledge has been seen, and is copied when the synchronized level is first seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_bridge.response_data", "u_ring_bridge.response_status"]
-to = ["u_ring_node.ring_out_data"]
-gated_by = ["u_ring_node.u_acknowledge_sync.second"]
-reason = "the held response word is stable from before the acknowledge level rises until the request falls, and is placed in the flit only after the synchronized acknowledge has been seen"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan, the test enables of the clock gates that synthesis inferred are joined to test_mode, which opens them, and the chains are stitched after global placement"
-
-# shift mode keeps the functional budgets of the clocked ports
-[[timing.port]]
-name = "in*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = "out*"
-modes = ["shift"]
-output_ns = [0.0, 5.0]
-load_ff = 25
-
-[[timing.port]]
-name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["shift"]
-output_ns = [0.0, 20.0]
-load_ff = 25
-
-# scan and test controls: 40% of the period outside, since chains pass between partitions unregistered
-[[timing.port]]
-name = "*"
-input_pct = [0, 40]
-output_pct = [0, 40]
-driver = "sg13g2_buf_8"
-load_ff = 25
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the touched nets and the nets that share their routing cells (ECO stage log
-# of the base that run 28 built)
-[[goal]]
-figure = "nets_rerouted"
-max = 3884
