@@ -37,6 +37,10 @@ name = "shift"
 sdc = ["constraints/gsd_top.sdc"]
 vars = { PERIOD = "8" }
 
+# the workload's activity at the grade's clock
+[power]
+workload = "test=workload +period_ns=8"
+
 # Sign-off's bench takes twelve runs, so the two seed repeats that the
 # change's directed runs displaced from the design's list run here
 [[extra_bench]]
