@@ -10,7 +10,11 @@ load_stage 6_detail_place {slow fast}
 # of the lead at the capture registers.
 set memories [get_cells -quiet -filter "ref_name == $sram"]
 set memory_clocks [get_pins -quiet -of_objects $memories -filter "name == A_CLK || name == B_CLK"]
-set memory_lead [setting MEMORY_CLOCK_LEAD 0.65]
+# The 125 MHz grade needs 0.53 ns between the memory's late clock and its
+# capture registers' early clock at slow (specification, Memory clock lead).
+# On these estimates, with both arrivals late, that is 0.68 ns, since the
+# capture registers' 1.5 ns of insertion carry 10% more there.
+set memory_lead [setting MEMORY_CLOCK_LEAD 0.68]
 
 # The Liberty fanout limit of 8 holds on the clock too, so leaf clusters
 # keep to 8 sinks.
