@@ -71,38 +71,28 @@ module gsd_ring_bridge (
     // register hits, decoded from the request address and copied with it, so
     // that the read-back from the copy to the response takes a few levels;
     // like the copy, they sample the held request word of the ring side
-    reg copy_hit_ident;
-    reg copy_hit_control;
-    reg copy_hit_count_limit;
-    reg copy_hit_var_medium;
-    reg copy_hit_var_low;
-    reg copy_hit_status;
-    reg copy_hit_errors;
-    reg copy_hit_bad;
-    reg copy_hit_frame;
+    reg        copy_hit_low;
+    reg        copy_hit_bad;
+    reg        copy_hit_frame;
+    reg [15:0] copy_hit_index;
 
     always @(posedge copy_clk) begin
         copy_write <= request_write;
         copy_address <= request_address;
         copy_data <= request_data;
-        copy_hit_ident <= (request_address == 16'h0000);
-        copy_hit_control <= (request_address == 16'h0001);
-        copy_hit_count_limit <= (request_address == 16'h0002);
-        copy_hit_var_medium <= (request_address == 16'h0003);
-        copy_hit_var_low <= (request_address == 16'h0004);
-        copy_hit_status <= (request_address == 16'h0005);
-        copy_hit_errors <= (request_address == 16'h0006);
+        copy_hit_low <= (request_address[15:4] == 12'h000);
         copy_hit_bad <= (request_address[15:4] == 12'h001);
         copy_hit_frame <= (request_address[15:4] == 12'h002);
+        copy_hit_index <= 16'd1 << request_address[3:0];
     end
 
-    wire hit_ident = copy_hit_ident;
-    wire hit_control = copy_hit_control;
-    wire hit_count_limit = copy_hit_count_limit;
-    wire hit_var_medium = copy_hit_var_medium;
-    wire hit_var_low = copy_hit_var_low;
-    wire hit_status = copy_hit_status;
-    wire hit_errors = copy_hit_errors;
+    wire hit_ident = copy_hit_low & copy_hit_index[0];
+    wire hit_control = copy_hit_low & copy_hit_index[1];
+    wire hit_count_limit = copy_hit_low & copy_hit_index[2];
+    wire hit_var_medium = copy_hit_low & copy_hit_index[3];
+    wire hit_var_low = copy_hit_low & copy_hit_index[4];
+    wire hit_status = copy_hit_low & copy_hit_index[5];
+    wire hit_errors = copy_hit_low & copy_hit_index[6];
     wire hit_bad = copy_hit_bad;
     wire hit_frame = copy_hit_frame;
 
@@ -125,10 +115,22 @@ module gsd_ring_bridge (
     wire [3:0] index = copy_address[3:0];
     wire [5:0] status = {held_valid, frame_open, burst_kind, burst_active, idle};
 
+    // counts at the copied index, an AND-OR of its one-hot register
+    reg [15:0] bad_value;
+    reg [7:0]  frame_value;
+    integer    slot;
+
+    always @(*) begin
+        bad_value = 16'd0;
+        frame_value = 8'd0;
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+            bad_value = bad_value | ({16{copy_hit_index[slot]}} & bad_counts[16 * slot +: 16]);
+            frame_value = frame_value | ({8{copy_hit_index[slot]}} & frame_counts[8 * slot +: 8]);
+        end
+    end
+
     // read value: an AND-OR of the registered hits, each hit selecting its
     // register's bits; at most one hit is set
-    wire [15:0] bad_value = bad_counts[16 * index +: 16];
-    wire [7:0] frame_value = frame_counts[8 * index +: 8];
 
     wire [31:0] read_value = ({32{hit_ident}} & 32'h47534401)
                            | ({32{hit_control}} & {29'd0, k})

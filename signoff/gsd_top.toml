@@ -84,9 +84,8 @@ reason = "request and acknowledge levels of the four-phase handshake between rin
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
 to = ["u_ring_bridge.copy_write", "u_ring_bridge.copy_address", "u_ring_bridge.copy_data",
-      "u_ring_bridge.copy_hit_ident", "u_ring_bridge.copy_hit_control", "u_ring_bridge.copy_hit_count_limit",
-      "u_ring_bridge.copy_hit_var_medium", "u_ring_bridge.copy_hit_var_low", "u_ring_bridge.copy_hit_status",
-      "u_ring_bridge.copy_hit_errors", "u_ring_bridge.copy_hit_bad", "u_ring_bridge.copy_hit_frame"]
+      "u_ring_bridge.copy_hit_low", "u_ring_bridge.copy_hit_bad", "u_ring_bridge.copy_hit_frame",
+      "u_ring_bridge.copy_hit_index"]
 gated_by = ["u_ring_bridge.u_request_sync.second"]
 reason = "the held request word is stable from before the request level rises until the acknowledge has been seen, and is copied, with the register hits decoded from its address, when the synchronized level is first seen"
 
