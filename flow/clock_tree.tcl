@@ -89,8 +89,8 @@ estimate_parasitics -placement
 # worst hold slack from the partitions' outputs reaches the hold margin with
 # block_hold_guard to spare. A buffer is not added where, by the step before,
 # it would leave the worst hold slack into the partitions' inputs under the
-# hold margin or under the slack from their outputs, since the two sides
-# move in opposite directions.
+# hold margin, or would not raise the smaller of the two sides' slacks, since
+# the two sides move in opposite directions.
 set block_clock_cell sg13g2_buf_8
 set block_hold_guard 0.05
 set block_hold_target [expr {$hold_margin + $block_hold_guard}]
@@ -138,7 +138,7 @@ if {[llength $blocks] > 0} {
             $added $from_blocks $into_blocks]
         if {$from_blocks >= $block_hold_target || $added >= $block_clock_buffers
                 || ($added > 0 && ($into_blocks - $step < $hold_margin
-                    || $into_blocks - $step < $from_blocks + $step))} {
+                    || min($into_blocks - $step, $from_blocks + $step) <= min($into_blocks, $from_blocks)))} {
             break
         }
         set before [lmap pin $clock_pins {get_property $pin arrival_min_rise}]
