@@ -158,6 +158,7 @@ if {[llength $blocks] > 0} {
 
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_hold $hold_margin
+place_ties
 detailed_placement
 check_placement
 

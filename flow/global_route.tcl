@@ -92,6 +92,7 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length {
 foreach net $opened {
     $net setDoNotTouch 1
 }
+place_ties
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $congestion

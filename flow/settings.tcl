@@ -245,6 +245,51 @@ proc repair_hold {margin} {
     set_dont_use [get_lib_cells $::delay_cell]
 }
 
+# Repair moves cells along late paths and off sagging rails, and with them
+# the loads of tie cells, which it leaves where they stand. A tie cell with a
+# load beyond tie_reach goes back to the middle of its loads ahead of the
+# stage's legalization. The spares' own ties stay with their clusters.
+set tie_reach 60
+proc place_ties {} {
+    set block [ord::get_db_block]
+    set reach [expr {$::tie_reach * [$block getDbUnitsPerMicron]}]
+    set placed 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found && [$iterm getInst] ne $inst} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        lassign [$inst getLocation] x0 y0
+        set farthest [tcl::mathfunc::max {*}[lmap x $xs y $ys {expr {abs($x - $x0) + abs($y - $y0)}}]]
+        if {$farthest > $reach} {
+            $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            incr placed
+        }
+    }
+    puts "tie cells: $placed placed again beside their loads"
+}
+
 proc repair_antenna_ratios {margin} {
     unset_dont_use [get_lib_cells $::diode_cell]
     repair_antennas $::diode_cell -ratio_margin $margin
