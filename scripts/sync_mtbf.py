@@ -53,10 +53,10 @@ GROWTH = 4
 RESOLUTION = 2e-14
 MAX_DECKS = 14
 
-# The fit deck brackets its own flip point again, since even at 1e-7 the flip
+# the fit deck brackets its own flip point again, since even at 1e-7 the flip
 # point moves by a few 1e-15 s from deck to deck: copies 1e-14 s apart around
 # the point the search found, then copies further before it, up to 2e-13 s
-# where the slow corner's rising edge is not yet log-linear, and two past it.
+# where the slow corner's rising edge is not yet log-linear, and two past it
 BRACKET_STEP = 1e-14
 BRACKET_COPIES = 4
 FIT_DISTANCES = [10 ** (-13.5 + step / 4) for step in range(4)]
@@ -360,6 +360,8 @@ def fit_points(what, nominal, points, above, below):
             raise MtbfError(f"{what}: local tau {local * 1e12:.1f} ps between {math.exp(logs[index - 1]):.1e} and "
                             f"{math.exp(logs[index]):.1e} s from the flip point departs from the fit "
                             f"{tau * 1e12:.1f} ps")
+    # a copy that misses leaves Q still and shows no delay, so the window of
+    # the side that flips is taken for the other side as well
     window = math.exp((intercept - nominal) / tau)
     residual = max(abs(intercept + slope * x - y) for x, y in zip(logs, delays))
     return {"tau": tau, "t0": 2 * window, "residual": residual, "fit_flip": flip,
