@@ -151,6 +151,7 @@ own-checks-once:
 	$(MAKE) check-atpg test-check-atpg atpg-sim test-pattern-sim
 	$(MAKE) atpg-fault-sample test-atpg-fault-sample
 	$(MAKE) reset-test test-reset-test
+	$(MAKE) sync-mtbf test-sync-mtbf
 
 own-checks-timing:
 	$(MAKE) flat-timing test-flat-timing
@@ -163,6 +164,28 @@ signoff:
 	$(MAKE) gds-partition views-partition gds-top
 	$(MAKE) -j2 signoff-top signoff-top-125mhz SIGNOFF_CORES=7
 	$(MAKE) own-checks
+
+# synchronizer MTBF: the register cell's metastability with ngspice and the
+# first-to-second stage setup slack of both grades' top level sign-off runs
+SYNC_MTBF_DIR := $(CHECK_DIR)/sync_mtbf
+SYNC_MTBF_RUNS ?= $(SIGNOFF_OUT)
+SYNC_MTBF_YEARS ?= 1e6
+sync_mtbf_run = python3 scripts/sync_mtbf.py --min-years $(SYNC_MTBF_YEARS) \
+	$(foreach grade,$(GRADES),--grade $(grade)=$(SYNC_MTBF_RUNS)/gsd_top$(GRADE_SUFFIX_$(grade)).full) $(1)
+sync_mtbf_short = --run-dir $(CASE_DIR)/sync_mtbf_short --fits $(SYNC_MTBF_DIR)/sync_mtbf.json \
+	--table tests/cases/sync_mtbf_short_resolution.tsv
+
+.PHONY: sync-mtbf test-sync-mtbf
+sync-mtbf:
+	@mkdir -p $(SYNC_MTBF_DIR)
+	@$(call sync_mtbf_run,--run-dir $(SYNC_MTBF_DIR)/decks --out $(SYNC_MTBF_DIR)/sync_mtbf.json) \
+		> $(SYNC_MTBF_DIR)/sync_mtbf.log 2>&1; status=$$?; cat $(SYNC_MTBF_DIR)/sync_mtbf.log; exit $$status
+
+# the request synchronizer with 0.2 ns to resolve, and the fit fed a bad curve
+test-sync-mtbf: sync-mtbf
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,$(call sync_mtbf_run,$(sync_mtbf_short)),sync_mtbf_short_resolution,request: .*t_r 0.200 ns .*FAIL)
+	@$(call expect_failure,python3 scripts/sync_mtbf.py --self-test,sync_mtbf_self_test,does not fall as the data moves away)
 
 # scan enable in shift
 # Each level is read with sign-off's netlist and parasitics; the top is read
