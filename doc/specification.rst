@@ -147,23 +147,20 @@ The ring side's view of the core reset is the core reset pin passed through a tw
 
 Memory accesses go from the bridge to one partition's ``mem_`` ports and complete in a fixed number of cycles. The bridge decides an access from the idle state at the current edge, which includes the ingress header register, so an access decided after a header has been registered is busy.
 
-The core side copies a request at the clk edge at which it first sees the synchronized request level (E) and decides it at edge E + 1 from the state at that edge. At edge E the bridge registers, beside copy_write, copy_address and copy_data, one hit for each register or register group of the map, decoded from the ring side's request address:
+The core side copies a request at the clk edge at which it first sees the synchronized request level (E) and decides it at edge E + 1 from the state at that edge. At edge E the bridge registers, beside copy_write, copy_address and copy_data, the register hits decoded from the ring side's request address:
 
-====================  ==============================
-register hit          address
-====================  ==============================
-copy_hit_ident        0x0000 (IDENT)
-copy_hit_control      0x0001 (CONTROL)
-copy_hit_count_limit  0x0002 (COUNT_LIMIT)
-copy_hit_var_medium   0x0003 (VAR_LIMIT_MEDIUM)
-copy_hit_var_low      0x0004 (VAR_LIMIT_LOW)
-copy_hit_status       0x0005 (STATUS)
-copy_hit_errors       0x0006 (ERRORS)
-copy_hit_bad          0x0010 to 0x001F (BAD_COUNT)
-copy_hit_frame        0x0020 to 0x002F (FRAME_COUNT)
-====================  ==============================
+=================  ==========================================================
+register           set when the request address is
+=================  ==========================================================
+copy_hit_low       0x0000 to 0x000F (IDENT to ERRORS)
+copy_hit_bad       0x0010 to 0x001F (BAD_COUNT)
+copy_hit_frame     0x0020 to 0x002F (FRAME_COUNT)
+copy_hit_index     one-hot of the low four address bits (16 registers)
+=================  ==========================================================
 
-At most one hit is set. The read value is an AND-OR of the registered hits, in which each hit selects its register's bits, and the low four address bits select the storage cell of BAD_COUNT and FRAME_COUNT. The path from the copy registers to response_data then takes a few logic levels, against the 22 that it took with the hits decoded from copy_address behind the copy registers. The write strobes and the address error take the same hits. Because the hits sample the held request word of the ring side, they are receiving registers of the request word's crossing like the copy registers. Sign-off's crossing list names them with copy_write, copy_address and copy_data, and the constraints bound their paths from ring_clk by one clk period (see Speed grades).
+A register of the map is hit by copy_hit_low and its bit of copy_hit_index, and BAD_COUNT and FRAME_COUNT take the storage cell from copy_hit_index. The read value is an AND-OR of these registers: each hit selects its register's bits, and at most one is set. The write strobes and the address error take the same hits. Because the hits sample the held request word of the ring side, they are receiving registers of the request word's crossing like the copy registers. Sign-off's crossing list names them with copy_write, copy_address and copy_data, and the constraints bound their paths from ring_clk by one clk period (see Speed grades).
+
+In release 1.4 the bridge decoded the hits from copy_address behind the copy registers, and the read-back was the top's worst path: 17 logic levels in synthesis (3.68 ns at slow without wires) and -0.303 ns at 8 ns on release 1.4's layout. With the hits and the one-hot index registered, the deepest path takes 14 levels in synthesis (2.75 ns). It now runs from the hits through the address error to the select of the response word, which synthesis maps with the read value's AND-OR into chains of two- and three-input gates, and the read-back reads +0.79 ns at 8 ns in run 32.
 
 Alignment
 ~~~~~~~~~
@@ -421,8 +418,8 @@ The margins follow from how closely the flow's own timing agrees with sign-off. 
 ============================  =========  =========  ==============================================================
 margin                        partition  top        reason
 ============================  =========  =========  ==============================================================
-setup, recovery of area       1.90 ns    1.25 ns    0.05 ns above release 1.0's worst setup slack
-setup, repair after routing   1.91 ns    1.26 ns    the same, with 0.01 ns for the flow's agreement with sign-off;
+setup, recovery of area       0.10 ns    0.10 ns    0.05 ns above the grade's floor of +0.05 ns at 8 ns
+setup, repair after routing   0.11 ns    0.11 ns    the same, with 0.01 ns for the flow's agreement with sign-off;
                                                     the power recovery after routing stops there too
 hold, derived                 0.09 ns    0.05 ns    about 0.015 ns above release 1.0's worst hold slack
 hold, every repair            0.095 ns   0.05 ns    the derived margin; in the partition 0.005 ns more, since
@@ -430,11 +427,11 @@ hold, every repair            0.095 ns   0.05 ns    the derived margin; in the p
                                                     the flow's final timing in run 27
 ============================  =========  =========  ==============================================================
 
-Release 1.0's worst slacks, which later releases must not fall below, are 1.851 ns and 0.074 ns in the partition and 1.203 ns and 0.037 ns at the top. Area and power are recovered before routing down to the setup margin, and the repair after routing takes every path that the estimates read too fast back to it on the extracted wires. The top's earlier recovery margin of 2.2 ns covered only the optimism of the flow's old routed timing, and hold margins of 0.1 ns covered a difference of up to 0.04 ns against sign-off, so both are gone.
+Layout closes at 8 ns, where sign-off asks for +0.05 ns of setup slack at each level. The margins follow from the flow's agreement with sign-off in the same way as at 10 ns in release 1.4, where they stood 0.05 ns above release 1.0's worst slacks (1.90 ns and 1.25 ns). At 10 ns a register-to-register path and a path to or from a top port then have 2 ns more, over release 1.0's worst slacks of 1.851 ns in the partition and 1.203 ns at the top, and the partition's ports keep that floor through their budget in layout (see Speed grades). Hold does not depend on the period, and release 1.0's worst hold slacks (0.074 ns and 0.037 ns) stay under the hold margins.
 
 The repair after routing works in rounds. Each round repairs slew and load with a fifth in hand, repairs setup and hold to the margins, routes again the nets of every cell that it added, resized or moved, and extracts again. In each round, a cell on one of a path group's 20 worst setup paths at slow that drives its net with a slew over 0.9 ns takes the next larger cell of its kind, or a buffer beside it where the cell list has none. The ring bridge's read-back logic, which reads the four partitions along the west column, had lost over a nanosecond to small gates on long nets there, and sign-off allows at most 1.0 ns of slew at the drivers of those paths.
 
-Long-wire repair is given 900 um in the partition and 1,350 um at the top, a tenth below the wire rule, because it measures its own wire from each driver and detailed placement moves the cells after it. At the top the rule of 1.5 mm keeps sign-off's worst slew within its limit (2.10 ns against 2.507 ns in run 12). In the partition, hold repair keeps 1.95 ns of setup slack where it can, so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. After the recovery of area the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates. The power recovery after routing may take them, since it works on the extracted wires.
+Long-wire repair is given 900 um in the partition and 1,350 um at the top, a tenth below the wire rule, because it measures its own wire from each driver and detailed placement moves the cells after it. At the top the rule of 1.5 mm keeps sign-off's worst slew within its limit (2.10 ns against 2.507 ns in run 12). In the partition, hold repair keeps 0.15 ns of setup slack at 8 ns where it can (1.95 ns at 10 ns in release 1.4, on the same port paths), so that a delay cell goes on the branch that needs it and not on an input port that a setup path shares. After the recovery of area the wire and slew repair runs once more. The top's repair uses no sg13g2_inv_1 or inv_2, because on its long nets these read far slower in sign-off than in the estimates. The power recovery after routing may take them, since it works on the extracted wires.
 
 In the second round of the repair after routing, once the first round has repaired the routed layout, a power recovery gives every cell that is not held the smallest size that keeps its paths at the routed setup margin, on the extracted parasitics. It takes out no buffer and leaves the trees and the clock tree as they are. The rest of the round repairs slew, load, setup and hold on the new sizes, and the next round times them routed. Repair before routing leaves the top with sg13g2_inv_4 where the extracted wires allow inv_1 or inv_2, and in run 25 the recovery resized 409 cells of the top and 9 of the partition.
 
@@ -443,13 +440,45 @@ Clock tree
 
 The clock tree is built at the clock tree stage with sg13g2_buf_8 and sg13g2_buf_16 cells and leaf clusters of at most eight sinks, the Liberty fanout limit. Its skew is bounded at 0.8 ns rather than held to the tightest bound the builder can reach. Within that bound the builder leaves the memories' clock pins on the tree's upper levels, about 0.7 ns before the registers, and balances the registers among themselves.
 
-The memories need that early clock. Their clock-to-output time of 7.48 ns at the slow corner leaves a read path about 1.5 ns for wire and setup with 0.5 ns of lead (see Budgets), and a trial with the memories balanced against the registers read the partition's setup slack at +1.52 ns, under release 1.0's +1.851 ns. The clock tree stage therefore ends on a check that the latest memory clock pin leads the registers' median clock arrival at the slow corner by at least 0.5 ns, on the stage's own estimates, and stops the build otherwise.
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+The memories set the 125 MHz grade. The kit's Liberty gives 7.48 ns from A_CLK to A_DOUT at the slow corner for the load of a capture register, 7.85 ns with the 5% derate, so a register that takes the read data needs its clock well after the memory's. Each memory's read data go straight into its 32 read_word registers, with no logic and about 1 ps of wire between, and the lead is counted between the memory's clock, taken late, and those capture registers' clock, taken early, as sign-off times the path:
+
+=====================================  ============
+term (slow corner, 8 ns)               ns
+=====================================  ============
+read, A_CLK to A_DOUT, with derate     7.851
+wire to the capture register           0.000
+capture register's setup               0.324
+setup uncertainty                      0.300
+setup margin of the grade (Margins)    0.110
+period                                 -8.000
+reconvergence credit                   -0.061
+lead needed                            0.524
+=====================================  ============
+
+The clock tree stage checks the lead on its own estimates, which take both arrivals late. The capture registers sit about 1.5 ns down the tree, where the two derates differ by 0.15 ns, so the stage asks for 0.68 ns between each memory's latest clock pin and the earliest of its capture registers and stops the build below that. In run 32 the stage read 0.818 ns where sign-off's timing gives 0.650 ns, 0.17 ns apart, because the placement estimates also read the capture registers' clock 0.02 ns late. A tree at exactly 0.68 ns would therefore leave the read path about 0.02 ns under the margin, still above the grade's floor. The figures of the table are from the partition's 125 MHz sign-off in run 32, where the capture registers' clock leads the memory's by 0.650 ns so timed and the read path reads +0.236 ns.
+
+The tree builder, under its skew bound of 0.8 ns, leaves the memories' clock pins on its upper levels, and gave 0.708 ns of lead at the capture registers in the trial without any other measure (run 30), where sign-off read the read path at +0.132 ns at 8 ns. Each memory's capture registers have a clock gate of their own (u_read_gate), and the stage puts one sg13g2_buf_8 ahead of that gate's clock pin, which delays only the 32 capture registers behind it. That raised the lead to 0.818 ns and the read path to +0.231 ns (run 30), and the paths from read_word into the lanes keep at least +1.51 ns at 8 ns (run 32). Its cost, from the partition's 100 MHz sign-off of the two trials, is 0.038 mW of clock power (1.764 against 1.803 mW) and 17 nW of cell leakage (5.657 against 5.674 uW). Delaying every other ungated branch instead, as until run 12, cost about 0.4 mW a partition. A tree built without the lead, with the memories balanced against the registers under a skew bound of 0.15 ns and no buffer at the read gates, gives 0.012 ns and stops the stage, which is the check's failing case (``make test-memory-clock-lead``).
+
+The lead costs the memories' input paths the same time. Their drivers are registers in the logic band beside the memories. At 8 ns in run 32 the worst setup slack at slow is +4.81 ns at MEN, +5.24 ns at REN, +5.91 ns at WEN and +5.81 ns at the address and data pins, and the worst hold slack at fast is +0.096 ns at B_DIN, +0.109 ns at A_ADDR, +0.137 ns at B_WEN, +0.250 ns at A_REN and +0.516 ns at B_MEN.
 
 Until run 12 the early clock was asked for as a latency of -0.5 ns on the memories' clock pins, which the builder met under a skew bound of 0.15 ns by delaying every other branch of the ungated clock. Those branches drive the 51 clock gates, the 36 registers without a gate and the ten memory clock pins, and they switch at the full clock rate, while the branches behind the clock gates switch only when their registers load. In run 11 the ungated clock had 74 buffers, which drew 1.11 mW of the partition's 2.256 mW. With the wider bound and no latency on the pins it has 35 (0.72 mW in run 12, where the partition's clock power is 0.860 mW against 1.260 mW in run 11), the memory clock pins lead the registers' median by 0.69 ns at slow and 0.30 ns at fast, and the registers' clock arrivals at slow lie within 0.123 ns of each other. The top, which has no memories, takes the same bound: in a try with the bound of 0.15 ns it needed 348 hold cells against 140 and read +1.136 ns of setup slack against +1.598 ns (the run 12 record gives the tries).
 
+Clock gates' roots
+~~~~~~~~~~~~~~~~~~
+
 The builder gives the branch behind each clock gate the root buffer of the clock itself, sg13g2_buf_16. That root drives only a few buffers of the gate's own registers: 0.04 to 0.16 pF at an output slew under 0.1 ns in the partition's tree, where the tree's own sg13g2_buf_8 drive up to 0.23 pF at up to 0.19 ns. A gate's root with a load under 0.2 pF therefore takes sg13g2_buf_8, which leaks half as much, and the repair and hold repair of the stage time the tree as it stands. In run 25 that applied to all 46 gated roots of the partition and all 51 of the top.
 
-At the top the builder leaves each partition's clock pin on an upper level of the tree, about 0.55 ns at fast against 1.2 ns for the east column's u_align registers, which take the partitions' out_data. After the tree the paths from the partitions' outputs into the top's registers met hold only just (311 endpoints at a median of +0.004 ns at fast in a trial, against setup slack of 3.1 ns and more), so a shift of about 0.013 ns in the partition's views moved the top's hold repair between about 50 and 300 delay cells (run 23 record). After the tree, each partition's clock pin therefore takes sg13g2_buf_8 in series, one at a time and the same number on every partition, until the worst hold slack from the partitions' outputs reaches the hold margin with 0.05 ns to spare. A buffer is not added where, by the step before, it would leave the worst hold slack into the partitions' inputs under the hold margin or under the slack from their outputs, since the two move in opposite directions. In run 25 each partition's clock pin took one buffer, which moved the worst hold slack from the partitions from -0.007 to +0.045 ns and that into them from 0.160 to 0.102 ns at fast, and the stage's hold repair then took 4 delay cells. The count still moves with the partition's views: in run 27 each pin took two buffers (from the partitions +0.075 ns, into them +0.126 ns), and the estimates of global routing then read 94 endpoints under the margin, so the top ended with 109 hold cells; in run 28, with the partition's hold repaired to 0.095 ns, each pin took two buffers (from the partitions -0.052 to +0.026 ns, into them 0.158 to 0.070 ns), the stage's hold repair took 20 delay cells and global routing 2, and the top ended with 39.
+Top tree
+~~~~~~~~
+
+The top's registers must stay in balance with the partitions' registers that they exchange data with. A partition's registers sit 1.46 ns behind its clk pin at slow (the partition's mean clock latency at sign-off in run 32), and u_part0's pins lie about 4.2 mm from the clock pin, so the top's own registers wait for the partitions: in run 32 they take 2.82 ns of insertion at slow on average at sign-off (2.89 to 3.13 ns on the flow's routed timing), and the partitions' clk pins 1.70 to 1.82 ns, which puts the partitions' registers at about 3.2 to 3.3 ns. The tree builder reaches that balance with chains of single-fanout sg13g2_buf_8 on the short branches: the east column's u_align registers, which take the partitions' out_data, hang 17 buffers below the clock pin, of which 11 in a chain of about 0.09 ns each. A cap on insertion, or a rule against single-fanout buffers, would take the top's registers about 0.6 ns early against the partitions', fail hold into the partitions on about 145 input pins each and cost every path out of them about 0.6 ns (design review, Release 2.0 review, V3), so the tree has neither.
+
+Each buffer that a launch and a capture register do not share costs the path 5% of its delay on each side at slow. The read-back into response_data, the top's worst path class at 8 ns, launches at u_ring_bridge's copy registers and captures at response_data, both behind clock gates of u_ring_bridge, and the two share the tree down to a leaf buffer, so that clock reconvergence credits 0.23 ns, and the unshared 0.88 ns and 0.80 ns behind the two gates cost 0.08 ns of derate at 8 ns (run 32 record). A path from a partition's output to the east column shares only the tree's first two buffers, about 0.7 ns, and its unshared depth of about 1.1 ns to the partition pin, the partition's 1.46 ns and 2.1 ns to the u_align register costs about 0.23 ns, against setup slack of about 6 ns at 8 ns. The skew bound of 0.8 ns, which the memories need in the partition (Memory clock lead), is the top's too: in run 12 a bound of 0.15 ns at the top took 348 hold cells against 140 and read worse setup slack, so no uniform tighter bound serves, and no skew is scheduled at the top beyond the partitions' clock buffers below.
+
+After the tree the paths from the partitions' outputs into the top's registers meet hold only just (311 endpoints at a median of +0.004 ns at fast in a trial of release 1.3), so a shift of about 0.013 ns in the partition's views moved the top's hold repair between about 50 and 300 delay cells (run 23 record). After the tree, each partition's clock pin therefore takes sg13g2_buf_8 in series, one at a time and the same number on every partition, while the worst hold slack from the partitions' outputs is under the hold margin with 0.05 ns to spare. A buffer is added only where, by the step before, it keeps the worst hold slack into the partitions' inputs at the hold margin and raises the smaller of the two slacks, since the two move in opposite directions. In run 32 each pin took four buffers, which moved the worst hold slack from the partitions from -0.072 to +0.085 ns and that into them from 0.246 to 0.060 ns at fast, and the top ended with 22 hold cells. Until run 30 a buffer was also refused where it would put the inputs' slack under the outputs', which in a trial with two more ring bridge registers stopped at two buffers (from the partitions +0.042 ns) where a third gave +0.081 and +0.060 ns, and global routing then took 210 hold cells against 35 (run 32 record).
 
 Test
 ----
@@ -566,9 +595,9 @@ Budgets
 =====================  ====================================================================================================
 item                   figure
 =====================  ====================================================================================================
-SRAM read              7.48 ns clock to output at slow, 7.85 ns with 5% derate. The SRAM clock pins are clocked at least 0.5 ns before the registers' median arrival (0.69 ns in run 12, see Clock tree), so a read path has at least about 1.5 ns for wire and setup.
-SRAM hold              about 1.03 ns on data and 0.85 ns on address at slow (0.40 and 0.34 ns at fast). The early clock gives 0.69 ns at slow and 0.30 ns at fast in run 12, so each registered SRAM input is budgeted one delay cell, at most 3% of cell area.
-partition ports        registered on both sides: 6.0 ns of input and output delay outside, 4.0 ns (40%) inside
+SRAM read              7.48 ns clock to output at slow, 7.85 ns with 5% derate. At 8 ns the capture registers need 0.53 ns of lead over the memory clock as sign-off times it (see Memory clock lead); the tree gives 0.650 ns there in run 32.
+SRAM hold              about 1.03 ns on data and 0.85 ns on address at slow (0.40 and 0.34 ns at fast). The memory clock leads the registers in the logic band by about 0.7 ns at slow, so each registered SRAM input is budgeted one delay cell, at most 3% of cell area.
+partition ports        registered on both sides: 60% of the period outside (6.0 ns at 10 ns, 4.8 ns at 8 ns), 40% inside
 hold buffers           under 10% of cell area at each level
 IR drop                3% per rail, shared as 2.0% in the partition and 1.0% at the top, because the drops add
 latency                8 cycles, limit 9
