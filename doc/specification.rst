@@ -319,7 +319,7 @@ top east column       60.0 um by 4846.0 um     30.0 um   420 um  838 um  6
 
 The partition's band is taken between the outlines of the two memory rows, halos included. Its clusters stand 335.9 um apart on the band's centre line, and the top's stand 807.7 um apart on the centre line of each column, 19 clusters in all. At these points a cell centre in the band lies at most 248.0 um from a cluster, since the cells keep to the 364.84 um between the halos, and one in the west column at most 410.4 um. Both leave the 30 um allowance in hand. The channel windows hold repeaters only and get no spares.
 
-The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 in run 29, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 377.3 um from a cluster.
+The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 on run 32's routed partition, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 378.8 um from a cluster (run 32).
 
 Shares
 ~~~~~~
@@ -327,14 +327,14 @@ Shares
 The spares may take at most 2% of a level's cell area and 1.5% of its cells' leakage, where leakage is the average leakage of the typical Liberty. The leakage share is taken of the standard cells' leakage, not of the memories', which is the stricter reading. The level's totals include the spares. The reach fixes the number of clusters, and the caps then bound what a cluster can hold.
 
 ==================================  ====================  ====================
-figure (run 29, final layouts)      gsd_partition         gsd_top
+figure (run 32, final layouts)      gsd_partition         gsd_top
 ==================================  ====================  ====================
 spare cells                         147                   240
 spare area                          1,829 um2             2,939 um2
-share of cell area (cap 2%)         1.06% of 173,092 um2  1.55% of 189,287 um2
+share of cell area (cap 2%)         1.05% of 174,068 um2  1.55% of 189,703 um2
 spare leakage                       26.06 nW              39.87 nW
-share of cell leakage (cap 1.5%)    1.05% of 2.482 uW     1.36% of 2.925 uW
-farthest cell from a cluster        245.7 um (limit 300)  409.1 um (limit 450)
+share of cell leakage (cap 1.5%)    1.04% of 2.501 uW     1.37% of 2.914 uW
+farthest cell from a cluster        247.8 um (limit 300)  409.1 um (limit 450)
 ==================================  ====================  ====================
 
 Placement
@@ -364,26 +364,26 @@ Each tie cell drives at most eight pins, within 100 um of its output pin, so no 
 
 The trees are planned rather than left to repair because repair had built them as chains. In release 1.0 one tie cell of the partition drove 227 reset pins through 118 buffers and inverters, and the worst recovery paths passed 16 buffers in series in the partition and 17 at the top. The clock tree builder was not used for these nets, because it balances skew that they do not need. Replicated release registers were not used either, because they would change the frozen RTL, and after the trees the recovery paths have more than 6 ns of slack.
 
-=========  ==========  =====  =====  ================  ===============
-level      net         loads  cells  fanout-8 minimum  cells in series
-=========  ==========  =====  =====  ================  ===============
-partition  scan_en     1,700  245    244               4
-partition  core reset  1,483  226    213               6
-partition  test_mode   52     13     7                 4
-top        scan_en     1,650  272    237               6
-top        core reset  509    87     72                6
-top        test_mode   59     19     8                 6
-=========  ==========  =====  =====  ================  ===============
+=========  ==========  ===  =====  =====  ================  ===============
+level      net         run  loads  cells  fanout-8 minimum  cells in series
+=========  ==========  ===  =====  =====  ================  ===============
+partition  scan_en     25   1,700  245    244               4
+partition  core reset  25   1,483  226    213               6
+partition  test_mode   32   52     12     7                 3
+top        scan_en     25   1,650  272    237               6
+top        core reset  25   509    87     72                6
+top        test_mode   32   59     16     8                 5
+=========  ==========  ===  =====  =====  ================  ===============
 
-The counts are those of release 1.3's final netlists (run 25), read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. Spare cells and their tie cells are counted apart (see Spare cells) and are in none of these figures. The longest nets of the final layouts lie well within the wire rule:
+The counts are read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. The test_mode rows are from run 32's final netlists. The scan_en and core reset rows are from release 1.3's final netlists (run 25), because the check's report in run 32 names only the trees that need an explanation or stand furthest above their minimum, and these two nets are not among them. In run 32 the partition has 56 signal trees over eight loads, with 706 cells against a minimum of 641, and the top has 125, with 800 cells against a minimum of 643. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. Spare cells and their tie cells are counted apart (see Spare cells) and are in none of these figures. The longest nets of run 32's final layouts lie well within the wire rule:
 
 =========  =============================  ==============================
 kind       partition (rule 1,000 um)      top (rule 1,500 um)
 =========  =============================  ==============================
-tree       853 um (tree_638_net)          1,290 um (tree_459_net)
-tie        86 um                          67 um
-repair     959 um (a max_length net)      1,381 um (a repair net)
-other      948 um (a memory's read data)  1,374 um (a logic net)
+tree       898 um (tree_627_net)          1,292 um (tree_816_net)
+tie        87 um (tie_570_net)            73 um (tie_290_net)
+repair     955 um (net8508)               1,368 um (net9057)
+other      958 um (a memory's read data)  1,378 um (a logic net, _00074_)
 =========  =============================  ==============================
 
 The distances are Manhattan distances between a net's driver pin and its farthest load pin.
@@ -493,19 +493,19 @@ The longest clk chain sets the shift time, so the layout spreads the top's clk r
 =====  ========  =====  ==============================================
 chain  clock     flops  path from scan_in to scan_out
 =====  ========  =====  ==============================================
-0      clk       926    u_part0, u_part1, u_part2, u_part3, 78 top
-1      clk       926    u_part0, u_part1, u_part2, u_part3, 74 top
-2      clk       926    u_part0, u_part1, u_part2, u_part3, 78 top
-3      clk       926    u_part0, u_part1, u_part2, u_part3, 74 top
-4      clk       926    u_part0, u_part1, u_part2, u_part3, 78 top
-5      clk       926    u_part0, u_part1, u_part2, u_part3, 74 top
-6      clk       926    u_part0, u_part1, u_part2, u_part3, 78 top
-7      clk       926    u_part0, u_part1, u_part2, u_part3, 74 top
-8      clk       921    921 top
+0      clk       928    u_part0, u_part1, u_part2, u_part3, 80 top
+1      clk       928    u_part0, u_part1, u_part2, u_part3, 76 top
+2      clk       928    u_part0, u_part1, u_part2, u_part3, 80 top
+3      clk       928    u_part0, u_part1, u_part2, u_part3, 76 top
+4      clk       928    u_part0, u_part1, u_part2, u_part3, 80 top
+5      clk       928    u_part0, u_part1, u_part2, u_part3, 76 top
+6      clk       928    u_part0, u_part1, u_part2, u_part3, 80 top
+7      clk       928    u_part0, u_part1, u_part2, u_part3, 76 top
+8      clk       925    925 top
 9      ring_clk  117    117 top
 =====  ========  =====  ==============================================
 
-No chain mixes clocks, since the cell list has no lockup latch. No chain ends on a synchronizer's first stage, and a chain that ends on a top register ends on one that has a reset and drives no port. The clk chains hold 8,329 flops (6,800 in the partitions and 1,529 at the top), so an even share of the nine clk chains is 925.4 flops, and the longest chain may hold at most 2% more (944). The layout's scan chain report gives each chain, and the floorplan check holds the chains to the bound.
+The table gives the chains of run 32's final layout. No chain mixes clocks, since the cell list has no lockup latch. No chain ends on a synchronizer's first stage, and a chain that ends on a top register ends on one that has a reset and drives no port. The top has 1,666 scan flops of its own, 1,549 on clk and 117 on ring_clk, and the flat block has 8,466. The clk chains hold 8,349 flops (6,800 in the partitions and 1,549 at the top), so an even share of the nine clk chains is 927.7 flops, and the longest chain may hold at most 2% more (946.2). The layout's scan chain report gives each chain, and the floorplan check holds the chains to the bound.
 
 Test procedures
 ~~~~~~~~~~~~~~~
@@ -527,31 +527,32 @@ Stuck-at patterns
 
 The patterns are generated for each level's final netlist from a full-scan capture model. Each scan flip-flop's output is a pseudo input and the value that it captures is a pseudo output, through its scan multiplexer and, behind a clock gate, the gate's enable (GATE or SCE), so that a closed gate holds its registers. In a reset pattern, a reset pin held low holds its register at zero. In a capture test_mode is 1, scan_en is 0 and both resets are 1. The top is taken flat with the four partition netlists. This is exact, and it also covers the logic between a partition's port registers and the top's, which a model with the partitions as black boxes would leave out: the ports' delay cells, the reset and test-mode paths and the chains between the partitions.
 
-The SRAMs are black boxes. Their read data are unknown in test, so every capture that their read data can reach is masked (the 160 read data registers of each partition), and their inputs are not observed. Captures across clk and ring_clk are masked too, because both clocks pulse in a capture and the crossings between them have no hold check: 85 registers at the top, the receiving registers of the ring bridge's request word (the register hits among them), of its response word and of its two synchronizers.
+The SRAMs are black boxes. Their read data are unknown in test, so every capture that their read data can reach is masked (the 160 read data registers of each partition), and their inputs are not observed. Captures across clk and ring_clk are masked too, because both clocks pulse in a capture and the crossings between them have no hold check. These are 104 registers at the top, the receiving registers of the ring bridge's request word (the register hits among them), of its response word and of its two synchronizers. In run 32 the top's model masks 744 captures, the 4 x 160 read data registers of the partitions and the 104 crossing receivers.
 
 The fault list is stuck-at 0 and 1 on every pin of every standard cell, less tie and antenna cells (the netlists hold no fill or tap cells), collapsed by equivalence within each cell and along each net with a single load. The capture patterns come from an open test generator, quaigh (crates.io, version 0.0.5), on a bench file of the capture model from which constant logic and logic that reaches no observed capture are left out. Its responses are compared with the project's own fault simulator, which then grades the capture patterns, the reset patterns and the chain test. The chain test is credited with the faults that stop a chain from shifting: the flops' scan inputs and outputs, every cell on a chain's path between two flops, the clock tree, and the scan enable tree stuck at the opposite of its value in shift, so that the flops behind it take their functional inputs instead. These are detected by implication, not fault by fault. Every fault left over is proved on its cone with the test generator's equivalence check: it either gives a pattern, which is added to the set, or the fault is untestable under the test constants. An untestable fault is then proved again without the test constants, so that a fault that no input can detect is counted as redundant and a fault that only test mode hides as ATPG untestable. Tied and blocked faults are found by constant propagation from the tie cells.
 
 Every pattern is simulated on the final netlists with the kit's cell models and compared bit by bit (make atpg-sim). A seeded sample of faults is also injected into copies of the final netlists and run against its first detecting pattern (make atpg-fault-sample): 40 of each level's detected faults, 10 of those credited to the chain test and 10 untestable ones, which must pass every pattern. Several clock and scan-enable faults of the sample show only as unknown values at the scan outputs, because the simulation starts from unknown values and the flops that they stop are never loaded.
 
 =========================================  =============  ==========  ==========  ==========
-figure (run 25)                            gsd_partition  gsd_top     gsd_top     gsd_top
+figure (run 32)                            gsd_partition  gsd_top     gsd_top     gsd_top
                                                           top logic   partitions  block
 =========================================  =============  ==========  ==========  ==========
-collapsed faults                           35,484         33,087      140,814     173,901
-uncollapsed faults                         47,022         47,512      188,088     235,600
-detected by the patterns (DT)              23,388         20,564      92,279      112,843
-detected by the chain test (DI)            10,691         10,416      42,792      53,208
-untestable, tied (UT)                      229            1,152       919         2,071
+collapsed faults                           36,130         33,930      143,422     177,352
+uncollapsed faults                         48,600         48,580      194,400     242,980
+detected by the patterns (DT)              23,507         20,265      92,795      113,060
+detected by the chain test (DI)            10,721         10,495      42,896      53,391
+untestable, tied (UT)                      229            1,171       919         2,090
 untestable, blocked (UB)                   0              0           120         120
-untestable, redundant (UR)                 61             60          244         304
-ATPG untestable in test mode (AU)          1,115          895         4,460       5,355
+untestable, redundant (UR)                 50             72          200         272
+unused spare cell (SP)                     518            864         2,072       2,936
+ATPG untestable in test mode (AU)          1,105          1,063       4,420       5,483
 aborted (AB)                               0              0           0           0
 not detected (ND)                          0              0           0           0
-fault coverage                             96.04%         93.63%      95.92%      95.49%
-test coverage (target 95%)                 96.83%         97.19%      96.80%      96.88%
-patterns: chain test, capture, reset       1, 291, 1                              1, 1,544, 2
-longest chain                              213                                    926
-test time at 25 MHz                        2.528 ms                               57.462 ms
+fault coverage                             94.74%         90.66%      94.61%      93.85%
+test coverage (target 95%)                 96.87%         96.66%      96.85%      96.81%
+patterns: chain test, capture, reset       1, 290, 1                              1, 1,574, 2
+longest chain                              213                                    928
+test time at 25 MHz                        2.520 ms                               58.702 ms
 =========================================  =============  ==========  ==========  ==========
 
 Test coverage counts detected faults against all faults less the tied, blocked and redundant ones and those of the unused spare cells, so the ATPG untestable faults count against it. Fault coverage counts them against all faults.
@@ -561,16 +562,16 @@ The unused spare cells are left out of the capture model. Every pin of such a ce
 The ATPG untestable faults fall into four causes. A fault that reaches a clock crossing is counted under the crossing, and one that reaches both a clock gate's enable and a memory under the clock gate.
 
 ======================================  =============  ==========  ==========
-cause (run 25)                          gsd_partition  gsd_top     gsd_top
+cause (run 32)                          gsd_partition  gsd_top     gsd_top
                                                        top logic   partitions
 ======================================  =============  ==========  ==========
-memory read data, inputs and clock      925            0           3,700
-clock-gate enable                       119            309         476
-held by test_mode or scan_en            71             72          284
-clock crossing                          0              514         0
+memory read data, inputs and clock      924            0           3,696
+clock-gate enable                       115            308         458
+held by test_mode or scan_en            66             73          264
+clock crossing                          0              682         2
 ======================================  =============  ==========  ==========
 
-The faults held by test_mode or scan_en are the clock gates' test enables and the test_mode buffer tree stuck at their test value, which no test-mode pattern can tell from the good circuit. The clock crossings are the logic in front of the 85 masked registers of the ring bridge. The memories cost 2.6% of each partition's faults (925 of 35,484): the logic that only their read data feed and the logic that only feeds their inputs. A test-mode path from each memory's write data to its read data inside the SRAM wrapper would make both testable, and the clock gates' test enable on scan_en instead of test_mode would make their enable logic testable. Neither is built, because the coverage target is met without them and both would change the frozen RTL and the test architecture. The memories are tested through the register ring instead (see Memory test).
+The coverage report gives each fault the set of causes that it reaches, and the table counts each set under one cause by the rule above. The faults held by test_mode or scan_en are the clock gates' test enables and the test_mode buffer tree stuck at their test value, which no test-mode pattern can tell from the good circuit. The clock crossings are the logic in front of the 104 masked registers of the ring bridge. The memories cost 2.6% of each partition's faults (924 of 36,130): the logic that only their read data feed and the logic that only feeds their inputs. A test-mode path from each memory's write data to its read data inside the SRAM wrapper would make both testable, and the clock gates' test enable on scan_en instead of test_mode would make their enable logic testable. Neither is built, because the coverage target is met without them and both would change the frozen RTL and the test architecture. The memories are tested through the register ring instead (see Memory test).
 
 Memory test
 ~~~~~~~~~~~
