@@ -193,6 +193,20 @@ Each reset is synchronized on both edges by two flip-flops of its own domain. A 
 
 The minimum reset length is 200 ns for both resets. That covers four ring_clk periods (the ring side's synchronizer and one sampled edge to spare) and the core side's longest access of 15 clk cycles, so an access that a ring reset interrupts has finished before the ring node can take a new request.
 
+The block has five two-flop synchronizers, all of sg13g2_sdfrbpq_1 in functional mode. Their mean time between failures is MTBF = exp(t_r / tau) / (T0 x f_clock x f_data), where t_r is the setup slack of the path from the first stage to the second at the slow corner as sign-off reads it, which already takes off the uncertainty, the setup time and the reconvergence credit. The cell's resolution time constant tau and window T0 come from transistor-level simulations of the kit's netlist at the slow corner (1.08 V, 125 C) with a load of the next stage's D pin and 5 fF of wire: tau = 104.3 ps and T0 = 49.9 ps for rising data, tau = 105.1 ps and T0 = 71.1 ps for falling data, of which the falling ones are used. The request and acknowledge levels change at most once in four ring_clk cycles (5 MHz), and the reset pins are taken at 1 MHz. From run 32's sign-off (``make sync-mtbf``):
+
+========================================  ======================  ============  ============  ===============  ===============
+synchronizer                              clocks                  t_r, 100 MHz  t_r, 125 MHz  MTBF, 100 MHz    MTBF, 125 MHz
+========================================  ======================  ============  ============  ===============  ===============
+request (u_ring_bridge.u_request_sync)    ring_clk to clk         8.956 ns      6.956 ns      8.8e24 years     3.9e16 years
+core reset (u_core_reset)                 rst_n pin to clk        8.985 ns      6.985 ns      5.8e25 years     2.5e17 years
+acknowledge (u_ring_node)                 clk to ring_clk         48.977 ns     48.977 ns     9.3e190 years    9.3e190 years
+ring side's core reset (u_ring_node)      rst_n pin to ring_clk   48.981 ns     48.981 ns     4.8e191 years    4.8e191 years
+ring reset (u_ring_reset)                 ring_rst_n to ring_clk  49.009 ns     49.009 ns     6.3e191 years    6.3e191 years
+========================================  ======================  ============  ============  ===============  ===============
+
+The partition's reset register takes the top's synchronized core reset and is timed as an ordinary path, so it is no synchronizer.
+
 Speed grades
 ------------
 

@@ -748,6 +748,61 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 61ded51. The last change before the freeze came from a testbench failure (the ring node's reserved slot, finding V1 of the review table). No RTL file has changed since. A later RTL change needs a reason from a report, a review finding or a failing test.
+   * - 30
+     - 900f96a
+     - partition
+     - sign-off of both grades: PASS but for the figure record and, at 125 MHz, the power workload's clock; capture clock buffers, and a trial without them
+     - +0.231 (8 ns), +1.945 (10 ns)
+     - 0
+     - +0.097
+     - 3
+     - 0
+     - 174,061
+     - r30_grade_125mhz
+   * - 30
+     - 900f96a
+     - top
+     - sign-off of both grades, as the partition
+     - +0.321 (8 ns), +2.317 (10 ns)
+     - 0
+     - +0.050
+     - n/a
+     - 0
+     - 189,828
+     - r30_grade_125mhz
+   * - 31
+     - 51d82ef
+     - both
+     - layouts, then stopped: the own checks on the same layouts failed the tie reach and two tree explanations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r30_grade_125mhz
+   * - 32
+     - d4c41bc
+     - partition
+     - sign-off (PASS) of both grades, clean build, record renewed
+     - +0.236 (8 ns), +1.967 (10 ns)
+     - 0
+     - +0.096
+     - 3
+     - 0
+     - 174,070
+     - r30_grade_125mhz
+   * - 32
+     - d4c41bc
+     - top
+     - sign-off (PASS) of both grades, clean build, record renewed
+     - +0.792 (8 ns), +2.162 (10 ns)
+     - 0
+     - +0.050
+     - 116
+     - 0
+     - 189,700
+     - r30_grade_125mhz
 
 Releases
 --------

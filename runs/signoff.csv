@@ -4,18 +4,35 @@ gsd_partition,bench_latency_cycles,8
 gsd_partition,bench_pedestal_bias_madc,-30
 gsd_partition,bench_workload_end_ns,709630
 gsd_partition,bench_workload_start_ns,692860
-gsd_partition,cell_area_um2,173092
+gsd_partition,cell_area_um2,174068
 gsd_partition,core_area_um2,2.7644e+06
 gsd_partition,die_area_um2,2.79354e+06
 gsd_partition,excepted_endpoints,0
 gsd_partition,exceptions,3
-gsd_partition,hold_slack_ns,0.095314
+gsd_partition,hold_slack_ns,0.095626
 gsd_partition,period_ns,10
-gsd_partition,power_mw,1.766
-gsd_partition,setup_slack_ns,1.9654
-gsd_partition,synth_cells,4631
+gsd_partition,power_mw,1.80483
+gsd_partition,setup_slack_ns,1.96718
+gsd_partition,synth_cells,4667
 gsd_partition,timed_endpoints,12370
-gsd_partition,wire_length_um,820848
+gsd_partition,wire_length_um,814760
+gsd_partition_125mhz,bench_cycles_per_frame,64
+gsd_partition_125mhz,bench_latency_cycles,8
+gsd_partition_125mhz,bench_pedestal_bias_madc,-30
+gsd_partition_125mhz,bench_workload_end_ns,709630
+gsd_partition_125mhz,bench_workload_start_ns,692860
+gsd_partition_125mhz,cell_area_um2,174068
+gsd_partition_125mhz,core_area_um2,2.7644e+06
+gsd_partition_125mhz,die_area_um2,2.79354e+06
+gsd_partition_125mhz,excepted_endpoints,0
+gsd_partition_125mhz,exceptions,3
+gsd_partition_125mhz,hold_slack_ns,0.095626
+gsd_partition_125mhz,period_ns,8
+gsd_partition_125mhz,power_mw,2.03197
+gsd_partition_125mhz,setup_slack_ns,0.235771
+gsd_partition_125mhz,synth_cells,4667
+gsd_partition_125mhz,timed_endpoints,12370
+gsd_partition_125mhz,wire_length_um,814760
 gsd_partition_eco,bench_cycles_per_frame,64
 gsd_partition_eco,bench_latency_cycles,8
 gsd_partition_eco,bench_pedestal_bias_madc,-30
@@ -38,19 +55,37 @@ gsd_top,bench_latency_cycles,8
 gsd_top,bench_pedestal_bias_madc,-30
 gsd_top,bench_workload_end_ns,709630
 gsd_top,bench_workload_start_ns,692860
-gsd_top,cell_area_um2,189287
+gsd_top,cell_area_um2,189703
 gsd_top,core_area_um2,1.24421e+07
 gsd_top,die_area_um2,1.25081e+07
-gsd_top,excepted_endpoints,1432
+gsd_top,excepted_endpoints,1510
 gsd_top,exceptions,15
-gsd_top,hold_slack_ns,0.050253
+gsd_top,hold_slack_ns,0.050171
 gsd_top,max_delays_ns,50
 gsd_top,period_ns,10
-gsd_top,power_mw,11.7789
-gsd_top,setup_slack_ns,1.69699
-gsd_top,synth_cells,4473
-gsd_top,timed_endpoints,11288
-gsd_top,wire_length_um,1.50062e+06
+gsd_top,power_mw,11.4647
+gsd_top,setup_slack_ns,2.16167
+gsd_top,synth_cells,4469
+gsd_top,timed_endpoints,11390
+gsd_top,wire_length_um,1.47349e+06
+gsd_top_125mhz,bench_cycles_per_frame,64
+gsd_top_125mhz,bench_latency_cycles,8
+gsd_top_125mhz,bench_pedestal_bias_madc,-30
+gsd_top_125mhz,bench_workload_end_ns,709630
+gsd_top_125mhz,bench_workload_start_ns,692860
+gsd_top_125mhz,cell_area_um2,189703
+gsd_top_125mhz,core_area_um2,1.24421e+07
+gsd_top_125mhz,die_area_um2,1.25081e+07
+gsd_top_125mhz,excepted_endpoints,1510
+gsd_top_125mhz,exceptions,15
+gsd_top_125mhz,hold_slack_ns,0.050171
+gsd_top_125mhz,max_delays_ns,48
+gsd_top_125mhz,period_ns,8
+gsd_top_125mhz,power_mw,13.3576
+gsd_top_125mhz,setup_slack_ns,0.79188
+gsd_top_125mhz,synth_cells,4469
+gsd_top_125mhz,timed_endpoints,11390
+gsd_top_125mhz,wire_length_um,1.47349e+06
 gsd_top_eco,bench_cycles_per_frame,64
 gsd_top_eco,bench_latency_cycles,8
 gsd_top_eco,bench_pedestal_bias_madc,-30
