@@ -131,6 +131,8 @@ Release runs and hand-off
    SIGNOFF PASS gsd_top_125mhz: 31 passed; not applicable: frozen, rebuilt, faults                      (--release)
    handoff_manifest: 42 files, 190498379 bytes, listed in build/handoff/MANIFEST.rst
 
+With the tree at the release commit f467161, ``signoff run --release`` passed again at all four configurations on run 32's build (30, 30, 31 and 31 checks), and CI passed on a clean clone of it with an empty HOME.
+
 A clean checkout of release 1.4's build commit 15bacc7 was built again to GDS with its ECO beside run 32. The final DEF files of both base layouts and of the top's ECO equal run 29's byte for byte. The partition ECO's differs in one line, where the net eco_lane0_broken_split lists the pins A1 and S of the spare mux2 in the other order, and its GDS is the same byte for byte.
 
 Not checked or not met

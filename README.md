@@ -17,7 +17,7 @@ Release 2.0 goes to the block's next base mask set. It closes the layouts at 125
 - the partitions' clock buffers at the top are added while they raise the smaller of the hold slacks from and into the partitions, and tie cells go back beside their loads after repair;
 - the project's own checks read functional timing at both grades, and the synchronizers' MTBF is checked at both.
 
-Release 2.0 is cut from run 32, a clean checkout of commit d4c41bc built with the targets of `make signoff`. Sign-off gave SIGNOFF PASS at all four configurations with the lock check passed and the figure record renewed: gsd_partition and gsd_partition_125mhz (29 checks each), gsd_top and gsd_top_125mhz (30 each). The project's own checks passed on run 32's build, those of functional timing at both grades, and so did the synchronizers' MTBF check, which joined the own checks after commit d4c41bc, on the same build. On run 32's build, `signoff run --release` passed at all four configurations with the figure record compared (30, 30, 31 and 31 checks), and `make handoff` wrote the release views (42 files), among them the SDC files of both grades, each of which read within 0.001 ns of its grade's sign-off. Runs 30 to 32 are recorded in [runs 30 to 32](runs/r30_grade_125mhz.rst).
+Release 2.0 is signed off at commit f467161, built from commit d4c41bc in run 32, a clean checkout built with the targets of `make signoff`. Sign-off gave SIGNOFF PASS at all four configurations with the lock check passed and the figure record renewed: gsd_partition and gsd_partition_125mhz (29 checks each), gsd_top and gsd_top_125mhz (30 each). The project's own checks passed on run 32's build, those of functional timing at both grades, and so did the synchronizers' MTBF check, which joined the own checks after commit d4c41bc, on the same build. On run 32's build, `signoff run --release` passed at all four configurations with the figure record compared (30, 30, 31 and 31 checks), and `make handoff` wrote the release views (42 files), among them the SDC files of both grades, each of which read within 0.001 ns of its grade's sign-off. With the tree moved on to the release commit f467161, whose changes since d4c41bc are the MTBF check, the renewed figure record and documents, `signoff run --release` passed again at all four configurations on run 32's build, and CI passed on a clean clone of it with an empty HOME (17 of 17 steps). Runs 30 to 32 are recorded in [runs 30 to 32](runs/r30_grade_125mhz.rst).
 
 Releases 1.4 (commit 8a9e619), 1.3 (commit 8b34b08), 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8), and the superseded cuts of release 1.3 at commits 02ade21 and f961293, keep every build input in their commits. Beside run 32, a clean checkout of release 1.4's build commit 15bacc7 was built again to GDS with its ECO: the base layouts' and the top ECO's final DEF files equal run 29's byte for byte, and the partition ECO's differs only in the order in which one net lists its two pins, with the same GDS. Release 1.3's build commit was last built again, to the same DEF files, beside release 1.4, and older releases were not built again. The figures below are from run 32.
 
