@@ -135,12 +135,13 @@ With the tree at the release commit f467161, ``signoff run --release`` passed ag
 
 A clean checkout of release 1.4's build commit 15bacc7 was built again to GDS with its ECO beside run 32. The final DEF files of both base layouts and of the top's ECO equal run 29's byte for byte. The partition ECO's differs in one line, where the net eco_lane0_broken_split lists the pins A1 and S of the spare mux2 in the other order, and its GDS is the same byte for byte.
 
+The stricter antenna deck of the sign-off notes, run by hand on run 32's GDS, marked nothing at either level (2.4 minutes for the partition and 4.5 for the top).
+
 Not checked or not met
 ----------------------
 
 - Sign-off's bench takes twelve runs, so the two seed repeats that the change's directed runs displaced run only as sign-off's extra bench (coverage and mutants outside release runs) and in the own extra bench, at 10 ns.
 - The top's global routing ended with 116 tracks of overflow in the west column between u_part1 and u_part2 (1 in run 29). Detailed routing and sign-off's DRC found no violation; the cause was not traced.
-- The stricter antenna deck of the sign-off notes was not run on release 2.0's GDS.
 - The survivors of the mutant draw are release 1.4's in unchanged modules; no testbench run was added, because the testbench is the locked one.
 - The clock tree stage's lead figure of 0.68 ns leaves out the 0.02 ns by which its estimates read the capture registers' clock later than sign-off's extraction (specification, Memory clock lead).
 - The crosstalk check's assumptions were not compared with a field solver.

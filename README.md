@@ -115,7 +115,7 @@ The design is about a third of the requirements' size estimate. The variance squ
 - Synchronizer MTBF. The check characterizes the register cell at the slow corner with a load of the next stage's D pin and 5 fF, and takes the input rates as bounds (the request and acknowledge levels at most every fourth ring_clk cycle, the reset pins at 1 MHz). The scan neighbour on the first stage's output is not in the load; a 20% larger time constant would still leave the request synchronizer at about 10^10 years at 125 MHz.
 - Hand-off constraints. A single SDC per level, grade and mode holds one number per port delay, taken from the slow corner for -max and the fast corner for -min. The files are exact for setup at slow and hold at fast, and off by the difference in clock latency at other corners. The timing views hold no period and serve both grades.
 - The IR figures are fed at every TopMetal1 pin of a level. The chip's own drop to those pins is not modelled here.
-- The block's GDS carries no fill, and the kit's density rules were not run. The stricter antenna deck of the sign-off notes (the kit's antenna deck with the diode credit taken out where a diode joins only through a higher metal) was last run on release 1.1's GDS (run 13), where it found no marker; it was not run on release 2.0's.
+- The block's GDS carries no fill, and the kit's density rules were not run. The stricter antenna deck of the sign-off notes (the kit's antenna deck with the diode credit taken out where a diode joins only through a higher metal) found no marker in run 32's GDS of either level, run by hand and not by `make signoff`. That it sees what the diodes cure was shown on a copy of release 1.1's top without its diodes (106 nets marked, run 13).
 - In a gate-level simulation from a random start, registers behind a closed clock gate see no falling edge of a reset that is low from the start and keep their start value. The testbench therefore judges the egress data pins at zero only in core resets after the power-up one.
 - The four-state check looks at 400 ns of idle after both resets. The gate-level runs of sign-off start from random and all-ones states.
 - The testbench runs the ring node with NODE = 0 only, which is the node number of the delivered layout, and at the 10 ns clock in sign-off's bench and gate-level runs; the 125 MHz configurations run the workload at 8 ns for power.
