@@ -334,24 +334,24 @@ The design review of the plan of release 2.0 (the stage-code-10 change in the RT
      - The drafted budgets of the top's ports at 125 MHz were shares of the period, 3.2 ns in and 4.0 ns out. The neighbours' delays, those of the deserializers alongside and of the output framer across a channel, do not shrink with the clock, so a top signed off at 8 ns could miss on the chip by 0.8 ns at its inputs and 1.0 ns at its outputs.
      - serious
      - The top keeps 4.0 ns in and 5.0 ns out at both grades, written in ns in the constraint source (specification, Speed grades).
-     - sign-off sdc and slack of gsd_top_125mhz; the hand-off SDC check at both grades
+     - sign-off sdc and slack of gsd_top_125mhz; the hand-off SDC check at both grades (run 32)
    * - V2
      - With release 1.4's base testbench kept, the random stages put stage code 10 into dark frames, and the RTL with the change would fail the bench at RTL and on every netlist.
      - serious
      - The testbench and the reference model are release 1.4's patched ones, which follow the change.
-     - CI's function checks; sign-off bench and gatesim of all four configurations
+     - CI's function checks; sign-off bench and gatesim of all four configurations (run 32)
    * - V3
      - A cap of 2.2 ns on the top's clock insertion could not keep the balance with the partitions, whose registers sit 1.3 to 1.45 ns behind their clk pins, with u_part0's pins about 4.2 mm from the clock pin. Capped, hold into the partitions would fail on about 145 input pins of each, and every path out of them would lose about 0.6 ns.
      - serious
      - No cap on insertion and no rule against clock buffers with a single load. The top's tree keeps the balance, and the specification gives its levels, insertion and unshared depth with their reasons (specification, Clock tree).
-     - top sign-off hold and setup at both grades; flat timing; the specification's clock tree figures of the release run
+     - top sign-off hold and setup at both grades; flat timing; the specification's Top tree figures (run 32)
    * - V4
      - Raising the memories' clock lead by delaying every other ungated branch cost about 0.4 mW a partition in run 11, and the plan gave no budget for it.
      - serious
-     - The specification derives the lead that the grade needs. A trial finds its cost, and a later clock on the capture registers' own clock gates is tried (specification, Clock tree).
-     - the clock tree stage's lead check with its failing case; sign-off power at both grades
+     - The specification derives the lead that the grade needs. A trial finds its cost, and a later clock on the capture registers' own clock gates is tried (specification, Memory clock lead).
+     - the clock tree stage's lead check with its failing case; sign-off power at both grades, with and without the capture clock's buffers (runs 30 and 32)
    * - V5
      - Ceilings 5% above release 1.4's figures would allow more cell area, leakage and power than release 1.0's.
      - serious
      - Cell area, leakage and total power at the 100 MHz workload stay below release 1.0's, spares included: 181,344 and 191,227 um2, 5.685 and 2.981 uW, 1.915 and 12.007 mW (partition and top). A miss stands in sign-off's pending list with its figure and cause.
-     - sign-off power and area of the 100 MHz configurations; the README's targets
+     - sign-off power and area of the 100 MHz configurations; the README's targets (run 32: every figure under release 1.0's)
