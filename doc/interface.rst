@@ -34,7 +34,7 @@ out0_valid .. out3_valid   out    1       clk         output beat strobe of stre
 out0_first .. out3_first   out    1       clk         first beat of a frame on stream p
 out0_data .. out3_data     out    68      clk         two output samples (sample 0 in 33:0, sample 1 in 67:34)
 out_hdr_valid              out    1       clk         output header strobe, in the cycle of the first output beat
-out_hdr_data               out    16      clk         header of the frame whose first beat leaves in this cycle
+out_hdr_data               out    16      clk         header of the frame whose first beat leaves in this cycle, as received on in_hdr_data
 ring_in_valid              in     1       ring_clk    a flit is on ring_in_data
 ring_in_data               in     56      ring_clk    ring flit from the previous node
 ring_out_valid             out    1       ring_clk    a flit is on ring_out_data
@@ -179,7 +179,7 @@ code  memory                      word (sample 0 in 15:0, sample 1 in 31:16)
 
 In a frame of a dark burst, a sample with stage code 10 writes its status half-word with the count at 127 and the bad flag set, at any COUNT_LIMIT, and 10 enters the stages. Its pedestal and variance words are kept. A pixel whose status was zero therefore reads 0xFF02 after one such frame. The beat's output sample carries the flags read before this write-back, and a newly set flag is reported on bad_set and counted once in BAD_COUNT.
 
-The core side copies a request at the clk edge at which it first sees the synchronized request level (E), and decides it at edge E + 1 from the state at that edge. A memory access is performed only while the sequencer is idle: no burst active, no frame open, no header held or in the ingress header register, and at least 12 cycles since the last accepted beat. Otherwise it is answered busy and has no effect. A memory read returns the word as the last completed write left it. A register access is performed at any time outside a core reset.
+The core side copies a request at the clk edge at which it first sees the synchronized request level (E), and decides it at edge E + 1 from the state at that edge. A memory access is performed only while the sequencer is idle: no burst active, no frame open, no header held or in the ingress header register, and the last accepted beat sampled at the ingress pins at least 14 edges before the decision edge. Otherwise it is answered busy and has no effect. A memory read returns the word as the last completed write left it. A register access is performed at any time outside a core reset.
 
 Collisions and their outcomes
 -----------------------------
@@ -212,7 +212,7 @@ Core reset (rst_n low), from three clk edges after rst_n falls until three edges
 * every clk register but the SRAM pin and holding registers returns to its reset value: registers of the table above, frame counts, bad counts, sequencer state, lane pipelines and dither generators;
 * the ingress ports drop beats and headers, and every egress valid is low. The egress data and header pins read zero one edge later, from edge 4, because their port registers have no reset and copy the partition's output registers after the reset has cleared them;
 * the SRAM contents are kept, and every word of the interrupted frame holds its old or its new value, because the write port's enable is taken from registers that the reset clears at a clock edge;
-* the ring node answers every request for this node with core in reset, from at most three ring_clk edges after rst_n falls, and lowers a pending request's level at once. A pending request is answered core in reset in its reserved slot. A write answered so may or may not have been performed, and a read has no effect. No request is performed after the reset ends.
+* the ring node answers every request for this node with core in reset, from at most three ring_clk edges after rst_n falls, and lowers a pending request's level at once. A pending request is answered in its reserved slot from at most four ring_clk edges after rst_n falls, with its own response if that response was ready when the node saw the reset, which is always so for a request taken five or more ring_clk cycles before rst_n falls, and with core in reset otherwise. A write answered core in reset may or may not have been performed, and a read has no effect. No request is performed after the reset ends.
 
 Ring reset (ring_rst_n low), from three ring_clk edges after it falls:
 

@@ -35,7 +35,7 @@ gsd_sync                 both       two-flop synchronizer
 gsd_reset_sync           both       reset synchronizer with test-mode bypass
 =======================  =========  ============================================================================
 
-The partition has two lanes (LANES = 2), one for each pixel of the pair. One lane would halve the rate to one frame every 128 cycles, which misses the throughput target of one frame every 64 cycles, so two lanes are built. The cell counts of the first synthesis are recorded in the run table.
+The partition has two lanes (LANES = 2), lane 0 for sample 0 and lane 1 for sample 1. One lane would halve the rate to one frame every 128 cycles, which misses the throughput target of one frame every 64 cycles, so two lanes are built. The cell counts of the first synthesis are recorded in the run table.
 
 Per-pixel function
 ------------------
@@ -136,7 +136,7 @@ All four streams take the beat strobe of stream 0. When the four valid bits disa
 Sequencer and idle
 ~~~~~~~~~~~~~~~~~~
 
-The sequencer applies the frame and burst rules of the interface manual and registers its output once for each partition, beside the partition's west edge, so the fan-out to eight lanes is four short registered branches. The sequencer is idle when no burst is active, no frame is open, no header is held or in the ingress header register, and at least 12 cycles have passed since the last accepted beat. Including the open frame closes a window in which a ring access and the first beat of a frame outside a burst met on port A (second plan review, case 3).
+The sequencer applies the frame and burst rules of the interface manual and registers its output once for each partition, beside the partition's west edge, so the fan-out to eight lanes is four short registered branches. The sequencer is idle when no burst is active, no frame is open, no header is held or in the ingress header register, and the last accepted beat is as far back as the interface manual's Register map states. Including the open frame closes a window in which a ring access and the first beat of a frame outside a burst met on port A (second plan review, case 3).
 
 Register ring
 ~~~~~~~~~~~~~
