@@ -126,10 +126,10 @@ The testbench found one fault in the plan's ring protocol after the reviews. The
      - fix
      - covered by
    * - V1
-     - After a ring reset, the reserved slot of a lost request came round while a newer request was pending, took that request's response and delivered it under the lost request's address (34 times in one reset run).
+     - After a ring reset, the reserved slot of a lost request came round while a newer request was pending, took that request's response and delivered it under the lost request's address (34 times in one reset run), also when the newer request had the lost one's write bit and address and other data.
      - serious
-     - A reserved slot is filled only when it carries the pending request's write bit and address. Any other slot of this node is answered busy.
-     - bench runs reset_ring (both seeds fail on the earlier node)
+     - A reserved slot is filled only when it equals the pending request in every field but the kind, its data included. Any other slot of this node is answered busy. A lost slot equal to the pending request in every field can carry its response, since the two requests are the same operation.
+     - bench runs reset_ring, seeds 1 and 5, which also send a request with the lost one's write bit and address and other data (both fail on a node that compares only the write bit and address)
 
 Findings at closure
 -------------------

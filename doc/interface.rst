@@ -118,10 +118,10 @@ flit arriving (node field = NODE unless stated)                              fli
 request, core in reset                                                       response, status core in reset, in place
 request, a request of this node is pending                                   response, status busy, in place
 request, nothing pending, acknowledge low                                    reserved slot with the request's other fields; the request becomes pending
-reserved slot with the pending request's write bit and address, response     response, in this slot; the request is no longer pending once the
-ready                                                                        acknowledge falls
-reserved slot with the pending request's write bit and address, response     unchanged
-not ready or already sent
+reserved slot equal to the pending request in every field but the kind,     response, in this slot; the request is no longer pending once the
+response ready                                                               acknowledge falls
+reserved slot equal to the pending request in every field but the kind,     unchanged
+response not ready or already sent
 any other reserved slot of this node                                         response, status busy, in place (the slot of a request lost in a ring reset)
 any flit of another node, a response, or kind 11                             unchanged
 ==========================================================================  ===========================================================================
@@ -216,7 +216,7 @@ Core reset (rst_n low), from three clk edges after rst_n falls until three edges
 
 Ring reset (ring_rst_n low), from three ring_clk edges after it falls:
 
-* ring_out_valid is low and the ring node's state is cleared. A request in flight is performed once or not at all by the core side, and its response is lost. Its reserved slot, when it arrives again, is answered busy.
+* ring_out_valid is low and the ring node's state is cleared. A request in flight is performed once or not at all by the core side, and its response is lost. Its reserved slot, when it arrives again, is answered busy, unless it equals a pending newer request in every field but the kind: the two requests are then the same operation, and the slot can carry that request's response.
 * After the reset, the node answers busy to requests for itself until the core side's acknowledge is seen low.
 * The core side and its registers are not affected.
 

@@ -61,15 +61,20 @@ module gsd_ring_node #(
     reg ready;
     reg reset_answer;
     reg sent;
+    // the request's status field (52:51), 00 by the flit format, held with
+    // the request so that its slot is recognized whatever a requester sends
+    reg [1:0] request_status;
 
     wire take = is_request & ~core_in_reset & ~pending & ~acknowledge_seen;
     wire answer_reset = is_request & core_in_reset;
     wire answer_busy = is_request & ~core_in_reset & (pending | acknowledge_seen);
-    // A reserved slot is this request's only if it carries the request's
-    // write bit and address. After a ring reset the slot of a lost request
-    // can come round while a newer request is pending, and must not take its
-    // response.
-    wire own_slot = is_slot & pending & (ring_in_data[53] == request_write) & (ring_in_data[47:32] == request_address);
+    // A reserved slot is this request's only if it carries all of the
+    // request's fields, its data included: the slot of a request lost in a
+    // ring reset can come round while a newer request is pending, and is then
+    // answered busy unless it equals the pending request in every field. The
+    // node field matches, since the slot is for this node.
+    wire own_slot = is_slot & pending & (ring_in_data[53:51] == {request_write, request_status}) &
+                    (ring_in_data[47:32] == request_address) & (ring_in_data[31:0] == request_data);
     wire slot_busy = is_slot & ~own_slot;
     wire fill = own_slot & ready & ~sent;
 
@@ -118,6 +123,7 @@ module gsd_ring_node #(
 
     always @(posedge hold_clk) begin
         request_write <= ring_in_data[53];
+        request_status <= ring_in_data[52:51];
         request_address <= ring_in_data[47:32];
         request_data <= ring_in_data[31:0];
     end
