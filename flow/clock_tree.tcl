@@ -55,6 +55,29 @@ foreach inst [get_cells -quiet clkbuf_0_*] {
     }
 }
 puts "clock gates' roots: $gated_roots take $gated_root_cell"
+
+# At the top the tree builder also gives leaves sg13g2_buf_16: 73 of 227 in a
+# trial, most of them on 0.03 to 0.06 pF of register clock pins behind the
+# clock gates, where sg13g2_buf_8 drives the same load at under 0.1 ns of
+# slew and half the leakage. Such a leaf takes sg13g2_buf_8 where its load is
+# under gated_root_load, before the partitions' clock buffers and hold repair
+# time the tree. The partition's leaves stay as the tree builder gives them:
+# the read data's capture registers hang on them, and the memory clock lead
+# below is measured to those registers.
+set light_leaves 0
+if {$level eq "top"} {
+    foreach inst [get_cells -quiet clkbuf_leaf_*] {
+        if {[get_property $inst ref_name] ne "sg13g2_buf_16"} {
+            continue
+        }
+        set output [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        if {[$output capacitance [sta::find_corner slow] max] < $gated_root_load} {
+            [[ord::get_db_block] findInst [get_full_name $inst]] swapMaster [[ord::get_db] findMaster $gated_root_cell]
+            incr light_leaves
+        }
+    }
+}
+puts "light leaves: $light_leaves take $gated_root_cell"
 estimate_parasitics -placement
 
 # later clock on the read data's capture registers
@@ -85,29 +108,27 @@ estimate_parasitics -placement
 # lay at a median of +0.004 ns at fast in a trial, against setup slack of
 # 3.1 ns and more. A few picoseconds in the partition's views then decided
 # between about 50 and 300 delay cells at the top. Each partition's clock pin
-# takes sg13g2_buf_8 in series, one at a time on every partition, until the
-# worst hold slack from the partitions' outputs reaches the hold margin with
-# block_hold_guard to spare. A buffer is not added where, by the step before,
-# it would leave the worst hold slack into the partitions' inputs under the
-# hold margin, or would not raise the smaller of the two sides' slacks, since
-# the two sides move in opposite directions.
+# takes sg13g2_buf_8 in series, one at a time, until the worst hold slack
+# from that partition's outputs reaches the hold margin with block_hold_guard
+# to spare. The partitions sit on different branches of the top's tree, so
+# each is balanced on its own paths and takes its own count. A buffer stays
+# only if it raises the smaller of the partition's two slacks, from its
+# outputs and into its inputs, which move in opposite directions, and keeps
+# the slack into its inputs at the hold margin; otherwise it is taken out
+# again and the partition's count ends.
 set block_clock_cell sg13g2_buf_8
 set block_hold_guard 0.05
 set block_hold_target [expr {$hold_margin + $block_hold_guard}]
 set block_clock_buffers [setting BLOCK_CLOCK_BUFFERS 6]
 set blocks [get_cells -quiet -filter "is_hierarchical == 0 && is_macro == 1 && ref_name != $sram"]
 
-proc block_hold {blocks} {
-    set outputs {}
+# worst hold slack at fast from the block's outputs and into its data inputs
+proc block_hold {block} {
+    set outputs [get_pins -of_objects $block -filter "direction == output"]
     set inputs {}
-    foreach block $blocks {
-        foreach pin [get_pins -of_objects $block -filter "direction == output"] {
-            lappend outputs $pin
-        }
-        foreach pin [get_pins -of_objects $block -filter "direction == input"] {
-            if {[llength [get_property $pin clocks]] == 0} {
-                lappend inputs $pin
-            }
+    foreach pin [get_pins -of_objects $block -filter "direction == input"] {
+        if {[llength [get_property $pin clocks]] == 0} {
+            lappend inputs $pin
         }
     }
     set worst {}
@@ -121,39 +142,54 @@ proc block_hold {blocks} {
     return $worst
 }
 
-if {[llength $blocks] > 0} {
-    set clock_pins [lmap block $blocks {
-        set pin [get_pins -quiet [get_full_name $block]/clk]
-        if {[llength $pin] != 1} {
-            error "no clock pin clk on [get_full_name $block]"
-        }
-        set pin
-    }]
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set block_clock_counts {}
+foreach block $blocks {
+    set name [get_full_name $block]
+    set db_block [[ord::get_db_block] findInst $name]
+    set clock_iterm [$db_block findITerm clk]
+    if {$clock_iterm eq "NULL"} {
+        error "no clock pin clk on $name"
+    }
     set added 0
-    set step 0.0
     while 1 {
-        lassign [block_hold $blocks] from_blocks into_blocks
-        puts [format "partitions' clock: %d buffers each, hold from the partitions %.3f ns, into them %.3f ns (fast)" \
-            $added $from_blocks $into_blocks]
-        if {$from_blocks >= $block_hold_target || $added >= $block_clock_buffers
-                || ($added > 0 && ($into_blocks - $step < $hold_margin
-                    || min($into_blocks - $step, $from_blocks + $step) <= min($into_blocks, $from_blocks)))} {
+        lassign [block_hold $block] from_block into_block
+        puts [format "partition %s clock: %d buffers, hold from it %.3f ns, into it %.3f ns (fast)" \
+            $name $added $from_block $into_block]
+        if {$from_block >= $block_hold_target || $added >= $block_clock_buffers} {
             break
         }
-        set before [lmap pin $clock_pins {get_property $pin arrival_min_rise}]
-        foreach pin $clock_pins {
-            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-            lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
-            insert_buffer -buffer_cell $block_clock_cell -load_pins $pin \
-                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-                -buffer_name partition_clock -net_name partition_clock_net
-        }
+        set pin [get_pins $name/clk]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
+        set source_net [$clock_iterm getNet]
+        insert_buffer -buffer_cell $block_clock_cell -load_pins $pin \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name partition_clock -net_name partition_clock_net
         estimate_parasitics -placement
-        set after [lmap pin $clock_pins {get_property $pin arrival_min_rise}]
-        set step [tcl::mathfunc::max {*}[lmap a $after b $before {expr {$a - $b}}]]
+        lassign [block_hold $block] from_after into_after
+        if {$into_after < $hold_margin || min($from_after, $into_after) <= min($from_block, $into_block)} {
+            # take the buffer out again: the pin goes back to the net that it had
+            set buffer_net [$clock_iterm getNet]
+            set buffer [[$buffer_net getFirstOutput] getInst]
+            if {![string match partition_clock* [$buffer getName]]} {
+                error "[$buffer getName] ahead of $name/clk is not a partition clock buffer"
+            }
+            $clock_iterm disconnect
+            $clock_iterm connect $source_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            estimate_parasitics -placement
+            puts [format "partition %s clock: buffer %d taken out again (from it %.3f ns, into it %.3f ns)" \
+                $name [expr {$added + 1}] $from_after $into_after]
+            break
+        }
         incr added
     }
+    lappend block_clock_counts $added
+}
+if {[llength $blocks] > 0} {
+    puts "partitions' clock buffers: [join $block_clock_counts {, }]"
 }
 
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
