@@ -3,7 +3,7 @@ Interface
 
 This manual gives what is seen at the ports and registers of gsd_top and gsd_partition, fully enough to verify the block from. The function behind it is in the specification (chapters Per-pixel function and Pipeline).
 
-It describes release 2.0, which is signed off at two speed grades of the core clock, 100 MHz and 125 MHz, with the same ports, registers and cycle behaviour at both.
+It describes release 2.1, which is signed off at two speed grades of the core clock, 100 MHz and 125 MHz, with the same ports, registers and cycle behaviour at both.
 
 Clocks and timing conventions
 -----------------------------

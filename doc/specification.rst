@@ -5,9 +5,9 @@ Sanicle-GSD is the dark-frame gain-switching detector of the imager back-end chi
 
 The ports, registers, ring flits, frame rules and reset outcomes are in the interface manual. This document gives the function, the structure and the derivation of sizes and margins.
 
-This document describes release 2.0.
+This document describes release 2.1.
 
-Release 1.4 introduced the treatment of stage code 10 (see Invalid stage code and Stage code 10 error) as a metal-only ECO on spare cells of unchanged base layouts. Release 2.0 has the change in the RTL, as a block takes such a change at its next base mask set, so its spare cells are all unused. Release 1.4 stays buildable from its own commit.
+Release 1.4 introduced the treatment of stage code 10 (see Invalid stage code and Stage code 10 error) as a metal-only ECO on spare cells of unchanged base layouts. Release 2.0 has the change in the RTL, as a block takes such a change at its next base mask set, so its spare cells are all unused. Release 1.4 stays buildable from its own commit. Release 2.1 is release 2.0 with the ring node's rule for a reserved slot mended (interface manual, Register ring), laid out again at the top.
 
 Structure
 ---------
@@ -160,7 +160,7 @@ copy_hit_index     one-hot of the low four address bits (16 registers)
 
 A register of the map is hit by copy_hit_low and its bit of copy_hit_index, and BAD_COUNT and FRAME_COUNT take the storage cell from copy_hit_index. The read value is an AND-OR of these registers: each hit selects its register's bits, and at most one is set. The write strobes and the address error take the same hits. Because the hits sample the held request word of the ring side, they are receiving registers of the request word's crossing like the copy registers. Sign-off's crossing list names them with copy_write, copy_address and copy_data, and the constraints bound their paths from ring_clk by one clk period (see Speed grades).
 
-In release 1.4 the bridge decoded the hits from copy_address behind the copy registers, and the read-back was the top's worst path: 17 logic levels in synthesis (3.68 ns at slow without wires) and -0.303 ns at 8 ns on release 1.4's layout. With the hits and the one-hot index registered, the deepest path takes 14 levels in synthesis (2.75 ns). It now runs from the hits through the address error to the select of the response word, which synthesis maps with the read value's AND-OR into chains of two- and three-input gates, and the read-back reads +0.79 ns at 8 ns in run 32.
+In release 1.4 the bridge decoded the hits from copy_address behind the copy registers, and the read-back was the top's worst path: 17 logic levels in synthesis (3.68 ns at slow without wires) and -0.303 ns at 8 ns on release 1.4's layout. With the hits and the one-hot index registered, the deepest path takes 14 levels in synthesis (2.75 ns). It now runs from the hits through the address error to the select of the response word, which synthesis maps with the read value's AND-OR into chains of two- and three-input gates, and the read-back reads +0.74 ns at 8 ns in run 33.
 
 Alignment
 ~~~~~~~~~
@@ -292,7 +292,7 @@ The top stacks u_part0 to u_part3 north to south, unmirrored, with channels of t
 Spare cells
 -----------
 
-Both levels carry clusters of unused cells, so that a later functional change can be made in metal alone. In release 2.0 every spare of both levels is unused. A cluster holds the gates below, one scan flip-flop of the kind that the design's registers use, and the tie cells for their inputs.
+Both levels carry clusters of unused cells, so that a later functional change can be made in metal alone. In release 2.1 every spare of both levels is unused. A cluster holds the gates below, one scan flip-flop of the kind that the design's registers use, and the tie cells for their inputs.
 
 =========================  =========  ===
 cell                       partition  top
@@ -333,7 +333,7 @@ top east column       60.0 um by 4846.0 um     30.0 um   420 um  838 um  6
 
 The partition's band is taken between the outlines of the two memory rows, halos included. Its clusters stand 335.9 um apart on the band's centre line, and the top's stand 807.7 um apart on the centre line of each column, 19 clusters in all. At these points a cell centre in the band lies at most 248.0 um from a cluster, since the cells keep to the 364.84 um between the halos, and one in the west column at most 410.4 um. Both leave the 30 um allowance in hand. The channel windows hold repeaters only and get no spares.
 
-The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 on run 32's routed partition, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 378.8 um from a cluster (run 32).
+The floorplan check measures the reach over every standard cell of the partition's band and of each top column, at the top only to clusters in the cell's column. The few cells beside the ends of the memory rows, outside the band, are counted apart and are not held to the reach (6 on run 33's routed partition, the clock root among them). The check fails on a placed partition from which the middle cluster c03 has been removed, whose farthest cell then lies 378.8 um from a cluster (run 33).
 
 Shares
 ~~~~~~
@@ -341,14 +341,14 @@ Shares
 The spares may take at most 2% of a level's cell area and 1.5% of its cells' leakage, where leakage is the average leakage of the typical Liberty. The leakage share is taken of the standard cells' leakage, not of the memories', which is the stricter reading. The level's totals include the spares. The reach fixes the number of clusters, and the caps then bound what a cluster can hold.
 
 ==================================  ====================  ====================
-figure (run 32, final layouts)      gsd_partition         gsd_top
+figure (run 33, final layouts)      gsd_partition         gsd_top
 ==================================  ====================  ====================
 spare cells                         147                   240
 spare area                          1,829 um2             2,939 um2
-share of cell area (cap 2%)         1.05% of 174,068 um2  1.55% of 189,703 um2
+share of cell area (cap 2%)         1.05% of 174,068 um2  1.55% of 189,616 um2
 spare leakage                       26.06 nW              39.87 nW
-share of cell leakage (cap 1.5%)    1.04% of 2.501 uW     1.37% of 2.914 uW
-farthest cell from a cluster        247.8 um (limit 300)  409.1 um (limit 450)
+share of cell leakage (cap 1.5%)    1.04% of 2.501 uW     1.38% of 2.893 uW
+farthest cell from a cluster        247.8 um (limit 300)  409.7 um (limit 450)
 ==================================  ====================  ====================
 
 Placement
@@ -389,15 +389,15 @@ top        core reset  25   509    87     72                6
 top        test_mode   32   59     16     8                 5
 =========  ==========  ===  =====  =====  ================  ===============
 
-The counts are read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. The test_mode rows are from run 32's final netlists. The scan_en and core reset rows are from release 1.3's final netlists (run 25), because the check's report in run 32 names only the trees that need an explanation or stand furthest above their minimum, and these two nets are not among them. In run 32 the partition has 56 signal trees over eight loads, with 706 cells against a minimum of 641, and the top has 125, with 800 cells against a minimum of 643. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. Spare cells and their tie cells are counted apart (see Spare cells) and are in none of these figures. The longest nets of run 32's final layouts lie well within the wire rule:
+The counts are read by the project's own tree check, repeaters included, and the cells in series are counted from the net's driver, the port's own buffer excluded. The test_mode rows are from run 33's final netlists. The scan_en and core reset rows are from release 1.3's final netlists (run 25), because the check's report in run 33 names only the trees that need an explanation or stand furthest above their minimum, and these two nets are not among them. In run 33 the partition has 56 signal trees over eight loads, with 706 cells against a minimum of 641, and the top has 126, with 798 cells against a minimum of 642. Where a tree has more cells than its minimum and root cell, they are repeaters for the wire rule, the extra level of a tree grouped by column, or cells that repair added on the nets into the memories, the partitions and the moved clock gates. Spare cells and their tie cells are counted apart (see Spare cells) and are in none of these figures. The longest nets of run 33's final layouts lie well within the wire rule:
 
 =========  =============================  ==============================
 kind       partition (rule 1,000 um)      top (rule 1,500 um)
 =========  =============================  ==============================
-tree       898 um (tree_627_net)          1,292 um (tree_816_net)
-tie        87 um (tie_570_net)            73 um (tie_290_net)
-repair     955 um (net8508)               1,368 um (net9057)
-other      958 um (a memory's read data)  1,378 um (a logic net, _00074_)
+tree       898 um (tree_627_net)          1,286 um (tree_811_net)
+tie        87 um (tie_570_net)            61 um (tie_333_net)
+repair     955 um (net8508)               1,377 um (net9269)
+other      958 um (a memory's read data)  1,378 um (a logic net, _00073_)
 =========  =============================  ==============================
 
 The distances are Manhattan distances between a net's driver pin and its farthest load pin.
@@ -483,16 +483,16 @@ Until run 12 the early clock was asked for as a latency of -0.5 ns on the memori
 Clock gates' roots
 ~~~~~~~~~~~~~~~~~~
 
-The builder gives the branch behind each clock gate the root buffer of the clock itself, sg13g2_buf_16. That root drives only a few buffers of the gate's own registers: 0.04 to 0.16 pF at an output slew under 0.1 ns in the partition's tree, where the tree's own sg13g2_buf_8 drive up to 0.23 pF at up to 0.19 ns. A gate's root with a load under 0.2 pF therefore takes sg13g2_buf_8, which leaks half as much, and the repair and hold repair of the stage time the tree as it stands. In run 25 that applied to all 46 gated roots of the partition and all 51 of the top.
+The builder gives the branch behind each clock gate the root buffer of the clock itself, sg13g2_buf_16. That root drives only a few buffers of the gate's own registers: 0.04 to 0.16 pF at an output slew under 0.1 ns in the partition's tree, where the tree's own sg13g2_buf_8 drive up to 0.23 pF at up to 0.19 ns. A gate's root with a load under 0.2 pF therefore takes sg13g2_buf_8, which leaks half as much, and the repair and hold repair of the stage time the tree as it stands. In run 25 that applied to all 46 gated roots of the partition and all 51 of the top. At the top the builder also gives leaf buffers sg13g2_buf_16, 73 of 227 in run 33, most of them on 0.03 to 0.06 pF of register clock pins behind the clock gates, so a leaf of the top's tree with a load under 0.2 pF takes sg13g2_buf_8 as well, ahead of the partitions' clock buffers and hold repair. The partition's leaves stay as the builder gives them, since the read data's capture registers hang on them and the memory clock lead is measured to those registers.
 
 Top tree
 ~~~~~~~~
 
-The top's registers must stay in balance with the partitions' registers that they exchange data with. A partition's registers sit 1.46 ns behind its clk pin at slow (the partition's mean clock latency at sign-off in run 32), and u_part0's pins lie about 4.2 mm from the clock pin, so the top's own registers wait for the partitions: in run 32 they take 2.82 ns of insertion at slow on average at sign-off (2.89 to 3.13 ns on the flow's routed timing), and the partitions' clk pins 1.70 to 1.82 ns, which puts the partitions' registers at about 3.2 to 3.3 ns. The tree builder reaches that balance with chains of single-fanout sg13g2_buf_8 on the short branches: the east column's u_align registers, which take the partitions' out_data, hang 17 buffers below the clock pin, of which 11 in a chain of about 0.09 ns each. A cap on insertion, or a rule against single-fanout buffers, would take the top's registers about 0.6 ns early against the partitions', fail hold into the partitions on about 145 input pins each and cost every path out of them about 0.6 ns (design review, Release 2.0 review, V3), so the tree has neither.
+The top's registers must stay in balance with the partitions' registers that they exchange data with. A partition's registers sit 1.46 ns behind its clk pin at slow (the partition's mean clock latency at sign-off in run 32), and u_part0's pins lie about 4.2 mm from the clock pin, so the top's own registers wait for the partitions: in run 33 they take 2.58 ns of insertion at slow on average at sign-off (a median of 2.71 ns and at most 2.97 ns on the flow's routed timing), and the partitions' clk pins 1.23 to 1.52 ns, their own clock buffers included, which puts the partitions' registers at about 2.7 to 3.0 ns. The tree builder reaches that balance with deeper branches on the short paths: the east column's u_align registers, which take the partitions' out_data, hang 10 buffers below the clock pin, against three tree buffers and its own clock buffers ahead of u_part1's clk pin. Run 32's tree had reached it with chains of single-fanout sg13g2_buf_8, up to 11 in a row; run 33's longest such run is the partition clock buffers below a leaf. A cap on insertion, or a rule against single-fanout buffers, would take the top's registers about 0.6 ns early against the partitions', fail hold into the partitions on about 145 input pins each and cost every path out of them about 0.6 ns (design review, Release 2.0 review, V3), so the tree has neither.
 
 Each buffer that a launch and a capture register do not share costs the path 5% of its delay on each side at slow. The read-back into response_data, the top's worst path class at 8 ns, launches at u_ring_bridge's copy registers and captures at response_data, both behind clock gates of u_ring_bridge, and the two share the tree down to a leaf buffer, so that clock reconvergence credits 0.23 ns, and the unshared 0.88 ns and 0.80 ns behind the two gates cost 0.08 ns of derate at 8 ns (run 32 record). A path from a partition's output to the east column shares only the tree's first two buffers, about 0.7 ns, and its unshared depth of about 1.1 ns to the partition pin, the partition's 1.46 ns and 2.1 ns to the u_align register costs about 0.23 ns, against setup slack of about 6 ns at 8 ns. The skew bound of 0.8 ns, which the memories need in the partition (Memory clock lead), is the top's too: in run 12 a bound of 0.15 ns at the top took 348 hold cells against 140 and read worse setup slack, so no uniform tighter bound serves, and no skew is scheduled at the top beyond the partitions' clock buffers below.
 
-After the tree the paths from the partitions' outputs into the top's registers meet hold only just (311 endpoints at a median of +0.004 ns at fast in a trial of release 1.3), so a shift of about 0.013 ns in the partition's views moved the top's hold repair between about 50 and 300 delay cells (run 23 record). After the tree, each partition's clock pin therefore takes sg13g2_buf_8 in series, one at a time and the same number on every partition, while the worst hold slack from the partitions' outputs is under the hold margin with 0.05 ns to spare. A buffer is added only where, by the step before, it keeps the worst hold slack into the partitions' inputs at the hold margin and raises the smaller of the two slacks, since the two move in opposite directions. In run 32 each pin took four buffers, which moved the worst hold slack from the partitions from -0.072 to +0.085 ns and that into them from 0.246 to 0.060 ns at fast, and the top ended with 22 hold cells. Until run 30 a buffer was also refused where it would put the inputs' slack under the outputs', which in a trial with two more ring bridge registers stopped at two buffers (from the partitions +0.042 ns) where a third gave +0.081 and +0.060 ns, and global routing then took 210 hold cells against 35 (run 32 record).
+After the tree the paths from the partitions' outputs into the top's registers meet hold only just (311 endpoints at a median of +0.004 ns at fast in a trial of release 1.3), so a shift of about 0.013 ns in the partition's views moved the top's hold repair between about 50 and 300 delay cells (run 23 record). After the tree, each partition's clock pin therefore takes sg13g2_buf_8 in series, one at a time, while the worst hold slack from that partition's outputs is under the hold margin with 0.05 ns to spare. The partitions sit on different branches of the top's tree, so each is balanced on its own paths and takes its own count. A buffer stays only if it raises the smaller of the partition's two worst hold slacks, from its outputs and into its inputs, which move in opposite directions, and keeps the slack into its inputs at the hold margin; otherwise it is taken out again and that partition's count ends. In run 33 the four pins took 0, 2, 3 and 1 buffers, which moved the worst hold slack from u_part2, the lowest, from +0.010 to +0.127 ns and that into it from 0.242 to 0.110 ns at fast. In a trial of the same netlist without the leaf rule above, one count for all four partitions, as until run 32, stopped at one buffer, because the slack into the partitions limited it, and hold from u_part1 fell to +0.014 ns after routing: the top took 117 hold cells, 65 with a count for each partition, and 39 in run 33 with the leaf rule as well (run 33 record).
 
 Test
 ----
@@ -516,10 +516,10 @@ chain  clock     flops  path from scan_in to scan_out
 6      clk       928    u_part0, u_part1, u_part2, u_part3, 80 top
 7      clk       928    u_part0, u_part1, u_part2, u_part3, 76 top
 8      clk       925    925 top
-9      ring_clk  117    117 top
+9      ring_clk  119    119 top
 =====  ========  =====  ==============================================
 
-The table gives the chains of run 32's final layout. No chain mixes clocks, since the cell list has no lockup latch. No chain ends on a synchronizer's first stage, and a chain that ends on a top register ends on one that has a reset and drives no port. The top has 1,666 scan flops of its own, 1,549 on clk and 117 on ring_clk, and the flat block has 8,466. The clk chains hold 8,349 flops (6,800 in the partitions and 1,549 at the top), so an even share of the nine clk chains is 927.7 flops, and the longest chain may hold at most 2% more (946.2). The layout's scan chain report gives each chain, and the floorplan check holds the chains to the bound.
+The table gives the chains of run 33's final layout. No chain mixes clocks, since the cell list has no lockup latch. No chain ends on a synchronizer's first stage, and a chain that ends on a top register ends on one that has a reset and drives no port. The top has 1,668 scan flops of its own, 1,549 on clk and 119 on ring_clk, and the flat block has 8,468. The clk chains hold 8,349 flops (6,800 in the partitions and 1,549 at the top), so an even share of the nine clk chains is 927.7 flops, and the longest chain may hold at most 2% more (946.2). The layout's scan chain report gives each chain, and the floorplan check holds the chains to the bound.
 
 Test procedures
 ~~~~~~~~~~~~~~~
@@ -541,32 +541,32 @@ Stuck-at patterns
 
 The patterns are generated for each level's final netlist from a full-scan capture model. Each scan flip-flop's output is a pseudo input and the value that it captures is a pseudo output, through its scan multiplexer and, behind a clock gate, the gate's enable (GATE or SCE), so that a closed gate holds its registers. In a reset pattern, a reset pin held low holds its register at zero. In a capture test_mode is 1, scan_en is 0 and both resets are 1. The top is taken flat with the four partition netlists. This is exact, and it also covers the logic between a partition's port registers and the top's, which a model with the partitions as black boxes would leave out: the ports' delay cells, the reset and test-mode paths and the chains between the partitions.
 
-The SRAMs are black boxes. Their read data are unknown in test, so every capture that their read data can reach is masked (the 160 read data registers of each partition), and their inputs are not observed. Captures across clk and ring_clk are masked too, because both clocks pulse in a capture and the crossings between them have no hold check. These are 104 registers at the top, the receiving registers of the ring bridge's request word (the register hits among them), of its response word and of its two synchronizers. In run 32 the top's model masks 744 captures, the 4 x 160 read data registers of the partitions and the 104 crossing receivers.
+The SRAMs are black boxes. Their read data are unknown in test, so every capture that their read data can reach is masked (the 160 read data registers of each partition), and their inputs are not observed. Captures across clk and ring_clk are masked too, because both clocks pulse in a capture and the crossings between them have no hold check. These are 104 registers at the top, the receiving registers of the ring bridge's request word (the register hits among them), of its response word and of its two synchronizers. In run 33 the top's model masks 744 captures, the 4 x 160 read data registers of the partitions and the 104 crossing receivers.
 
 The fault list is stuck-at 0 and 1 on every pin of every standard cell, less tie and antenna cells (the netlists hold no fill or tap cells), collapsed by equivalence within each cell and along each net with a single load. The capture patterns come from an open test generator, quaigh (crates.io, version 0.0.5), on a bench file of the capture model from which constant logic and logic that reaches no observed capture are left out. Its responses are compared with the project's own fault simulator, which then grades the capture patterns, the reset patterns and the chain test. The chain test is credited with the faults that stop a chain from shifting: the flops' scan inputs and outputs, every cell on a chain's path between two flops, the clock tree, and the scan enable tree stuck at the opposite of its value in shift, so that the flops behind it take their functional inputs instead. These are detected by implication, not fault by fault. Every fault left over is proved on its cone with the test generator's equivalence check: it either gives a pattern, which is added to the set, or the fault is untestable under the test constants. An untestable fault is then proved again without the test constants, so that a fault that no input can detect is counted as redundant and a fault that only test mode hides as ATPG untestable. Tied and blocked faults are found by constant propagation from the tie cells.
 
 Every pattern is simulated on the final netlists with the kit's cell models and compared bit by bit (make atpg-sim). A seeded sample of faults is also injected into copies of the final netlists and run against its first detecting pattern (make atpg-fault-sample): 40 of each level's detected faults, 10 of those credited to the chain test and 10 untestable ones, which must pass every pattern. Several clock and scan-enable faults of the sample show only as unknown values at the scan outputs, because the simulation starts from unknown values and the flops that they stop are never loaded.
 
 =========================================  =============  ==========  ==========  ==========
-figure (run 32)                            gsd_partition  gsd_top     gsd_top     gsd_top
+figure (run 33)                            gsd_partition  gsd_top     gsd_top     gsd_top
                                                           top logic   partitions  block
 =========================================  =============  ==========  ==========  ==========
-collapsed faults                           36,130         33,930      143,422     177,352
-uncollapsed faults                         48,600         48,580      194,400     242,980
-detected by the patterns (DT)              23,507         20,265      92,795      113,060
-detected by the chain test (DI)            10,721         10,495      42,896      53,391
-untestable, tied (UT)                      229            1,171       919         2,090
-untestable, blocked (UB)                   0              0           120         120
-untestable, redundant (UR)                 50             72          200         272
+collapsed faults                           36,130         34,011      143,436     177,447
+uncollapsed faults                         48,600         48,882      194,400     243,282
+detected by the patterns (DT)              23,507         20,526      92,807      113,333
+detected by the chain test (DI)            10,721         10,309      42,898      53,207
+untestable, tied (UT)                      229            1,173       919         2,092
+untestable, blocked (UB)                   0              4           120         124
+untestable, redundant (UR)                 50             66          200         266
 unused spare cell (SP)                     518            864         2,072       2,936
-ATPG untestable in test mode (AU)          1,105          1,063       4,420       5,483
+ATPG untestable in test mode (AU)          1,105          1,069       4,420       5,489
 aborted (AB)                               0              0           0           0
 not detected (ND)                          0              0           0           0
 fault coverage                             94.74%         90.66%      94.61%      93.85%
-test coverage (target 95%)                 96.87%         96.66%      96.85%      96.81%
-patterns: chain test, capture, reset       1, 290, 1                              1, 1,574, 2
+test coverage (target 95%)                 96.87%         96.65%      96.85%      96.81%
+patterns: chain test, capture, reset       1, 290, 1                              1, 1,606, 2
 longest chain                              213                                    928
-test time at 25 MHz                        2.520 ms                               58.702 ms
+test time at 25 MHz                        2.520 ms                               59.892 ms
 =========================================  =============  ==========  ==========  ==========
 
 Test coverage counts detected faults against all faults less the tied, blocked and redundant ones and those of the unused spare cells, so the ATPG untestable faults count against it. Fault coverage counts them against all faults.
@@ -576,13 +576,13 @@ The unused spare cells are left out of the capture model. Every pin of such a ce
 The ATPG untestable faults fall into four causes. A fault that reaches a clock crossing is counted under the crossing, and one that reaches both a clock gate's enable and a memory under the clock gate.
 
 ======================================  =============  ==========  ==========
-cause (run 32)                          gsd_partition  gsd_top     gsd_top
+cause (run 33)                          gsd_partition  gsd_top     gsd_top
                                                        top logic   partitions
 ======================================  =============  ==========  ==========
 memory read data, inputs and clock      924            0           3,696
-clock-gate enable                       115            308         458
-held by test_mode or scan_en            66             73          264
-clock crossing                          0              682         2
+clock-gate enable                       115            307         458
+held by test_mode or scan_en            66             72          264
+clock crossing                          0              690         2
 ======================================  =============  ==========  ==========
 
 The coverage report gives each fault the set of causes that it reaches, and the table counts each set under one cause by the rule above. The faults held by test_mode or scan_en are the clock gates' test enables and the test_mode buffer tree stuck at their test value, which no test-mode pattern can tell from the good circuit. The clock crossings are the logic in front of the 104 masked registers of the ring bridge. The memories cost 2.6% of each partition's faults (924 of 36,130): the logic that only their read data feed and the logic that only feeds their inputs. A test-mode path from each memory's write data to its read data inside the SRAM wrapper would make both testable, and the clock gates' test enable on scan_en instead of test_mode would make their enable logic testable. Neither is built, because the coverage target is met without them and both would change the frozen RTL and the test architecture. The memories are tested through the register ring instead (see Memory test).

@@ -55,37 +55,37 @@ gsd_top,bench_latency_cycles,8
 gsd_top,bench_pedestal_bias_madc,-30
 gsd_top,bench_workload_end_ns,709630
 gsd_top,bench_workload_start_ns,692860
-gsd_top,cell_area_um2,189703
+gsd_top,cell_area_um2,189616
 gsd_top,core_area_um2,1.24421e+07
 gsd_top,die_area_um2,1.25081e+07
 gsd_top,excepted_endpoints,1510
 gsd_top,exceptions,15
-gsd_top,hold_slack_ns,0.050171
+gsd_top,hold_slack_ns,0.051582
 gsd_top,max_delays_ns,50
 gsd_top,period_ns,10
-gsd_top,power_mw,11.4647
-gsd_top,setup_slack_ns,2.16167
-gsd_top,synth_cells,4469
-gsd_top,timed_endpoints,11390
-gsd_top,wire_length_um,1.47349e+06
+gsd_top,power_mw,11.3713
+gsd_top,setup_slack_ns,2.21241
+gsd_top,synth_cells,4522
+gsd_top,timed_endpoints,11400
+gsd_top,wire_length_um,1.47687e+06
 gsd_top_125mhz,bench_cycles_per_frame,64
 gsd_top_125mhz,bench_latency_cycles,8
 gsd_top_125mhz,bench_pedestal_bias_madc,-30
 gsd_top_125mhz,bench_workload_end_ns,709630
 gsd_top_125mhz,bench_workload_start_ns,692860
-gsd_top_125mhz,cell_area_um2,189703
+gsd_top_125mhz,cell_area_um2,189616
 gsd_top_125mhz,core_area_um2,1.24421e+07
 gsd_top_125mhz,die_area_um2,1.25081e+07
 gsd_top_125mhz,excepted_endpoints,1510
 gsd_top_125mhz,exceptions,15
-gsd_top_125mhz,hold_slack_ns,0.050171
+gsd_top_125mhz,hold_slack_ns,0.051582
 gsd_top_125mhz,max_delays_ns,48
 gsd_top_125mhz,period_ns,8
-gsd_top_125mhz,power_mw,13.3576
-gsd_top_125mhz,setup_slack_ns,0.79188
-gsd_top_125mhz,synth_cells,4469
-gsd_top_125mhz,timed_endpoints,11390
-gsd_top_125mhz,wire_length_um,1.47349e+06
+gsd_top_125mhz,power_mw,13.2389
+gsd_top_125mhz,setup_slack_ns,0.738608
+gsd_top_125mhz,synth_cells,4522
+gsd_top_125mhz,timed_endpoints,11400
+gsd_top_125mhz,wire_length_um,1.47687e+06
 gsd_top_eco,bench_cycles_per_frame,64
 gsd_top_eco,bench_latency_cycles,8
 gsd_top_eco,bench_pedestal_bias_madc,-30
