@@ -838,7 +838,7 @@ release  signed off at   built from   runs
 1.3      8b34b08         dfa0a4d      run 23 (development), run 24 (build, record renewed), run 25 (clean build, ``--release``, hand-off)
 1.4      8a9e619         15bacc7      run 26 (development), run 27 (missed two targets), run 28 (ECO short of its floor), run 29 (clean build of base and ECO, record renewed, ``--release``, hand-off)
 2.0      f467161         d4c41bc      run 30 (first closure at 8 ns, trials), run 31 (stopped after its layouts), run 32 (clean build, record renewed, ``--release``, hand-off)
-2.1      this cut        2e2ce4f      run 33 (trials, clean build, record renewed, ``--release``, hand-off)
+2.1      373c3c6         2e2ce4f      run 33 (trials, clean build, record renewed, ``--release``, hand-off)
 =======  ==============  ===========  =======================================================
 
 A first build of release 1.4 from commit 8e3b96e (runs 26 and 27) passed sign-off at all four configurations, but missed the partition's hold margin by 2 and 3 ps and the top's leakage with its spare cells by 3.5 nW over release 1.0's, and was not cut. Run 28 (commit 4dad42e) met both, but its top ECO left the new register's D pin under release 1.0's setup floor; run 29 built the corrected plan.

@@ -131,7 +131,7 @@ Release runs and hand-off
    SIGNOFF PASS gsd_top_125mhz: 31 passed; not applicable: frozen, rebuilt, faults                      (--release)
    handoff_manifest: 42 files, 189553754 bytes, listed in build/handoff/MANIFEST.rst
 
-These release runs were made with the checkout at commit 2e2ce4f and the figure record that the sign-off runs had just renewed. The stricter antenna deck of the sign-off notes, run by hand, marked nothing in run 33's GDS of either level (4.7 minutes for the partition and 8.7 for the top).
+These release runs were made with the checkout at commit 2e2ce4f and the figure record that the sign-off runs had just renewed. With the checkout at the release commit 373c3c6, which holds that record, the tree check's list and the documents, ``signoff run --release`` passed again at all four configurations on run 33's build (30, 30, 31 and 31 checks), and CI passed on a clean clone of it with an empty HOME (17 of 17 steps). The stricter antenna deck of the sign-off notes, run by hand, marked nothing in run 33's GDS of either level (4.7 minutes for the partition and 8.7 for the top).
 
 Not checked or not met
 ----------------------

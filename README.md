@@ -11,7 +11,7 @@ The pictures (made by `make picture` from run 33's layouts) show the routed part
 Release 2.1 goes to the block's next base mask set in place of release 2.0. It is release 2.0 with the ring node's rule for a reserved slot mended: a slot is the pending request's own only when it carries all of the request's fields, so that after a ring reset the slot of a lost request is answered busy and no longer takes the response of a newer request with the same write bit and address (interface manual, Register ring and Resets). Since release 2.0:
 
 - the ring node compares the slot's write bit, status field, address and data with the held request, and holds the request's status field too. The testbench's ring checker holds the node to that, and its reset_ring run sends, while a lost slot is on the ring, a request with the lost one's write bit and address and other data;
-- at the top each partition's clock pin takes its own count of buffers, balanced on that partition's hold slacks, and the top's light leaf buffers take sg13g2_buf_8 (specification, Top tree and Clock tree). The partition's layout is release 2.0's, file for file;
+- at the top each partition's clock pin takes its own count of buffers, balanced on that partition's hold slacks, and the top's light leaf buffers take sg13g2_buf_8 (specification, Top tree and Clock tree). The partition's layout is the one that release 2.0's inputs build: its final DEF equals that of a build of commit 00f55ec;
 - the interface manual, the specification and the integration notes state five port behaviours as the block has them: the answer to a pending request in a core reset, the edge from which the idle count runs, the header on out_hdr_data, which lane takes which sample, and the words after the memory test.
 
 Release 2.0 had closed the layouts at 125 MHz at the slow corner and signed the same layouts off at 100 MHz, and taken release 1.4's treatment of stage code 10 into the RTL (specification, Invalid stage code and Speed grades). What it brought stands:
@@ -22,9 +22,9 @@ Release 2.0 had closed the layouts at 125 MHz at the slow corner and signed the 
 - tie cells go back beside their loads after repair;
 - the project's own checks read functional timing at both grades, and the synchronizers' MTBF is checked at both.
 
-Release 2.1 is cut from run 33, a clean checkout of commit 2e2ce4f built with the targets of `make signoff`. Sign-off gave SIGNOFF PASS at all four configurations with the lock check passed and the figure record renewed: gsd_partition and gsd_partition_125mhz (29 checks each), gsd_top and gsd_top_125mhz (30 each). The project's own checks passed on run 33's build at commit b47a8a3, whose one change since 2e2ce4f lists a net of the top among the buffer tree check's explained nets; those of functional timing ran at both grades, and the synchronizers' MTBF check ran on run 33's sign-off. On run 33's build `signoff run --release` passed at all four configurations (30, 30, 31 and 31 checks), and `make handoff` wrote the release views (42 files), among them the SDC files of both grades, each of which read within 0.001 ns of its grade's sign-off. The partition's layout is release 2.0's: its final DEF equals that of a build of release 2.0's inputs, and its sign-off figures are run 32's. Run 33 is recorded in [run 33](runs/r33_ring_slot.rst), and runs 30 to 32 of release 2.0 in [runs 30 to 32](runs/r30_grade_125mhz.rst).
+Release 2.1 is signed off at commit 373c3c6, built from commit 2e2ce4f in run 33, a clean checkout built with the targets of `make signoff`. Sign-off gave SIGNOFF PASS at all four configurations with the lock check passed and the figure record renewed: gsd_partition and gsd_partition_125mhz (29 checks each), gsd_top and gsd_top_125mhz (30 each). The project's own checks passed on run 33's build at commit b47a8a3, whose one change since 2e2ce4f lists a net of the top among the buffer tree check's explained nets; those of functional timing ran at both grades, and the synchronizers' MTBF check ran on run 33's sign-off. On run 33's build `signoff run --release` passed at all four configurations (30, 30, 31 and 31 checks), and `make handoff` wrote the release views (42 files), among them the SDC files of both grades, each of which read within 0.001 ns of its grade's sign-off. With the tree moved on to the release commit 373c3c6, whose changes since 2e2ce4f are the tree check's list, the renewed figure record and documents, `signoff run --release` passed again at all four configurations on run 33's build, and CI passed on a clean clone of it with an empty HOME (17 of 17 steps). The partition's layout is release 2.0's: its final DEF equals that of a build of release 2.0's inputs, and its sign-off figures are run 32's. Run 33 is recorded in [run 33](runs/r33_ring_slot.rst), and runs 30 to 32 of release 2.0 in [runs 30 to 32](runs/r30_grade_125mhz.rst).
 
-Releases 2.0 (commit f467161), 1.4 (commit 8a9e619), 1.3 (commit 8b34b08), 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8), and the superseded cuts of release 1.3 at commits 02ade21 and f961293, keep every build input in their commits. Beside run 33, commit 00f55ec, whose build inputs are release 2.0's, was built again to GDS: its partition's final DEF equals run 33's, and its top gave run 32's figures in the flow's report (8,182 cells, 189,703 um2); the top's files were not compared with run 32's, which were not kept. Release 1.4's build commit 15bacc7 was last built again beside run 32, to the same DEF files but for the order of two pins on one net, and release 1.3's beside release 1.4; older releases were not built again. The figures below are from run 33.
+Releases 2.1 (commit 373c3c6), 2.0 (commit f467161), 1.4 (commit 8a9e619), 1.3 (commit 8b34b08), 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8), and the superseded cuts of release 1.3 at commits 02ade21 and f961293, keep every build input in their commits. Beside run 33, commit 00f55ec, whose build inputs are release 2.0's, was built again to GDS: its partition's final DEF equals run 33's, and its top gave run 32's figures in the flow's report (8,182 cells, 189,703 um2); the top's files were not compared with run 32's, which were not kept. Release 1.4's build commit 15bacc7 was last built again beside run 32, to the same DEF files but for the order of two pins on one net, and release 1.3's beside release 1.4; older releases were not built again. The figures below are from run 33.
 
 ## Targets and results
 
