@@ -171,9 +171,45 @@ test-pattern-sim: pattern-selftest-partition
 		{ cat $(SIM_CASE_DIR)/flipped_bit.log; echo "pattern_sim_flipped_bit: not the one flipped bit"; exit 1; }
 	@echo "pattern_sim_flipped_bit: rejected, $$(cat $(SIM_CASE_DIR)/flipped_bit.expected)"
 
+# bad counts over a core reset
+# A bench of the top's ports (tests/bad_count_reset_tb.sv): one pixel is
+# flagged and the core reset swept over the path from its report to its
+# count, and no bad count may read nonzero after the reset. It runs here on
+# the RTL at both grades' clk periods, and in the extra bench below on the
+# netlists; sign-off takes it as an extra bench of both top configurations.
+BAD_COUNT_RESET_DIR = $(BUILD)/bad_count_reset
+BAD_COUNT_RESET_TB := tests/bad_count_reset_tb.sv
+BAD_COUNT_RESET_PLUSARGS := +cell=6
+
+# $(1) run name, $(2) RTL and netlists, $(3) clk period in ns, $(4) folder;
+# the simulator exits 0 whatever the verdict, so a run passes on its last line alone
+bad_count_reset_run = mkdir -p $(4) && log=$(4)/$(1).log && \
+	printf '%s\n' +define+FUNCTIONAL $(MEMORY_TEST_MODELS) $(2) $(BAD_COUNT_RESET_TB) > $(4)/$(1).f && \
+	$(POPPY) sim -nospecify --threads 4 --seed 1 --top bad_count_reset_tb -f $(4)/$(1).f \
+		$(BAD_COUNT_RESET_PLUSARGS) +period_ns=$(3) > $$log 2>&1; \
+	last=$$(tail -1 $$log); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "bad count reset: $(1) $(BAD_COUNT_RESET_PLUSARGS) +period_ns=$(3): BENCH PASS"; \
+	else grep '^bad_count_reset: ' $$log | head -5; echo "bad count reset: FAIL $(1) $(BAD_COUNT_RESET_PLUSARGS) +period_ns=$(3) ends with '$$last'"; false; fi
+
+.PHONY: bad-count-reset test-bad-count-reset
+bad-count-reset: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
+	@$(call bad_count_reset_run,rtl,$(RTL_FILES),10,$(BAD_COUNT_RESET_DIR))
+	@$(call bad_count_reset_run,rtl,$(RTL_FILES),8,$(BAD_COUNT_RESET_DIR)/8ns)
+
+# The bench must fail on a copy of the RTL whose top report register has
+# lost its reset, with a count found after the reset.
+test-bad-count-reset: $(KIT_DIR)/allowed_cells.txt $(RTL_FILES)
+	@mkdir -p $(SIM_CASE_DIR)
+	@python3 tests/cases/drop_statement.py rtl/gsd_bad_count.v 19 "report <= 8'd0;" $(SIM_CASE_DIR)/bad_count_lost_reset.v
+	@$(call expect_failure,($(call bad_count_reset_run,lost_reset,$(filter-out rtl/gsd_bad_count.v,$(RTL_FILES)) \
+		$(SIM_CASE_DIR)/bad_count_lost_reset.v,10,$(SIM_CASE_DIR)/bad_count_reset)),bad_count_lost_reset,^bad_count_reset: ERROR BAD_COUNT(0) reads 00000001 after a core reset)
+	@grep -q "^bad count reset: FAIL lost_reset" $(CASE_DIR)/bad_count_lost_reset.log || \
+		{ echo "bad_count_lost_reset: no verdict line"; exit 1; }
+
 # extra bench
 # Sign-off's bench takes twelve runs, so each configuration lists two seed
-# repeats under [[extra_bench]], which sign-off counts for coverage and
+# repeats under [[extra_bench]], and each top configuration the bench of bad
+# counts over a core reset too, which sign-off counts for coverage and
 # mutants but runs in neither its bench nor its gate-level checks. They run
 # here on the RTL and on each level's synthesized and final netlists; a
 # partition netlist takes the place of rtl/gsd_partition.v under the RTL of
@@ -201,7 +237,8 @@ extra_bench_run = mkdir -p $(3) && \
 		last=$$(tail -1 $$log); \
 		if [ "$$last" = "BENCH PASS" ]; then echo "extra bench: $(1) +test=$$test +seed=$$seed: BENCH PASS"; \
 		else echo "extra bench: FAIL $(1) +test=$$test +seed=$$seed ends with '$$last'"; status=1; fi; \
-	done && [ $$status = 0 ]
+	done && { ( $(call bad_count_reset_run,$(1),$(2),10,$(3)/bad_count_reset) ) | sed 's/^bad count reset: /extra bench: bad count reset, /' ; \
+		[ $${PIPESTATUS[0]} = 0 ] || status=1; } && [ $$status = 0 ]
 
 .PHONY: extra-bench test-extra-bench
 extra-bench: $(KIT_DIR)/allowed_cells.txt $(SYN_DIR)/gsd_partition/gsd_partition.v $(SYN_DIR)/gsd_top/gsd_top.v \
@@ -210,7 +247,7 @@ extra-bench: $(KIT_DIR)/allowed_cells.txt $(SYN_DIR)/gsd_partition/gsd_partition
 	$(foreach view,$(EXTRA_BENCH_VIEWS),($(call extra_bench_run,$(view),$(extra_bench_files_$(view)),$(EXTRA_BENCH_DIR))) || failed=1; ) \
 	exit $$failed
 
-# a final top netlist with ring_out_valid tied low must fail both runs
+# a final top netlist with ring_out_valid tied low must fail all three runs
 test-extra-bench: $(KIT_DIR)/allowed_cells.txt $(call level_netlists,gsd_top)
 	@mkdir -p $(SIM_CASE_DIR)
 	@python3 tests/cases/tied_output.py $(call level_final,gsd_top)/final.v ring_out_valid $(SIM_CASE_DIR)/tied_ring_out_valid.v
@@ -218,3 +255,5 @@ test-extra-bench: $(KIT_DIR)/allowed_cells.txt $(call level_netlists,gsd_top)
 		$(call level_final,gsd_partition)/final.v,$(SIM_CASE_DIR)/extra_bench)),extra_bench_tied_output,^extra bench: FAIL tied_ring_out_valid +test=reset_ring +seed=5)
 	@grep -q '^extra bench: FAIL tied_ring_out_valid +test=outside +seed=6' $(CASE_DIR)/extra_bench_tied_output.log || \
 		{ echo "extra_bench_tied_output: +test=outside +seed=6 passed"; exit 1; }
+	@grep -q '^extra bench: bad count reset, FAIL tied_ring_out_valid ' $(CASE_DIR)/extra_bench_tied_output.log || \
+		{ echo "extra_bench_tied_output: the bad count reset run passed"; exit 1; }
