@@ -147,7 +147,7 @@ own-checks-once:
 	$(MAKE) scan-enable-timing test-scan-enable-timing
 	$(MAKE) buffer-trees test-buffer-trees
 	$(MAKE) memory-test-all test-memory-test
-	$(MAKE) extra-bench test-extra-bench
+	$(MAKE) extra-bench test-extra-bench bad-count-reset test-bad-count-reset
 	$(MAKE) check-atpg test-check-atpg atpg-sim test-pattern-sim
 	$(MAKE) atpg-fault-sample test-atpg-fault-sample
 	$(MAKE) reset-test test-reset-test
@@ -597,7 +597,7 @@ test-buffer-trees:
 # configurations of both grades.
 CI_STEPS = function-both kit synth test-check-cells check-cells-synth place-partition-strict test-check-floorplan \
 	test-memory-clock-lead equiv-partition-placed-ci early test-check-lef-antenna test-handoff-manifest test-buffer-trees \
-	memory-test test-memory-test test-check-atpg test-path-slews
+	memory-test test-memory-test test-check-atpg test-path-slews bad-count-reset test-bad-count-reset
 
 .PHONY: ci function-both place-partition-strict equiv-partition-placed-ci
 function-both:
@@ -628,7 +628,8 @@ help:
 	@echo "make atpg        stuck-at patterns and coverage of both levels (check-atpg holds the coverage target)"
 	@echo "make atpg-fault-sample  sampled stuck-at faults injected into the final netlists and run against the patterns"
 	@echo "make memory-test March C- of one memory of each kind through the ring (memory-test-all: all 20)"
-	@echo "make extra-bench the configurations' two extra seed runs on the RTL and on the synthesized and final netlists"
+	@echo "make extra-bench the configurations' two extra seed runs and the bench of bad counts over a core reset on the RTL and on the synthesized and final netlists"
+	@echo "make bad-count-reset  the bench of bad counts over a core reset on the RTL at both clk periods (test-bad-count-reset: its failing case)"
 	@echo "make check-handoff-sdc  the hand-off SDC files read against the hand-off views, beside sign-off's slack"
 	@echo "                 GRADE=100mhz (default, clk 10 ns) or GRADE=125mhz (clk 8 ns) picks the grade of handoff-sdc,"
 	@echo "                 check-handoff-sdc, flat-timing, timing-correlation and path-slews; results in folders of the grade"

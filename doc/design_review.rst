@@ -39,7 +39,7 @@ First review
      - A flag cleared and set again counted twice, and counts read 0 after a core reset while flags stayed set.
      - minor
      - A bad count is the number of flags set since the count was last cleared, and the ring can write it.
-     - bench run ring: clear, re-flag, core reset and count write
+     - bench run ring: clear, re-flag, core reset and count write; the bench of bad counts over a core reset: no count after a reset swept over a new flag's path to its count
    * - R6
      - Resets cleared holding registers that the other domain was sampling, and a request during a core reset was answered ok.
      - serious

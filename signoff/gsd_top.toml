@@ -44,6 +44,13 @@ top = "gsd_tb"
 files = ["tb/gsd_model.sv", "tb/gsd_tb.sv"]
 plusargs = ["+test=reset_ring +seed=5", "+test=outside +seed=6"]
 
+# bad counts over a core reset: one pixel flagged and the core reset swept
+# over the path from its report to its count (tests/bad_count_reset_tb.sv)
+[[extra_bench]]
+top = "bad_count_reset_tb"
+files = ["tests/bad_count_reset_tb.sv"]
+plusargs = ["+cell=6"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 

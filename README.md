@@ -71,6 +71,7 @@ Releases 2.1 (commit 373c3c6), 2.0 (commit f467161), 1.4 (commit 8a9e619), 1.3 (
 | spare cells | a cluster within 300 um of every standard cell of the partition's band and 450 um of every one of the top's columns; at most 2% of cell area and 1.5% of cell leakage at each level | 7 clusters, farthest cell 247.8 um, 1.05% and 1.04% (partition); 12 clusters, farthest cell 409.7 um, 1.55% and 1.38% (top): met | own floorplan check (fails without one cluster) |
 | equivalence | the final netlist equal to the RTL at each level | equivalent at both levels | own equivalence |
 | the stage-code-10 runs and the extra bench | every run of the design's list passes on RTL and netlists; the two seed repeats that sign-off takes as an extra bench pass too | code10_pixels and code10_errors pass in sign-off's bench and gate-level runs at all four configurations; reset_ring seed 5 and outside seed 6 pass on the RTL and on both levels' synthesized and final netlists | sign-off bench, gatesim; own extra bench (`make extra-bench`) |
+| bad counts over a core reset | every bad count reads 0 after a core reset when no flag is set after it (interface manual, Resets and Register map), wherever the reset falls on a new flag's path from bad_set to its count | passes on the RTL at 10 and 8 ns and on both levels' synthesized and final netlists of release 2.1's layout inputs; fails on a copy of the RTL whose top report register has no reset, where BAD_COUNT(0) reads 1 after the reset whose edge 1 comes 10 clk edges after the flagged beat is sampled | own bench (`make bad-count-reset`, `make test-bad-count-reset`, and in `make extra-bench`); an extra bench of both top configurations in sign-off's coverage and mutants |
 | stuck-at test coverage | at least 95% at each level | 96.87% (partition), 96.65% (top logic), 96.81% (whole block); 0 aborted, 0 not detected; the unused spares' faults in a class of their own (SP), left out of test coverage | own coverage report and check |
 | stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 486,375 bits (partition, 292 patterns) and 12,999,380 bits (top, 1,609 patterns) | own pattern simulation |
 | fault sample | a sampled detected fault fails its pattern on the netlist | 40 of 40 detected and 10 of 10 chain-test faults at each level; 10 of 10 untestable ones and 10 spare faults without a mismatch | own fault sample |
@@ -82,7 +83,7 @@ The design is about a third of the requirements' size estimate. The variance squ
 
 ## Open points and known weaknesses
 
-- Bench list. Sign-off's bench takes at most twelve runs, so the design descriptions list the change's two directed runs (code10_pixels, code10_errors) beside ten of release 1.4's seed runs, and the other two seed repeats (reset_ring seed 5, outside seed 6) stand in each configuration as an extra bench. Sign-off counts an extra bench for coverage and mutants, but not in a release run and not in its bench and gate-level checks, so those two runs are covered by the project's own extra bench on the RTL and on both levels' synthesized and final netlists, at the 100 MHz clock only.
+- Bench list. Sign-off's bench takes at most twelve runs, so the design descriptions list the change's two directed runs (code10_pixels, code10_errors) beside ten of release 1.4's seed runs, and the other two seed repeats (reset_ring seed 5, outside seed 6) stand in each configuration as an extra bench, beside the bench of bad counts over a core reset (`tests/bad_count_reset_tb.sv`) in the two top configurations. Sign-off counts an extra bench for coverage and mutants, but not in a release run and not in its bench and gate-level checks, so those runs are covered by the project's own extra bench on the RTL and on both levels' synthesized and final netlists, at the 100 MHz clock only; `make bad-count-reset` also runs its bench on the RTL at 8 ns.
 - Surviving mutants. The partition passes its bar by one mutant (26 of 30). All but one of the survivors are release 1.4's, in modules that releases 2.0 and 2.1 did not change, drawn under new numbers. In release 1.4 each was run against every testbench run and against added sequences (a ring write followed at once by a read of the word that the last burst wrote last, a write and read of one word, accesses around the end of a burst), and no sequence at gsd_top's ports within the interface manual showed it. The testbench is the locked one, so no run was added:
   - partition 6, 94 and 97 and top 16, 31 and 106 hold an SRAM write enable high. The write port's address and data registers load only on a real write, so the held enable rewrites the last word with its own value. The one extra write, the word that a core reset drops, lands before any access can read it, and the interface manual allows the old or the new value there.
   - partition 16 (u_egress.out_valid without reset). The top holds its egress registers in reset from one edge before the partition's reset asserts, so the extra high cycle never reaches a pin.
@@ -131,14 +132,15 @@ The tools the project needs are the sign-off command `signoff`, the synthesis, l
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command of CI): the function checks of sign-off on both levels (lock, design, bench, coverage, mutants), synthesis, the cell-list check and its failing case, the partition through detailed placement with its floorplan check and the failing case of the memory clock lead, equivalence of the placed partition with the RTL, the early sign-off of both levels at both grades, the memory test of one memory of each kind, and the failing cases of the abstract antenna check, the hand-off listing, the tree check, the memory test, the coverage check and the path-slew check |
+| `make ci` | the checks of every landing (the test command of CI): the function checks of sign-off on both levels (lock, design, bench, coverage, mutants), synthesis, the cell-list check and its failing case, the partition through detailed placement with its floorplan check and the failing case of the memory clock lead, equivalence of the placed partition with the RTL, the early sign-off of both levels at both grades, the memory test of one memory of each kind, the bench of bad counts over a core reset, and the failing cases of the abstract antenna check, the hand-off listing, the tree check, the memory test, the coverage check, the path-slew check and the bench of bad counts |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels at both grades (four configurations), and the project's own checks |
 | `make signoff-partition`, `make signoff-top`, `make signoff-partition-125mhz`, `make signoff-top-125mhz` | one configuration's whole sign-off, each top after its partition; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks: those that read functional timing (flat timing, correlation, path slews, hand-off SDC) at both grades, the rest once |
 | `make handoff` | the release views: GDS, LEF, Liberty, netlists, SPEF, SDC of both grades and modes of both levels and their test files in `build/handoff/`, with their listing |
 | `make atpg`, `make check-atpg` | stuck-at patterns and coverage of both levels, and the coverage target; `make atpg-sim` simulates every pattern on the final netlists and `make atpg-fault-sample` injects a sample of faults |
 | `make memory-test`, `make memory-test-all` | March C- of one memory of each kind, or all 20, through the register ring |
-| `make extra-bench` | the configurations' two extra seed runs on the RTL and on both levels' synthesized and final netlists |
+| `make extra-bench` | the configurations' two extra seed runs and the bench of bad counts over a core reset on the RTL and on both levels' synthesized and final netlists |
+| `make bad-count-reset` | the bench of bad counts over a core reset on the RTL at 10 and 8 ns; `make test-bad-count-reset` runs it on a copy of the RTL whose report register has lost its reset, which must fail |
 | `make reset-test` | the resets in test mode and through their synchronizers, on the final netlists |
 | `make sync-mtbf` | the register cell's metastability at slow with ngspice, and each synchronizer's MTBF at both grades from the top's sign-off runs |
 | `make check-handoff-sdc`, `make timing-correlation`, `make path-slews`, `make flat-timing` | checks of functional timing at one grade, `GRADE=100mhz` (the default) or `GRADE=125mhz`, each in folders of its grade: the hand-off SDC files read alone beside sign-off's slack, the flow's endpoint slacks at global routing and at the final stage against sign-off's, the output slew of every driver on sign-off's worst setup paths, and flat timing across both levels |
