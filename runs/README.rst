@@ -850,3 +850,25 @@ A first cut of release 1.3 at commit 02ade21, built from 2514c7e (runs 17 to 19)
 A first cut of release 1.1 at commit b5bdda3, built from 8ca177d (runs 10 and 11), passed sign-off but missed the power targets and the top's area target of its job. It is superseded by the cut above and stays buildable from its commit.
 
 Each release rebuilds from its own commit, since every build input is committed.
+   * - 34
+     - 1de9cec
+     - partition
+     - sign-off (PASS) of both grades, development checkout with an empty build folder, run 33's inputs; record not renewed
+     - +0.236 (8 ns), +1.967 (10 ns)
+     - 0
+     - +0.096
+     - 3
+     - 0
+     - 174,068
+     - r34_bad_count_reset
+   * - 34
+     - 1de9cec
+     - top
+     - sign-off (PASS) of both grades and --release, development checkout with an empty build folder, run 33's inputs; record not renewed
+     - +0.739 (8 ns), +2.212 (10 ns)
+     - 0
+     - +0.052
+     - 197
+     - 0
+     - 189,616
+     - r34_bad_count_reset

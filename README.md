@@ -24,6 +24,8 @@ Release 2.0 had closed the layouts at 125 MHz at the slow corner and signed the 
 
 Release 2.1 is signed off at commit 373c3c6, built from commit 2e2ce4f in run 33, a clean checkout built with the targets of `make signoff`. Sign-off gave SIGNOFF PASS at all four configurations with the lock check passed and the figure record renewed: gsd_partition and gsd_partition_125mhz (29 checks each), gsd_top and gsd_top_125mhz (30 each). The project's own checks passed on run 33's build at commit b47a8a3, whose one change since 2e2ce4f lists a net of the top among the buffer tree check's explained nets; those of functional timing ran at both grades, and the synchronizers' MTBF check ran on run 33's sign-off. On run 33's build `signoff run --release` passed at all four configurations (30, 30, 31 and 31 checks), and `make handoff` wrote the release views (42 files), among them the SDC files of both grades, each of which read within 0.001 ns of its grade's sign-off. With the tree moved on to the release commit 373c3c6, whose changes since 2e2ce4f are the tree check's list, the renewed figure record and documents, `signoff run --release` passed again at all four configurations on run 33's build, and CI passed on a clean clone of it with an empty HOME (17 of 17 steps). The partition's layout is release 2.0's: its final DEF equals that of a build of release 2.0's inputs, and its sign-off figures are run 32's. Run 33 is recorded in [run 33](runs/r33_ring_slot.rst), and runs 30 to 32 of release 2.0 in [runs 30 to 32](runs/r30_grade_125mhz.rst).
 
+Since release 2.1 the project has added a bench of bad counts over a core reset (commits dcbae4e to 1de9cec), which CI, the own checks and both top configurations' extra benches run; the RTL, the constraints and the layout's inputs did not change. Run 34 built those inputs again from an empty build folder: SIGNOFF PASS at all four configurations with the lock and record checks passed (30, 30, 31 and 31 checks), `signoff run --release` passed at both top configurations at commit 1de9cec, and the new bench passed on the RTL and on both levels' synthesized and final netlists ([run 34](runs/r34_bad_count_reset.rst)).
+
 Releases 2.1 (commit 373c3c6), 2.0 (commit f467161), 1.4 (commit 8a9e619), 1.3 (commit 8b34b08), 1.2 (commit 076d2f0), 1.1 (commit 302d989) and 1.0 (commit e0a4fe8), and the superseded cuts of release 1.3 at commits 02ade21 and f961293, keep every build input in their commits. Beside run 33, commit 00f55ec, whose build inputs are release 2.0's, was built again to GDS: its partition's final DEF equals run 33's, and its top gave run 32's figures in the flow's report (8,182 cells, 189,703 um2); the top's files were not compared with run 32's, which were not kept. Release 1.4's build commit 15bacc7 was last built again beside run 32, to the same DEF files but for the order of two pins on one net, and release 1.3's beside release 1.4; older releases were not built again. The figures below are from run 33.
 
 ## Targets and results
@@ -71,7 +73,7 @@ Releases 2.1 (commit 373c3c6), 2.0 (commit f467161), 1.4 (commit 8a9e619), 1.3 (
 | spare cells | a cluster within 300 um of every standard cell of the partition's band and 450 um of every one of the top's columns; at most 2% of cell area and 1.5% of cell leakage at each level | 7 clusters, farthest cell 247.8 um, 1.05% and 1.04% (partition); 12 clusters, farthest cell 409.7 um, 1.55% and 1.38% (top): met | own floorplan check (fails without one cluster) |
 | equivalence | the final netlist equal to the RTL at each level | equivalent at both levels | own equivalence |
 | the stage-code-10 runs and the extra bench | every run of the design's list passes on RTL and netlists; the two seed repeats that sign-off takes as an extra bench pass too | code10_pixels and code10_errors pass in sign-off's bench and gate-level runs at all four configurations; reset_ring seed 5 and outside seed 6 pass on the RTL and on both levels' synthesized and final netlists | sign-off bench, gatesim; own extra bench (`make extra-bench`) |
-| bad counts over a core reset | every bad count reads 0 after a core reset when no flag is set after it (interface manual, Resets and Register map), wherever the reset falls on a new flag's path from bad_set to its count | passes on the RTL at 10 and 8 ns and on both levels' synthesized and final netlists of release 2.1's layout inputs; fails on a copy of the RTL whose top report register has no reset, where BAD_COUNT(0) reads 1 after the reset whose edge 1 comes 10 clk edges after the flagged beat is sampled | own bench (`make bad-count-reset`, `make test-bad-count-reset`, and in `make extra-bench`); an extra bench of both top configurations in sign-off's coverage and mutants |
+| bad counts over a core reset | every bad count reads 0 after a core reset when no flag is set after it (interface manual, Resets and Register map), wherever the reset falls on a new flag's path from bad_set to its count | passes on the RTL at 10 and 8 ns and on both levels' synthesized and final netlists (run 34); fails on a copy of the RTL whose top report register has no reset, where BAD_COUNT(0) reads 1 after the reset whose edge 1 comes 10 clk edges after the flagged beat is sampled | own bench (`make bad-count-reset`, `make test-bad-count-reset`, and in `make extra-bench`); an extra bench of both top configurations in sign-off's coverage and mutants |
 | stuck-at test coverage | at least 95% at each level | 96.87% (partition), 96.65% (top logic), 96.81% (whole block); 0 aborted, 0 not detected; the unused spares' faults in a class of their own (SP), left out of test coverage | own coverage report and check |
 | stuck-at patterns on the final netlists | no mismatch | 0 mismatches in 486,375 bits (partition, 292 patterns) and 12,999,380 bits (top, 1,609 patterns) | own pattern simulation |
 | fault sample | a sampled detected fault fails its pattern on the netlist | 40 of 40 detected and 10 of 10 chain-test faults at each level; 10 of 10 untestable ones and 10 spare faults without a mismatch | own fault sample |
